@@ -31,7 +31,23 @@ all modules    24 of 30     29 of 30
 control logic  13 of 20     19 of 20
 ============== ============ =============
 
-Two survivors remain. Survivor 17 leaves slot 3's retransmit buffer enabled
-in test mode; it shows only if slot 3 resends a burst while test_mode is high,
-which needs a card and a USB host on the shift clocks. Survivor 96 adds reads of
-P1's core port while it is idle, which no output sees.
+Two survivors remained. Survivor 17 leaves slot 3's retransmit buffer enabled
+in test mode. The ``registers`` run now checks it: after a resend from R in
+functional mode, a WRITE(10) to LUN 3 is taken into capture mode once its burst
+is out, the bench drives a NAK on slot 3's receive lanes on the shift clocks,
+and every payload word of the burst resent from R must equal the word R last
+read in functional mode, since the SRAMs neither read nor write in test mode.
+The check was first seen to fail with a wrong expected word
+(``tests/cases/bench_resend_expected_broken.patch``). Run with the bench at
+this change::
+
+  PASS  mutants      2 of 2 items passed, 278 s
+    all:     100 % (at least 85), 30 of 30 caught (2 others proved equivalent)
+    control: 95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+    note: survivor 96 (control): rtl/slot_buffer.sv:834: u_slot0.u_buffer.p1_b_en stuck at 1
+
+Survivor 96 adds reads of P1's core port while it is idle. The read data is
+captured only on the second core edge after a real read, and the address is
+held between reads, so no port or register value changes. It stays a survivor,
+because the mutant check's own analysis of idle SRAM reads does not finish on
+this design.
