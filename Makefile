@@ -14,7 +14,7 @@ ifeq ($(PDK_ROOT),)
   $(error PDK_ROOT is not set)
 endif
 
-include flow/config.mk
+include flow/config.mk flow/cts.mk flow/route.mk
 
 export BUILD_DIR := $(abspath $(BUILD))
 export FLOW_DIR := $(abspath flow)
@@ -28,7 +28,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flo
 	WORK_HOME=$(BUILD_DIR)/orfs FLOW_VARIANT=base
 ORFS_NETLIST := $(BUILD_DIR)/orfs/results/$(PLATFORM)/$(DESIGN_NAME)/base/1_2_yosys.v
 
-.PHONY: synth floorplan place place-modes ci-flow check model ci four-state tm2-spacing shift-sim hold-share ir-points check-cases picture
+.PHONY: synth floorplan place cts route place-modes ci-flow check model ci four-state tm2-spacing shift-sim hold-share ir-points check-cases picture
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 place: $(BUILD)/3_place_timing.rpt
@@ -41,6 +41,10 @@ SYNTH_INPUTS := $(VERILOG_FILES) $(SDC_FILE) flow/config.mk flow/synth_count.tcl
 FLOORPLAN_INPUTS := flow/load.tcl flow/flow.sdc flow/floorplan.tcl flow/scan_replace.tcl flow/pdn.tcl
 PLACE_INPUTS := flow/load.tcl flow/flow.sdc flow/place.tcl flow/scan_stitch.tcl flow/clock_groups.tcl
 REPORT_INPUTS := flow/load.tcl flow/flow.sdc flow/place_report.tcl
+TREES_INPUTS := flow/cts.mk flow/load.tcl flow/flow.sdc flow/clock_groups.tcl flow/cts.tcl
+BALANCE_INPUTS := flow/cts.mk flow/load.tcl constraints/shift.sdc flow/clock_groups.tcl flow/cts_balance.tcl
+CTS_INPUTS := flow/cts.mk flow/load.tcl flow/flow.sdc flow/cts_repair.tcl
+ROUTE_INPUTS := flow/route.mk flow/load.tcl flow/flow.sdc flow/route.tcl
 
 $(BUILD)/%.digest: FORCE
 	@mkdir -p $(@D)
@@ -69,6 +73,24 @@ $(BUILD)/3_place.odb: $(BUILD)/2_floorplan.odb $(BUILD)/PLACE.digest
 
 $(BUILD)/3_place_timing.rpt: $(BUILD)/3_place.odb $(BUILD)/REPORT.digest
 	$(OPENROAD) -log $(BUILD)/logs/3_place_report.log flow/place_report.tcl
+
+# clock muxes, trees, SRAM clocks
+$(BUILD)/4_1_trees.odb: $(BUILD)/3_place.odb $(BUILD)/TREES.digest
+	$(OPENROAD) -log $(BUILD)/logs/4_1_trees.log flow/cts.tcl
+
+# link trees balanced to the core trees
+$(BUILD)/4_2_balanced.odb: $(BUILD)/4_1_trees.odb $(BUILD)/BALANCE.digest
+	$(OPENROAD) -log $(BUILD)/logs/4_2_balance.log flow/cts_balance.tcl
+
+# setup and hold repair
+cts: $(BUILD)/4_cts.odb
+$(BUILD)/4_cts.odb: $(BUILD)/4_2_balanced.odb $(BUILD)/CTS.digest
+	$(OPENROAD) -log $(BUILD)/logs/4_cts.log flow/cts_repair.tcl
+
+# global route, antennas, fill, detailed route
+route: $(BUILD)/5_route.odb
+$(BUILD)/5_route.odb: $(BUILD)/4_cts.odb $(BUILD)/ROUTE.digest
+	$(OPENROAD) -log $(BUILD)/logs/5_route.log flow/route.tcl
 
 # placed setup in each mode
 place-modes: $(BUILD)/3_place.odb flow/mode_report.tcl

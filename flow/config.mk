@@ -56,3 +56,4 @@ export SCAN_BAND = 40
 export PLACE_DENSITY = 0.62
 export LINK_DENSITY = 0.55
 export SETUP_REPAIR_MARGIN = 0.1
+

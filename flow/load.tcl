@@ -24,14 +24,18 @@ proc load_design {file {sdc ""}} {
     link_design $::env(DESIGN_NAME)
   }
 
-  # A constraint that matches nothing stops the flow.
+  read_constraints $sdc
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
+
+# A constraint that matches nothing stops the flow.
+proc read_constraints {sdc} {
   utl::teeStringBegin
   read_sdc $sdc
   set messages [utl::teeStringEnd]
   if {[regexp {\[WARNING STA-\d+\][^\n]* not found} $messages unmatched]} {
     error "constraints: $unmatched"
   }
-  source $::env(PLATFORM_DIR)/setRC.tcl
 }
 
 # setup slack of one path group at the slow corner: {wns tns failing endpoints}

@@ -46,8 +46,10 @@ this change::
     control: 95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
     note: survivor 96 (control): rtl/slot_buffer.sv:834: u_slot0.u_buffer.p1_b_en stuck at 1
 
-Survivor 96 adds reads of P1's core port while it is idle. The read data is
-captured only on the second core edge after a real read, and the address is
-held between reads, so no port or register value changes. It stays a survivor,
-because the mutant check's own analysis of idle SRAM reads does not finish on
-this design.
+Survivor 96 holds P1's core-port enable high. P1 is then read in every idle
+cycle at the held address, and each even OUT word that goes to P0 is also
+written into P1 at the same address, where the odd word overwrites it in the
+next cycle, before the block pointer lets the link side read the block. Read
+data is captured only on the second core edge after a real read, so no port
+or register value changes. It stays a survivor, because the mutant check's own
+analysis of idle SRAM accesses does not finish on this design.
