@@ -28,7 +28,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flo
 	WORK_HOME=$(BUILD_DIR)/orfs FLOW_VARIANT=base
 ORFS_NETLIST := $(BUILD_DIR)/orfs/results/$(PLATFORM)/$(DESIGN_NAME)/base/1_2_yosys.v
 
-.PHONY: synth floorplan place cts route place-modes ci-flow check model ci four-state tm2-spacing shift-sim hold-share ir-points check-cases picture
+.PHONY: synth floorplan place cts route final signoff check-final place-modes ci-flow check model ci four-state tm2-spacing shift-sim hold-share ir-points check-cases picture
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 place: $(BUILD)/3_place_timing.rpt
@@ -45,6 +45,7 @@ TREES_INPUTS := flow/cts.mk flow/load.tcl flow/flow.sdc flow/clock_groups.tcl fl
 BALANCE_INPUTS := flow/cts.mk flow/load.tcl constraints/shift.sdc flow/clock_groups.tcl flow/cts_balance.tcl
 CTS_INPUTS := flow/cts.mk flow/load.tcl flow/flow.sdc flow/cts_repair.tcl
 ROUTE_INPUTS := flow/route.mk flow/load.tcl flow/flow.sdc flow/route.tcl
+FINAL_INPUTS := flow/route.mk flow/cts.mk flow/load.tcl flow/flow.sdc flow/final.tcl
 
 $(BUILD)/%.digest: FORCE
 	@mkdir -p $(@D)
@@ -92,10 +93,16 @@ route: $(BUILD)/5_route.odb
 $(BUILD)/5_route.odb: $(BUILD)/4_cts.odb $(BUILD)/ROUTE.digest
 	$(OPENROAD) -log $(BUILD)/logs/5_route.log flow/route.tcl
 
-# placed setup in each mode
-place-modes: $(BUILD)/3_place.odb flow/mode_report.tcl
+# extracted timing and the metal ECO
+final: $(BUILD)/final.odb
+$(BUILD)/final.odb: $(BUILD)/5_route.odb $(BUILD)/FINAL.digest
+	$(OPENROAD) -log $(BUILD)/logs/6_final.log flow/final.tcl
+
+# setup and hold in each mode, of the placed design or a later stage (STAGE=4_cts)
+STAGE ?= 3_place
+place-modes: $(BUILD)/$(STAGE).odb flow/mode_report.tcl
 	for mode in func shift capture; do \
-	  MODE=$$mode $(OPENROAD) -log $(BUILD)/logs/3_place_$$mode.log flow/mode_report.tcl; \
+	  MODE=$$mode STAGE=$(STAGE) $(OPENROAD) -log $(BUILD)/logs/$(STAGE)_$$mode.log flow/mode_report.tcl; \
 	done
 
 # project checks on the placed design
@@ -138,6 +145,8 @@ check-cases: $(BUILD)/2_floorplan.odb $(BUILD)/3_place.odb
 	! BUILD_DIR=$(BUILD_DIR)/cases THREADS=4 scripts/shift_sim.sh $(BUILD_DIR)/cases/chains.odb $(BUILD_DIR)/scan_chains.txt
 	! DESIGN=$(CURDIR)/tests/cases/hold_share_heavy.v $(OPENROAD) scripts/hold_share.tcl
 	! scripts/ir_points.py tests/cases/ir_points_hot --die 2948.64 1965.6
+	CASE_DIR=$(BUILD_DIR)/cases/gds_vias tests/cases/gds_tech_elsewhere.sh
+	! klayout -zz -rd in_def=$(BUILD_DIR)/cases/gds_vias/def/via.def -rd gds=$(BUILD_DIR)/cases/gds_vias/via.gds -r flow/gds_vias.py
 
 # README picture from the placement stage's image (needs ImageMagick, Debian package imagemagick)
 picture: $(BUILD)/3_place_timing.rpt
@@ -151,3 +160,22 @@ ci:
 	$(MAKE) place
 	$(SIGNOFF) --early $(BUILD)/3_place.odb --out build/signoff_ci/early
 	$(MAKE) check four-state tm2-spacing
+
+# sign-off of the final design with both power workloads, then the project checks on it
+signoff: $(BUILD)/final.odb $(BUILD)/final.gds views
+	$(SIGNOFF) -D power=func > $(BUILD)/logs/signoff_func.log 2>&1 & \
+	$(SIGNOFF) -D power=shift > $(BUILD)/logs/signoff_shift.log 2>&1 & \
+	wait -n; first=$$?; wait -n; second=$$?; \
+	tail -3 $(BUILD)/logs/signoff_func.log $(BUILD)/logs/signoff_shift.log; \
+	$(MAKE) check-final ir-points; \
+	test $$first -eq 0 -a $$second -eq 0
+
+# project checks of the final netlist and layout
+check-final: $(BUILD)/final.odb
+	DB=$(BUILD_DIR)/final.odb $(OPENROAD) scripts/check_floorplan.tcl
+	DESIGN=$(BUILD_DIR)/final.odb $(OPENROAD) scripts/flop_share.tcl
+	DESIGN=$(BUILD_DIR)/final.odb $(OPENROAD) scripts/crossing_list.tcl
+	DESIGN=$(BUILD_DIR)/final.odb $(OPENROAD) scripts/tm2_spacing.tcl
+	$(MAKE) shift-sim hold-share four-state
+
+include flow/handoff.mk

@@ -1,0 +1,20 @@
+# clock tree and repair settings, read by flow/cts.tcl
+
+# trees
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 100
+export CTS_BUF_DISTANCE = 300
+export CTS_BUF_LIST = sg13g2_buf_8 sg13g2_buf_4
+export CTS_ROOT_BUF = sg13g2_buf_16
+
+# link trees delayed to the core trees under the shift clocks
+export BALANCE_SDC = $(ROOT)/constraints/shift.sdc
+export BALANCE_BUF = sg13g2_buf_8
+export BALANCE_MAX_STAGES = 16
+
+# repair
+# Cells that the kit's flow keeps out of synthesis and repair: the clock gates, the hold
+# keeper and the strong reset flop.
+export REPAIR_DONT_USE = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+export HOLD_REPAIR_MARGIN = 0.08
+export HOLD_BUFFER_PERCENT = 20

@@ -1,0 +1,153 @@
+# clock tree: mux placement, trees, SRAM clocks on the register tree
+
+source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/clock_groups.tcl
+load_design $::env(BUILD_DIR)/3_place.odb
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Register and latch clock pins below a clock net, through clock gates
+proc clock_leaves {net} {
+  set leaves {}
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] != "INPUT"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set gated [$inst findITerm GCLK]
+    if {$gated != "NULL" && [[$iterm getMTerm] getName] == "CLK"} {
+      lappend leaves {*}[clock_leaves [$gated getNet]]
+    } else {
+      lappend leaves $iterm
+    }
+  }
+  return $leaves
+}
+
+# clock muxes at the centre of their loads
+# Synthesis leaves the eight muxes by the north pins, so each slot's link clock would climb the
+# whole die from clk_link and come back down to the south strip. Each mux goes to the mean
+# position of the registers, latches, gates and SRAM ports that it clocks.
+set muxes {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_cmux_(core|link)\d} [$inst getName]]} {
+    lappend muxes $inst
+  }
+}
+if {[llength $muxes] != 8} {
+  error "expected 8 clock muxes, found [llength $muxes]"
+}
+foreach mux $muxes {
+  set leaves [clock_leaves [[$mux findITerm X] getNet]]
+  set x 0.0
+  set y 0.0
+  foreach iterm $leaves {
+    lassign [$iterm getAvgXY] found px py
+    if {!$found} {
+      set box [[$iterm getInst] getBBox]
+      set px [expr {([$box xMin] + [$box xMax]) / 2}]
+      set py [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set x [expr {$x + $px}]
+    set y [expr {$y + $py}]
+  }
+  set x [expr {int($x / [llength $leaves])}]
+  set y [expr {int($y / [llength $leaves])}]
+  $mux setLocation $x $y
+  puts [format "%s: %d loads, placed at %.1f %.1f um" [$mux getName] [llength $leaves] \
+    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+detailed_placement
+
+# SRAM clock pins off the tree builder
+# Left on the clock nets, the SRAMs get a macro tree of their own with an insertion delay
+# unlike the registers'. Their pins are taken off now and hung on the register tree below.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach name {A_CLK B_CLK} {
+    set iterm [$inst findITerm $name]
+    if {$iterm != "NULL" && [$iterm getNet] != "NULL"} {
+      lappend sram_clocks [list $iterm [$iterm getNet]]
+      $iterm disconnect
+    }
+  }
+}
+puts "SRAM clock pins set aside: [llength $sram_clocks]"
+
+# trees
+# IHP's Liberty allows a fanout of 8, clock nets included, so leaves take 8 sinks at most.
+set_dont_use $::env(REPAIR_DONT_USE)
+repair_clock_inverters
+clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  -distance_between_buffers $::env(CTS_BUF_DISTANCE) -buf_list $::env(CTS_BUF_LIST) \
+  -root_buf $::env(CTS_ROOT_BUF) -balance_levels -repair_clock_nets -apply_ndr none
+
+# Leaf buffers of a clock net's tree: those whose output drives no other clock buffer
+proc leaf_buffers {net} {
+  set leaves {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getIoType] != "INPUT" || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [[$inst findITerm X] getNet]
+    if {$output == "NULL"} {
+      continue
+    }
+    set below [leaf_buffers $output]
+    if {[llength $below] == 0} {
+      lappend leaves $inst
+    } else {
+      lappend leaves {*}$below
+    }
+  }
+  return $leaves
+}
+
+# SRAM clocks back, each from a buffer of its own at leaf level
+# The new buffer takes the master of the nearest leaf buffer and its input net, so the SRAM
+# sees the same number of stages as the registers beside it.
+set index 0
+foreach entry $sram_clocks {
+  lassign $entry iterm root
+  lassign [$iterm getAvgXY] found px py
+  set best ""
+  set best_distance 0
+  foreach leaf [leaf_buffers $root] {
+    set parent [[$leaf findITerm A] getNet]
+    if {[llength [$parent getITerms]] > 8} {
+      continue
+    }
+    lassign [$leaf getLocation] lx ly
+    set distance [expr {abs($lx - $px) + abs($ly - $py)}]
+    if {$best == "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if {$best == ""} {
+    # a net without a tree: the pin goes back on its own net
+    $iterm connect $root
+    puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]: on [$root getName], no tree"
+    continue
+  }
+  set buffer [odb::dbInst_create $block [$best getMaster] clkbuf_sram_$index]
+  set net [odb::dbNet_create $block clknet_sram_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  [$buffer findITerm X] connect $net
+  $iterm connect $net
+  $buffer setLocation [expr {int($px)}] [expr {int($py) - 10 * $dbu}]
+  $buffer setPlacementStatus PLACED
+  puts [format "%s/%s: from %s, leaf %.0f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+    [$best getName] [expr {double($best_distance) / $dbu}]]
+  incr index
+}
+detailed_placement
+global_connect
+write_db $::env(BUILD_DIR)/4_1_trees.odb

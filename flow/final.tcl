@@ -1,0 +1,75 @@
+# final: extracted timing of the routed design and a metal ECO for what is left
+
+source $::env(FLOW_DIR)/load.tcl
+set ::clock_tree_built 1
+load_design $::env(BUILD_DIR)/5_route.odb
+set block [ord::get_db_block]
+
+# Parasitics from the routed wires, for every corner (the kit has one set of rules)
+proc extract_routed {} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+  write_spef $::env(BUILD_DIR)/6_final.spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(BUILD_DIR)/6_final.spef
+  }
+}
+
+proc report_slack {label} {
+  set setup [sta::worst_slack -max]
+  set hold [sta::worst_slack -min]
+  puts [format "%s: worst setup %.3f ns, worst hold %.3f ns" $label $setup $hold]
+  return [list $setup $hold]
+}
+
+extract_routed
+lassign [report_slack "routed"] setup hold
+
+# ECO
+# Setup and hold misses left after routing are repaired on the extracted parasitics. Only
+# the cells that repair adds, resizes or moves change, and only their nets are routed again.
+if {$setup < 0 || $hold < 0} {
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  remove_fillers
+  global_route -start_incremental
+  set_dont_use $::env(REPAIR_DONT_USE)
+  repair_timing -setup -setup_margin 0.0
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0.0
+  detailed_placement
+
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {[dict exists $before $name] && [dict get $before $name] == $now} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net != "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  puts "ECO: [dict size $touched] nets routed again"
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire != "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer Metal1 -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -output_drc $::env(BUILD_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  extract_routed
+  report_slack "after ECO"
+}
+
+check_antennas -report_file $::env(BUILD_DIR)/6_final_antenna.rpt
+report_tns -digits 3
+write_db $::env(BUILD_DIR)/final.odb

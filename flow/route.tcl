@@ -1,0 +1,45 @@
+# routing: global route, antenna repair, fill, detailed route
+
+source $::env(FLOW_DIR)/load.tcl
+set ::clock_tree_built 1
+load_design $::env(BUILD_DIR)/4_cts.odb
+set block [ord::get_db_block]
+
+# global route
+# Metal2 and Metal3 carry most pin access and the local wiring, so they keep more spare room
+# than the upper layers, which halves detailed routing on this kit.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set_macro_extension 2
+global_route -congestion_iterations 50 -verbose \
+  -congestion_report_file $::env(BUILD_DIR)/5_global_route_congestion.rpt
+write_guides $::env(BUILD_DIR)/5_route.guide
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+write_db $::env(BUILD_DIR)/5_1_global_route.odb
+
+# antennas
+# Diodes go in before fill, and the repaired nets are routed again globally.
+repair_antennas $::env(ANTENNA_DIODE) -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN)
+check_antennas
+detailed_placement
+check_placement -verbose
+
+# fill
+# Filler cells without decap, placed before detailed routing, leave Metal1 clean.
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# detailed route
+detailed_route -bottom_routing_layer Metal1 -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -output_drc $::env(BUILD_DIR)/5_route_drc.rpt -droute_end_iter 64 -verbose 1
+check_antennas -report_file $::env(BUILD_DIR)/5_route_antenna.rpt
+write_db $::env(BUILD_DIR)/5_route.odb
