@@ -16,6 +16,5 @@ export BALANCE_MAX_STAGES = 16
 # Cells that the kit's flow keeps out of synthesis and repair: the clock gates, the hold
 # keeper and the strong reset flop.
 export REPAIR_DONT_USE = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
-export MAX_WIRE_LENGTH = 500
 export HOLD_REPAIR_MARGIN = 0.08
 export HOLD_BUFFER_PERCENT = 20

@@ -9,9 +9,6 @@ set_dont_use $::env(REPAIR_DONT_USE)
 estimate_parasitics -placement
 report_clock_skew -digits 3
 
-# Long wires get repeaters first. Some hop outputs cross most of the die, and setup repair
-# leaves them unbuffered (a 1.2 mm wire with 1.4 ns of slew on the configuration read-back).
-repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
 repair_timing -setup -setup_margin $::env(SETUP_REPAIR_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_REPAIR_MARGIN) -setup_margin 0.0 \
   -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
