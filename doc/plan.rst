@@ -189,6 +189,30 @@ The crossings are:
 Each crossing is bounded by ``set_max_delay 8.0 -ignore_clock_latency`` with
 ``set_false_path -hold``.
 
+Clock trees
+-----------
+
+Each functional clock reaches its registers through four ``clock_mux`` cells,
+one per scan group, so the block has eight trees. The clock stage moves each
+mux to the mean position of the registers, latches, gates and SRAM ports that
+it clocks, which puts the link muxes in the south strip under their slots
+instead of by the north pins. The tree builder then clusters at most 8 sinks
+per leaf, the fanout limit of the kit's Liberty, with a buffer every 300 um
+along the branches. SRAM clock pins are taken off the clock nets before the
+trees are built and hung back on afterwards, each from a buffer of its own on
+the input net of the nearest leaf buffer, so that an SRAM sees as many stages
+as the registers beside it rather than a macro tree of its own.
+
+In the test modes scan_clk<k> feeds both muxes of group k. The link tree of a
+slot covers the south strip only and is about 1 ns shorter than the core tree,
+which spans the SRAM column and the hub units. Buffers after each link mux
+bring the link registers' mean arrival to the core registers' under the shift
+clocks, so that link-to-core paths of one group need no hold fix in capture.
+In functional mode clk_link is asynchronous to clk_core and its port budgets
+count from the mean arrival, so the added latency costs nothing there. After
+the trees the SDC is read again with ``clock_tree_built`` set, and setup and
+hold are repaired at both corners with a hold margin of 0.08 ns.
+
 Test
 ----
 
@@ -221,7 +245,11 @@ transparent while the launching clock is low), placed by the ``group_hop``
 wrapper. The latch opens at 2.5i + 10 ns, so the hold margin is 10 ns minus
 the offset and the setup window 10 ns plus the offset, and default timing
 holds: no multicycle is written between scan clocks. In func mode the latch
-costs half a cycle of setup, so such hops carry only wire. A path from a later
+costs half a cycle of setup, so such hops carry only wire. At the crossbar root
+each slice's upstream hop therefore lands in a register of its own, and the
+four slices are merged with an OR one stage later. With the OR straight after
+the latches, the configuration read-back from slot 2 missed setup by 0.361 ns
+once the clock tree was built (run r006). A path from a later
 group to an earlier one has the offset as its hold margin.
 
 The hub units start in these groups, to be balanced from the first netlist:
@@ -242,11 +270,11 @@ recomputed from the first placed design and fixed at RTL freeze.
 
    north: reg_*  clk_core rst_*        scan_* test_mode
    +--------+-----------+-----------+-----------+
-   | E0 E1  | P1 slot1  |  middle   | P1 slot3  |
-   | engine | P0 slot1  |  band     | P0 slot3  |
-   | xbar   | P1 slot0  |  slices   | P1 slot2  |
-   | usb    | P0 slot0  |           | P0 slot2  |
-   |        | R  slot1  |           | R  slot3  |
+   | E0 E1  | R  slot1  |  middle   | R  slot3  |
+   | engine | P1 slot1  |  band     | P1 slot3  |
+   | xbar   | P0 slot1  |  slices   | P0 slot3  |
+   | usb    | P1 slot0  |           | P1 slot2  |
+   |        | P0 slot0  |           | P0 slot2  |
    |        | R  slot0  |           | R  slot2  |
    +--------+-----------+-----------+-----------+
    | lane logic, slot 0 | slot 1 | slot 2 | slot 3 |
@@ -257,10 +285,14 @@ Two SRAM columns each hold two slots' P0, P1 and R in one stack of six macros,
 703 um wide: the west column at about x = 580 to 1283 um, the east one flush
 with the east core edge. Macros stay R0 or MX, so that horizontal Metal5 straps
 cross their vertical Metal4 supply pins. All SRAM signal pins sit on one long
-edge. The R macros are lowest, and the lowest macro faces the south strip. The
-top macro faces a band of at least 80 um under the north edge. The four between
-form two facing pairs, each pair's pins facing a shared channel of at least
-80 um, and backs meet with gaps of at least 20 um. A column is then
+edge. An R macro ends the stack at each end: the lowest faces the south strip
+and the top one a band of at least 80 um under the north edge. The four between
+are the two slots' P0 and P1, and each slot's pair faces one shared channel of
+at least 80 um, because P0 and P1 share their port-B address, write data and
+enables. Backs meet with gaps of at least 20 um. Our first floorplan kept both
+R macros lowest and split each slot's pair over two channels; global routing
+then sent the shared nets straight over the macros between the channels, where
+no vertical layer is free, and overflowed by about 48,000 (run r006). A column is then
 1153 + 2 x 80 + 3 x 20 + 80 = 1453 um tall, which leaves a south strip of about
 330 um for the link logic of each slot under its own ports. The west band holds
 ``usb_port`` against the west edge, the engine, E0 and E1, ``reg_port`` near

@@ -24,11 +24,13 @@ proc report_slack {label} {
 
 extract_routed
 lassign [report_slack "routed"] setup hold
+set antennas [check_antennas]
 
 # ECO
 # Setup and hold misses left after routing are repaired on the extracted parasitics. Only
 # the cells that repair adds, resizes or moves change, and only their nets are routed again.
-if {$setup < 0 || $hold < 0} {
+# Antenna diodes go in after that routing, and their nets are routed once more.
+if {$setup < 0 || $hold < 0 || $antennas} {
   set before [dict create]
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
@@ -64,6 +66,11 @@ if {$setup < 0 || $hold < 0} {
   global_route -end_incremental
   detailed_route -bottom_routing_layer Metal1 -top_routing_layer $::env(MAX_ROUTING_LAYER) \
     -output_drc $::env(BUILD_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  if {[check_antennas]} {
+    repair_antennas $::env(ANTENNA_DIODE) -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN)
+    detailed_route -bottom_routing_layer Metal1 -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+      -output_drc $::env(BUILD_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  }
   filler_placement $::env(FILL_CELLS)
   global_connect
   extract_routed

@@ -65,12 +65,16 @@ if {$::env(REMOVE_ABC_BUFFERS)} {
 # top of the core down:
 #
 #   level  macro     orient  pins face
-#   6      P1 of b   MX      north band, 80 um
-#   5      P0 of b   R0      channel 2, shared with level 4
-#   4      P1 of a   MX      channel 2
-#   3      P0 of a   R0      channel 1, shared with level 2
-#   2      R  of b   MX      channel 1
+#   6      R  of b   MX      north band, 80 um
+#   5      P1 of b   R0      channel 2, shared with level 4
+#   4      P0 of b   MX      channel 2
+#   3      P1 of a   R0      channel 1, shared with level 2
+#   2      P0 of a   MX      channel 1
 #   1      R  of a   R0      south strip (lane logic)
+#
+# P0 and P1 of one slot share their port-B address, write data and enables, so
+# they face one channel. With the pairs split over two channels, those nets ran
+# over the macros between them and global routing overflowed there.
 #
 # An R0 macro over an MX one faces it across a channel of 80 um. An MX macro
 # over an R0 one stands back to back with it, 20 um apart. The stack is then
@@ -116,10 +120,10 @@ set west_column [expr {$core_left + ceil(($e_width + 2 * $channel) / $site_width
 set east_column [expr {$core_right - $column_width}]
 
 set columns [list \
-  $west_column [list u_slot1/u_buffer/u_p1 u_slot1/u_buffer/u_p0 u_slot0/u_buffer/u_p1 \
-    u_slot0/u_buffer/u_p0 u_slot1/u_link u_slot0/u_link] \
-  $east_column [list u_slot3/u_buffer/u_p1 u_slot3/u_buffer/u_p0 u_slot2/u_buffer/u_p1 \
-    u_slot2/u_buffer/u_p0 u_slot3/u_link u_slot2/u_link]]
+  $west_column [list u_slot1/u_link u_slot1/u_buffer/u_p1 u_slot1/u_buffer/u_p0 \
+    u_slot0/u_buffer/u_p1 u_slot0/u_buffer/u_p0 u_slot0/u_link] \
+  $east_column [list u_slot3/u_link u_slot3/u_buffer/u_p1 u_slot3/u_buffer/u_p0 \
+    u_slot2/u_buffer/u_p1 u_slot2/u_buffer/u_p0 u_slot2/u_link]]
 set orients {MX R0 MX R0 MX R0}
 set channels {}
 set back_gaps {}

@@ -13,7 +13,6 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-set_macro_extension 2
 global_route -congestion_iterations 50 -verbose \
   -congestion_report_file $::env(BUILD_DIR)/5_global_route_congestion.rpt
 write_guides $::env(BUILD_DIR)/5_route.guide
@@ -28,7 +27,6 @@ write_db $::env(BUILD_DIR)/5_1_global_route.odb
 # Diodes go in before fill, and the repaired nets are routed again globally.
 repair_antennas $::env(ANTENNA_DIODE) -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN)
 check_antennas
-detailed_placement
 check_placement -verbose
 
 # fill
