@@ -156,7 +156,7 @@ picture: $(BUILD)/3_place_timing.rpt
 SIGNOFF := signoff run signoff/sukhothai.toml -j $(THREADS)
 
 ci:
-	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff_ci/function
+	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff_ci/function
 	$(MAKE) place
 	$(SIGNOFF) --early $(BUILD)/3_place.odb --out build/signoff_ci/early
 	$(MAKE) check four-state tm2-spacing
