@@ -28,7 +28,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flo
 	WORK_HOME=$(BUILD_DIR)/orfs FLOW_VARIANT=base
 ORFS_NETLIST := $(BUILD_DIR)/orfs/results/$(PLATFORM)/$(DESIGN_NAME)/base/1_2_yosys.v
 
-.PHONY: synth floorplan place cts route final signoff check-final place-modes ci-flow check model ci four-state tm2-spacing shift-sim hold-share ir-points check-cases picture
+.PHONY: synth floorplan place cts route final signoff check-final sources place-modes ci-flow check model ci four-state tm2-spacing shift-sim hold-share ir-points check-cases picture
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 place: $(BUILD)/3_place_timing.rpt
@@ -105,8 +105,14 @@ place-modes: $(BUILD)/$(STAGE).odb flow/mode_report.tcl
 	  MODE=$$mode STAGE=$(STAGE) $(OPENROAD) -log $(BUILD)/logs/$(STAGE)_$$mode.log flow/mode_report.tcl; \
 	done
 
+# IR taps for the sign-off, from the floorplan's supply pins
+sources: $(BUILD)/2_floorplan.odb flow/power_sources.tcl
+	DESIGN=$(BUILD_DIR)/2_floorplan.odb SOURCES=signoff/power_sources.toml $(OPENROAD) flow/power_sources.tcl
+
 # project checks on the placed design
 check: $(BUILD)/3_place.odb flow/clock_groups.tcl scripts/check_floorplan.tcl scripts/flop_share.tcl scripts/crossing_list.tcl
+	DESIGN=$(BUILD_DIR)/2_floorplan.odb SOURCES=$(BUILD_DIR)/power_sources.toml $(OPENROAD) flow/power_sources.tcl
+	cmp $(BUILD)/power_sources.toml signoff/power_sources.toml
 	DB=$(BUILD_DIR)/3_place.odb $(OPENROAD) scripts/check_floorplan.tcl
 	DESIGN=$(BUILD_DIR)/3_place.odb $(OPENROAD) scripts/flop_share.tcl
 	DESIGN=$(BUILD_DIR)/3_place.odb $(OPENROAD) scripts/crossing_list.tcl

@@ -1,4 +1,4 @@
-include = ["signoff/sukhothai.limits.toml", "signoff/power_$power.toml"]
+include = ["signoff/sukhothai.limits.toml", "signoff/power_$power.toml", "signoff/power_sources.toml"]
 name = "sukhothai-$power"
 design = "design.json"
 
@@ -91,12 +91,3 @@ scheme = "other"
 from = ["rst_core_n", "rst_link_n"]
 modes = ["shift", "capture"]
 reason = "test_mode bypasses the reset synchronizers, so the pins reach the registers directly and the tester times them against the scan clocks"
-
-# IR taps: six TopMetal2 points a rail, near x = W/6, W/2 and 5W/6 of the die on the south and north
-# edge straps, where the floorplan puts the block pins. The figures are those pins in the floorplan of
-# the 2914.56 x 1942.92 um die (flow/pdn.tcl prints them), and move with the outline until it is fixed.
-[power.sources]
-VDD = [["TopMetal2", 492.48, 32.34], ["TopMetal2", 1457.28, 32.34], ["TopMetal2", 2422.08, 32.34],
-       ["TopMetal2", 492.48, 1884.58], ["TopMetal2", 1457.28, 1884.58], ["TopMetal2", 2422.08, 1884.58]]
-VSS = [["TopMetal2", 492.48, 58.34], ["TopMetal2", 1457.28, 58.34], ["TopMetal2", 2422.08, 58.34],
-       ["TopMetal2", 492.48, 1910.58], ["TopMetal2", 1457.28, 1910.58], ["TopMetal2", 2422.08, 1910.58]]
