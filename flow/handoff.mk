@@ -23,9 +23,10 @@ $(VIEWS)/$(DESIGN_NAME)_%.lib: $(VIEWS)/$(DESIGN_NAME)_%.spef $(BUILD)/final.odb
 	DESIGN_DB=$(BUILD_DIR)/final.odb VIEWS_DIR=$(BUILD_DIR)/views VIEW_CORNER=$* \
 	  $(OPENROAD) -log $(BUILD)/logs/6_timing_view_$*.log flow/timing_view.tcl
 
-$(VIEWS)/%.sdc: constraints/%.sdc
-	mkdir -p $(VIEWS)
-	cp $< $@
+# mode SDCs with their port budgets resolved at the slow corner
+$(VIEWS)/%.sdc: constraints/%.sdc flow/mode_sdc.tcl $(VIEWS)/$(DESIGN_NAME)_slow.spef
+	DESIGN_DB=$(BUILD_DIR)/final.odb VIEWS_DIR=$(BUILD_DIR)/views VIEW_CORNER=slow MODE_SDC=$< OUT_SDC=$@ \
+	  $(OPENROAD) -log $(BUILD)/logs/6_sdc_$*.log flow/mode_sdc.tcl
 
 # The SRAM layouts of the kit hold empty edge, corner and tap cells of the bit array.
 SRAM_EMPTY_CELLS := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
