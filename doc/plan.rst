@@ -270,11 +270,11 @@ recomputed from the first placed design and fixed at RTL freeze.
 
    north: reg_*  clk_core rst_*        scan_* test_mode
    +--------+-----------+-----------+-----------+
-   | E0 E1  | R  slot1  |  middle   | R  slot3  |
-   | engine | P1 slot1  |  band     | P1 slot3  |
-   | xbar   | P0 slot1  |  slices   | P0 slot3  |
-   | usb    | P1 slot0  |           | P1 slot2  |
-   |        | P0 slot0  |           | P0 slot2  |
+   | E0 E1  | P1 slot1  |  middle   | P1 slot3  |
+   | engine | P0 slot1  |  band     | P0 slot3  |
+   | xbar   | P1 slot0  |  slices   | P1 slot2  |
+   | usb    | P0 slot0  |           | P0 slot2  |
+   |        | R  slot1  |           | R  slot3  |
    |        | R  slot0  |           | R  slot2  |
    +--------+-----------+-----------+-----------+
    | lane logic, slot 0 | slot 1 | slot 2 | slot 3 |
@@ -285,16 +285,18 @@ Two SRAM columns each hold two slots' P0, P1 and R in one stack of six macros,
 703 um wide: the west column at about x = 580 to 1283 um, the east one flush
 with the east core edge. Macros stay R0 or MX, so that horizontal Metal5 straps
 cross their vertical Metal4 supply pins. All SRAM signal pins sit on one long
-edge. An R macro ends the stack at each end: the lowest faces the south strip
-and the top one a band of at least 80 um under the north edge. The four between
-are the two slots' P0 and P1, and each slot's pair faces one shared channel of
-at least 80 um, because P0 and P1 share their port-B address, write data and
-enables. Backs meet with gaps of at least 20 um. Our first floorplan kept both
-R macros lowest and split each slot's pair over two channels; global routing
-then sent the shared nets straight over the macros between the channels, where
-no vertical layer is free, and overflowed by about 48,000 (run r006). A column is then
-1153 + 2 x 80 + 3 x 20 + 80 = 1453 um tall, which leaves a south strip of about
-330 um for the link logic of each slot under its own ports. The west band holds
+edge. The R macros are lowest, next to the lane logic that alone uses them: the
+lowest faces the south strip and the second a channel of its own under the
+back of the macro above. The four above them are the two slots' P0 and P1, and
+each slot's pair faces one shared channel of at least 80 um, because P0 and P1
+share their port-B address, write data and enables. Backs meet with gaps of at
+least 20 um. Our first floorplan split each slot's pair over two channels, and
+global routing sent the shared nets straight over the macros between them,
+where no vertical layer is free (about 48,000 overflow, run r006). A second one
+kept the pairs together but put one R on top, which sent that slot's R data
+down the whole column (run r007). A column, with the north band, is then
+1153 + 3 x 80 + 2 x 20 + 80 = 1513 um tall, which leaves a south strip of about
+400 um for the link logic of each slot under its own ports. The west band holds
 ``usb_port`` against the west edge, the engine, E0 and E1, ``reg_port`` near
 its north pins and the crossbar root.
 

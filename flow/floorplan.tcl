@@ -65,22 +65,21 @@ if {$::env(REMOVE_ABC_BUFFERS)} {
 # top of the core down:
 #
 #   level  macro     orient  pins face
-#   6      R  of b   MX      north band, 80 um
-#   5      P1 of b   R0      channel 2, shared with level 4
-#   4      P0 of b   MX      channel 2
-#   3      P1 of a   R0      channel 1, shared with level 2
-#   2      P0 of a   MX      channel 1
+#   6      P1 of b   R0      channel 3, shared with level 5
+#   5      P0 of b   MX      channel 3
+#   4      P1 of a   R0      channel 2, shared with level 3
+#   3      P0 of a   MX      channel 2
+#   2      R  of b   MX      channel 1, under the back of level 3
 #   1      R  of a   R0      south strip (lane logic)
 #
 # P0 and P1 of one slot share their port-B address, write data and enables, so
-# they face one channel. With the pairs split over two channels, those nets ran
-# over the macros between them and global routing overflowed there.
-#
-# An R0 macro over an MX one faces it across a channel of 80 um. An MX macro
-# over an R0 one stands back to back with it, 20 um apart. The stack is then
-# 80 + 4 x 219.77 + 2 x 136.97 + 2 x 80 + 3 x 20 = 1453 um tall, and the south
-# strip takes the rest of the core height. The west column holds slots 0 and 1
-# behind a west band as wide as E0/E1 plus a channel on each side
+# they face one channel. Both R macros sit lowest, next to the lane logic that
+# alone uses them. A macro whose pins face a neighbour, or that a neighbour's
+# pins face, keeps a channel of 80 um to it; two backs stand 20 um apart. The
+# stack is then 80 + 4 x 219.77 + 2 x 136.97 + 3 x 80 + 2 x 20 = 1513 um tall,
+# with the north band, and the south strip takes the rest of the core height.
+# The west column holds slots 0 and 1 behind a west band as wide as E0/E1 plus
+# a channel on each side
 # (416.64 + 2 x 80 um). The east column holds slots 2 and 3, flush with the east
 # core edge. R (702.83 um) sets the column width, and P0/P1 (685.49 um) align to
 # its east side.
@@ -120,35 +119,38 @@ set west_column [expr {$core_left + ceil(($e_width + 2 * $channel) / $site_width
 set east_column [expr {$core_right - $column_width}]
 
 set columns [list \
-  $west_column [list u_slot1/u_link u_slot1/u_buffer/u_p1 u_slot1/u_buffer/u_p0 \
-    u_slot0/u_buffer/u_p1 u_slot0/u_buffer/u_p0 u_slot0/u_link] \
-  $east_column [list u_slot3/u_link u_slot3/u_buffer/u_p1 u_slot3/u_buffer/u_p0 \
-    u_slot2/u_buffer/u_p1 u_slot2/u_buffer/u_p0 u_slot2/u_link]]
-set orients {MX R0 MX R0 MX R0}
+  $west_column [list u_slot1/u_buffer/u_p1 u_slot1/u_buffer/u_p0 u_slot0/u_buffer/u_p1 \
+    u_slot0/u_buffer/u_p0 u_slot1/u_link u_slot0/u_link] \
+  $east_column [list u_slot3/u_buffer/u_p1 u_slot3/u_buffer/u_p0 u_slot2/u_buffer/u_p1 \
+    u_slot2/u_buffer/u_p0 u_slot3/u_link u_slot2/u_link]]
+set orients {R0 MX R0 MX MX R0}
 set channels {}
 set back_gaps {}
 
 foreach {column_x stack} $columns {
   set top [expr {$core_top - $channel}]
   set above {}
-  foreach path $stack orient $orients level {6 5 4 3 2 1} {
+  foreach path $stack orient $orients below [concat [lrange $orients 1 end] R0] level {6 5 4 3 2 1} {
     set inst [find_macro $path/*]
     set width [expr {double([[$inst getMaster] getWidth]) / $dbu}]
     set height [expr {double([[$inst getMaster] getHeight]) / $dbu}]
     set x [expr {$column_x + $column_width - $width}]
     set y [expr {$core_bottom + floor(($top - $height - $core_bottom) / $row_height) * $row_height}]
     place_macro $inst $x $y $orient
+    # the gap under this macro
+    set facing [expr {$orient == "R0" || $below == "MX"}]
+    set next_top [expr {$y - ($facing ? $channel : $back_gap)}]
     puts [format "macro level %d %-22s %s at (%.2f, %.2f)" $level $path $orient $x $y]
     if {$above != ""} {
       set gap [list $column_x [expr {$y + $height}] [expr {$column_x + $column_width}] [lindex $above 0]]
-      if {[lindex $above 1] == "R0"} {
+      if {[lindex $above 1]} {
         lappend channels $gap
       } else {
         lappend back_gaps $gap
       }
     }
-    set above [list $y $orient]
-    set top [expr {$y - ($orient == "R0" ? $channel : $back_gap)}]
+    set above [list $y $facing]
+    set top $next_top
   }
 }
 set south_strip [expr {$y - $core_bottom}]

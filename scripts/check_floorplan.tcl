@@ -59,7 +59,7 @@ if {$utilization > $target + 0.01 || $utilization < $lowest} {
   fail [format "utilization %.1f%% outside %.1f to %.1f%%" [expr {100 * $utilization}] [expr {100 * $lowest}] [expr {100 * $target + 1}]]
 }
 
-# macros: two columns of six, R at both ends, R0 or MX, each channel between one slot's P0 and P1
+# macros: two columns of six, R lowest, R0 or MX, each channel faced from both sides between one slot's P0 and P1
 set columns [dict create]
 set engine {}
 set back_gaps {}
@@ -89,11 +89,11 @@ dict for {column stack} $columns {
   }
   set west_edge [expr {min($west_edge, [[[lindex $stack 0] getBBox] xMin])}]
   set names [lmap inst $stack {$inst getName}]
-  if {![string match */u_link/* [lindex $names 0]] || ![string match */u_link/* [lindex $names end]]} {
-    fail "column $column does not begin and end with R: [lindex $names 0], [lindex $names end]"
+  if {![string match */u_link/* [lindex $names 0]] || ![string match */u_link/* [lindex $names 1]]} {
+    fail "column $column does not start with R: [lrange $names 0 1]"
   }
-  if {[pins_face [lindex $stack 0] up] || ![pins_face [lindex $stack end] up]} {
-    fail "column $column: end macros do not face the south strip and the north band"
+  if {[pins_face [lindex $stack 0] up]} {
+    fail "column $column: the lowest macro does not face the south strip"
   }
   if {[um [expr {[$core yMax] - [[[lindex $stack end] getBBox] yMax]}]] < $::env(MACRO_CHANNEL)} {
     fail "column $column: north band under $::env(MACRO_CHANNEL) um"
@@ -113,6 +113,9 @@ dict for {column stack} $columns {
       lappend back_gaps $box
     } else {
       lappend channels $box
+      if {![pins_face $lower up] || [pins_face $upper up]} {
+        continue
+      }
       regexp {^u_slot(\d)/u_buffer/u_p(\d)} [$lower getName] -> lower_slot lower_buffer
       regexp {^u_slot(\d)/u_buffer/u_p(\d)} [$upper getName] -> upper_slot upper_buffer
       if {![info exists lower_slot] || ![info exists upper_slot] || $lower_slot != $upper_slot || $lower_buffer == $upper_buffer} {
