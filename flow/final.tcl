@@ -6,8 +6,8 @@ load_design $::env(BUILD_DIR)/5_route.odb
 set block [ord::get_db_block]
 
 # Parasitics from the routed wires, for every corner (the kit has one set of rules)
+define_process_corner -ext_model_index 0 X
 proc extract_routed {} {
-  define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
   write_spef $::env(BUILD_DIR)/6_final.spef
   foreach corner $::env(CORNERS) {
