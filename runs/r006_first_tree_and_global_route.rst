@@ -88,3 +88,27 @@ macros between the channels, where no vertical layer is free. The floorplan
 now puts each slot's P0 and P1 face to face across one channel, with the two
 R macros at the ends of each stack. The stage also dropped a macro extension
 of two global-routing cells, which narrowed every channel by about 14 um.
+
+r007: pairs in one channel, one R on top
+----------------------------------------
+
+Run r007 (commit bb7ec38, with the crossbar landing registers) faced each
+slot's P0 and P1 across one channel and put slot b's R at the top of its
+column. After the tree and repair the placement parasitics gave clk_core
+-0.103 ns (10 endpoints, all from ``usb_in_ready``), clk_link +2.343 ns, shift
+and capture met (worst +0.061 ns, ``scan_en`` in capture), and hold met at both
+corners with 427 hold buffers. Global routing, ten rounds::
+
+  Metal2          361734        170508           47.14%             1 /  2 / 692
+  Metal3          626338        288616           46.08%             6 /  1 / 1176
+  Metal4          883445        333737           37.78%             2 /  7 / 4388
+  Metal5         1012892        284845           28.12%             8 /  1 / 4471
+  Total          2884409       1077706           37.36%            17 / 11 / 10727
+
+The overflow fell to a fifth. What was left lay mostly around the lower
+channels and on two kinds of net: the crossbar root's wires by the west
+column, and slot 3's R read data, which ran from the top of the east column
+to the lane logic 1,400 um below. Since nothing lies east of that column, the
+wires had to leave it sideways first. The next floorplan puts both R macros
+lowest again, the upper one facing a channel of its own under the back of
+slot a's P0.

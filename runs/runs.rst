@@ -72,7 +72,29 @@ and routing exist. Area is standard-cell area after the stage, without the
      - --
      - 1,137,270, 50.9%
 
+   * - r006
+     - 480ab79
+     - clock tree, repair, global route
+     - 65,629 nets routed
+     - -0.361 / +1.967 (placement parasitics, after the tree)
+     - -1.354 (func)
+     - met, 78 hold buffers
+     - 55,004
+     - --
+     - 78 hold buffers, 1.1% of the area
+   * - r007
+     - bb7ec38
+     - clock tree, repair, global route
+     - --
+     - -0.103 / +2.343 (placement parasitics, after the tree)
+     - -0.911 (func)
+     - met, 427 hold buffers
+     - 10,727 (ten rounds)
+     - --
+     - --
+
 Records: ``r001_r003_size.rst`` (cell count and DESKEW_DEPTH),
 ``r002_first_placement.rst``, ``r004_placement_modes.rst``,
-``r005_test_modes_and_strip.rst``, ``bench_speed.rst`` for the testbench run
+``r005_test_modes_and_strip.rst``, ``r006_first_tree_and_global_route.rst``
+(r006 and r007), ``bench_speed.rst`` for the testbench run
 time and ``mutants.rst`` for the mutant check.
