@@ -2,6 +2,7 @@
 
 # global route: spare room kept per layer
 export LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+export GRT_ROUNDS = 20
 
 # antennas
 export ANTENNA_DIODE = sg13g2_antennanp

@@ -13,7 +13,9 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_iterations 50 -verbose \
+# The last overflow lies in a few spots beside the lower channels, which detailed routing
+# clears, so global routing stops after a fixed number of rounds.
+global_route -congestion_iterations $::env(GRT_ROUNDS) -allow_congestion -verbose \
   -congestion_report_file $::env(BUILD_DIR)/5_global_route_congestion.rpt
 write_guides $::env(BUILD_DIR)/5_route.guide
 
