@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it and
 were given only the requirements and the plan. They worked concrete cases
 through it and reported the faults they could show. A second review of the
-plan added R14 and R15. Each row names the test or run that covers it; runs are
+plan added R14 and R15, and R16 to R18 are faults that the project's own runs
+found in the layout. Each row names the test or run that covers it; runs are
 those of the testbench (``+test=NAME``) or of the flow.
 
 .. list-table::
@@ -134,3 +135,31 @@ those of the testbench (``+test=NAME``) or of the flow.
      - A response timer on every card command ends it as a failed stage
        (0Bh/4Bh/00h) and forces a restart, so a late response is ignored.
      - ``failed_stage``: a corrupted command and a corrupted response
+   * - R16
+     - Each slot's P0 and P1 stood back to back with their pins in two
+       channels. Their shared port-B address, write data and enables then
+       ran over the macros between the channels, where no vertical layer is
+       free, and global routing overflowed by about 48,000.
+     - serious
+     - Each slot's P0 and P1 face one channel. Both R macros sit lowest, the
+       upper one facing a channel of its own.
+     - runs r006 and r007 (global route); the floorplan check in CI
+   * - R17
+     - The crossbar root merged the four slices' upstream words with an OR
+       straight after the lockup latches of their hops, which leave the wire
+       half a core cycle; the configuration read-back from slot 2 missed
+       setup by 0.361 ns after the clock tree.
+     - serious
+     - Every upstream hop lands in a root register per slice, and the OR
+       follows one stage later.
+     - run r006 (clock tree); the testbench, all runs
+   * - R18
+     - With the merged words one stage later but the write credits and
+       releases not, a response reached the engine a cycle after the credits
+       that it used to precede, and the OUT path took a word beyond the 1,024
+       buffered for a slot after a failed stage.
+     - serious
+     - Every upstream signal takes the landing stage, so responses, credits
+       and releases keep their order. The OUT path still depends on that
+       order, which the specification does not state.
+     - ``failed_stage``
