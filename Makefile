@@ -44,7 +44,7 @@ REPORT_INPUTS := flow/load.tcl flow/flow.sdc flow/place_report.tcl
 TREES_INPUTS := flow/cts.mk flow/load.tcl flow/flow.sdc flow/clock_groups.tcl flow/cts.tcl
 BALANCE_INPUTS := flow/cts.mk flow/load.tcl constraints/shift.sdc flow/clock_groups.tcl flow/cts_balance.tcl
 CTS_INPUTS := flow/cts.mk flow/load.tcl flow/flow.sdc flow/cts_repair.tcl
-ROUTE_INPUTS := flow/route.mk flow/load.tcl flow/flow.sdc flow/route.tcl
+ROUTE_INPUTS := flow/route.mk flow/cts.mk flow/load.tcl flow/flow.sdc flow/route.tcl
 FINAL_INPUTS := flow/route.mk flow/cts.mk flow/load.tcl flow/flow.sdc flow/final.tcl
 
 $(BUILD)/%.digest: FORCE

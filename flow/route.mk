@@ -1,8 +1,10 @@
 # routing settings, read by flow/route.tcl
 
 # global route: spare room kept per layer
-export LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
-export GRT_ROUNDS = 20
+# The kit's usual 0.65 on Metal2 and 0.5 on Metal3 left 7,000 overflow beside the lower
+# channels after ten rounds, and 0.3 and 0.25 left 1,900.
+export LAYER_ADJUSTMENTS = Metal2 0.3 Metal3 0.25 Metal4 0.1 Metal5 0.1
+export GRT_ROUNDS = 10
 
 # antennas
 export ANTENNA_DIODE = sg13g2_antennanp
