@@ -151,6 +151,10 @@ check-cases: $(BUILD)/2_floorplan.odb $(BUILD)/3_place.odb
 	! BUILD_DIR=$(BUILD_DIR)/cases THREADS=4 scripts/shift_sim.sh $(BUILD_DIR)/cases/chains.odb $(BUILD_DIR)/scan_chains.txt
 	! DESIGN=$(CURDIR)/tests/cases/hold_share_heavy.v $(OPENROAD) scripts/hold_share.tcl
 	! scripts/ir_points.py tests/cases/ir_points_hot --die 2948.64 1965.6
+	DB=$(BUILD_DIR)/3_place.odb BAD_DB=$(BUILD_DIR)/cases/floorplan.odb $(OPENROAD) tests/cases/floorplan_faults.tcl
+	! DB=$(BUILD_DIR)/cases/floorplan.odb $(OPENROAD) scripts/check_floorplan.tcl
+	! DESIGN=$(CURDIR)/tests/cases/flop_share_unbalanced.v $(OPENROAD) scripts/flop_share.tcl
+	! DESIGN=$(CURDIR)/tests/cases/crossing_no_lockup.v $(OPENROAD) scripts/crossing_list.tcl
 	CASE_DIR=$(BUILD_DIR)/cases/gds_vias tests/cases/gds_tech_elsewhere.sh
 	! klayout -zz -rd in_def=$(BUILD_DIR)/cases/gds_vias/def/via.def -rd gds=$(BUILD_DIR)/cases/gds_vias/via.gds -r flow/gds_vias.py
 
