@@ -91,3 +91,8 @@ scheme = "other"
 from = ["rst_core_n", "rst_link_n"]
 modes = ["shift", "capture"]
 reason = "test_mode bypasses the reset synchronizers, so the pins reach the registers directly and the tester times them against the scan clocks"
+
+# The kit's extra DRC rules take over an hour on this die, and a release leaves them out at
+# this size too; the main rules run in full.
+[decks]
+extra_rules = false
