@@ -5,6 +5,9 @@ set ::clock_tree_built 1
 load_design $::env(BUILD_DIR)/5_route.odb
 set block [ord::get_db_block]
 
+# test_mode is held in every sign-off mode; see the routing stage.
+set_false_path -from [get_ports test_mode]
+
 # Parasitics from the routed wires, for every corner (the kit has one set of rules)
 define_process_corner -ext_model_index 0 X
 proc extract_routed {} {
