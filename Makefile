@@ -90,13 +90,15 @@ $(BUILD)/4_cts.odb: $(BUILD)/4_2_balanced.odb $(BUILD)/CTS.digest
 
 # global route, antennas, fill, detailed route
 route: $(BUILD)/5_route.odb
+# Detailed routing is most of the run time, so routing and the ECO get more threads, pinned too.
+ROUTE_THREADS ?= 14
 $(BUILD)/5_route.odb: $(BUILD)/4_cts.odb $(BUILD)/ROUTE.digest
-	$(OPENROAD) -log $(BUILD)/logs/5_route.log flow/route.tcl
+	$(subst -threads $(THREADS),-threads $(ROUTE_THREADS),$(OPENROAD)) -log $(BUILD)/logs/5_route.log flow/route.tcl
 
 # extracted timing and the metal ECO
 final: $(BUILD)/final.odb
 $(BUILD)/final.odb: $(BUILD)/5_route.odb $(BUILD)/FINAL.digest
-	$(OPENROAD) -log $(BUILD)/logs/6_final.log flow/final.tcl
+	$(subst -threads $(THREADS),-threads $(ROUTE_THREADS),$(OPENROAD)) -log $(BUILD)/logs/6_final.log flow/final.tcl
 
 # setup and hold in each mode, of the placed design or a later stage (STAGE=4_cts)
 STAGE ?= 3_place

@@ -41,6 +41,7 @@ if {$setup < 0 || $hold < 0 || $antennas} {
   remove_fillers
   global_route -start_incremental
   set_dont_use $::env(REPAIR_DONT_USE)
+  repair_design
   repair_timing -setup -setup_margin 0.0
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0.0
   detailed_placement

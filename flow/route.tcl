@@ -19,31 +19,10 @@ global_route -congestion_iterations $::env(GRT_ROUNDS) -allow_congestion -verbos
   -congestion_report_file $::env(BUILD_DIR)/5_global_route_congestion.rpt
 write_guides $::env(BUILD_DIR)/5_route.guide
 
-# repair on the routed wires
-# Nets that detour round the SRAM columns come out far longer than placement guessed, so
-# drivers sized then (a buf_1 on 0.87 pF of reset wire) are repaired again here.
-# test_mode is held in every sign-off mode, but the flow SDC gives it a tester budget, and
-# its paths through the reset bypass would take most of the repair time here.
-set_false_path -from [get_ports test_mode]
-estimate_parasitics -global_routing
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-set_dont_use $::env(REPAIR_DONT_USE)
-repair_design
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental
-estimate_parasitics -global_routing
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_tns -digits 3
-# Setup repair on these parasitics did not finish in 25 minutes, so setup is left to the
-# final ECO on extracted parasitics, and only hold is repaired here.
-repair_timing -hold -hold_margin $::env(HOLD_REPAIR_MARGIN) -setup_margin 0.0 \
-  -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental
+# Nets that detour round the SRAM columns come out far longer than placement guessed (a
+# buf_1 on 0.87 pF of reset wire). Repair on these parasitics is left to the final ECO on
+# extracted ones: here the incremental global route after repair_design had not finished
+# after 25 minutes.
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
