@@ -33,7 +33,7 @@ set antennas [check_antennas]
 # Setup and hold misses left after routing are repaired on the extracted parasitics. Only
 # the cells that repair adds, resizes or moves change, and only their nets are routed again.
 # Antenna diodes go in after that routing, and their nets are routed once more.
-if {$setup < 0 || $hold < 0 || $antennas} {
+if {$::env(FINAL_ECO) && ($setup < 0 || $hold < 0 || $antennas)} {
   set before [dict create]
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
