@@ -14,7 +14,7 @@ ifeq ($(PDK_ROOT),)
   $(error PDK_ROOT is not set)
 endif
 
-include flow/config.mk flow/cts.mk flow/route.mk
+include flow/config.mk flow/cts.mk flow/route.mk flow/final.mk
 
 export BUILD_DIR := $(abspath $(BUILD))
 export FLOW_DIR := $(abspath flow)
@@ -45,7 +45,7 @@ TREES_INPUTS := flow/cts.mk flow/load.tcl flow/flow.sdc flow/clock_groups.tcl fl
 BALANCE_INPUTS := flow/cts.mk flow/load.tcl constraints/shift.sdc flow/clock_groups.tcl flow/cts_balance.tcl
 CTS_INPUTS := flow/cts.mk flow/load.tcl flow/flow.sdc flow/cts_repair.tcl
 ROUTE_INPUTS := flow/route.mk flow/cts.mk flow/load.tcl flow/flow.sdc flow/route.tcl
-FINAL_INPUTS := flow/route.mk flow/cts.mk flow/load.tcl flow/flow.sdc flow/final.tcl
+FINAL_INPUTS := flow/final.mk flow/route.mk flow/cts.mk flow/load.tcl flow/flow.sdc flow/final.tcl
 
 $(BUILD)/%.digest: FORCE
 	@mkdir -p $(@D)

@@ -13,6 +13,5 @@ export ANTENNA_MARGIN = 30
 # fill, without decap cells
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
-# final ECO; FINAL_ECO=0 writes the routed database as it is
-export FINAL_ECO ?= 1
+# final ECO
 export ECO_HOLD_MARGIN = 0.03
