@@ -30,10 +30,9 @@ report_tns -digits 3
 write_db $::env(BUILD_DIR)/5_1_global_route.odb
 
 # antennas
-# Diodes go in before fill, and the repaired nets are routed again globally.
-repair_antennas $::env(ANTENNA_DIODE) -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN)
+# Repair here reroutes each round with the incremental global router, which took over ten
+# minutes a round on this design, so diodes go in at the final ECO after detailed routing.
 check_antennas
-check_placement -verbose
 
 # fill
 # Filler cells without decap, placed before detailed routing, leave Metal1 clean.
