@@ -8,7 +8,12 @@ PYTHON_EXE ?= python3
 
 .PHONY: views gds
 views: $(addprefix $(VIEWS)/$(DESIGN_NAME),.def .v _pg.v .lef $(foreach corner,$(CORNERS),_$(corner).spef _$(corner).lib)) \
-	$(patsubst constraints/%,$(VIEWS)/%,$(wildcard constraints/*.sdc))
+	$(patsubst constraints/%,$(VIEWS)/%,$(wildcard constraints/*.sdc)) $(VIEWS)/scan_chains.txt
+
+# chain and clock-group map, as stitched
+$(VIEWS)/scan_chains.txt: $(BUILD)/final.odb
+	mkdir -p $(VIEWS)
+	cp $(BUILD)/scan_chains.txt $@
 gds: $(BUILD)/final.gds
 
 # DEF, netlists, abstract and extracted parasitics
