@@ -3,6 +3,8 @@
 source $::env(FLOW_DIR)/load.tcl
 set ::clock_tree_built 1
 load_design $::env(BUILD_DIR)/5_route.odb
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set block [ord::get_db_block]
 
 # test_mode is held in every sign-off mode; see the routing stage.
@@ -68,12 +70,10 @@ if {$::env(FINAL_ECO) && ($setup < 0 || $hold < 0 || $antennas)} {
     }
   }
   global_route -end_incremental
-  detailed_route -bottom_routing_layer Metal1 -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-    -output_drc $::env(BUILD_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  detailed_route -output_drc $::env(BUILD_DIR)/6_eco_drc.rpt -droute_end_iter $::env(DRT_ROUNDS) -verbose 1
   if {[check_antennas]} {
     repair_antennas $::env(ANTENNA_DIODE) -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN)
-    detailed_route -bottom_routing_layer Metal1 -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-      -output_drc $::env(BUILD_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
+    detailed_route -output_drc $::env(BUILD_DIR)/6_eco_drc.rpt -droute_end_iter $::env(DRT_ROUNDS) -verbose 1
   }
   filler_placement $::env(FILL_CELLS)
   global_connect

@@ -42,7 +42,6 @@ check_power_grid -net VDD
 check_power_grid -net VSS
 
 # detailed route
-detailed_route -bottom_routing_layer Metal1 -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -output_drc $::env(BUILD_DIR)/5_route_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $::env(BUILD_DIR)/5_route_drc.rpt -droute_end_iter $::env(DRT_ROUNDS) -verbose 1
 check_antennas -report_file $::env(BUILD_DIR)/5_route_antenna.rpt
 write_db $::env(BUILD_DIR)/5_route.odb
