@@ -6,8 +6,9 @@
 export LAYER_ADJUSTMENTS = Metal2 0.3 Metal3 0.25 Metal4 0.1 Metal5 0.1
 export GRT_ROUNDS = 10
 
-# detailed route: rounds of search and repair
-export DRT_ROUNDS = 30
+# detailed route: rounds of search and repair; after ten the markers fell by only a few
+# per round (765 to 713 in three rounds of five minutes each)
+export DRT_ROUNDS = 10
 
 # antennas
 export ANTENNA_DIODE = sg13g2_antennanp
