@@ -160,9 +160,9 @@ check-cases: $(BUILD)/2_floorplan.odb $(BUILD)/3_place.odb
 	CASE_DIR=$(BUILD_DIR)/cases/gds_vias tests/cases/gds_tech_elsewhere.sh
 	! klayout -zz -rd in_def=$(BUILD_DIR)/cases/gds_vias/def/via.def -rd gds=$(BUILD_DIR)/cases/gds_vias/via.gds -r flow/gds_vias.py
 
-# README picture from the placement stage's image (needs ImageMagick, Debian package imagemagick)
-picture: $(BUILD)/3_place_timing.rpt
-	magick $(BUILD)/3_place.png -resize 800x doc/layout.png
+# README picture from the final stage's image (needs ImageMagick, Debian package imagemagick)
+picture: $(BUILD)/final.odb
+	magick $(BUILD)/final.png -resize 800x doc/layout.png
 
 # landing checks: function, then the flow through placement with the early sign-off
 SIGNOFF := signoff run signoff/sukhothai.toml -j $(THREADS)

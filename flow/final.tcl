@@ -84,3 +84,6 @@ if {$::env(FINAL_ECO) && ($setup < 0 || $hold < 0 || $antennas)} {
 check_antennas -report_file $::env(BUILD_DIR)/6_final_antenna.rpt
 report_tns -digits 3
 write_db $::env(BUILD_DIR)/final.odb
+save_image -resolution 2.0 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Layers/TopMetal1 false} -display_option {Layers/TopMetal2 false} \
+  $::env(BUILD_DIR)/final.png
