@@ -140,8 +140,10 @@ hold-share: $(FINAL) scripts/hold_share.tcl
 	DESIGN=$(abspath $(FINAL)) $(OPENROAD) scripts/hold_share.tcl
 
 # IR drop at the points farthest from the taps, after signoff -D power=func and -D power=shift
-ir-points: scripts/ir_points.py
-	scripts/ir_points.py build/signoff/sukhothai-func/ir build/signoff/sukhothai-shift/ir
+# The die comes from the floorplan log, since a sign-off run limited to power and ir has no die figures.
+ir-points: scripts/ir_points.py $(BUILD)/2_floorplan.odb
+	scripts/ir_points.py build/signoff/sukhothai-func/ir build/signoff/sukhothai-shift/ir \
+	  --die $$(sed -n 's/^outline: .* die \([0-9.]*\) x \([0-9.]*\) um$$/\1 \2/p' $(BUILD)/logs/2_floorplan.log)
 
 # every project check fails on its bad input under tests/cases
 check-cases: $(BUILD)/2_floorplan.odb $(BUILD)/3_place.odb

@@ -43,9 +43,17 @@ Detailed route
 
 Detailed routing on 14 threads, markers after each round::
 
-  41,779  13,935  12,143  1,343  949  878  ...
+  41,779  13,935  12,143  1,343  949  878  798  783  774  765  716
 
-@DRT@
+A first attempt with 30 rounds went on from 765 to 713 in three rounds of
+about five minutes each and was stopped, so the stage now ends after ten
+rounds. The 716 markers left (599 shorts, 111 metal spacing, 6 cut spacing)
+lie on Metal4 (640), Metal5 (65), Via4 (6) and Metal2 (5), all in the strip
+of the four R macros and the P0 just above them, and 635 of them name VDD or
+VSS as the other net. Their cause has not been traced yet; they are the first
+item of the next run. After routing,
+602 nets still broke the antenna rule (680 pins), since antenna repair moved
+to the ECO.
 
 Final and sign-off
 ------------------
