@@ -27,6 +27,9 @@ proc report_slack {label} {
   return [list $setup $hold]
 }
 
+# extract_parasitics drops the router's patches from the database, so every write of the
+# final database comes before an extraction. Without an ECO this copy is the final one.
+write_db $::env(BUILD_DIR)/final.odb
 extract_routed
 lassign [report_slack "routed"] setup hold
 set antennas [check_antennas]
@@ -77,13 +80,13 @@ if {$::env(FINAL_ECO) && ($setup < 0 || $hold < 0 || $antennas)} {
   }
   filler_placement $::env(FILL_CELLS)
   global_connect
+  write_db $::env(BUILD_DIR)/final.odb
   extract_routed
   report_slack "after ECO"
 }
 
 check_antennas -report_file $::env(BUILD_DIR)/6_final_antenna.rpt
 report_tns -digits 3
-write_db $::env(BUILD_DIR)/final.odb
 save_image -resolution 2.0 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {Layers/TopMetal1 false} -display_option {Layers/TopMetal2 false} \
   $::env(BUILD_DIR)/final.png
