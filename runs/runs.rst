@@ -93,8 +93,19 @@ and routing exist. Area is standard-cell area after the stage, without the
      - --
      - --
 
+   * - r008
+     - e16f7af
+     - routed, GDS, whole sign-off (no ECO)
+     - 65,278 placed
+     - -7.969 / met (signoff, slow); placed after the tree -0.060 / +2.100
+     - -510.7 (func setup, slow)
+     - -0.804 slow, -0.466 fast (func)
+     - 1,907 (ten rounds)
+     - 716 router markers; DRC 77; LVS 2 shorts
+     - 1,276,541, 52.7%
+
 Records: ``r001_r003_size.rst`` (cell count and DESKEW_DEPTH),
 ``r002_first_placement.rst``, ``r004_placement_modes.rst``,
 ``r005_test_modes_and_strip.rst``, ``r006_first_tree_and_global_route.rst``
-(r006 and r007), ``bench_speed.rst`` for the testbench run
+(r006 and r007), ``r008_first_routed_design.rst``, ``bench_speed.rst`` for the testbench run
 time and ``mutants.rst`` for the mutant check.
