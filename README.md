@@ -84,6 +84,9 @@ Open, each also in `signoff/pending` (run r008, `runs/r008_first_routed_design.r
 * Port skew on clk_core, clk_link, scan_clk1 and scan_clk3, and 931 ps of
   clock slew on one gated branch in slot 3.
 * `runs/signoff.csv` has no `--record` row yet.
+* `make signoff` has not yet run as one target from a clean checkout. For
+  r008 its steps ran one by one on the kept build, and the shift variant ran
+  only its power and ir checks.
 * The cell count is 56% above the estimate (`runs/r001_r003_size.rst`).
 * Survivor 96 of the mutant check, which no port or register shows
   (`runs/mutants.rst`).
