@@ -1,7 +1,7 @@
 # routing settings, read by flow/route.tcl
 
 # global route: spare room kept per layer
-# The kit's usual 0.65 on Metal2 and 0.5 on Metal3 left 7,000 overflow beside the lower
+# Adjustments of 0.65 on Metal2 and 0.5 on Metal3 left 7,000 overflow beside the lower
 # channels after ten rounds, and 0.3 and 0.25 left 1,900.
 export LAYER_ADJUSTMENTS = Metal2 0.3 Metal3 0.25 Metal4 0.1 Metal5 0.1
 export GRT_ROUNDS = 10

@@ -30,8 +30,8 @@ report_tns -digits 3
 write_db $::env(BUILD_DIR)/5_1_global_route.odb
 
 # antennas
-# Repair here reroutes each round with the incremental global router, which took over ten
-# minutes a round on this design, so diodes go in at the final ECO after detailed routing.
+# Repair here reroutes each round with the incremental global router, which stalled after
+# repair_design on this design, so diodes go in at the final ECO after detailed routing.
 check_antennas
 
 # fill

@@ -97,7 +97,7 @@ and routing exist. Area is standard-cell area after the stage, without the
      - e16f7af
      - routed, GDS, whole sign-off (no ECO)
      - 65,278 placed
-     - -7.969 / met (signoff, slow); placed after the tree -0.060 / +2.100
+     - func setup -7.969, all clocks (signoff, slow); after the tree -0.060 / +2.100 (placement parasitics)
      - -510.7 (func setup, slow)
      - -0.804 slow, -0.466 fast (func)
      - 1,907 (ten rounds)

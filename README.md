@@ -28,7 +28,7 @@ without the post-route repair and ECO. Every miss is in `signoff/pending`.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| clk_core setup, slow corner, routed | 8.000 ns | WNS -7.969 ns (196 endpoints) | r008, e16f7af |
+| func setup, slow corner, routed (clk_core 8.000 ns, clk_link 12.820 ns) | >= 0 | WNS -7.969 ns (196 endpoints, worst on clk_core) | r008, e16f7af |
 | clk_core setup, after the tree, placement parasitics | | WNS -0.060 ns (1 endpoint) | r008, e6804df |
 | Hold, func, slow / typical / fast | >= 0 | -0.804 / -0.579 / -0.466 ns | r008, e16f7af |
 | shift mode, slow corner | met | hold -0.731 ns, recovery -0.842 ns; setup met (+1.774 ns) | r008, e16f7af |
