@@ -163,3 +163,21 @@ those of the testbench (``+test=NAME``) or of the flow.
        and releases keep their order. The OUT path still depends on that
        order, which the specification does not state.
      - ``failed_stage``
+   * - R19
+     - Global placement filled the middle of each channel with logic of the
+       slot's buffer unit that has no pin there. Its wires to the rest of the
+       unit ran round the column: a ``nor2_1`` in the channel under P0 of
+       slot 0 drove 283 fF to a gate 314 um below, and routed setup missed by
+       7.97 ns.
+     - serious
+     - Each channel is a soft keep-out over its whole length, and a region
+       during global placement that admits only the ties and enable gates of
+       the SRAMs whose pins face it.
+     - run r008 (routed timing), run r009; the floorplan check in CI
+   * - R20
+     - The SRAMs block Metal4 only in strips. The detailed router ran signal
+       wires between the strips over the R macros and broke spacing to their
+       Metal4 supply pins (599 shorts, the DRC and both LVS shorts).
+     - serious
+     - A Metal4 routing obstruction covers every SRAM.
+     - run r008 (routing), run r009; the floorplan check in CI

@@ -296,7 +296,15 @@ where no vertical layer is free (about 48,000 overflow, run r006). A second one
 kept the pairs together but put one R on top, which sent that slot's R data
 down the whole column (run r007). A column, with the north band, is then
 1153 + 3 x 80 + 2 x 20 + 80 = 1513 um tall, which leaves a south strip of about
-400 um for the link logic of each slot under its own ports. The west band holds
+400 um for the link logic of each slot under its own ports.
+
+A channel carries only the wires of the SRAM pins that face it, with their ties
+and enable gates. Logic with no pin in a channel would have to reach the rest
+of its unit round the column, so each channel is a soft keep-out over its whole
+length, and global placement treats it as a region that admits only those
+cells (run r009). Repair may still put buffers there. The SRAMs block Metal4
+only in strips between their supply pins, so a Metal4 routing obstruction
+covers each SRAM and no signal crosses a column on Metal4. The west band holds
 ``usb_port`` against the west edge, the engine, E0 and E1, ``reg_port`` near
 its north pins and the crossbar root.
 

@@ -179,12 +179,22 @@ foreach box $back_gaps {
   blockage $box 0
 }
 
-# Soft keep-outs at the open ends of each channel leave room for the wires entering it.
+# A channel carries only the wires of the SRAM pins that face it. Logic placed there reaches
+# the rest of its unit round the column: in run r008 a nor2_1 in the channel under P0 of
+# slot 0 drove 283 fF to a gate 314 um below, past both R macros. Each channel is a soft
+# keep-out over its whole length, which global placement turns into a region of its own.
 foreach box $channels {
-  lassign $box x0 y0 x1 y1
-  blockage [list $x0 $y0 [expr {$x0 + $channel}] $y1] 1
-  if {$x1 < $core_right - 1} {
-    blockage [list [expr {$x1 - $channel}] $y0 $x1 $y1] 1
+  blockage $box 1
+}
+
+# Signal wires keep off Metal4 over the SRAMs. The macros block Metal4 only in strips, and
+# router wires between the strips broke spacing to the Metal4 supply pins (599 shorts in
+# run r008).
+set metal4 [[$block getTech] findLayer Metal4]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    odb::dbObstruction_create $block $metal4 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
   }
 }
 

@@ -46,10 +46,52 @@ for {set slot 0} {$slot < 4} {incr slot} {
     [expr {double($x0) / $dbu}] [expr {double($x1) / $dbu}] [expr {double($y0) / $dbu}] [expr {double($y1) / $dbu}]]
 }
 
+# channel regions
+# A channel holds the ties and enable gates of the SRAMs whose pins face it. As a region,
+# it keeps every other cell out during global placement.
+set channel_groups {}
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    continue
+  }
+  set box [$blockage getBBox]
+  set members {}
+  foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} {
+      continue
+    }
+    set edge [expr {[$macro getOrient] == "MX" ? [[$macro getBBox] yMax] : [[$macro getBBox] yMin]}]
+    if {$edge != [$box yMin] && $edge != [$box yMax]} {
+      continue
+    }
+    if {[[$macro getBBox] xMax] <= [$box xMin] || [[$macro getBBox] xMin] >= [$box xMax]} {
+      continue
+    }
+    set wrapper [file dirname [$macro getName]]
+    foreach inst [$block getInsts] {
+      if {[string match $wrapper/* [$inst getName]] && ![[$inst getMaster] isBlock]} {
+        lappend members $inst
+      }
+    }
+  }
+  if {[llength $members] == 0} {
+    error "channel at y = [expr {double([$box yMin]) / $dbu}] um faces no SRAM pins"
+  }
+  set name channel[llength $channel_groups]
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  lappend channel_groups $group
+  puts [format "%s: %d cells, y %.1f to %.1f um" $name [llength $members] \
+    [expr {double([$box yMin]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+}
+
 # keep-outs lifted
 # The placer subtracts every blockage in the core from each region's free area, which
-# leaves a link region room for a quarter of its cells (GPL-0301). The blockages come back
-# hard for legalization, which clears them, and the channel mouths turn soft again after it.
+# leaves a link region room for a quarter of its cells (GPL-0301).
 set keepouts {}
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
@@ -62,15 +104,16 @@ foreach blockage [$block getBlockages] {
 global_placement -density $::env(PLACE_DENSITY)
 
 # keep-outs back, regions removed
-set soft_keepouts {}
+# The channels stay soft, so that legalization leaves their ties in place and repair may
+# still buffer there.
 foreach keepout $keepouts {
   lassign $keepout x0 y0 x1 y1 soft
   set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
   if {$soft} {
-    lappend soft_keepouts $blockage
+    $blockage setSoft
   }
 }
-foreach group $link_groups {
+foreach group [concat $link_groups $channel_groups] {
   set region [$group getRegion]
   odb::dbGroup_destroy $group
   odb::dbRegion_destroy $region
@@ -116,9 +159,6 @@ repair_timing -setup -setup_margin $::env(SETUP_REPAIR_MARGIN)
 detailed_placement
 optimize_mirroring
 check_placement -verbose
-foreach blockage $soft_keepouts {
-  $blockage setSoft
-}
 
 # supplies of the new cells, and no endpoint left unconstrained
 global_connect

@@ -146,18 +146,37 @@ foreach gap $back_gaps {
   }
 }
 
-# keep-outs: a soft blockage at the west mouth of every channel
+# keep-outs: a soft blockage over the whole of every channel
 foreach channel $channels {
   lassign $channel x0 y0 x1 y1
   set covered 0
   foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
-    if {[$blockage isSoft] && [$box xMin] <= $x0 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+    if {[$blockage isSoft] && [$box xMin] <= $x0 && [$box xMax] >= $x1 && [$box yMin] <= $y0 && [$box yMax] >= $y1} {
       set covered 1
     }
   }
   if {!$covered} {
-    fail [format "channel at y = %.2f um has no soft keep-out at its mouth" [um $y0]]
+    fail [format "channel at y = %.2f um is not covered by a soft keep-out" [um $y0]]
+  }
+}
+
+# no signal wire on Metal4 over an SRAM
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set macro [$inst getBBox]
+  set covered 0
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] == "Metal4" && [$box xMin] <= [$macro xMin] && [$box xMax] >= [$macro xMax] \
+        && [$box yMin] <= [$macro yMin] && [$box yMax] >= [$macro yMax]} {
+      set covered 1
+    }
+  }
+  if {!$covered} {
+    fail "[$inst getName] has no Metal4 routing obstruction"
   }
 }
 
@@ -211,7 +230,8 @@ for {set slot 1} {$slot < 4} {incr slot} {
   }
 }
 
-# link logic in the south strip, under its own UHS-II pins
+# link logic in the south strip, under its own UHS-II pins, apart from the ties of R, which
+# sit by its pins
 set strip_top [$core yMax]
 dict for {column stack} $columns {
   foreach inst $stack {
@@ -222,7 +242,8 @@ set under [dict create 0 0 1 0 2 0 3 0]
 set link_cells [dict create 0 0 1 0 2 0 3 0]
 set reach [expr {20 * $dbu}]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || ![regexp {^u_slot(\d)/u_link/} [$inst getName] -> slot]} {
+  if {[[$inst getMaster] isBlock] || ![regexp {^u_slot(\d)/u_link/} [$inst getName] -> slot]
+      || [string match */u_r/* [$inst getName]]} {
     continue
   }
   dict incr link_cells $slot

@@ -1,4 +1,5 @@
-# placed design DB with a payload SRAM turned R90, a USB port moved north and a link flop in a core chain, as BAD_DB
+# placed design DB with a payload SRAM turned R90, a USB port moved north, a link flop in a core chain,
+# a channel keep-out cut to its mouth and an SRAM open on Metal4, as BAD_DB
 
 read_db $::env(DB)
 set block [ord::get_db_block]
@@ -31,5 +32,15 @@ foreach inst [$block getInsts] {
   }
 }
 [$core_flop findITerm SCD] connect [[$link_flop findITerm Q] getNet]
+
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    set box [$blockage getBBox]
+    odb::dbBlockage_create $block [$box xMin] [$box yMin] [expr {[$box xMin] + 80000}] [$box yMax]
+    odb::dbBlockage_destroy $blockage
+    break
+  }
+}
+odb::dbObstruction_destroy [lindex [$block getObstructions] 0]
 
 write_db $::env(BAD_DB)
