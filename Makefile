@@ -28,7 +28,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flo
 	WORK_HOME=$(BUILD_DIR)/orfs FLOW_VARIANT=base
 ORFS_NETLIST := $(BUILD_DIR)/orfs/results/$(PLATFORM)/$(DESIGN_NAME)/base/1_2_yosys.v
 
-.PHONY: synth floorplan place cts route final signoff check-final sources place-modes ci-flow check model ci four-state tm2-spacing shift-sim hold-share ir-points check-cases picture
+.PHONY: synth floorplan place cts groute route final signoff check-final sources place-modes ci-flow check model ci four-state tm2-spacing shift-sim hold-share ir-points check-cases picture
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 place: $(BUILD)/3_place_timing.rpt
@@ -44,7 +44,9 @@ REPORT_INPUTS := flow/load.tcl flow/flow.sdc flow/place_report.tcl
 TREES_INPUTS := flow/cts.mk flow/load.tcl flow/flow.sdc flow/clock_groups.tcl flow/cts.tcl
 BALANCE_INPUTS := flow/cts.mk flow/load.tcl constraints/shift.sdc flow/clock_groups.tcl flow/cts_balance.tcl
 CTS_INPUTS := flow/cts.mk flow/load.tcl flow/flow.sdc flow/cts_repair.tcl
-ROUTE_INPUTS := flow/route.mk flow/cts.mk flow/load.tcl flow/flow.sdc flow/route.tcl
+GROUTE_INPUTS := flow/route.mk flow/cts.mk flow/load.tcl flow/flow.sdc flow/route_global.tcl
+ROUTE_INPUTS := flow/route.mk flow/load.tcl flow/flow.sdc flow/route_detail.tcl
+EXTRACT_INPUTS := flow/load.tcl flow/flow.sdc flow/extract.tcl
 FINAL_INPUTS := flow/final.mk flow/route.mk flow/cts.mk flow/load.tcl flow/flow.sdc flow/final.tcl
 
 $(BUILD)/%.digest: FORCE
@@ -88,17 +90,30 @@ cts: $(BUILD)/4_cts.odb
 $(BUILD)/4_cts.odb: $(BUILD)/4_2_balanced.odb $(BUILD)/CTS.digest
 	$(OPENROAD) -log $(BUILD)/logs/4_cts.log flow/cts_repair.tcl
 
-# global route, antennas, fill, detailed route
+# global route and repair on its parasitics
+groute: $(BUILD)/5_1_global_route.odb
+$(BUILD)/5_1_global_route.odb: $(BUILD)/4_cts.odb $(BUILD)/GROUTE.digest
+	$(OPENROAD) -log $(BUILD)/logs/5_1_global_route.log flow/route_global.tcl
+
+# global route again, antennas, fill, detailed route
 route: $(BUILD)/5_route.odb
 # Detailed routing is most of the run time, so routing and the ECO get more threads, pinned too.
 ROUTE_THREADS ?= 14
-$(BUILD)/5_route.odb: $(BUILD)/4_cts.odb $(BUILD)/ROUTE.digest
-	$(subst -threads $(THREADS),-threads $(ROUTE_THREADS),$(OPENROAD)) -log $(BUILD)/logs/5_route.log flow/route.tcl
+$(BUILD)/5_route.odb: $(BUILD)/5_1_global_route.odb $(BUILD)/ROUTE.digest
+	$(subst -threads $(THREADS),-threads $(ROUTE_THREADS),$(OPENROAD)) -log $(BUILD)/logs/5_route.log flow/route_detail.tcl
 
-# extracted timing and the metal ECO
-final: $(BUILD)/final.odb
-$(BUILD)/final.odb: $(BUILD)/5_route.odb $(BUILD)/FINAL.digest
+# extracted timing of the routed design
+$(BUILD)/5_route.spef: $(BUILD)/5_route.odb $(BUILD)/EXTRACT.digest
+	DESIGN_DB=$(BUILD_DIR)/5_route.odb SPEF=$(abspath $@) \
+	  $(OPENROAD) -log $(BUILD)/logs/5_extract.log flow/extract.tcl
+
+# the metal ECO, then the final design's extracted timing and picture
+final: $(BUILD)/final.odb $(BUILD)/final.png
+$(BUILD)/final.odb: $(BUILD)/5_route.odb $(BUILD)/5_route.spef $(BUILD)/FINAL.digest
 	$(subst -threads $(THREADS),-threads $(ROUTE_THREADS),$(OPENROAD)) -log $(BUILD)/logs/6_final.log flow/final.tcl
+$(BUILD)/final.png: $(BUILD)/final.odb $(BUILD)/EXTRACT.digest
+	DESIGN_DB=$(BUILD_DIR)/final.odb SPEF=$(BUILD_DIR)/6_final.spef IMAGE=$(abspath $@) \
+	  $(OPENROAD) -log $(BUILD)/logs/6_extract.log flow/extract.tcl
 
 # setup and hold in each mode, of the placed design or a later stage (STAGE=4_cts)
 STAGE ?= 3_place
@@ -163,7 +178,7 @@ check-cases: $(BUILD)/2_floorplan.odb $(BUILD)/3_place.odb
 	! klayout -zz -rd in_def=$(BUILD_DIR)/cases/gds_vias/def/via.def -rd gds=$(BUILD_DIR)/cases/gds_vias/via.gds -r flow/gds_vias.py
 
 # README picture from the final stage's image (needs ImageMagick, Debian package imagemagick)
-picture: $(BUILD)/final.odb
+picture: $(BUILD)/final.png
 	magick $(BUILD)/final.png -resize 800x doc/layout.png
 
 # landing checks: function, then the flow through placement with the early sign-off
@@ -176,7 +191,7 @@ ci:
 	$(MAKE) check four-state tm2-spacing
 
 # sign-off of the final design with both power workloads, then the project checks on it
-signoff: $(BUILD)/final.odb $(BUILD)/final.gds views
+signoff: $(BUILD)/final.odb $(BUILD)/final.png $(BUILD)/final.gds views
 	$(SIGNOFF) -D power=func > $(BUILD)/logs/signoff_func.log 2>&1 & \
 	$(SIGNOFF) -D power=shift > $(BUILD)/logs/signoff_shift.log 2>&1 & \
 	wait -n; first=$$?; wait -n; second=$$?; \

@@ -2,3 +2,8 @@
 
 # FINAL_ECO=0 writes the routed database as it is, without the metal ECO
 export FINAL_ECO ?= 1
+
+# A hold miss that repair leaves gets a delay cell if its setup slack is at least
+# ECO_DELAY_SETUP ns, which covers the cell at the slow corner.
+export ECO_DELAY_CELL = sg13g2_dlygate4sd1_1
+export ECO_DELAY_SETUP = 1.0

@@ -7,31 +7,16 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set block [ord::get_db_block]
 
-# test_mode is held in every sign-off mode; see the routing stage.
+# test_mode is held in every sign-off mode, so repair leaves its paths alone.
 set_false_path -from [get_ports test_mode]
 
-# Parasitics from the routed wires, for every corner (the kit has one set of rules)
-define_process_corner -ext_model_index 0 X
-proc extract_routed {} {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
-  write_spef $::env(BUILD_DIR)/6_final.spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(BUILD_DIR)/6_final.spef
-  }
+# parasitics of the routed design, from its own extraction session
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(BUILD_DIR)/5_route.spef
 }
-
-proc report_slack {label} {
-  set setup [sta::worst_slack -max]
-  set hold [sta::worst_slack -min]
-  puts [format "%s: worst setup %.3f ns, worst hold %.3f ns" $label $setup $hold]
-  return [list $setup $hold]
-}
-
-# extract_parasitics drops the router's patches from the database, so every write of the
-# final database comes before an extraction. Without an ECO this copy is the final one.
-write_db $::env(BUILD_DIR)/final.odb
-extract_routed
-lassign [report_slack "routed"] setup hold
+set setup [sta::worst_slack -max]
+set hold [sta::worst_slack -min]
+puts [format "routed: worst setup %.3f ns, worst hold %.3f ns" $setup $hold]
 set antennas [check_antennas]
 
 # ECO
@@ -49,6 +34,16 @@ if {$::env(FINAL_ECO) && ($setup < 0 || $hold < 0 || $antennas)} {
   repair_design
   repair_timing -setup -setup_margin 0.0
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0.0
+
+  # Hold repair can leave a few endpoints (RSZ-0064). Each gets a delay cell of its own,
+  # where its setup slack allows.
+  foreach path [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 1000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin is_port] || [get_property $pin slack_max] < $::env(ECO_DELAY_SETUP)} {
+      continue
+    }
+    insert_buffer -buffer_cell $::env(ECO_DELAY_CELL) -net [get_nets -of_objects $pin] -load_pins $pin
+  }
   detailed_placement
 
   set touched [dict create]
@@ -80,13 +75,5 @@ if {$::env(FINAL_ECO) && ($setup < 0 || $hold < 0 || $antennas)} {
   }
   filler_placement $::env(FILL_CELLS)
   global_connect
-  write_db $::env(BUILD_DIR)/final.odb
-  extract_routed
-  report_slack "after ECO"
 }
-
-check_antennas -report_file $::env(BUILD_DIR)/6_final_antenna.rpt
-report_tns -digits 3
-save_image -resolution 2.0 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  -display_option {Layers/TopMetal1 false} -display_option {Layers/TopMetal2 false} \
-  $::env(BUILD_DIR)/final.png
+write_db $::env(BUILD_DIR)/final.odb

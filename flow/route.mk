@@ -1,4 +1,4 @@
-# routing settings, read by flow/route.tcl
+# routing settings, read by flow/route_global.tcl and flow/route_detail.tcl
 
 # global route: spare room kept per layer
 # Adjustments of 0.65 on Metal2 and 0.5 on Metal3 left 7,000 overflow beside the lower
@@ -10,9 +10,13 @@ export GRT_ROUNDS = 10
 # per round (765 to 713 in three rounds of five minutes each)
 export DRT_ROUNDS = 10
 
+# repair on global-route parasitics
+export ROUTE_HOLD_MARGIN = 0.05
+
 # antennas
 export ANTENNA_DIODE = sg13g2_antennanp
 export ANTENNA_MARGIN = 30
+export ANTENNA_ROUNDS = 3
 
 # fill, without decap cells
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
