@@ -42,7 +42,7 @@ FLOORPLAN_INPUTS := flow/load.tcl flow/flow.sdc flow/floorplan.tcl flow/scan_rep
 PLACE_INPUTS := flow/load.tcl flow/flow.sdc flow/place.tcl flow/scan_stitch.tcl flow/clock_groups.tcl
 REPORT_INPUTS := flow/load.tcl flow/flow.sdc flow/place_report.tcl
 TREES_INPUTS := flow/cts.mk flow/load.tcl flow/flow.sdc flow/clock_groups.tcl flow/cts.tcl
-BALANCE_INPUTS := flow/cts.mk flow/load.tcl constraints/shift.sdc flow/clock_groups.tcl flow/cts_balance.tcl
+BALANCE_INPUTS := flow/cts.mk flow/load.tcl flow/flow.sdc flow/clock_groups.tcl flow/cts_balance.tcl
 CTS_INPUTS := flow/cts.mk flow/load.tcl flow/flow.sdc flow/cts_repair.tcl
 GROUTE_INPUTS := flow/route.mk flow/cts.mk flow/load.tcl flow/flow.sdc flow/route_global.tcl
 ROUTE_INPUTS := flow/route.mk flow/load.tcl flow/flow.sdc flow/route_detail.tcl
@@ -107,10 +107,17 @@ $(BUILD)/5_route.spef: $(BUILD)/5_route.odb $(BUILD)/EXTRACT.digest
 	DESIGN_DB=$(BUILD_DIR)/5_route.odb SPEF=$(abspath $@) \
 	  $(OPENROAD) -log $(BUILD)/logs/5_extract.log flow/extract.tcl
 
-# the metal ECO, then the final design's extracted timing and picture
+# the metal ECO in two rounds, each on the extraction of the database before it
 final: $(BUILD)/final.odb $(BUILD)/final.png
-$(BUILD)/final.odb: $(BUILD)/5_route.odb $(BUILD)/5_route.spef $(BUILD)/FINAL.digest
-	$(subst -threads $(THREADS),-threads $(ROUTE_THREADS),$(OPENROAD)) -log $(BUILD)/logs/6_final.log flow/final.tcl
+$(BUILD)/6_1_eco.odb: $(BUILD)/5_route.odb $(BUILD)/5_route.spef $(BUILD)/FINAL.digest
+	ECO_IN=5_route ECO_OUT=6_1_eco \
+	  $(subst -threads $(THREADS),-threads $(ROUTE_THREADS),$(OPENROAD)) -log $(BUILD)/logs/6_1_eco.log flow/final.tcl
+$(BUILD)/6_1_eco.spef: $(BUILD)/6_1_eco.odb $(BUILD)/EXTRACT.digest
+	DESIGN_DB=$(BUILD_DIR)/6_1_eco.odb SPEF=$(abspath $@) \
+	  $(OPENROAD) -log $(BUILD)/logs/6_1_extract.log flow/extract.tcl
+$(BUILD)/final.odb: $(BUILD)/6_1_eco.odb $(BUILD)/6_1_eco.spef $(BUILD)/FINAL.digest
+	ECO_IN=6_1_eco ECO_OUT=final \
+	  $(subst -threads $(THREADS),-threads $(ROUTE_THREADS),$(OPENROAD)) -log $(BUILD)/logs/6_2_eco.log flow/final.tcl
 $(BUILD)/final.png: $(BUILD)/final.odb $(BUILD)/EXTRACT.digest
 	DESIGN_DB=$(BUILD_DIR)/final.odb SPEF=$(BUILD_DIR)/6_final.spef IMAGE=$(abspath $@) \
 	  $(OPENROAD) -log $(BUILD)/logs/6_extract.log flow/extract.tcl
@@ -192,8 +199,8 @@ ci:
 
 # sign-off of the final design with both power workloads, then the project checks on it
 signoff: $(BUILD)/final.odb $(BUILD)/final.png $(BUILD)/final.gds views
-	$(SIGNOFF) -D power=func > $(BUILD)/logs/signoff_func.log 2>&1 & \
-	$(SIGNOFF) -D power=shift > $(BUILD)/logs/signoff_shift.log 2>&1 & \
+	$(SIGNOFF) --record -D power=func > $(BUILD)/logs/signoff_func.log 2>&1 & \
+	$(SIGNOFF) --record -D power=shift > $(BUILD)/logs/signoff_shift.log 2>&1 & \
 	wait -n; first=$$?; wait -n; second=$$?; \
 	tail -3 $(BUILD)/logs/signoff_func.log $(BUILD)/logs/signoff_shift.log; \
 	$(MAKE) check-final ir-points; \

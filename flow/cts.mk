@@ -7,8 +7,8 @@ export CTS_BUF_DISTANCE = 300
 export CTS_BUF_LIST = sg13g2_buf_8 sg13g2_buf_4
 export CTS_ROOT_BUF = sg13g2_buf_16
 
-# link trees delayed to the core trees under the shift clocks
-export BALANCE_SDC = $(ROOT)/constraints/shift.sdc
+# group trees delayed to each other, link to core under the scan clocks and group to group
+# under the functional ones
 export BALANCE_BUF = sg13g2_buf_8
 export BALANCE_MAX_STAGES = 16
 

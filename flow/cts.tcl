@@ -25,6 +25,52 @@ proc clock_leaves {net} {
   return $leaves
 }
 
+# SRAM columns
+# Vertical wires cannot cross a stack of SRAMs, so a clock cell inside a column reaches its
+# loads round the column. Placement parasitics assume a straight wire, and in run r009 the
+# clk_core trees of the four groups, balanced on those, arrived 0.85 ns apart after routing.
+# Each stack of macros that overlap in x is one column.
+proc column_boxes {} {
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set merged [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set others {}
+    foreach column $boxes {
+      lassign $column x0 y0 x1 y1
+      if {$x1 > [lindex $merged 0] && $x0 < [lindex $merged 2]} {
+        set merged [list [expr {min($x0, [lindex $merged 0])}] [expr {min($y0, [lindex $merged 1])}] \
+          [expr {max($x1, [lindex $merged 2])}] [expr {max($y1, [lindex $merged 3])}]]
+      } else {
+        lappend others $column
+      }
+    }
+    set boxes [concat $others [list $merged]]
+  }
+  return $boxes
+}
+
+# x of a cell of width w at x, moved beside the column that it lies in
+proc beside_columns {x y width} {
+  set core [[ord::get_db_block] getCoreArea]
+  foreach column $::columns {
+    lassign $column x0 y0 x1 y1
+    if {$x + $width <= $x0 || $x >= $x1 || $y < $y0 || $y >= $y1} {
+      continue
+    }
+    set west [expr {$x0 - $width}]
+    if {$x1 >= [$core xMax] || ($west >= [$core xMin] && $x - $west < $x1 - $x)} {
+      return $west
+    }
+    return $x1
+  }
+  return $x
+}
+set columns [column_boxes]
+
 # clock muxes at the centre of their loads
 # Synthesis leaves the eight muxes by the north pins, so each slot's link clock would climb the
 # whole die from clk_link and come back down to the south strip. Each mux goes to the mean
@@ -54,6 +100,7 @@ foreach mux $muxes {
   }
   set x [expr {int($x / [llength $leaves])}]
   set y [expr {int($y / [llength $leaves])}]
+  set x [beside_columns $x $y [[$mux getMaster] getWidth]]
   $mux setLocation $x $y
   puts [format "%s: %d loads, placed at %.1f %.1f um" [$mux getName] [llength $leaves] \
     [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
@@ -148,6 +195,22 @@ foreach entry $sram_clocks {
     [$best getName] [expr {double($best_distance) / $dbu}]]
   incr index
 }
+
+# Tree cells that the builder put in a channel move beside the column.
+set moved 0
+foreach inst [$block getInsts] {
+  if {![regexp {^(clkbuf_|delaybuf_|clkload)} [lindex [split [$inst getName] /] end]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set beside [beside_columns $x $y [[$inst getMaster] getWidth]]
+  if {$beside != $x} {
+    $inst setLocation $beside $y
+    incr moved
+  }
+}
+puts "clock cells moved out of the columns: $moved"
+
 detailed_placement
 global_connect
 write_db $::env(BUILD_DIR)/4_1_trees.odb

@@ -1,21 +1,22 @@
-# link trees delayed to their group's core tree under the shift clocks
+# group clock trees balanced against each other
 
 # In test modes scan_clk<k> reaches both muxes of group k, and the link tree is shorter than
 # the core tree, which spans the slot's SRAM column and its hub modules. Every path from a
 # link register to a core register of the group would then need a hold fix of the
-# difference. Buffers after each link mux close the gap. In functional mode clk_link is
-# asynchronous to clk_core and its port budgets follow the mean arrival, so the extra
-# latency costs nothing there.
+# difference. Buffers after each link mux close the gap. In functional mode each functional
+# clock then reaches its four group trees at different times, which the port registers'
+# skew limit does not allow. Buffers ahead of the earlier groups' muxes close that gap,
+# where the scan clocks do not pass.
 
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/clock_groups.tcl
 set ::clock_tree_built 1
-load_design $::env(BUILD_DIR)/4_1_trees.odb $::env(BALANCE_SDC)
+load_design $::env(BUILD_DIR)/4_1_trees.odb
 set block [ord::get_db_block]
 set buffer_master [[ord::get_db] findMaster $::env(BALANCE_BUF)]
 estimate_parasitics -placement
 
-# mean clock arrival of a group's registers of one kind, less the shift clock's offset
+# mean clock arrival of a group's registers of one kind
 proc mean_arrival {group domain} {
   set sum 0.0
   set count 0
@@ -31,12 +32,33 @@ proc mean_arrival {group domain} {
     set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
     incr count
   }
-  return [expr {$sum / $count - 2.5 * $group}]
+  return [expr {$sum / $count}]
 }
 
+# one buffer in front of an input pin, or behind an output pin, at the pin's cell
+proc add_buffer {iterm name} {
+  lassign [[$iterm getInst] getLocation] x y
+  set buffer [odb::dbInst_create $::block $::buffer_master $name]
+  set net [odb::dbNet_create $::block clknet_$name]
+  $net setSigType CLOCK
+  set old [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $net
+  if {[[$iterm getMTerm] getIoType] == "OUTPUT"} {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $old
+  } else {
+    [$buffer findITerm A] connect $old
+    [$buffer findITerm X] connect $net
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
+# link against core of each group, under the scan clocks
+set_case_analysis 1 [get_ports test_mode]
 for {set group 0} {$group < 4} {incr group} {
   set mux [$block findInst u_cmux_link$group/u_cell]
-  lassign [$mux getLocation] x y
   set core [mean_arrival $group core]
   set link [mean_arrival $group link]
   set start $link
@@ -47,24 +69,47 @@ for {set group 0} {$group < 4} {incr group} {
     if {$link + $step / 2 > $core} {
       break
     }
-    set output [$mux findITerm X]
-    set tree_net [$output getNet]
-    set buffer [odb::dbInst_create $block $buffer_master clkbuf_balance_${group}_$stages]
-    set net [odb::dbNet_create $block clknet_balance_${group}_$stages]
-    $net setSigType CLOCK
-    $output disconnect
-    $output connect $net
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $tree_net
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
+    add_buffer [$mux findITerm X] clkbuf_balance_${group}_$stages
     incr stages
     estimate_parasitics -placement
     set link [mean_arrival $group link]
   }
-  puts [format "group %d: core %.3f ns, link %.3f ns before, %.3f ns after %d buffers" \
+  puts [format "shift, group %d: core %.3f ns, link %.3f ns before, %.3f ns after %d buffers" \
     $group $core $start $link $stages]
 }
+unset_case_analysis [get_ports test_mode]
+
+# the four groups of each functional clock, in functional mode
+# One buffer goes ahead of every group that is more than half a stage early, until none is.
+set_case_analysis 0 [get_ports test_mode]
+foreach domain {core link} {
+  set stages [dict create 0 0 1 0 2 0 3 0]
+  # one buffer stage at the slow corner (0.080 to 0.088 ns in run r009)
+  set step 0.085
+  while 1 {
+    set means [lmap group {0 1 2 3} {mean_arrival $group $domain}]
+    set latest [tcl::mathfunc::max {*}$means]
+    set early {}
+    foreach group {0 1 2 3} mean $means {
+      if {$latest - $mean > $step / 2 && [dict get $stages $group] < $::env(BALANCE_MAX_STAGES)} {
+        lappend early $group
+      }
+    }
+    if {[llength $early] == 0} {
+      break
+    }
+    foreach group $early {
+      add_buffer [[$block findInst u_cmux_${domain}$group/u_cell] findITerm A0] \
+        clkbuf_func_${domain}${group}_[dict get $stages $group]
+      dict incr stages $group
+    }
+    estimate_parasitics -placement
+  }
+  puts [format "func, %s: group means %s ns, buffers %s" $domain [lmap mean $means {format %.3f $mean}] \
+    [dict values $stages]]
+}
+unset_case_analysis [get_ports test_mode]
+
 detailed_placement
 global_connect
 write_db $::env(BUILD_DIR)/4_2_balanced.odb

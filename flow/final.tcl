@@ -1,8 +1,10 @@
-# final: extracted timing of the routed design and a metal ECO for what is left
+# metal ECO on the extracted parasitics of a routed database
+# It runs twice. Nets that the first round routes again have no parasitics while it repairs,
+# and the second round repairs them on their extraction.
 
 source $::env(FLOW_DIR)/load.tcl
 set ::clock_tree_built 1
-load_design $::env(BUILD_DIR)/5_route.odb
+load_design $::env(BUILD_DIR)/$::env(ECO_IN).odb
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set block [ord::get_db_block]
@@ -10,9 +12,9 @@ set block [ord::get_db_block]
 # test_mode is held in every sign-off mode, so repair leaves its paths alone.
 set_false_path -from [get_ports test_mode]
 
-# parasitics of the routed design, from its own extraction session
+# parasitics from the database's own extraction session
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(BUILD_DIR)/5_route.spef
+  read_spef -corner $corner $::env(BUILD_DIR)/$::env(ECO_IN).spef
 }
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
@@ -68,12 +70,12 @@ if {$::env(FINAL_ECO) && ($setup < 0 || $hold < 0 || $antennas)} {
     }
   }
   global_route -end_incremental
-  detailed_route -output_drc $::env(BUILD_DIR)/6_eco_drc.rpt -droute_end_iter $::env(DRT_ROUNDS) -verbose 1
+  detailed_route -output_drc $::env(BUILD_DIR)/$::env(ECO_OUT)_drc.rpt -droute_end_iter $::env(DRT_ROUNDS) -verbose 1
   if {[check_antennas]} {
     repair_antennas $::env(ANTENNA_DIODE) -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN)
-    detailed_route -output_drc $::env(BUILD_DIR)/6_eco_drc.rpt -droute_end_iter $::env(DRT_ROUNDS) -verbose 1
+    detailed_route -output_drc $::env(BUILD_DIR)/$::env(ECO_OUT)_drc.rpt -droute_end_iter $::env(DRT_ROUNDS) -verbose 1
   }
   filler_placement $::env(FILL_CELLS)
   global_connect
 }
-write_db $::env(BUILD_DIR)/final.odb
+write_db $::env(BUILD_DIR)/$::env(ECO_OUT).odb
