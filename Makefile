@@ -201,7 +201,7 @@ ci:
 signoff: $(BUILD)/final.odb $(BUILD)/final.png $(BUILD)/final.gds views
 	$(SIGNOFF) --record -D power=func > $(BUILD)/logs/signoff_func.log 2>&1 & \
 	$(SIGNOFF) --record -D power=shift > $(BUILD)/logs/signoff_shift.log 2>&1 & \
-	wait -n; first=$$?; wait -n; second=$$?; \
+	first=0; second=0; wait -n || first=$$?; wait -n || second=$$?; \
 	tail -3 $(BUILD)/logs/signoff_func.log $(BUILD)/logs/signoff_shift.log; \
 	$(MAKE) check-final ir-points; \
 	test $$first -eq 0 -a $$second -eq 0
