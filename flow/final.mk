@@ -7,6 +7,3 @@ export FINAL_ECO ?= 1
 # ECO_DELAY_SETUP ns, which covers the cell at the slow corner.
 export ECO_DELAY_CELL = sg13g2_dlygate4sd1_1
 export ECO_DELAY_SETUP = 1.0
-
-# buffers that the ECO uses only for hold
-export ECO_WEAK_BUFFERS = sg13g2_buf_1 sg13g2_buf_2

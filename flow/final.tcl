@@ -33,15 +33,8 @@ if {$::env(FINAL_ECO) && ($setup < 0 || $hold < 0 || $antennas)} {
   remove_fillers
   global_route -start_incremental
   set_dont_use $::env(REPAIR_DONT_USE)
-
-  # A net that this round creates has no parasitics until the next extraction, so repair
-  # sees no wire on it (EST-0027). In run r010 a buf_1 that it chose for a fanout repair of
-  # scan_en then drove 0.45 pF, and capture setup missed by 1.3 ns. Buffers for slew,
-  # fanout and setup are therefore no weaker than buf_4 here.
-  set_dont_use $::env(ECO_WEAK_BUFFERS)
   repair_design
   repair_timing -setup -setup_margin 0.0
-  unset_dont_use $::env(ECO_WEAK_BUFFERS)
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0.0
 
   # Hold repair can leave a few endpoints (RSZ-0064). Each gets a delay cell of its own,
