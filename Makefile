@@ -202,16 +202,19 @@ signoff: $(BUILD)/final.odb $(BUILD)/final.png $(BUILD)/final.gds views
 	$(SIGNOFF) --record -D power=func > $(BUILD)/logs/signoff_func.log 2>&1 & \
 	$(SIGNOFF) --record -D power=shift > $(BUILD)/logs/signoff_shift.log 2>&1 & \
 	first=0; second=0; wait -n || first=$$?; wait -n || second=$$?; \
-	tail -3 $(BUILD)/logs/signoff_func.log $(BUILD)/logs/signoff_shift.log; \
-	$(MAKE) check-final ir-points; \
+	tail -n 3 $(BUILD)/logs/signoff_func.log $(BUILD)/logs/signoff_shift.log; \
+	$(MAKE) -k check-final ir-points || first=1; \
 	test $$first -eq 0 -a $$second -eq 0
 
 # project checks of the final netlist and layout
+# Every check runs, and the target fails at the end if any of them failed.
 check-final: $(BUILD)/final.odb
-	DB=$(BUILD_DIR)/final.odb $(OPENROAD) scripts/check_floorplan.tcl
-	DESIGN=$(BUILD_DIR)/final.odb $(OPENROAD) scripts/flop_share.tcl
-	DESIGN=$(BUILD_DIR)/final.odb $(OPENROAD) scripts/crossing_list.tcl
-	DESIGN=$(BUILD_DIR)/final.odb $(OPENROAD) scripts/tm2_spacing.tcl
-	$(MAKE) shift-sim hold-share four-state
+	failed=0; \
+	DB=$(BUILD_DIR)/final.odb $(OPENROAD) scripts/check_floorplan.tcl || failed=1; \
+	DESIGN=$(BUILD_DIR)/final.odb $(OPENROAD) scripts/flop_share.tcl || failed=1; \
+	DESIGN=$(BUILD_DIR)/final.odb $(OPENROAD) scripts/crossing_list.tcl || failed=1; \
+	DESIGN=$(BUILD_DIR)/final.odb $(OPENROAD) scripts/tm2_spacing.tcl || failed=1; \
+	$(MAKE) -k shift-sim hold-share four-state || failed=1; \
+	test $$failed -eq 0
 
 include flow/handoff.mk
