@@ -213,6 +213,23 @@ count from the mean arrival, so the added latency costs nothing there. After
 the trees the SDC is read again with ``clock_tree_built`` set, and setup and
 hold are repaired at both corners with a hold margin of 0.08 ns.
 
+No vertical wire crosses an SRAM column, but placement parasitics assume a
+straight wire between any two points. A clock cell inside a column, in one of
+its channels, therefore reaches its loads later than estimated. In run r009
+the tree builder put 213 clock cells and one mux there, and after routing the
+four clk_core group trees reached their registers between 3.15 and 4.00 ns,
+against 3.52 to 3.57 ns estimated. The clock stage now moves every mux and
+tree cell that lies in a column beside it before legalization.
+
+The four group trees of one functional clock are built separately, so their
+insertion delays differ too. After the link trees are balanced under the scan
+clocks, buffers go ahead of the functional input of each earlier group's mux
+until every group's mean arrival is within half a buffer stage of the latest
+one. The scan clocks do not pass through those buffers, so the test modes are
+unchanged. This keeps the registers on port paths within the skew that the
+port budgets allow (0.5 ns from the mean for clk_core and clk_link, 0.6 ns
+for the scan clocks).
+
 Test
 ----
 
@@ -334,5 +351,9 @@ and placement), then our own OpenROAD Tcl stages, each saving a database:
 floorplan (outline, macros by table, pins by query, scan replace, grid),
 placement (global placement, chain stitching, repair, detailed placement),
 clock tree (then the SDC again with ``clock_tree_built``, timing repair at both
-corners), routing (global route, antennas, detailed route, fill) and a final
-scripted ECO with the GDS. The flow runs on eight threads with one pinned seed.
+corners), global route with repair on its parasitics, routing (global route
+again, antennas, fill, detailed route) and a scripted metal ECO with the GDS.
+The ECO repairs on the extracted parasitics and runs twice, since the nets
+that it routes again have no parasitics until the next extraction. Every
+extraction runs in a session of its own, because ``extract_parasitics``
+rewrites the wires that it reads. The flow runs on eight threads with one pinned seed.

@@ -104,8 +104,39 @@ and routing exist. Area is standard-cell area after the stage, without the
      - 716 router markers; DRC 77; LVS 2 shorts
      - 1,276,541, 52.7%
 
+   * - r009
+     - ee0610e
+     - routed, ECO, GDS, whole sign-off in both variants
+     - 67,228 placed
+     - func setup -0.901 (signoff, slow); after the ECO -0.071 (flow SDC, extracted)
+     - -4.88 (func setup, slow)
+     - -0.174 slow, -0.237 fast (func); shift and capture met
+     - 0
+     - 0 router markers; DRC 0; LVS clean
+     - 1,298,700, 53.1%
+   * - r010
+     - 0ed471a
+     - ``make signoff`` from a clean checkout: GDS, both variants, project checks
+     - 50,940 in synthesis
+     - func setup -0.413 (signoff, slow); capture -1.721 (scan_en)
+     - -4.67 (func setup), -595.9 (capture setup)
+     - met slow, -0.048 fast (func); shift met
+     - 0
+     - 0 router markers; DRC 0; LVS clean
+     - 1,307,243, 53.3%
+   * - r011
+     - 991ceb6
+     - both ECO rounds again on r010's routed database, no sign-off
+     - --
+     - -1.780 after round 2 (flow SDC, extracted; +0.041 after round 1)
+     - --
+     - -0.015 (flow SDC, extracted)
+     - --
+     - --
+     - --
+
 Records: ``r001_r003_size.rst`` (cell count and DESKEW_DEPTH),
 ``r002_first_placement.rst``, ``r004_placement_modes.rst``,
 ``r005_test_modes_and_strip.rst``, ``r006_first_tree_and_global_route.rst``
-(r006 and r007), ``r008_first_routed_design.rst``, ``bench_speed.rst`` for the testbench run
+(r006 and r007), ``r008_first_routed_design.rst``, ``r009_channels_and_repair.rst``, ``r010_clock_columns_and_clean_build.rst`` (r010 and r011), ``bench_speed.rst`` for the testbench run
 time and ``mutants.rst`` for the mutant check.

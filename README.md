@@ -11,82 +11,88 @@ gating in 16 chains on four staggered 50 MHz shift clocks.
 
 ![layout](doc/layout.png)
 
-The picture is the routed design of run r008 (commit e16f7af): the two SRAM
+The picture is the routed design of run r010 (commit 0ed471a): the two SRAM
 columns each hold two slots' payload buffers P0/P1, which face each other
 across one channel per slot, and the two slots' retransmit buffers R at the
 bottom; E0 and E1 sit in the west band by the USB pins, and each slot's link
-logic sits in the south strip under its own UHS-II ports.
+logic sits in the south strip under its own UHS-II ports. The channels carry
+only the SRAMs' own wires, ties and enable gates.
 
-**Status: not signed off.** The design has been routed and streamed to GDS, and the whole
-sign-off has run on it once (run r008, `SIGNOFF FAIL`). Bench, gate
-simulation, equivalence, coverage, mutants, crossings, structure, power, the
-grid and the IR drop of both workloads pass; routing, antennas, DRC, LVS,
-timing, clocks and electrical rules fail, because the run went to sign-off
-without the post-route repair and ECO. Every miss is in `signoff/pending`.
+**Status: not signed off.** `make signoff` has run from a clean checkout to
+GDS and through the whole sign-off in both power variants (run r010,
+`SIGNOFF OPEN`: every check that fails stands in `signoff/pending`).
+Routing, DRC (the kit's main rules) and LVS are clean, and so are bench, gate
+simulation, equivalence, coverage, mutants, crossings, power, the grid and
+the IR drop of both workloads. Open are capture-mode setup on the scan enable,
+a few functional setup and hold paths, slew and capacitance on nets that the
+last ECO round routed again, five antenna nets, port skew on scan_clk1 and
+clock-pin slew on seven pins.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| func setup, slow corner, routed (clk_core 8.000 ns, clk_link 12.820 ns) | >= 0 | WNS -7.969 ns (196 endpoints, worst on clk_core) | r008, e16f7af |
-| clk_core setup, after the tree, placement parasitics | | WNS -0.060 ns (1 endpoint) | r008, e6804df |
-| Hold, func, slow / typical / fast | >= 0 | -0.804 / -0.579 / -0.466 ns | r008, e16f7af |
-| shift mode, slow corner | met | hold -0.731 ns, recovery -0.842 ns; setup met (+1.774 ns) | r008, e16f7af |
-| capture mode, slow corner | met | setup -1.620 ns (scan_en), hold -0.731 ns, recovery -0.842 ns | r008, e16f7af |
-| Cells | about 30,000 (ceiling 60,000) | 46,726 in synthesis (50,940 with buffers and ties, as the sign-off counts), 65,278 placed | r008, 62fd181 |
-| Outline | 1.5:1 at 52% | 2931.36 x 1954.26 um die, 52.7% routed | r008, e16f7af |
-| Flops per shift clock, final netlist | 22 to 28% | 22.6 / 25.4 / 25.2 / 26.7% | r008, e16f7af |
-| Scan chains, final netlist | 16, one group and one clock each | 16 (627 to 855 flops) | r008, e16f7af |
-| Shift simulation, final netlist, staggered clocks | every chain carries its patterns | 16 of 16 pass, 2,581 shift cycles | r008, e16f7af |
-| Crossings by scan group, final netlist | earlier to later only through a lockup latch | pass | r008, e16f7af |
-| Hold buffers | < 10% of cell area | 2.34% (1,833 buffers) | r008, e16f7af |
-| TopMetal2 wide-line spacing | 5 um over 50 um of run | pass (closest pair 6.0 um) | r008, e16f7af |
-| Four-state simulation | no unknown control output after reset | pass | r008, e16f7af |
-| Static IR drop, READ(10) workload | <= 1.6% per rail | 0.432% (95.6 mW) | r008, e16f7af |
-| Static IR drop, random-fill shift | <= 1.6% per rail | 0.428% (87.0 mW) | r008, e16f7af |
-| 64 KB READ(10), core cycles first to last IN word | <= 32,768 | 27,514 | r008, e16f7af |
-| NAK last symbol to resent start word | <= 12 link cycles | 6 | r008, e16f7af |
-| Last free payload word to usb_out_ready low | <= 4 core cycles | 1 | r008, e16f7af |
+| func setup, slow corner (clk_core 8.000 ns, clk_link 12.820 ns) | >= 0 | -0.413 ns (24 endpoints, engine to E0 write data) | r010, 0ed471a |
+| func hold, slow / typical / fast | >= 0 | met / met / -0.048 ns (3 endpoints) | r010, 0ed471a |
+| shift mode, every corner | met | met | r010, 0ed471a |
+| capture mode, slow corner | met | setup -1.721 ns (990 endpoints, scan_en); hold and recovery met | r010, 0ed471a |
+| Port skew, slow corner | 0.5 ns (clk_core, clk_link), 0.6 ns (scan clocks) | clk_core 0.260, clk_link 0.092, scan_clk0 to 3: 0.373 / 0.722 / 0.284 / 0.566 ns | r010, 0ed471a |
+| Clock-pin slew, typical corner | 150 ps | 295 ps on 7 of 11,802 pins | r010, 0ed471a |
+| Slew, capacitance, slow corner | Liberty limits | 75 pins over slew, 154 over capacitance | r010, 0ed471a |
+| Router markers, DRC, LVS | clean | clean | r010, 0ed471a |
+| Antennas | ratio 200 | 5 nets over (BM pins of slot 2's R) | r010, 0ed471a |
+| Cells | about 30,000 (ceiling 60,000) | 46,726 in synthesis (50,940 with buffers and ties, as the sign-off counts) | r010, 0ed471a |
+| Outline | 1.5:1 at 52% | 2931.36 x 1954.26 um die, 53.3% routed | r010, 0ed471a |
+| Flops per shift clock, final netlist | 22 to 28% | 22.6 / 25.4 / 25.2 / 26.7% | r010, 0ed471a |
+| Shift simulation, final netlist, staggered clocks | every chain carries its patterns | 16 of 16 pass, 2,581 shift cycles | r010, 0ed471a |
+| Crossings by scan group, final netlist | earlier to later only through a lockup latch | pass | r010, 0ed471a |
+| Hold buffers | < 10% of cell area | 3.24% (2,598 buffers) | r010, 0ed471a |
+| TopMetal2 wide-line spacing | 5 um over 50 um of run | pass (closest pair 6.0 um) | r010, 0ed471a |
+| Four-state simulation | no unknown control output after reset | pass | r010, 0ed471a |
+| Static IR drop, READ(10) workload | <= 1.6% per rail | 0.461% (96.2 mW); at most 0.339% at the farthest grid points | r010, 0ed471a |
+| Static IR drop, random-fill shift | <= 1.6% per rail | 0.397% (87.2 mW) | r010, 0ed471a |
+| 64 KB READ(10), core cycles first to last IN word | <= 32,768 | 27,514 | r010, 0ed471a |
+| NAK last symbol to resent start word | <= 12 link cycles | 6 | r010, 0ed471a |
+| Last free payload word to usb_out_ready low | <= 4 core cycles | 1 | r010, 0ed471a |
 | Coverage, lines and branches | 90% | 98.0% and 96.6% | signoff coverage, 62fd181 |
-| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | r008, e16f7af |
-| Router markers, DRC, LVS, antennas | clean | 716 markers; DRC 77; LVS 2 shorts; 601 antenna nets | r008, e16f7af |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | r010, 0ed471a |
 
-The routed figures come from `signoff run signoff/sukhothai.toml -D power=func`
-on the database and GDS that the flow wrote at e16f7af with `FINAL_ECO=0`,
-and from `make check-final ir-points` on the same database. The shift
-workload ran as `-D power=shift --only power,ir`; its other checks are the same
-as those of the func variant and were not run a second time.
+The routed figures come from `make signoff` in a fresh clone of 0ed471a with
+an empty build folder (run r010, `runs/r010_clock_columns_and_clean_build.rst`).
+It ran `signoff run signoff/sukhothai.toml --record` with `-D power=func` and
+`-D power=shift`, which wrote `runs/signoff.csv`. The run was stopped once by
+mistake in the clock balance stage and started again with the same command,
+which went on from that stage. Its recipe then stopped on a `tail` option
+before the project checks, so `make -k check-final ir-points` ran in the same
+clone at 2915d65, which fixed the recipe and changes no stage.
 
 ## What is closed and what is open
 
 Closed: the specification (`doc/interface.rst`), the plan (`doc/plan.rst`),
-the review table (`doc/design_review.rst`, R1 to R18), the integration notes
+the review table (`doc/design_review.rst`, R1 to R20), the integration notes
 (`doc/integration.rst`), the protocol models (`make model`), the full RTL with
 all 14 SRAMs, the testbench (all twelve runs pass, also on the netlist), the
-three mode SDCs, the flow to GDS with the hand-off views, and the project
-checks on the final netlist and layout.
+three mode SDCs, the flow to GDS with the hand-off views, `make signoff` from a
+clean checkout, and the project checks on the final netlist and layout.
+Routing, DRC and LVS are clean since run r009, after the channels were kept
+free of unrelated logic and the SRAMs covered on Metal4 (R19, R20).
 
-Open, each also in `signoff/pending` (run r008, `runs/r008_first_routed_design.rst`):
+Open, each also in `signoff/pending` (run r010):
 
-* Timing, clocks and electrical rules. No repair ran after global routing:
-  the incremental global router took over 25 minutes after `repair_design`,
-  and the final ECO was switched off (`FINAL_ECO=0`) to reach a routed GDS
-  and a whole sign-off in one session. Drivers sized on placement parasitics
-  now meet wires that detour round the SRAM columns (a `sg13g2_buf_1` on
-  0.87 pF). The ECO stage exists (`flow/final.tcl`) but has not run on this
-  design.
-* Routing, DRC and LVS. 716 router markers remain after ten rounds, all by
-  the R macros, most of them Metal4 shorts to VDD and VSS; their cause is not
-  traced yet. The 19,437 min-area markers come from writing the final
-  database after an extraction, which drops the router's patches; the final
-  stage now writes it first, and that fix has not been run yet.
-* Antennas: 601 nets, since antenna repair moved to the ECO.
-* Port skew on clk_core, clk_link, scan_clk1 and scan_clk3, and 931 ps of
-  clock slew on one gated branch in slot 3.
-* `runs/signoff.csv` has no `--record` row yet.
-* `make signoff` has not yet run as one target from a clean checkout. For
-  r008 its steps ran one by one on the kept build, and the shift variant ran
-  only its power and ir checks.
+* Capture setup on scan_en (-1.721 ns, 990 endpoints) and the electrical
+  misses. The second ECO round repairs with no parasitics on the nets that it
+  creates (EST-0027), and it chose a `sg13g2_buf_1` for a fanout repair on the
+  scan_en tree that then drove 0.45 pF. Banning buf_1 and buf_2 there made it
+  choose a delay cell instead (run r011, -1.78 ns), so that change was taken
+  back. The next step is a repair that sees the new nets' wires.
+* func setup -0.413 ns (engine state to E0 write data) and fast hold
+  -0.048 ns (crossbar root to slice 0).
+* Five antenna nets on the tied BM pins of slot 2's R.
+* Port skew on scan_clk1 (0.722 ns, 2 of 2,421 registers: the crossbar
+  slice's read-data landing) and clock-pin slew of 295 ps on seven pins.
+* The final utilization (53.3%) is above the floorplan check's bar of
+  53.0% (the 52% target plus one point), from the ECO's hold and repair
+  buffers; `check_floorplan` fails on it.
 * The cell count is 56% above the estimate (`runs/r001_r003_size.rst`).
 * Survivor 96 of the mutant check, which no port or register shows
   (`runs/mutants.rst`).
@@ -110,7 +116,7 @@ command, which is the project's sign-off.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: the sign-off's lock, design, bench, mutant and coverage checks, synthesis through placement, `signoff run --early` on the placed database, the placed-design checks, the four-state simulation and the TopMetal2 spacing check |
-| `make synth floorplan place cts route final` | the flow stages into `build/sukhothai/`, each saving a database |
+| `make synth floorplan place cts groute route final` | the flow stages into `build/sukhothai/`, each saving a database |
 | `make signoff` | everything from a clean checkout to GDS and the hand-off views, the whole sign-off with `-D power=func` and `-D power=shift`, and the project checks on the final netlist and layout |
 | `make views gds` | DEF, netlists, abstract LEF, SPEF and Liberty per corner, resolved mode SDCs, and the GDS |
 | `make place-modes STAGE=...` | setup and hold of a stage's database in func, shift and capture |
@@ -134,4 +140,4 @@ stage is redone when the content of its inputs changes.
 | `scripts/`, `tests/cases/` | project checks and the bad inputs they are seen to fail on |
 | `signoff/` | sign-off configuration, locked limits, IR taps, pending list |
 | `doc/` | specification, plan, design review, protocol models |
-| `runs/` | runs table, run records and layout pictures |
+| `runs/` | runs table, run records, layout pictures, and the figures that `signoff run --record` writes (`signoff.csv`) |
