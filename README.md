@@ -16,7 +16,7 @@ columns each hold two slots' payload buffers P0/P1, which face each other
 across one channel per slot, and the two slots' retransmit buffers R at the
 bottom; E0 and E1 sit in the west band by the USB pins, and each slot's link
 logic sits in the south strip under its own UHS-II ports. The channels carry
-only the SRAMs' own wires, ties and enable gates.
+only the SRAMs' own wires, ties and enable gates, and some repair buffers.
 
 **Status: not signed off.** `make signoff` has run from a clean checkout to
 GDS and through the whole sign-off in both power variants (run r010,
