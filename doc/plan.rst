@@ -5,8 +5,10 @@ Sukhothai is the link and bulk-only-transport engine of a four-slot UHS-II card
 reader, built as one flat block, ``sukhothai``, in IHP SG13G2. A USB controller
 elsewhere on the chip feeds it 32-bit bulk OUT and IN streams at 125 MHz. Each
 slot runs its own two-lane link at 78 MHz to one card, and each card is one
-logical unit. The engine runs one command at a time. The block has about
-30,000 cells and 14 SRAMs. What is seen at its ports is specified in the
+logical unit. The engine runs one command at a time. The first estimate was
+about 30,000 cells. With its full function the block synthesizes to about
+46,000 cells, 10,817 of them flops, at ``DESKEW_DEPTH`` 4, and that is its
+planned size. It has 14 SRAMs. What is seen at its ports is specified in the
 interface specification. This document explains how the inside is organised
 and derives the main sizes and margins.
 
@@ -71,8 +73,9 @@ wrappers            any          ``sram_*``, ``clock_gate``, ``clock_mux``,
 =================== ============ =====================================================
 
 Kit cells appear only inside the wrappers. The sizing parameter is
-``DESKEW_DEPTH`` in the RTL package: 8 planned, 4 to 16 allowed. It moves the
-cell count most and does not change the throughput.
+``DESKEW_DEPTH`` in the RTL package: 8 in the first estimate, 4 to 16
+allowed, and 4 as built, the smallest setting. It moves the cell count most
+and does not change the throughput. Nothing is cut or added to move the count.
 
 Memories
 --------
@@ -280,8 +283,13 @@ Outline. We estimate 6,000 scan flops at 64 um2 and 24,000 other cells at
 12 um2, plus 18% for the clock tree and repair: 0.79 mm2 of cells. The macros
 take 1.689 mm2 (eight 685.49 x 219.77 um, four 702.83 x 136.97 um and two
 416.64 x 118.78 um). At 52% utilization the core is
-(0.79 + 1.689) / 0.52 = 4.77 mm2, about 2675 x 1783 um at 1.5:1. The outline is
-recomputed from the first placed design and fixed at RTL freeze.
+(0.79 + 1.689) / 0.52 = 4.77 mm2, about 2675 x 1783 um at 1.5:1. The outline
+was recomputed from the first placed design at full size and is fixed from RTL
+freeze on: die 2931.36 x 1954.26 um, core 2911.20 x 1931.58 um (511 rows). The
+floorplan script takes these figures as settings, so a change of the RTL or of
+the cell count never moves the outline. Utilization is then whatever the
+design fills, and area is recovered at its cause (hold and repair buffers),
+not by growing the die.
 
 ::
 

@@ -30,10 +30,13 @@ export ABC_AREA = 1
 
 # floorplan
 export REMOVE_ABC_BUFFERS = 1
+# The outline is fixed from RTL freeze: 1.5:1 at 52% utilization of the first placed design.
+# Its margins hold whole sites across (0.48 um) and whole rows up (3.78 um).
+export DIE_WIDTH = 2931.36
+export DIE_HEIGHT = 1954.26
 export TARGET_UTILIZATION = 0.52
 export OUTLINE_ASPECT = 1.5
 export TREE_AND_REPAIR_GROWTH = 0.18
-# Margins hold whole sites across (0.48 um) and whole rows up (3.78 um).
 export DIE_MARGIN_X = 10.08
 export DIE_MARGIN_Y = 11.34
 export MACRO_CHANNEL = 80

@@ -9,6 +9,8 @@ set dbu [$block getDbUnitsPerMicron]
 source $::env(FLOW_DIR)/scan_replace.tcl
 
 # outline
+# The outline is fixed from RTL freeze. The cell and macro areas are printed for the
+# utilization they give, and they no longer size the core.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -23,20 +25,12 @@ foreach inst [$block getInsts] {
 set site [[lindex [[ord::get_db] getLibs] 0] findSite CoreSite]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 set site_width [expr {double([$site getWidth]) / $dbu}]
-set aspect $::env(OUTLINE_ASPECT)
-
-# Core area is cells, grown for the tree and repair, plus macros, over the target
-# utilization. The die keeps the outline aspect, and its margins hold whole sites and rows.
-set core_area [expr {($cell_area * (1.0 + $::env(TREE_AND_REPAIR_GROWTH)) + $macro_area) / $::env(TARGET_UTILIZATION)}]
+set die_width $::env(DIE_WIDTH)
+set die_height $::env(DIE_HEIGHT)
 set margin_x $::env(DIE_MARGIN_X)
 set margin_y $::env(DIE_MARGIN_Y)
-set b [expr {-($aspect * 2 * $margin_y + 2 * $margin_x)}]
-set c [expr {4 * $margin_x * $margin_y - $core_area}]
-set die_height [expr {(-$b + sqrt($b * $b - 4 * $aspect * $c)) / (2 * $aspect)}]
-set core_height [expr {round(($die_height - 2 * $margin_y) / $row_height) * $row_height}]
-set die_height [expr {$core_height + 2 * $margin_y}]
-set core_width [expr {round(($aspect * $die_height - 2 * $margin_x) / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2 * $margin_x}]
+set core_width [expr {$die_width - 2 * $margin_x}]
+set core_height [expr {$die_height - 2 * $margin_y}]
 puts [format "outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
   $cell_area $macro_area $core_width $core_height $die_width $die_height]
 

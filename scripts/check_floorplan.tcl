@@ -39,6 +39,10 @@ foreach net [$block getNets] {
 # outline and utilization
 set die [$block getDieArea]
 set core [$block getCoreArea]
+if {abs([um [$die dx]] - $::env(DIE_WIDTH)) > 0.005 || abs([um [$die dy]] - $::env(DIE_HEIGHT)) > 0.005} {
+  fail [format "die %.2f x %.2f um is not the fixed outline %.2f x %.2f um" \
+    [um [$die dx]] [um [$die dy]] $::env(DIE_WIDTH) $::env(DIE_HEIGHT)]
+}
 set aspect [expr {double([$die dx]) / [$die dy]}]
 if {abs($aspect - $::env(OUTLINE_ASPECT)) > 0.005 * $::env(OUTLINE_ASPECT)} {
   fail [format "die aspect %.4f" $aspect]

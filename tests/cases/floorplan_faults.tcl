@@ -1,8 +1,13 @@
-# placed design DB with a payload SRAM turned R90, a USB port moved north, a link flop in a core chain,
+# placed design DB with a die one row taller, a payload SRAM turned R90, a USB port moved north, a link flop in a core chain,
 # a channel keep-out cut to its mouth and an SRAM open on Metal4, as BAD_DB
 
 read_db $::env(DB)
 set block [ord::get_db_block]
+
+set die [$block getDieArea]
+set taller [odb::Rect]
+$taller init [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMax] + 3780}]
+$block setDieArea $taller
 
 set sram [$block findInst u_slot2/u_buffer/u_p0/u_mem]
 $sram setPlacementStatus PLACED
