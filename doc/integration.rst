@@ -39,9 +39,13 @@ to these pins with its own insertion delay only.
 
 In the test modes (test_mode high) scan_clk0 to scan_clk3 clock groups 0 to 3.
 The test controller must offset them by 0, 2.5, 5 and 7.5 ns in a 20 ns cycle
-and hold each high for at least 8 ns; the constraints use 10 ns. Every hop from
-an earlier group to a later one leaves through a lockup latch, so the offsets
-need no other care. scan_in[c] and scan_out[c] belong to chain c, which lies
+and hold each high for 9 to 11 ns. Every hop from an earlier group to a later
+one leaves through a lockup latch, which opens when its group's clock falls.
+Its hold margin is the high time less the offset, so the shortest pulse sets
+it, and the constraints of both test modes put every falling edge at the
+minimum of 9 ns. The longest pulse shortens the latch's setup window to
+20 ns less the high time plus the offset, at least 11.5 ns, for hops that carry
+only wire. scan_in[c] and scan_out[c] belong to chain c, which lies
 in group c / 4. After shift the block returns to functional mode only through
 a core and link reset.
 

@@ -19,10 +19,10 @@ Clock      Period    Use
 ========== ========= ===========================================================
 clk_core   8.000 ns  USB port, engine, register port, core side of each slot
 clk_link   12.820 ns link side of every slot, all UHS-II PHY ports
-scan_clk0  20.000 ns scan group 0, rising at 0 ns, high for 10 ns
-scan_clk1  20.000 ns scan group 1, rising at 2.5 ns, high for 10 ns
-scan_clk2  20.000 ns scan group 2, rising at 5.0 ns, high for 10 ns
-scan_clk3  20.000 ns scan group 3, rising at 7.5 ns, high for 10 ns
+scan_clk0  20.000 ns scan group 0, rising at 0 ns, high for 9 to 11 ns
+scan_clk1  20.000 ns scan group 1, rising at 2.5 ns, high for 9 to 11 ns
+scan_clk2  20.000 ns scan group 2, rising at 5.0 ns, high for 9 to 11 ns
+scan_clk3  20.000 ns scan group 3, rising at 7.5 ns, high for 9 to 11 ns
 ========== ========= ===========================================================
 
 All functional inputs are sampled, and all outputs change, on the rising edge

@@ -256,15 +256,19 @@ chain step is a functional crossing or needs a lockup latch. Clock gates are
 bypassed by test_mode.
 
 The tester offsets the shift clocks by 0, 2.5, 5 and 7.5 ns to spread the
-supply current. Scan clock k is high from 2.5k to 2.5k + 10 ns. In capture every
+supply current. Scan clock k rises at 2.5k ns and stays high for 9 to 11 ns. In capture every
 flop must take what its source held before the cycle began. A path from an
 earlier group to a later one would take the new value, and a hold fix of up to
 7.5 ns cannot live beside an 8 ns functional path. Every such hop therefore
 leaves its launching register through a ``lockup_latch`` (``sg13g2_dllrq_1``,
 transparent while the launching clock is low), placed by the ``group_hop``
-wrapper. The latch opens at 2.5i + 10 ns, so the hold margin is 10 ns minus
-the offset and the setup window 10 ns plus the offset, and default timing
-holds: no multicycle is written between scan clocks. In func mode the latch
+wrapper. The latch opens at 2.5i + H, where H is the high time, so the hold
+margin is H minus the offset and the setup window 20 ns minus H plus the
+offset. The shortest pulse sets the hold margin, so the test-mode constraints
+put the falling edge at the minimum, 9 ns, which leaves the hop from group 0
+to group 3 1.5 ns for the difference between the two trees. At the longest
+pulse, 11 ns, the setup window is still at least 11.5 ns. Default timing holds:
+no multicycle is written between scan clocks. In func mode the latch
 costs half a cycle of setup, so such hops carry only wire. At the crossbar root
 each slice's upstream hop therefore lands in a register of its own, and the
 four slices are merged with an OR one stage later. With the OR straight after

@@ -12,10 +12,11 @@ create_clock -name clk_link -period 12.820 [get_ports clk_link]
 set_clock_uncertainty -setup 0.385 [get_clocks clk_link]
 set_clock_uncertainty -hold 0.050 [get_clocks clk_link]
 
-create_clock -name scan_clk0 -period 20.000 -waveform {0.0 10.0} [get_ports scan_clk0]
-create_clock -name scan_clk1 -period 20.000 -waveform {2.5 12.5} [get_ports scan_clk1]
-create_clock -name scan_clk2 -period 20.000 -waveform {5.0 15.0} [get_ports scan_clk2]
-create_clock -name scan_clk3 -period 20.000 -waveform {7.5 17.5} [get_ports scan_clk3]
+# Scan clocks at the minimum high time of 9 ns, as in the test-mode constraints
+create_clock -name scan_clk0 -period 20.000 -waveform {0.0 9.0} [get_ports scan_clk0]
+create_clock -name scan_clk1 -period 20.000 -waveform {2.5 11.5} [get_ports scan_clk1]
+create_clock -name scan_clk2 -period 20.000 -waveform {5.0 14.0} [get_ports scan_clk2]
+create_clock -name scan_clk3 -period 20.000 -waveform {7.5 16.5} [get_ports scan_clk3]
 set_clock_uncertainty -setup 0.600 [get_clocks scan_clk*]
 set_clock_uncertainty -hold 0.050 [get_clocks scan_clk*]
 

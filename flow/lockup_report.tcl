@@ -1,0 +1,35 @@
+# hold slack of the lockup-latch hops in capture mode, with the scan clocks at their minimum high time
+
+source $::env(FLOW_DIR)/load.tcl
+set ::clock_tree_built 1
+load_design $::env(DESIGN_DB) [file normalize constraints/capture.sdc]
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(SPEF)
+}
+
+set latches [get_cells -hierarchical -filter "ref_name == sg13g2_dllrq_1" *]
+if {[llength $latches] == 0} {
+  error "no lockup latches in $::env(DESIGN_DB)"
+}
+puts "lockup latches: [llength $latches]"
+
+# worst hop per pair of groups and corner
+foreach corner {slow fast} {
+  set worst [dict create]
+  foreach path [find_timing_paths -path_delay min -from $latches -corner $corner \
+                  -group_path_count 100000 -endpoint_path_count 1] {
+    set pair "[get_name [get_property $path startpoint_clock]] to [get_name [get_property $path endpoint_clock]]"
+    set slack [get_property $path slack]
+    if {![dict exists $worst $pair] || $slack < [lindex [dict get $worst $pair] 0]} {
+      dict set worst $pair [list $slack [get_full_name [get_property $path startpoint]] \
+        [get_full_name [get_property $path endpoint]]]
+    }
+  }
+  if {[dict size $worst] == 0} {
+    error "no timed path from a lockup latch at the $corner corner"
+  }
+  foreach pair [lsort [dict keys $worst]] {
+    lassign [dict get $worst $pair] slack from to
+    puts [format "%-5s %-24s hold %7.3f ns  %s -> %s" $corner $pair $slack $from $to]
+  }
+}
