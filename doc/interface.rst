@@ -553,10 +553,15 @@ testbench must not rely on E0 and E1 contents during a command.
 Resets
 ------
 
-Both resets are asserted asynchronously and released through synchronizers.
-Each must be held low for at least 100 ns (8 clk_link cycles, 13 clk_core
-cycles) so that the other domain's synchronizers see it. No port takes a
-transfer while the logic behind it is in reset.
+Each reset is asserted asynchronously in its own domain and released through
+a synchronizer there. It reaches the other domain only through a two-flop
+synchronizer on that domain's clock, which clears that domain's end of every
+slot crossing from the second or third clock edge after the pin falls until
+the second or third edge after it rises. Each reset must be held low for at
+least 100 ns (8 clk_link cycles, 13 clk_core cycles), so that the other
+domain's synchronizer sees it and a token cut off by a core reset is followed
+by enough idle words. No port takes a transfer while the logic behind it is in
+reset.
 
 ============== ================================================================
 Reset          Effect
@@ -571,10 +576,13 @@ alone          slot reset. usb_out_ready, usb_in_valid, both stalls and
                reads 0 until it is done, and the two change within 8 cycles
                of each other.
                Every slot's link side drops its data stage and buffered data,
-               clears its transmit state (a token or packet in progress is cut
-               off and followed by idle words, which the card drops as a
-               framing error) and restarts the link before the next card
-               command. A burst is never continued from a reset buffer.
+               clears its transmit state and restarts the link before the next
+               card command. It does so from the second or third clk_link edge
+               after the pin falls, so up to three more words may leave
+               uhs<s>_tx before that. A token or packet in progress is then cut
+               off and followed by at least eight idle words, which the card
+               takes as a framing error. A burst is never continued from a
+               reset buffer.
 rst_link_n     The link side of every slot resets: uhs<s>_tx sends idle words
 alone          and the links go down. They come up again once the card's lanes
                are locked and aligned, and then restart. A command in

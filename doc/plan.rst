@@ -163,28 +163,57 @@ clk_link                12.820 ns  0                0.385 / 0.050 ns
 scan_clk0 to scan_clk3  20.000 ns  0, 2.5, 5, 7.5   0.600 / 0.050 ns
 ======================= ========== ================ =========================
 
-clk_link serves all four slots and is asynchronous to clk_core. Both resets are
-asserted asynchronously and released through a two-flop synchronizer in each
-domain and scan group.
+clk_link serves all four slots and is asynchronous to clk_core. Each reset is
+asserted asynchronously and released through a two-flop synchronizer
+(``reset_sync``) in its own domain and scan group, and no other reset clears a
+register asynchronously.
 
-Each slot crossing has two ends, and both are reset by either reset, each
-released in the domain it lands in. Without this, a link reset alone in the
-middle of a READ(10) clears the link's write pointer while the core still holds
-its read pointer, and the core counts thirteen blocks of old data as ready. We
-therefore build a third reset per domain, the AND of the two reset pins, for
-the Gray pointers, the toggles and their seen copies and the held-word flags. A
-sticky, synchronized link-reset flag on the core side lets the slot end a
-command in flight with a link-reset failure. Each reset must be held for 100 ns,
-which covers four cycles of the slower clock plus the other domain's
-synchronizer.
+Each slot crossing has two ends, and either reset must clear both of them.
+Without this, a link reset alone in the middle of a READ(10) clears the link's
+write pointer while the core still holds its read pointer, and the core counts
+thirteen blocks of old data as ready. The other domain's reset must not clear
+them asynchronously, though. It would change the Gray pointers, the toggles and
+their copies at any point of a clock cycle, while the engine, the USB port and
+the slot's read control go on sampling them. Each slot therefore takes the
+other domain's reset pin through a ``sync_2ff`` on its own clock and in its own
+group, and uses the result as a synchronous clear (``xing_clear_core``,
+``xing_clear_link``). It clears the pointers, toggles and the registers behind
+the synchronizers, and on the link side the whole protocol logic as well. From
+the same cycle, the core logic that reads them and is not cleared with them is
+held off: no command is forwarded, and no response, release or event is taken
+or started while the clear is on. In the test modes the pin acts as the clear
+directly.
+
+A pointer or toggle that the other domain's reset clears reaches our data
+synchronizer after the pin has reached our clear synchronizer, because it first
+passes that domain's reset synchronizer, its reset tree and a register. Either
+synchronizer may still resolve a cycle later than the other, so every data path
+across a slot has a third register after its two-flop synchronizer, cleared
+with the rest, while the clear has only its two flops. The clear is then on by
+the edge at which a changed value first leaves the third register, and no logic
+that runs on acts on it.
+
+The core clear starts two or three clk_core edges after rst_link_n falls and
+ends two or three edges after it rises, and the link clear does the same on
+clk_link for rst_core_n. A sticky, synchronized link-reset flag on the core
+side lets the slot end a command in flight with a link-reset failure. After a
+clear the link side keeps its link down for four more cycles. A core reset
+that cuts off a token is therefore followed by at least eight idle words: seven
+or eight cycles of clear in 100 ns, those four, and a cycle before the next
+RESTART, less the three symbol slots of the cut token. Each reset must be held
+for 100 ns for this, which also covers one cycle of the slower clock for the
+other domain's synchronizer to see the pin.
 
 The crossings are:
 
 * payload data through P0 and P1, whose ports sit in different domains;
-* block pointers in Gray code through two-flop synchronizers;
-* commands, responses and settings as held words with a toggle handshake;
-* link status bits and per-event toggles for the counters through two-flop
-  synchronizers (the core clock is the faster, so every toggle is seen).
+* block pointers in Gray code through two-flop synchronizers and a third
+  register;
+* commands, responses and settings as held words with a toggle handshake, the
+  toggles through the same three stages;
+* per-event toggles for the counters through the same three stages (the core
+  clock is the faster, so every toggle is seen);
+* link status bits through two-flop synchronizers.
 
 Each crossing is bounded by ``set_max_delay 8.0 -ignore_clock_latency`` with
 ``set_false_path -hold``.

@@ -53,7 +53,7 @@ reason = "lockup latches of group_hop on every hop from an earlier scan group to
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_slot*/u_buffer/*core_rd_gray", "u_slot*/u_buffer/*core_wr_gray", "u_slot*/u_buffer/*link_rd_gray", "u_slot*/u_buffer/*link_wr_gray"]
-reason = "block pointers, registered in Gray code so that one bit changes per step, into two-flop synchronizers"
+reason = "block pointers, registered in Gray code so that one bit changes per step, into two-flop synchronizers; a third register after each is cleared with the other domain's crossing clear"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -63,7 +63,7 @@ reason = "the top bit of a Gray count equals the binary count's, so synthesis me
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_slot*/u_buffer/settings_toggle", "u_slot*/u_buffer/settings_seen", "u_slot*/u_buffer/cmd_toggle", "u_slot*/u_buffer/response_toggle", "u_slot*/u_buffer/u_event_crossing/source_toggle"]
-reason = "handshake and event toggles, each from one flop into a two-flop synchronizer; the core clock is the faster, so every link event toggle is seen"
+reason = "handshake and event toggles, each from one flop into a two-flop synchronizer and a third register; the core clock is the faster, so every link event toggle is seen"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -84,13 +84,13 @@ reason = "response words and header, written by the link side before the respons
 scheme = "reset"
 from = ["rst_core_n", "rst_link_n"]
 modes = ["func"]
-reason = "asynchronous reset pins, asserted at once and released through a two-flop reset synchronizer in each domain and scan group"
+reason = "asynchronous reset pins. Each is asserted at once and released through a two-flop reset synchronizer in its own domain in each scan group, and only that clears registers asynchronously. Each also enters a two-flop synchronizer on the other domain's clock in each scan group (g_xing_clear), whose output clears that domain's end of the slot's crossings synchronously"
 
 [[crossing]]
 scheme = "other"
 from = ["rst_core_n", "rst_link_n"]
 modes = ["shift", "capture"]
-reason = "test_mode bypasses the reset synchronizers, so the pins reach the registers directly and the tester times them against the scan clocks"
+reason = "test_mode bypasses the reset synchronizers and the crossing-clear synchronizers, so the pins reach the registers directly, as asynchronous resets in their own domain and as synchronous clears in the other, and the tester times them against the scan clocks"
 
 # The kit's extra DRC rules take over an hour on this die, and a release leaves them out at
 # this size too; the main rules run in full.
