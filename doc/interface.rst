@@ -188,7 +188,8 @@ Commands
 Command      Opcode Behaviour
 ============ ====== ===========================================================
 TEST UNIT    00h    no data; passes if the slot's link is up, else fails with
-READY               NOT READY, MEDIUM NOT PRESENT
+READY               NOT READY, MEDIUM NOT PRESENT (a medium change is reported
+                    first, see below)
 REQUEST      03h    data-in, 18 bytes of fixed-format sense (allocation length
 SENSE               in byte 4)
 INQUIRY      12h    data-in, 36 bytes (allocation length in bytes 3 and 4);
@@ -221,6 +222,43 @@ removable bit is set), REQUEST SENSE returns and clears the stored sense, or
 NOT READY, MEDIUM NOT PRESENT if none is stored, and READ(10), WRITE(10),
 READ CAPACITY(10) and TEST UNIT READY fail with NOT READY, MEDIUM NOT PRESENT.
 
+Medium change
+~~~~~~~~~~~~~
+
+A card may be swapped between two commands, so each LUN has a medium-changed
+flag. The engine sets it when the LUN's link comes up (link up as the
+engine sees it, bits 7:4 of STATUS) after it had already been up at least once
+since the last core reset. The first link-up after a core reset does not set
+it, and a core reset clears all four flags together with the record of earlier
+link-ups. A link reset takes every link down, so each LUN whose link comes up
+again afterwards has its flag set.
+
+While the flag of a LUN is set, the next command to that LUN other than
+INQUIRY and REQUEST SENSE does not run. It sends no card command and moves no
+data, and it ends exactly like a command to a LUN whose link is down: CSW
+status 1, residue dH, and the pipe of the CBW direction stalls if dH > 0. Its
+sense is UNIT ATTENTION, NOT READY TO READY CHANGE, MEDIUM MAY HAVE CHANGED,
+stored for REQUEST SENSE, and the flag clears. This holds for every other
+opcode, TEST UNIT READY and unsupported ones included, and it takes
+precedence over NOT READY when the link is down again. INQUIRY and REQUEST
+SENSE run as usual and leave the flag set. A command that ends in a phase error
+(status 2) is checked before the flag and leaves it set.
+
+================================= ================================================
+Case                              Result
+================================= ================================================
+card swapped between two commands the next command other than INQUIRY and REQUEST
+                                  SENSE fails with 06h/28h/00h and clears the flag
+card swapped during a command     the command fails as a failed data stage; the new
+                                  card's link-up sets the flag, so the next command
+                                  fails with 06h/28h/00h
+================================= ================================================
+
+A link-up in the cycles in which a command is checked may count for that
+command or only for the next one, and the testbench accepts both. A link reset
+in the window of a command that reports a medium change fails it with
+06h/29h/00h instead, and its flag is cleared all the same.
+
 Sense
 ~~~~~
 
@@ -232,6 +270,7 @@ Cause                                          Key  ASC  ASCQ
 ============================================== ==== ==== =====
 link down, card removed                        02h  3Ah  00h
 link reset during the command                  06h  29h  00h
+medium may have changed (flag set)             06h  28h  00h
 retry limit or card response timeout           0Bh  4Bh  00h
 unsupported opcode                             05h  20h  00h
 invalid field in the command block             05h  24h  00h
@@ -582,13 +621,15 @@ alone          slot reset. usb_out_ready, usb_in_valid, both stalls and
                uhs<s>_tx before that. A token or packet in progress is then cut
                off and followed by at least eight idle words, which the card
                takes as a framing error. A burst is never continued from a
-               reset buffer.
+               reset buffer. The first link-up after the release sets no
+               medium-changed flag.
 rst_link_n     The link side of every slot resets: uhs<s>_tx sends idle words
 alone          and the links go down. They come up again once the card's lanes
                are locked and aligned, and then restart. A command in
                progress fails with UNIT ATTENTION (06h/29h/00h), as a failed
                data stage if it had one. LINK_STATUS bit 4 is set in every
-               slot. The core side keeps its settings and counters.
+               slot. The core side keeps its settings and counters. Each LUN
+               whose link comes up again has its medium-changed flag set.
 both           as rst_core_n alone.
 ============== ================================================================
 
