@@ -93,6 +93,14 @@ data word was taken (the last free payload word). The figure
 ``usb_ready_fall_cycles`` is the number of cycles from that handshake to the
 first cycle in which ready is low (1 means ready is low in the next cycle).
 
+Inside the block, the OUT path gets 128 words of credit back for every block
+that the slot releases, and it stops taking that credit once the slot's card
+response has arrived, because the blocks that a failed slot drops are released
+too. A slot's response must therefore reach the engine and the OUT path no
+later than any release or credit that the slot sends after it, and the
+crossbar gives all of them the same number of stages. An assertion at the OUT
+path's inputs (``release_order``) checks this order in every run.
+
 Stalls
 ~~~~~~
 

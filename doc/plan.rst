@@ -215,6 +215,13 @@ The crossings are:
   clock is the faster, so every toggle is seen);
 * link status bits through two-flop synchronizers.
 
+A failed WRITE's blocks are freed by the link side a link cycle after its
+response, and their releases must not overtake that response on the way to the
+OUT path, which takes credit from releases only until the response arrives.
+Each release therefore leaves the slot one register later than a response
+would, so that the two stay in order even when their synchronizers resolve a
+cycle apart. The crossbar gives both the same number of stages.
+
 Each crossing is bounded by ``set_max_delay 8.0 -ignore_clock_latency`` with
 ``set_false_path -hold``.
 
