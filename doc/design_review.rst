@@ -4,9 +4,10 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it and
 were given only the requirements and the plan. They worked concrete cases
 through it and reported the faults they could show. A second review of the
-plan added R14 and R15, and R16 to R18 are faults that the project's own runs
-found in the layout. Each row names the test or run that covers it; runs are
-those of the testbench (``+test=NAME``) or of the flow.
+plan added R14 and R15, R16 to R20 are faults that the project's own runs
+found in the layout, and R21 to R24 come from a second reading of the plan.
+Each row names the test or run that covers it. Runs are those of the testbench
+(``+test=NAME``) or of the flow.
 
 .. list-table::
    :header-rows: 1
@@ -160,9 +161,13 @@ those of the testbench (``+test=NAME``) or of the flow.
        buffered for a slot after a failed stage.
      - serious
      - Every upstream signal takes the landing stage, so responses, credits
-       and releases keep their order. The OUT path still depends on that
-       order, which the specification does not state.
-     - ``failed_stage``
+       and releases keep their order. The specification now states the rule:
+       a slot's response reaches the engine and the OUT path no later than any
+       release or credit that the slot sends after it. A slot sends a release
+       one register later than a response, so that the two synchronizers
+       cannot reorder them, and the assertion ``release_order`` checks the
+       order at the OUT path's inputs in every run.
+     - ``failed_stage``; ``release_order`` in every run
    * - R19
      - Global placement filled the middle of each channel with logic of the
        slot's buffer unit that has no pin there. Its wires to the rest of the
@@ -181,3 +186,31 @@ those of the testbench (``+test=NAME``) or of the flow.
      - serious
      - A Metal4 routing obstruction covers every SRAM.
      - run r008 (routing), run r009; the floorplan check in CI
+   * - R21
+     - The crossing reset of each domain was the AND of both reset pins,
+       asserted asynchronously. A link reset therefore cleared the core-side
+       Gray pointers, toggles, synchronizers and flags of every slot at any
+       point of a clk_core cycle, while the engine, the USB port and the
+       slot's read control kept running and sampled them, and a core reset
+       did the same to the link side.
+     - serious
+     - A register is cleared asynchronously only by its own domain's reset.
+       The other domain's reset reaches each slot through a two-flop
+       synchronizer on the slot's own clock and clears both ends of every
+       crossing synchronously, and the logic that reads them is held off from
+       the same cycle. Every data path across a slot has a third stage, so a
+       changed pointer or toggle is never used before the clear is on. The
+       link side stays down four cycles after its clear.
+     - ``reset_domains`` (a project test; each reset asserted between the
+       other domain's clock edges in mid-traffic)
+   * - R24
+     - A card swapped between two host commands is not reported. The new
+       card's link comes up and the next READ(10) or WRITE(10) runs on it,
+       while the host still works from the old card's capacity and contents.
+     - serious
+     - Each LUN has a sticky medium-changed flag in the engine, set by every
+       link-up after the first since the core reset. The next command other
+       than INQUIRY and REQUEST SENSE then fails as with the link down, but
+       with UNIT ATTENTION (06h/28h/00h), and clears the flag. The check is
+       registered one state ahead of the decode.
+     - ``luns``: a card swap between two commands and during a command
