@@ -257,9 +257,10 @@ Case                              Result
 ================================= ================================================
 card swapped between two commands the next command other than INQUIRY and REQUEST
                                   SENSE fails with 06h/28h/00h and clears the flag
-card swapped during a command     the command fails as a failed data stage; the new
-                                  card's link-up sets the flag, so the next command
-                                  fails with 06h/28h/00h
+card swapped during a command     the command fails as on any removal (as a failed
+                                  data stage once that has begun). The new card's
+                                  link-up sets the flag, so the next command fails
+                                  with 06h/28h/00h
 ================================= ================================================
 
 A link-up in the cycles in which a command is checked may count for that
