@@ -608,8 +608,8 @@ slot crossing from the second or third clock edge after the pin falls until
 the second or third edge after it rises. Each reset must be held low for at
 least 100 ns (8 clk_link cycles, 13 clk_core cycles), so that the other
 domain's synchronizer sees it and a token cut off by a core reset is followed
-by enough idle words. No port takes a transfer while the logic behind it is in
-reset.
+by the idle words given below. No port takes a transfer while the logic behind
+it is in reset.
 
 ============== ================================================================
 Reset          Effect

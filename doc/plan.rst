@@ -189,20 +189,22 @@ synchronizer after the pin has reached our clear synchronizer, because it first
 passes that domain's reset synchronizer, its reset tree and a register. Either
 synchronizer may still resolve a cycle later than the other, so every data path
 across a slot has a third register after its two-flop synchronizer, cleared
-with the rest, while the clear has only its two flops. The clear is then on by
-the edge at which a changed value first leaves the third register, and no logic
-that runs on acts on it.
+with the rest, while the clear has only its two flops. The clear is then on no
+later than the cycle in which a changed value first leaves the third register,
+it wins at the next edge, and no logic that runs on acts on the value.
 
 The core clear starts two or three clk_core edges after rst_link_n falls and
 ends two or three edges after it rises, and the link clear does the same on
-clk_link for rst_core_n. A sticky, synchronized link-reset flag on the core
-side lets the slot end a command in flight with a link-reset failure. After a
-clear the link side keeps its link down for four more cycles. A core reset
-that cuts off a token is therefore followed by at least eight idle words: seven
-or eight cycles of clear in 100 ns, those four, and a cycle before the next
-RESTART, less the three symbol slots of the cut token. Each reset must be held
-for 100 ns for this, which also covers one cycle of the slower clock for the
-other domain's synchronizer to see the pin.
+clk_link for rst_core_n. The link-alive flags of the slots and of the engine
+are cleared only by the link reset and reach the core through ``sync_2ff``
+reset by the core reset, so they follow the same rule. The slot's flag is made
+sticky there and lets it end a command in flight with a link-reset failure.
+After a clear the link side keeps its link down for four more cycles. A core
+reset that cuts off a token is therefore followed by at least eight idle
+words: six to eight cycles of clear in 100 ns, those four, and a cycle before
+the next RESTART, less up to three words that still belong to the cut token.
+Each reset must be held for 100 ns for this, which also covers one cycle of the
+slower clock for the other domain's synchronizer to see the pin.
 
 The crossings are:
 
