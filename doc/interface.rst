@@ -93,6 +93,14 @@ data word was taken (the last free payload word). The figure
 ``usb_ready_fall_cycles`` is the number of cycles from that handshake to the
 first cycle in which ready is low (1 means ready is low in the next cycle).
 
+Inside the block, the OUT path gets 128 words of credit back for every block
+that the slot releases, and it stops taking that credit once the slot's card
+response has arrived, because the blocks that a failed slot drops are released
+too. A slot's response must therefore reach the engine and the OUT path no
+later than any release or credit that the slot sends after it, and the
+crossbar gives all of them the same number of stages. An assertion at the OUT
+path's inputs (``release_order``) checks this order in every run.
+
 Stalls
 ~~~~~~
 
@@ -188,7 +196,8 @@ Commands
 Command      Opcode Behaviour
 ============ ====== ===========================================================
 TEST UNIT    00h    no data; passes if the slot's link is up, else fails with
-READY               NOT READY, MEDIUM NOT PRESENT
+READY               NOT READY, MEDIUM NOT PRESENT (a medium change is reported
+                    first, see below)
 REQUEST      03h    data-in, 18 bytes of fixed-format sense (allocation length
 SENSE               in byte 4)
 INQUIRY      12h    data-in, 36 bytes (allocation length in bytes 3 and 4);
@@ -221,6 +230,44 @@ removable bit is set), REQUEST SENSE returns and clears the stored sense, or
 NOT READY, MEDIUM NOT PRESENT if none is stored, and READ(10), WRITE(10),
 READ CAPACITY(10) and TEST UNIT READY fail with NOT READY, MEDIUM NOT PRESENT.
 
+Medium change
+~~~~~~~~~~~~~
+
+A card may be swapped between two commands, so each LUN has a medium-changed
+flag. The engine sets it when the LUN's link comes up (link up as the
+engine sees it, bits 7:4 of STATUS) after it had already been up at least once
+since the last core reset. The first link-up after a core reset does not set
+it, and a core reset clears all four flags together with the record of earlier
+link-ups. A link reset takes every link down, so each LUN whose link comes up
+again afterwards has its flag set.
+
+While the flag of a LUN is set, the next command to that LUN other than
+INQUIRY and REQUEST SENSE does not run. It sends no card command and moves no
+data, and it ends exactly like a command to a LUN whose link is down: CSW
+status 1, residue dH, and the pipe of the CBW direction stalls if dH > 0. Its
+sense is UNIT ATTENTION, NOT READY TO READY CHANGE, MEDIUM MAY HAVE CHANGED,
+stored for REQUEST SENSE, and the flag clears. This holds for every other
+opcode, TEST UNIT READY and unsupported ones included, and it takes
+precedence over NOT READY when the link is down again. INQUIRY and REQUEST
+SENSE run as usual and leave the flag set. A command that ends in a phase error
+(status 2) is checked before the flag and leaves it set.
+
+================================= ================================================
+Case                              Result
+================================= ================================================
+card swapped between two commands the next command other than INQUIRY and REQUEST
+                                  SENSE fails with 06h/28h/00h and clears the flag
+card swapped during a command     the command fails as on any removal (as a failed
+                                  data stage once that has begun). The new card's
+                                  link-up sets the flag, so the next command fails
+                                  with 06h/28h/00h
+================================= ================================================
+
+A link-up in the cycles in which a command is checked may count for that
+command or only for the next one, and the testbench accepts both. A link reset
+in the window of a command that reports a medium change fails it with
+06h/29h/00h instead, and its flag is cleared all the same.
+
 Sense
 ~~~~~
 
@@ -232,6 +279,7 @@ Cause                                          Key  ASC  ASCQ
 ============================================== ==== ==== =====
 link down, card removed                        02h  3Ah  00h
 link reset during the command                  06h  29h  00h
+medium may have changed (flag set)             06h  28h  00h
 retry limit or card response timeout           0Bh  4Bh  00h
 unsupported opcode                             05h  20h  00h
 invalid field in the command block             05h  24h  00h
@@ -553,10 +601,15 @@ testbench must not rely on E0 and E1 contents during a command.
 Resets
 ------
 
-Both resets are asserted asynchronously and released through synchronizers.
-Each must be held low for at least 100 ns (8 clk_link cycles, 13 clk_core
-cycles) so that the other domain's synchronizers see it. No port takes a
-transfer while the logic behind it is in reset.
+Each reset is asserted asynchronously in its own domain and released through
+a synchronizer there. It reaches the other domain only through a two-flop
+synchronizer on that domain's clock, which clears that domain's end of every
+slot crossing from the second or third clock edge after the pin falls until
+the second or third edge after it rises. Each reset must be held low for at
+least 100 ns (8 clk_link cycles, 13 clk_core cycles), so that the other
+domain's synchronizer sees it and a token cut off by a core reset is followed
+by the idle words given below. No port takes a transfer while the logic behind
+it is in reset.
 
 ============== ================================================================
 Reset          Effect
@@ -571,16 +624,21 @@ alone          slot reset. usb_out_ready, usb_in_valid, both stalls and
                reads 0 until it is done, and the two change within 8 cycles
                of each other.
                Every slot's link side drops its data stage and buffered data,
-               clears its transmit state (a token or packet in progress is cut
-               off and followed by idle words, which the card drops as a
-               framing error) and restarts the link before the next card
-               command. A burst is never continued from a reset buffer.
+               clears its transmit state and restarts the link before the next
+               card command. It does so from the second or third clk_link edge
+               after the pin falls, so up to three more words may leave
+               uhs<s>_tx before that. A token or packet in progress is then cut
+               off and followed by at least eight idle words, which the card
+               takes as a framing error. A burst is never continued from a
+               reset buffer. The first link-up after the release sets no
+               medium-changed flag.
 rst_link_n     The link side of every slot resets: uhs<s>_tx sends idle words
 alone          and the links go down. They come up again once the card's lanes
                are locked and aligned, and then restart. A command in
                progress fails with UNIT ATTENTION (06h/29h/00h), as a failed
                data stage if it had one. LINK_STATUS bit 4 is set in every
-               slot. The core side keeps its settings and counters.
+               slot. The core side keeps its settings and counters. Each LUN
+               whose link comes up again has its medium-changed flag set.
 both           as rst_core_n alone.
 ============== ================================================================
 
@@ -600,9 +658,9 @@ Test modes
 ----------
 
 With test_mode high, every register is clocked by the shift clock of its
-group, the reset synchronizers pass the reset pins straight through, and the
-SRAMs are disabled: they neither read nor write, and their outputs keep the
-data of their last functional read. With scan_en low the registers load their
+group, the reset synchronizers and the crossing clears pass the reset pins
+straight through, and the SRAMs are disabled: they neither read nor write, and
+their outputs keep the data of their last functional read. With scan_en low the registers load their
 functional inputs, so the block keeps working on the shift clocks (each group
 on its own phase) and, for example, a register access still completes and
 each slot's link side still sends its idle and SYN words. The register port
