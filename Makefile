@@ -28,7 +28,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flo
 	WORK_HOME=$(BUILD_DIR)/orfs FLOW_VARIANT=base
 ORFS_NETLIST := $(BUILD_DIR)/orfs/results/$(PLATFORM)/$(DESIGN_NAME)/base/1_2_yosys.v
 
-.PHONY: synth floorplan place cts groute route final signoff check-final sources place-modes ci-flow check model ci four-state tm2-spacing shift-sim hold-share ir-points check-cases picture
+.PHONY: synth floorplan place cts groute route final signoff check-final sources place-modes ci-flow check model ci four-state tm2-spacing shift-sim hold-share ir-points check-cases picture reset-domains
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 place: $(BUILD)/3_place_timing.rpt
@@ -147,6 +147,11 @@ model:
 # four-state RTL simulation: no control output unknown after reset
 four-state: scripts/four_state.sh scripts/four_state_tb.sv
 	scripts/four_state.sh
+
+# Resets alone in mid-traffic, with every flip-flop of the RTL watched for a change off its own
+# clock's edges. It reaches inside the design, so it runs outside the sign-off.
+reset-domains: scripts/reset_domains.sh scripts/reset_domains.py scripts/reset_domains_cells.sv
+	scripts/reset_domains.sh
 
 # TopMetal2 wide-line spacing (TM2.bR) of the grid
 tm2-spacing: $(BUILD)/2_floorplan.odb scripts/tm2_spacing.tcl
