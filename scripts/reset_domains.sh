@@ -1,9 +1,10 @@
 #!/usr/bin/env bash
-# reset-domain test: every flip-flop of the RTL watched through the bench's reset_domains run
+# reset-domain test: every flip-flop of the RTL, or of a copy patched by the argument, watched through the bench's reset_domains run
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 work=${BUILD_DIR:-$root/build/sukhothai}/reset_domains
+patch_file=${1:+$(realpath -m "$1")}
 lib=$PDK_ROOT/ihp-sg13g2/libs.ref
 sram=$lib/sg13g2_sram
 
@@ -12,7 +13,7 @@ fail() {
   exit 1
 }
 
-for tool in yosys verilator python3 make timeout; do
+for tool in yosys verilator python3 make patch timeout; do
   command -v $tool >/dev/null || fail "$tool not found"
 done
 rm -rf "$work"
@@ -22,6 +23,13 @@ cd "$root"
 mapfile -t files < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
 mapfile -t bench < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["files"]))')
 [ ${#files[@]} -gt 0 ] && [ ${#bench[@]} -gt 0 ] || fail "design.json lists no RTL or bench files"
+
+# RTL copy, patched if asked
+cp -r rtl "$work/rtl"
+if [ -n "$patch_file" ]; then
+  patch -s -d "$work" -p1 <"$patch_file" || fail "patch $1 does not apply"
+fi
+files=("${files[@]/#/$work/}")
 
 # every flip-flop with its clock, from the flattened RTL
 libs=("$lib/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib")
@@ -36,7 +44,7 @@ python3 scripts/reset_domains.py "$work/flat.json" "$work/reset_domain_check.sv"
 timeout 600 verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
   -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL --Mdir "$work/obj" --cc --main --exe --prefix Vbench \
   --top-module sukhothai_tb -o bench --x-initial unique --x-assign unique --output-groups 3 --output-split-cfuncs 1000 \
-  -Irtl -Itb -Imodel \
+  -I"$work/rtl" -Itb -Imodel \
   "$sram"/verilog/RM_IHPSG13_{2P_512x32,2P_256x32,1P_256x32}_c2_bm_bist.v \
   "$sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
   scripts/reset_domains_cells.sv "${files[@]}" "${bench[@]}" "$work/reset_domain_check.sv" \
