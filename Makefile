@@ -28,7 +28,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flo
 	WORK_HOME=$(BUILD_DIR)/orfs FLOW_VARIANT=base
 ORFS_NETLIST := $(BUILD_DIR)/orfs/results/$(PLATFORM)/$(DESIGN_NAME)/base/1_2_yosys.v
 
-.PHONY: synth floorplan place cts groute route final signoff check-final sources place-modes ci-flow check model ci four-state tm2-spacing shift-sim hold-share ir-points check-cases picture reset-domains
+.PHONY: synth floorplan place cts groute route final signoff check-final sources place-modes ci-flow check model ci four-state tm2-spacing shift-sim hold-share ir-points check-cases picture reset-domains lockup-report
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 place: $(BUILD)/3_place_timing.rpt
@@ -163,6 +163,10 @@ FINAL ?= $(BUILD)/final.odb
 shift-sim: $(FINAL) scripts/shift_sim.sh scripts/shift_sim_tb.sv scripts/shift_sim_cells.v scripts/write_netlist.tcl
 	THREADS=4 scripts/shift_sim.sh $(abspath $(FINAL)) $(BUILD_DIR)/scan_chains.txt
 
+# hold slack of the lockup-latch hops at the minimum scan-clock high time
+lockup-report: $(FINAL) flow/lockup_report.tcl
+	DESIGN_DB=$(abspath $(FINAL)) SPEF=$(BUILD_DIR)/6_final.spef $(OPENROAD) flow/lockup_report.tcl
+
 hold-share: $(FINAL) scripts/hold_share.tcl
 	DESIGN=$(abspath $(FINAL)) $(OPENROAD) scripts/hold_share.tcl
 
@@ -176,6 +180,7 @@ ir-points: scripts/ir_points.py $(BUILD)/2_floorplan.odb
 check-cases: $(BUILD)/2_floorplan.odb $(BUILD)/3_place.odb
 	mkdir -p $(BUILD)/cases
 	! BUILD_DIR=$(BUILD_DIR)/cases scripts/four_state.sh tests/cases/four_state_stall_no_reset.patch
+	! BUILD_DIR=$(BUILD_DIR)/cases scripts/reset_domains.sh tests/cases/reset_domains_async_clear.patch
 	DB=$(BUILD_DIR)/2_floorplan.odb BAD_DB=$(BUILD_DIR)/cases/tm2_close.odb $(OPENROAD) tests/cases/tm2_straps_close.tcl
 	! DESIGN=$(BUILD_DIR)/cases/tm2_close.odb $(OPENROAD) scripts/tm2_spacing.tcl
 	DB=$(BUILD_DIR)/3_place.odb BAD_DB=$(BUILD_DIR)/cases/chains.odb $(OPENROAD) tests/cases/shift_chain_faults.tcl
@@ -200,7 +205,7 @@ ci:
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff_ci/function
 	$(MAKE) place
 	$(SIGNOFF) --early $(BUILD)/3_place.odb --out build/signoff_ci/early
-	$(MAKE) check four-state tm2-spacing
+	$(MAKE) check four-state tm2-spacing reset-domains
 
 # sign-off of the final design with both power workloads, then the project checks on it
 signoff: $(BUILD)/final.odb $(BUILD)/final.png $(BUILD)/final.gds views
@@ -219,7 +224,7 @@ check-final: $(BUILD)/final.odb
 	DESIGN=$(BUILD_DIR)/final.odb $(OPENROAD) scripts/flop_share.tcl || failed=1; \
 	DESIGN=$(BUILD_DIR)/final.odb $(OPENROAD) scripts/crossing_list.tcl || failed=1; \
 	DESIGN=$(BUILD_DIR)/final.odb $(OPENROAD) scripts/tm2_spacing.tcl || failed=1; \
-	$(MAKE) -k shift-sim hold-share four-state || failed=1; \
+	$(MAKE) -k shift-sim hold-share four-state lockup-report || failed=1; \
 	test $$failed -eq 0
 
 include flow/handoff.mk

@@ -203,6 +203,31 @@ Each row names the test or run that covers it. Runs are those of the testbench
        link side stays down four cycles after its clear.
      - ``reset_domains`` (a project test; each reset asserted between the
        other domain's clock edges in mid-traffic)
+   * - R22
+     - The capture constraints launch scan_en from scan_clk3 and sample it at
+       every group's next edge, which leaves a die-wide net 4.5 ns less
+       uncertainty. Its buffer tree came from placement repair, and the second
+       round of the post-route ECO rebuilt part of it without wire parasitics
+       (a buf_1 driving 0.45 pF); capture setup missed by 1.721 ns on 990
+       endpoints (run r010).
+     - serious
+     - The tree from the scan_en pin is built and sized for that window at
+       placement and kept whole through the ECO, which may resize its buffers
+       but not rebuild it. Every ECO round judges new nets on estimated wires.
+       Group registers that take scan_en a shift cycle early remain the
+       fallback, which changes the test protocol and would need review.
+     - capture setup at the slow corner in the sign-off of the final layout
+   * - R23
+     - The integration notes allowed scan clocks high for 8 ns while the
+       constraints used 10 ns. A lockup latch opens when its group's clock
+       falls, so a hop from group 0 to group 3 with 1.5 ns more tree on
+       scan_clk3 met hold at 10 ns and missed at 8 ns.
+     - serious
+     - The high time is stated as 9 to 11 ns. The shift, capture and flow
+       constraints put every falling edge at the 9 ns minimum, the edge that
+       sets the latches' hold margin.
+     - shift and capture hold at both corners in the sign-off; the lockup
+       report of the final layout (``make lockup-report``)
    * - R24
      - A card swapped between two host commands is not reported. The new
        card's link comes up and the next READ(10) or WRITE(10) runs on it,
