@@ -46,7 +46,7 @@ BALANCE_INPUTS := flow/cts.mk flow/load.tcl flow/flow.sdc flow/clock_groups.tcl 
 CTS_INPUTS := flow/cts.mk flow/load.tcl flow/flow.sdc flow/cts_repair.tcl
 GROUTE_INPUTS := flow/route.mk flow/cts.mk flow/load.tcl flow/flow.sdc flow/route_global.tcl
 ROUTE_INPUTS := flow/route.mk flow/load.tcl flow/flow.sdc flow/route_detail.tcl
-EXTRACT_INPUTS := flow/load.tcl flow/flow.sdc flow/extract.tcl
+EXTRACT_INPUTS := flow/load.tcl flow/flow.sdc flow/extract.tcl flow/eco_compare.tcl
 FINAL_INPUTS := flow/final.mk flow/route.mk flow/cts.mk flow/load.tcl flow/flow.sdc flow/final.tcl
 
 $(BUILD)/%.digest: FORCE
@@ -108,6 +108,7 @@ $(BUILD)/5_route.spef: $(BUILD)/5_route.odb $(BUILD)/EXTRACT.digest
 	  $(OPENROAD) -log $(BUILD)/logs/5_extract.log flow/extract.tcl
 
 # the metal ECO in two rounds, each on the extraction of the database before it
+# Each extraction writes its figures, and a round that makes one of them worse fails.
 final: $(BUILD)/final.odb $(BUILD)/final.png
 $(BUILD)/6_1_eco.odb: $(BUILD)/5_route.odb $(BUILD)/5_route.spef $(BUILD)/FINAL.digest
 	ECO_IN=5_route ECO_OUT=6_1_eco \
@@ -115,12 +116,14 @@ $(BUILD)/6_1_eco.odb: $(BUILD)/5_route.odb $(BUILD)/5_route.spef $(BUILD)/FINAL.
 $(BUILD)/6_1_eco.spef: $(BUILD)/6_1_eco.odb $(BUILD)/EXTRACT.digest
 	DESIGN_DB=$(BUILD_DIR)/6_1_eco.odb SPEF=$(abspath $@) \
 	  $(OPENROAD) -log $(BUILD)/logs/6_1_extract.log flow/extract.tcl
+	tclsh flow/eco_compare.tcl $(BUILD)/5_route.figures $(BUILD)/6_1_eco.figures | tee $(BUILD)/logs/6_1_compare.log
 $(BUILD)/final.odb: $(BUILD)/6_1_eco.odb $(BUILD)/6_1_eco.spef $(BUILD)/FINAL.digest
 	ECO_IN=6_1_eco ECO_OUT=final \
 	  $(subst -threads $(THREADS),-threads $(ROUTE_THREADS),$(OPENROAD)) -log $(BUILD)/logs/6_2_eco.log flow/final.tcl
 $(BUILD)/final.png: $(BUILD)/final.odb $(BUILD)/EXTRACT.digest
 	DESIGN_DB=$(BUILD_DIR)/final.odb SPEF=$(BUILD_DIR)/6_final.spef IMAGE=$(abspath $@) \
 	  $(OPENROAD) -log $(BUILD)/logs/6_extract.log flow/extract.tcl
+	tclsh flow/eco_compare.tcl $(BUILD)/6_1_eco.figures $(BUILD)/6_final.figures | tee $(BUILD)/logs/6_2_compare.log
 
 # setup and hold in each mode, of the placed design or a later stage (STAGE=4_cts)
 STAGE ?= 3_place
@@ -181,6 +184,7 @@ check-cases: $(BUILD)/2_floorplan.odb $(BUILD)/3_place.odb
 	mkdir -p $(BUILD)/cases
 	! BUILD_DIR=$(BUILD_DIR)/cases scripts/four_state.sh tests/cases/four_state_stall_no_reset.patch
 	! BUILD_DIR=$(BUILD_DIR)/cases scripts/reset_domains.sh tests/cases/reset_domains_async_clear.patch
+	! tclsh flow/eco_compare.tcl tests/cases/eco_round_before.figures tests/cases/eco_round_worse.figures
 	DB=$(BUILD_DIR)/2_floorplan.odb BAD_DB=$(BUILD_DIR)/cases/tm2_close.odb $(OPENROAD) tests/cases/tm2_straps_close.tcl
 	! DESIGN=$(BUILD_DIR)/cases/tm2_close.odb $(OPENROAD) scripts/tm2_spacing.tcl
 	DB=$(BUILD_DIR)/3_place.odb BAD_DB=$(BUILD_DIR)/cases/chains.odb $(OPENROAD) tests/cases/shift_chain_faults.tcl

@@ -21,6 +21,17 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# figures that the ECO rounds are held to
+set figures [open [file rootname $::env(SPEF)].figures w]
+puts $figures [format "setup_wns %.3f" [sta::worst_slack -max]]
+puts $figures [format "setup_tns %.3f" [sta::total_negative_slack -max]]
+puts $figures [format "hold_wns %.3f" [sta::worst_slack -min]]
+puts $figures "hold_endpoints [sta::endpoint_violation_count min]"
+puts $figures "slew_pins [sta::max_slew_violation_count]"
+puts $figures "capacitance_pins [sta::max_capacitance_violation_count]"
+puts $figures "fanout_pins [sta::max_fanout_violation_count]"
+close $figures
 check_antennas -report_file [file rootname $::env(SPEF)]_antenna.rpt
 
 if {[info exists ::env(IMAGE)]} {

@@ -1,6 +1,5 @@
 # metal ECO on the extracted parasitics of a routed database
-# It runs twice. Nets that the first round routes again have no parasitics while it repairs,
-# and the second round repairs them on their extraction.
+# It runs twice, each round on the extraction of the database before it.
 
 source $::env(FLOW_DIR)/load.tcl
 set ::clock_tree_built 1
@@ -12,7 +11,14 @@ set block [ord::get_db_block]
 # test_mode is held in every sign-off mode, so repair leaves its paths alone.
 set_false_path -from [get_ports test_mode]
 
-# parasitics from the database's own extraction session
+# parasitics
+# Global-route estimates first, then the extraction over them. Every routed net is then
+# judged on its extracted wires, and a net that repair creates or changes is estimated
+# again from its incremental global route. With the extraction alone, new nets had no wires
+# at all (EST-0027), and the second round of run r010 drove 0.45 pF from a buf_1.
+remove_fillers
+global_route -start_incremental
+estimate_parasitics -global_routing
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(BUILD_DIR)/$::env(ECO_IN).spef
 }
@@ -21,32 +27,60 @@ set hold [sta::worst_slack -min]
 puts [format "routed: worst setup %.3f ns, worst hold %.3f ns" $setup $hold]
 set antennas [check_antennas]
 
+# scan_en tree
+# The tree from the scan_en pin was built and sized for the tester's window at placement.
+# Its nets are kept as they are, so that repair may resize its buffers but never rebuild it.
+set tree_nets {}
+set frontier [list [[$block findBTerm scan_en] getNet]]
+while {[llength $frontier] > 0} {
+  set net [lindex $frontier 0]
+  set frontier [lrange $frontier 1 end]
+  lappend tree_nets $net
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal]} {
+          lappend frontier [$output getNet]
+        }
+      }
+    }
+  }
+}
+set_dont_touch [get_nets [lmap net $tree_nets {$net getName}]]
+puts "scan_en tree: [llength $tree_nets] nets kept"
+
 # ECO
-# Setup and hold misses left after routing are repaired on the extracted parasitics. Only
-# the cells that repair adds, resizes or moves change, and only their nets are routed again.
-# Antenna diodes go in after that routing, and their nets are routed once more.
-if {$::env(FINAL_ECO) && ($setup < 0 || $hold < 0 || $antennas)} {
+# Only the cells that repair adds, resizes or moves change, and only their nets are routed
+# again. Antenna diodes go in after that routing, and their nets are routed once more.
+if {$::env(FINAL_ECO) && ($setup < 0 || $hold < 0 || $antennas || [sta::max_slew_violation_count] > 0 \
+      || [sta::max_capacitance_violation_count] > 0)} {
   set before [dict create]
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   }
-  remove_fillers
-  global_route -start_incremental
   set_dont_use $::env(REPAIR_DONT_USE)
-  repair_design
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
   repair_timing -setup -setup_margin 0.0
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0.0
 
   # Hold repair can leave a few endpoints (RSZ-0064). Each gets a delay cell of its own,
   # where its setup slack allows.
+  set delayed 0
   foreach path [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 1000 -endpoint_path_count 1] {
     set pin [get_property $path endpoint]
     if {[get_property $pin is_port] || [get_property $pin slack_max] < $::env(ECO_DELAY_SETUP)} {
       continue
     }
-    insert_buffer -buffer_cell $::env(ECO_DELAY_CELL) -net [get_nets -of_objects $pin] -load_pins $pin
+    # Without a name of its own, insert_buffer crashed here (signal 11 in makeNewInstName).
+    insert_buffer -buffer_cell $::env(ECO_DELAY_CELL) -load_pins $pin \
+      -buffer_name $::env(ECO_OUT)_delay$delayed -net_name $::env(ECO_OUT)_delay_net$delayed
+    incr delayed
   }
+  puts "ECO: $delayed delay cells on hold misses left by repair"
   detailed_placement
+
+  # Antenna repair must still reach the tree's nets.
+  unset_dont_touch [get_nets [lmap net $tree_nets {$net getName}]]
 
   set touched [dict create]
   foreach inst [$block getInsts] {
@@ -75,7 +109,7 @@ if {$::env(FINAL_ECO) && ($setup < 0 || $hold < 0 || $antennas)} {
     repair_antennas $::env(ANTENNA_DIODE) -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN)
     detailed_route -output_drc $::env(BUILD_DIR)/$::env(ECO_OUT)_drc.rpt -droute_end_iter $::env(DRT_ROUNDS) -verbose 1
   }
-  filler_placement $::env(FILL_CELLS)
-  global_connect
 }
+filler_placement $::env(FILL_CELLS)
+global_connect
 write_db $::env(BUILD_DIR)/$::env(ECO_OUT).odb

@@ -13,6 +13,12 @@ export DRT_ROUNDS = 10
 # repair on global-route parasitics
 export ROUTE_HOLD_MARGIN = 0.05
 
+# Slew and load limits are met with margin, because the global-route estimates came out
+# short of the extraction on wires that run round an SRAM column (a nand3_1 in run r010:
+# no miss at global route, 3.28 ns of slew against 2.51 once extracted).
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+
 # antennas
 export ANTENNA_DIODE = sg13g2_antennanp
 export ANTENNA_MARGIN = 30

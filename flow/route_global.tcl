@@ -28,7 +28,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 # global router again in full: incremental routing after repair_design had not finished
 # after 25 minutes in run r008.
 set_dont_use $::env(REPAIR_DONT_USE)
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin 0.0
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -setup_margin 0.0 \
   -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
