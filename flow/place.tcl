@@ -26,7 +26,8 @@ for {set slot 0} {$slot < 4} {incr slot} {
   set members {}
   set area 0.0
   foreach inst [$block getInsts] {
-    if {[string match u_slot${slot}/u_link/* [$inst getName]] && ![[$inst getMaster] isBlock]} {
+    if {[string match u_slot${slot}/u_link/* [$inst getName]] && ![string match */u_r/* [$inst getName]]
+        && ![[$inst getMaster] isBlock]} {
       lappend members $inst
       set area [expr {$area + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight]}]
     }
@@ -118,6 +119,36 @@ foreach group [concat $link_groups $channel_groups] {
   odb::dbGroup_destroy $group
   odb::dbRegion_destroy $region
 }
+
+# SRAM ties at their pins
+# The ties of an SRAM have one pin each and little pull in placement. The link region of
+# slot 2 held those of its R macro, whose pins lie east of the slot's UHS-II pins, and three
+# ended 600 um from their B_BM pins, over the antenna ratio (run r010). Each tie that drives
+# an SRAM pin now starts just outside the macro edge under that pin.
+set moved_ties 0
+foreach inst [$block getInsts] {
+  set output [$inst findITerm [expr {[[$inst getMaster] getName] == "sg13g2_tiehi" ? "L_HI" : "L_LO"}]]
+  if {![regexp {^sg13g2_tie(hi|lo)$} [[$inst getMaster] getName]] || [$output getNet] == "NULL"} {
+    continue
+  }
+  foreach iterm [[$output getNet] getITerms] {
+    set macro [$iterm getInst]
+    if {![[$macro getMaster] isBlock]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set box [$macro getBBox]
+    if {$y < ([$box yMin] + [$box yMax]) / 2} {
+      set y [expr {[$box yMin] - 2 * $row_height}]
+    } else {
+      set y [expr {[$box yMax] + $row_height}]
+    }
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    incr moved_ties
+    break
+  }
+}
+puts "SRAM ties moved to their pins: $moved_ties"
 
 source $::env(FLOW_DIR)/scan_stitch.tcl
 
