@@ -7,8 +7,8 @@ elsewhere on the chip feeds it 32-bit bulk OUT and IN streams at 125 MHz. Each
 slot runs its own two-lane link at 78 MHz to one card, and each card is one
 logical unit. The engine runs one command at a time. The first estimate was
 about 30,000 cells. With its full function the block synthesizes to about
-46,000 cells, 10,817 of them flops, at ``DESKEW_DEPTH`` 4, and that is its
-planned size. The synchronous crossing clears of review case R21 then added
+46,700 cells, 11,241 of them flops, at ``DESKEW_DEPTH`` 4 (RTL freeze,
+62fd181), and that is its planned size. The synchronous crossing clears of review case R21 then added
 about 2,700 cells, one gate for each register that the other domain's reset
 clears, and the block now synthesizes to 49,398 cells with 11,367 flops
 (buffers and ties aside). It has 14 SRAMs. What is seen at its ports is specified in the
