@@ -658,9 +658,11 @@ Test modes
 ----------
 
 With test_mode high, every register is clocked by the shift clock of its
-group, the reset synchronizers and the crossing clears pass the reset pins
-straight through, and the SRAMs are disabled: they neither read nor write, and
-their outputs keep the data of their last functional read. With scan_en low the registers load their
+group, the reset synchronizers pass the reset pins straight through to the
+asynchronous reset pins, and the SRAMs are disabled: they neither read nor
+write, and their outputs keep the data of their last functional read. The
+crossing clears still come through their own synchronizers, which are scan
+flops like any other. With scan_en low the registers load their
 functional inputs, so the block keeps working on the shift clocks (each group
 on its own phase) and, for example, a register access still completes and
 each slot's link side still sends its idle and SYN words. The register port

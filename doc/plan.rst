@@ -187,8 +187,12 @@ group, and uses the result as a synchronous clear (``xing_clear_core``,
 the synchronizers, and on the link side the whole protocol logic as well. From
 the same cycle, the core logic that reads them and is not cleared with them is
 held off: no command is forwarded, and no response, release or event is taken
-or started while the clear is on. In the test modes the pin acts as the clear
-directly.
+or started while the clear is on. The clear synchronizers are scan flops, so
+the test modes keep them: a bypass there would take the tester's reset pins to
+every data pin that the clear reaches, about 2,700 of them, inside the 4.5 ns
+capture window of a tester input. Run r012 showed that at placement (capture
+setup -2.1 ns on 869 endpoints from rst_core_n and rst_link_n), and the
+bypass was taken out.
 
 A pointer or toggle that the other domain's reset clears reaches our data
 synchronizer after the pin has reached our clear synchronizer, because it first
