@@ -191,6 +191,11 @@ check-cases: $(BUILD)/2_floorplan.odb $(BUILD)/3_place.odb
 	! BUILD_DIR=$(BUILD_DIR)/cases THREADS=4 scripts/shift_sim.sh $(BUILD_DIR)/cases/chains.odb $(BUILD_DIR)/scan_chains.txt
 	! DESIGN=$(CURDIR)/tests/cases/hold_share_heavy.v $(OPENROAD) scripts/hold_share.tcl
 	! scripts/ir_points.py tests/cases/ir_points_hot --die 2948.64 1965.6
+	! scripts/ir_summary.py --workload func tests/cases/ir_summary_unread tests/cases/ir_summary_unread/report.json \
+	  --out $(BUILD_DIR)/cases/ir_summary.txt
+	DB=$(BUILD_DIR)/3_place.odb BAD_DB=$(BUILD_DIR)/cases/chain_map.odb $(OPENROAD) tests/cases/chain_map_moved_scd.tcl
+	! DESIGN=$(BUILD_DIR)/cases/chain_map.odb STITCHED=$(BUILD_DIR)/scan_chains.txt CHAIN_MAP=$(BUILD_DIR)/cases/scan_chains.txt \
+	  $(OPENROAD) scripts/chain_map.tcl
 	DB=$(BUILD_DIR)/3_place.odb BAD_DB=$(BUILD_DIR)/cases/floorplan.odb $(OPENROAD) tests/cases/floorplan_faults.tcl
 	! DB=$(BUILD_DIR)/cases/floorplan.odb $(OPENROAD) scripts/check_floorplan.tcl
 	! DESIGN=$(CURDIR)/tests/cases/flop_share_unbalanced.v $(OPENROAD) scripts/flop_share.tcl
@@ -217,7 +222,7 @@ signoff: $(BUILD)/final.odb $(BUILD)/final.png $(BUILD)/final.gds views
 	$(SIGNOFF) --record -D power=shift > $(BUILD)/logs/signoff_shift.log 2>&1 & \
 	first=0; second=0; wait -n || first=$$?; wait -n || second=$$?; \
 	tail -n 3 $(BUILD)/logs/signoff_func.log $(BUILD)/logs/signoff_shift.log; \
-	$(MAKE) -k check-final ir-points || first=1; \
+	$(MAKE) -k check-final ir-points ir-summary || first=1; \
 	test $$first -eq 0 -a $$second -eq 0
 
 # project checks of the final netlist and layout

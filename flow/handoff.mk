@@ -1,37 +1,78 @@
 # hand-off views and GDS of the final design
 
 VIEWS := $(BUILD)/views
+
+# corners and modes of the views
+# Integration also times at the typical corner, which synthesis and our stages never load, so its
+# Liberty list lives here.
+export VIEW_CORNERS := slow typical fast
+export TYPICAL_LIB_FILES := $(FLOW_HOME)/platforms/$(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	$(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+VIEW_MODES := func shift capture
+
 HANDOFF_INPUTS := flow/load.tcl flow/handoff.tcl
-VIEW_INPUTS := flow/timing_view.tcl $(SDC_FILE)
+VIEW_INPUTS := flow/timing_view.tcl
 GDS_INPUTS := flow/gds_vias.py
 PYTHON_EXE ?= python3
 
-.PHONY: views gds
-views: $(addprefix $(VIEWS)/$(DESIGN_NAME),.def .v _pg.v .lef $(foreach corner,$(CORNERS),_$(corner).spef _$(corner).lib)) \
-	$(patsubst constraints/%,$(VIEWS)/%,$(wildcard constraints/*.sdc)) $(VIEWS)/scan_chains.txt
+LAYOUT_VIEWS := $(addprefix $(VIEWS)/$(DESIGN_NAME),.def .v _pg.v .lef $(foreach corner,$(VIEW_CORNERS),_$(corner).spef))
+TIMING_VIEWS := $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(mode).sdc \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN_NAME)_$(mode)_$(corner).lib))
 
-# chain and clock-group map, as stitched
-$(VIEWS)/scan_chains.txt: $(BUILD)/final.odb
-	mkdir -p $(VIEWS)
-	cp $(BUILD)/scan_chains.txt $@
+.PHONY: views gds views-readback ir-summary pin-table
+views: $(LAYOUT_VIEWS) $(TIMING_VIEWS) $(VIEWS)/scan_chains.txt
 gds: $(BUILD)/final.gds
 
 # DEF, netlists, abstract and extracted parasitics
-$(addprefix $(VIEWS)/$(DESIGN_NAME),.def .v _pg.v .lef $(foreach corner,$(CORNERS),_$(corner).spef)) &: \
-		$(BUILD)/final.odb $(BUILD)/HANDOFF.digest
+$(LAYOUT_VIEWS) &: $(BUILD)/final.odb $(BUILD)/HANDOFF.digest
 	mkdir -p $(VIEWS) $(BUILD)/logs
 	DESIGN_DB=$(BUILD_DIR)/final.odb VIEWS_DIR=$(BUILD_DIR)/views \
 	  $(OPENROAD) -log $(BUILD)/logs/6_handoff.log flow/handoff.tcl
-
-# timing model, one corner per run
-$(VIEWS)/$(DESIGN_NAME)_%.lib: $(VIEWS)/$(DESIGN_NAME)_%.spef $(BUILD)/final.odb $(BUILD)/VIEW.digest
-	DESIGN_DB=$(BUILD_DIR)/final.odb VIEWS_DIR=$(BUILD_DIR)/views VIEW_CORNER=$* \
-	  $(OPENROAD) -log $(BUILD)/logs/6_timing_view_$*.log flow/timing_view.tcl
 
 # mode SDCs with their port budgets resolved at the slow corner
 $(VIEWS)/%.sdc: constraints/%.sdc flow/mode_sdc.tcl $(VIEWS)/$(DESIGN_NAME)_slow.spef
 	DESIGN_DB=$(BUILD_DIR)/final.odb VIEWS_DIR=$(BUILD_DIR)/views VIEW_CORNER=slow MODE_SDC=$< OUT_SDC=$@ \
 	  $(OPENROAD) -log $(BUILD)/logs/6_sdc_$*.log flow/mode_sdc.tcl
+
+# timing model of one mode at one corner (sukhothai_func_slow.lib), a session each
+.SECONDEXPANSION:
+$(VIEWS)/$(DESIGN_NAME)_%.lib: $(BUILD)/final.odb $(BUILD)/VIEW.digest \
+		$$(VIEWS)/$$(word 1,$$(subst _, ,$$*)).sdc $$(VIEWS)/$(DESIGN_NAME)_$$(word 2,$$(subst _, ,$$*)).spef
+	DESIGN_DB=$(BUILD_DIR)/final.odb VIEWS_DIR=$(BUILD_DIR)/views \
+	  VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
+	  $(OPENROAD) -log $(BUILD)/logs/6_timing_view_$*.log flow/timing_view.tcl
+
+# chain and clock-group map, traced through the final netlist and held to the stitching list
+$(VIEWS)/scan_chains.txt: $(VIEWS)/$(DESIGN_NAME).v scripts/chain_map.tcl flow/clock_groups.tcl
+	DESIGN=$(BUILD_DIR)/views/$(DESIGN_NAME).v STITCHED=$(BUILD_DIR)/scan_chains.txt CHAIN_MAP=$(abspath $@) \
+	  $(OPENROAD) -log $(BUILD)/logs/6_chain_map.log scripts/chain_map.tcl
+
+# IR figures of both workloads for integration, after signoff -D power=func and -D power=shift
+SIGNOFF_OUT ?= build/signoff
+ir-summary: scripts/ir_summary.py scripts/ir_points.py
+	scripts/ir_summary.py --out $(VIEWS)/ir_summary.txt $(foreach power,func shift, \
+	  --workload $(power) $(SIGNOFF_OUT)/$(DESIGN_NAME)-$(power)/ir $(SIGNOFF_OUT)/$(DESIGN_NAME)-$(power)/report.json)
+
+# pin table of the integration notes, from the abstract
+pin-table: $(VIEWS)/$(DESIGN_NAME).lef scripts/pin_table.py
+	scripts/pin_table.py $<
+
+# Every view read back by the tools that integration uses: the abstract and the models, then per
+# mode the netlist with its SDC and one corner's parasitics, then the GDS in KLayout. Every step
+# runs, and the target fails at the end if any of them failed.
+READBACK = READBACK_DIR=$(BUILD_DIR)/readback VIEWS_DIR=$(BUILD_DIR)/views VIEW_MODES="$(VIEW_MODES)" \
+	$(OPENROAD) -log $(BUILD)/logs/6_readback_$(1).log flow/views_readback.tcl
+views-readback: views $(BUILD)/final.gds flow/views_readback.tcl flow/views_readback.py
+	mkdir -p $(BUILD)/readback
+	failed=0; \
+	READBACK=abstract $(call READBACK,abstract) || failed=1; \
+	for mode in $(VIEW_MODES); do \
+	  READBACK=models VIEW_MODE=$$mode $(call READBACK,models_$$mode) || failed=1; \
+	  READBACK=netlist VIEW_MODE=$$mode $(call READBACK,netlist_$$mode) || failed=1; \
+	done; \
+	klayout -zz -rd gds=$(BUILD)/final.gds -rd design_name=$(DESIGN_NAME) -rd die="$(DIE_WIDTH) $(DIE_HEIGHT)" \
+	  -r flow/views_readback.py || failed=1; \
+	test $$failed -eq 0
 
 # The SRAM layouts of the kit hold empty edge, corner and tap cells of the bit array.
 SRAM_EMPTY_CELLS := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)

@@ -1,6 +1,7 @@
-# Liberty timing model of the final design at one corner (VIEW_CORNER = slow or fast)
+# Liberty timing model of the final design in one mode (VIEW_MODE) at one corner (VIEW_CORNER)
 
 set corner $::env(VIEW_CORNER)
+set mode $::env(VIEW_MODE)
 set name $::env(DESIGN_NAME)
 set views $::env(VIEWS_DIR)
 
@@ -11,11 +12,32 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $lib
 }
 read_db $::env(DESIGN_DB)
-
-# Parasitics go in before the SDC, whose port delays are set from the clock arrivals.
 read_spef $views/${name}_$corner.spef
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
 
-# The driving cells that the SDC sets on the inputs count into the model's input arcs.
-write_timing_model -library_name ${name}_$corner -cell_name $name $views/${name}_$corner.lib
+# The hand-off SDC of the mode, so that the model sees the same case settings, drivers and loads
+# as integration does. Its driving cells (sg13g2_buf_4) count into the model's input arcs.
+read_sdc $views/$mode.sdc
+
+write_timing_model -library_name ${name}_${mode}_$corner -cell_name $name $views/${name}_${mode}_$corner.lib
+
+# write_timing_model gives VDD and VSS as plain input pins. We turn them into supply pins with a
+# voltage map, so that no tool takes them for signal inputs.
+set model $views/${name}_${mode}_$corner.lib
+set stream [open $model]
+set text [read $stream]
+close $stream
+if {![regexp {nom_voltage\s*:\s*([0-9.]+);\n} $text line volts]} {
+  error "$model: no nom_voltage"
+}
+set supplies 0
+foreach {supply type} {VDD primary_power VSS primary_ground} {
+  incr supplies [regsub [format {pin\("%s"\) \{\s*direction : input;\s*capacitance : [0-9.]+;\s*\}} $supply] $text \
+    [format "pg_pin(\"%s\") {\n      voltage_name : %s;\n      pg_type : %s;\n    }" $supply $supply $type] text]
+}
+if {$supplies != 2} {
+  error "$model: $supplies of the supply pins VDD and VSS found"
+}
+set text [string map [list $line "$line  voltage_map (VDD, $volts);\n  voltage_map (VSS, 0.0);\n"] $text]
+set stream [open $model w]
+puts -nonewline $stream $text
+close $stream
