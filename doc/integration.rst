@@ -1,60 +1,329 @@
 Integration notes
 =================
 
-Sukhothai is handed to chip integration as one hard block. ``make views gds``
-writes everything below into ``build/sukhothai/views/`` and
-``build/sukhothai/final.gds`` from the final database.
+Sukhothai is handed to chip integration as one hard block of 2931.36 x 1954.26 um
+in IHP SG13G2. ``make views`` writes the views below into
+``build/sukhothai/views/`` from the final database, ``make gds`` writes
+``build/sukhothai/final.gds``, and ``make views-readback`` reads every one of
+them back. Figures marked run r010 come from that run (commit 0ed471a). The
+closure run will write the views again, and its figures replace these.
 
 Views
 -----
 
-=========================== =====================================================
-File                        Contents
-=========================== =====================================================
-``final.gds``               layout, with the kit's cell and SRAM layouts merged
-``sukhothai.lef``           abstract, pins and obstructions
-``sukhothai.def``           placed and routed design
-``sukhothai.v``             netlist without fill cells
-``sukhothai_pg.v``          netlist with supply connections and every instance
-``sukhothai_slow.spef``,    extracted parasitics (the kit has one set of rules, so
-``sukhothai_fast.spef``     both corners carry the same values)
-``sukhothai_slow.lib``,     timing models, each written in a session that loads
-``sukhothai_fast.lib``      only its own corner
-``func.sdc``, ``shift.sdc``, the mode constraints with their port budgets resolved
-``capture.sdc``             to numbers at the slow corner
-``scan_chains.txt``         chain, scan group, functional clock, length, first flop
-=========================== =====================================================
+==================================== ============================================== ============================================
+File                                 Contents                                       Read back with
+==================================== ============================================== ============================================
+``final.gds``                        layout, with the kit's cell and SRAM layouts   KLayout: top cell, layers, bounding box
+                                     merged
+``sukhothai.lef``                    abstract: outline, pins, obstructions, supply  OpenROAD, with the technology LEF
+                                     taps
+``sukhothai.def``                    placed and routed design                       the GDS is written from it
+``sukhothai.v``                      netlist without fill and decap cells, with the OpenROAD, linked against the kit's views
+                                     678 antenna diodes (run r010)
+``sukhothai_pg.v``                   netlist with supply connections and every      not read back
+                                     instance
+``sukhothai_<corner>.spef``          extracted parasitics at the slow, typical and  OpenROAD, against the netlist
+                                     fast corner
+``sukhothai_<mode>_<corner>.lib``    timing model in func, shift and capture mode   OpenROAD, pins against the abstract
+                                     at each corner
+``func.sdc``, ``shift.sdc``,         mode constraints that stand alone              OpenROAD, against the netlist
+``capture.sdc``
+``scan_chains.txt``                  chains traced through the netlist, with        its generator fails on a chain that does not
+                                     groups, clocks, lengths and flops per scan     trace or differs from the stitching
+                                     clock
+``ir_summary.txt``                   IR drop, power and taps of both workloads,     its generator fails on a missing file or an
+                                     from ``make ir-summary`` after the sign-off    unread line
+==================================== ============================================== ============================================
 
-The timing models are written from the functional SDC, whose input driving
-cells (``sg13g2_buf_4``) are counted into the input arcs.
+The kit has one set of extraction rules, so the three SPEF files hold the same
+RC values, and only the Liberty data differs between corners. The slow corner
+is the kit's slow_1p08V_125C, typical is typ_1p20V_25C and fast is
+fast_1p32V_m40C for the cells (fast_1p32V_m55C for the SRAMs).
 
-Clocks and test
----------------
+Each timing model is written in an OpenROAD session that loads only its own
+corner, because with several corners loaded ``write_timing_model`` gives the
+fast model the slow corner's clock-to-output delays. It is timed against the
+hand-off SDC of its mode, so its case settings apply (the shift model has no
+functional arcs), and its input arcs include the ``sg13g2_buf_4`` that the SDC
+puts on every input. VDD and VSS are supply pins of the model.
 
-clk_core enters on the north edge and clk_link on the south edge between the
-ports of slots 1 and 2. Each passes four clock muxes, one per scan group,
-before its trees. The port budgets count from the mean clock arrival at the
-port registers, so the chip's clock tree should deliver clk_core and clk_link
-to these pins with its own insertion delay only.
+The hand-off SDCs need no procedure of ours. The project SDCs place each port
+budget from the mean clock arrival at the block's registers, and the hand-off
+copy names the register clock pin nearest that mean with ``-reference_pin``.
+The budgets therefore count from the clock as it reaches the registers at every
+corner, and the SDC can be read only against the netlist.
 
-In the test modes (test_mode high) scan_clk0 to scan_clk3 clock groups 0 to 3.
-The test controller must offset them by 0, 2.5, 5 and 7.5 ns in a 20 ns cycle
-and hold each high for 9 to 11 ns. Every hop from an earlier group to a later
-one leaves through a lockup latch, which opens when its group's clock falls.
-Its hold margin is the high time less the offset, so the shortest pulse sets
-it, and the constraints of both test modes put every falling edge at the
-minimum of 9 ns. The longest pulse shortens the latch's setup window to
-20 ns less the high time plus the offset, at least 11.5 ns, for hops that carry
-only wire. scan_in[c] and scan_out[c] belong to chain c, which lies
-in group c / 4. After shift the block returns to functional mode only through
-a core and link reset.
+The abstract keeps Metal1 to Metal5 obstructed over the whole block. On
+TopMetal1 and TopMetal2 it obstructs only the block's grid straps, with the
+taps cut out of the TopMetal2 edge straps, so that the chip grid can land on
+them and route TopMetal1 between the straps.
+
+Pins
+----
+
+Signal pins are 0.2 um wide and reach 0.8 um into the block from its edge, on
+Metal4 on the north and south edges and on Metal3 on the west edge. The east
+edge has no pins. Positions are pin centres, as x on the north and south edges
+and as y on the west edge. Bit 0 of a bus comes first along the edge, and the
+step between bits varies by one routing track, so the LEF gives the position of
+each bit. The table is generated from the abstract by ``scripts/pin_table.py``
+(``make pin-table``, run r010).
+
+============= ===== ====== ===== ====== ============== ============= ==============
+Port          Width Dir    Edge  Layer  First bit (um) Last bit (um) Pitch (um)
+============= ===== ====== ===== ====== ============== ============= ==============
+reg_ack       1     output north Metal4 13.92
+reg_addr      8     input  north Metal4 21.60          75.36         7.68
+reg_rdata     32    output north Metal4 83.04          321.60        7.68 to 8.16
+reg_req       1     input  north Metal4 329.28
+reg_wdata     32    input  north Metal4 336.96         575.52        7.68 to 8.16
+reg_we        1     input  north Metal4 583.20
+clk_core      1     input  north Metal4 903.84
+rst_core_n    1     input  north Metal4 936.96
+rst_link_n    1     input  north Metal4 970.56
+scan_clk0     1     input  north Metal4 1302.24
+scan_clk1     1     input  north Metal4 1326.72
+scan_clk2     1     input  north Metal4 1351.20
+scan_clk3     1     input  north Metal4 1375.20
+scan_en       1     input  north Metal4 1399.68
+scan_in       16    input  north Metal4 1424.16        1790.88       24.00 to 24.48
+scan_out      16    output north Metal4 1815.36        2181.60       24.00 to 24.48
+test_mode     1     input  north Metal4 2206.08
+usb_in_data   32    output west  Metal3 422.52         851.76        13.44 to 13.86
+usb_in_keep   4     output west  Metal3 865.62         907.20        13.86
+usb_in_last   1     output west  Metal3 920.64
+usb_in_ready  1     input  west  Metal3 934.50
+usb_in_stall  1     output west  Metal3 948.36
+usb_in_valid  1     output west  Metal3 962.22
+usb_out_data  32    input  west  Metal3 976.08         1405.32       13.44 to 13.86
+usb_out_keep  4     input  west  Metal3 1418.76        1460.34       13.86
+usb_out_last  1     input  west  Metal3 1474.20
+usb_out_ready 1     output west  Metal3 1488.06
+usb_out_stall 1     output west  Metal3 1501.92
+usb_out_valid 1     input  west  Metal3 1515.78
+uhs0_rx_data  32    input  south Metal4 24.48          314.88        9.12 to 9.60
+uhs0_rx_k     4     input  south Metal4 324.48         352.32        9.12 to 9.60
+uhs0_rx_lock  2     input  south Metal4 361.92         371.04        9.12
+uhs0_tx_data  32    output south Metal4 380.64         670.56        9.12 to 9.60
+uhs0_tx_k     4     output south Metal4 680.16         708.00        9.12 to 9.60
+uhs1_rx_data  32    input  south Metal4 757.44         1047.84       9.12 to 9.60
+uhs1_rx_k     4     input  south Metal4 1056.96        1085.28       9.12 to 9.60
+uhs1_rx_lock  2     input  south Metal4 1094.40        1104.00       9.60
+uhs1_tx_data  32    output south Metal4 1113.12        1403.52       9.12 to 9.60
+uhs1_tx_k     4     output south Metal4 1413.12        1440.96       9.12 to 9.60
+clk_link      1     input  south Metal4 1465.92
+uhs2_rx_data  32    input  south Metal4 1490.40        1780.80       9.12 to 9.60
+uhs2_rx_k     4     input  south Metal4 1789.92        1818.24       9.12 to 9.60
+uhs2_rx_lock  2     input  south Metal4 1827.36        1836.96       9.60
+uhs2_tx_data  32    output south Metal4 1846.08        2136.48       9.12 to 9.60
+uhs2_tx_k     4     output south Metal4 2145.60        2173.92       9.12 to 9.60
+uhs3_rx_data  32    input  south Metal4 2223.36        2513.28       9.12 to 9.60
+uhs3_rx_k     4     input  south Metal4 2522.88        2550.72       9.12 to 9.60
+uhs3_rx_lock  2     input  south Metal4 2560.32        2569.44       9.12
+uhs3_tx_data  32    output south Metal4 2579.04        2869.44       9.12 to 9.60
+uhs3_tx_k     4     output south Metal4 2878.56        2906.88       9.12 to 9.60
+============= ===== ====== ===== ====== ============== ============= ==============
+
+Clocks
+------
+
+============ ========== ================ ========== =======================================
+Clock        Period     Rising edge      High time  Insertion delay, slow / typical / fast
+============ ========== ================ ========== =======================================
+clk_core     8.000 ns   0                4.000 ns   2.96 to 4.21 / 1.92 to 2.78 / 1.32 to 1.96 ns
+clk_link     12.820 ns  0                6.410 ns   3.02 to 3.75 / 1.93 to 2.50 / 1.33 to 1.79 ns
+scan_clk0    20.000 ns  0                9 to 11 ns 2.49 to 3.10 / 1.64 to 2.12 / 1.15 to 1.55 ns
+scan_clk1    20.000 ns  2.5 ns           9 to 11 ns 2.63 to 3.55 / 1.68 to 2.34 / 1.16 to 1.64 ns
+scan_clk2    20.000 ns  5.0 ns           9 to 11 ns 2.46 to 3.18 / 1.59 to 2.08 / 1.09 to 1.43 ns
+scan_clk3    20.000 ns  7.5 ns           9 to 11 ns 2.53 to 3.55 / 1.64 to 2.36 / 1.13 to 1.65 ns
+============ ========== ================ ========== =======================================
+
+clk_core and clk_link are asynchronous to each other, and every crossing
+between them is inside the block. The scan clocks have one period and fixed
+offsets and are timed together. The insertion delays are the minimum and
+maximum clock tree paths of the timing models (run r010). clk_core enters on the
+north edge and clk_link on the south edge between the ports of slots 1 and 2.
+Each passes four clock muxes, one per scan group, before its trees, and in the
+test modes scan_clk<k> drives both muxes of group k.
+
+Port budgets
+------------
+
+Every input is driven by ``sg13g2_buf_4`` in every mode, and the fanout limit
+is 8. Delays are external delays from the clock edge as it reaches the block's
+registers. Outputs carry a load of 0.020 pF on the USB port and 0.010 pF on all
+others.
+
+Functional mode (``func.sdc``), with test_mode and scan_en held at 0:
+
+================================================= ========= ============== ==============
+Ports                                             Clock     Input max/min  Output max/min
+================================================= ========= ============== ==============
+usb_out_data, usb_out_keep, usb_out_last,         clk_core  5.2 / 0.0 ns
+usb_out_valid, usb_in_ready
+usb_out_ready, usb_out_stall, usb_in_data,        clk_core                 5.2 / 0.0 ns
+usb_in_keep, usb_in_last, usb_in_valid,
+usb_in_stall
+reg_req, reg_we, reg_addr, reg_wdata              clk_core  4.0 / 0.0 ns
+reg_ack, reg_rdata                                clk_core                 4.0 / 0.0 ns
+uhs<s>_rx_data, uhs<s>_rx_k, uhs<s>_rx_lock       clk_link  5.1 / 0.0 ns
+uhs<s>_tx_data, uhs<s>_tx_k                       clk_link                 5.1 / 0.0 ns
+================================================= ========= ============== ==============
+
+rst_core_n and rst_link_n are asynchronous. They are bounded by a maximum
+delay of 8.0 ns from the pin, ignoring clock latency, and have no hold check.
+The scan ports carry no function in this mode. scan_in is given an arrival of
+0 ns on both functional clocks, and paths from scan_in and to scan_out are
+bounded by 8.0 ns with no hold check.
+
+Shift mode (``shift.sdc``), with test_mode and scan_en held at 1, and capture
+mode (``capture.sdc``), with test_mode held at 1:
+
+================================================= ========================= ============== ==============
+Ports                                             Clock                     Input max/min  Output max/min
+================================================= ========================= ============== ==============
+scan_in[c]                                        scan_clk<c / 4>           8.0 / 0.0 ns
+scan_out[c]                                       scan_clk<c / 4>                          8.0 / 0.0 ns
+scan_en (capture only), rst_core_n, rst_link_n,   scan_clk3                 8.0 / 0.0 ns
+and every functional input
+every functional output                           scan_clk0                                8.0 / 0.0 ns
+================================================= ========================= ============== ==============
+
+A pin that may reach every group changes after the last group's edge
+(scan_clk3) and is sampled before the first group's next edge (scan_clk0),
+which covers whichever group it reaches.
+
+Resets
+------
+
+rst_core_n resets the USB port, the engine, the register port and the core
+side of every slot, and rst_link_n the link side of every slot. Each is
+asserted asynchronously and released through a two-flop synchronizer in its
+own domain, and it reaches the other domain through a two-flop synchronizer on
+that domain's clock, which clears that domain's end of every slot crossing.
+Each reset must be held low for at least 100 ns (8 clk_link cycles,
+13 clk_core cycles), with both functional clocks running, so that the other
+domain's synchronizer sees it. The interface specification gives the effect of
+each reset (section "Resets"). In the test modes test_mode bypasses the
+synchronizers, and the pins act directly, as asynchronous resets in their own
+domain and as synchronous clears in the other, timed by the tester against the
+scan clocks as in the table above.
+
+Test
+----
+
+============ ========== ============= =======================
+Mode         test_mode  scan_en       Clocks
+============ ========== ============= =======================
+func         0          0             clk_core, clk_link
+shift        1          1             scan_clk0 to scan_clk3
+capture      1          timed input   scan_clk0 to scan_clk3
+============ ========== ============= =======================
+
+Every flop is scanned, in 16 chains of four scan groups. test_mode is static:
+it is set before the scan clocks start and held for the whole test. With
+test_mode high every register runs on the scan clock of its group, the reset
+synchronizers are bypassed and the SRAMs neither read nor write. Their outputs
+keep the data of the last functional read.
+
+The test controller must offset scan_clk0 to scan_clk3 by 0, 2.5, 5 and 7.5 ns
+in a 20 ns cycle and hold each high for 9 to 11 ns. Every hop from an earlier
+group to a later one leaves through a lockup latch, which opens when its
+group's clock falls. Its hold margin is the high time less the offset, so the
+shortest pulse sets it, and the constraints of both test modes put every
+falling edge at the minimum of 9 ns. The longest pulse shortens the latch's
+setup window to 20 ns less the high time plus the offset, at least 11.5 ns,
+for hops that carry only wire.
+
+A test runs like this:
+
+1. With test_mode high and scan_en high, shift for as many cycles as the
+   longest chain has flops (855 in run r010). scan_in[c] changes between 0 and
+   8 ns after the rising edge of its group's clock, and scan_out[c] is strobed
+   in the last 8 ns before the next one. These times count from the clock edge at
+   the registers, which is the edge at the pin plus the insertion delay.
+2. Take scan_en low for the capture cycles and high again for the next shift.
+   scan_en is sampled like the functional inputs: it changes between 0 and
+   8 ns after scan_clk3 rises, so it leads the next scan_clk0 edge by at least
+   4.5 ns. The block then has 20 - 7.5 - 8.0 - 0.6 = 3.9 ns to spread it,
+   which run r010 misses by 1.721 ns (990 endpoints). Until that is closed,
+   the tester must change scan_en no later than 6.2 ns after scan_clk3 rises.
+3. Unload the last response while the next pattern shifts in.
+4. To return to functional mode, take scan_en and test_mode low, start
+   clk_core and clk_link, and assert rst_core_n and rst_link_n for at least
+   100 ns. The block returns to functional mode only through this reset.
+
+The chains, traced through the final netlist (run r010, ``scan_chains.txt``):
+
+====== ============= ============== ===== ========== ========== ======
+Chain  Scan in       Scan out       Group Scan clock Clock      Length
+====== ============= ============== ===== ========== ========== ======
+0      scan_in[0]    scan_out[0]    0     scan_clk0  clk_core   627
+1      scan_in[1]    scan_out[1]    0     scan_clk0  clk_core   627
+2      scan_in[2]    scan_out[2]    0     scan_clk0  clk_link   646
+3      scan_in[3]    scan_out[3]    0     scan_clk0  clk_link   646
+4      scan_in[4]    scan_out[4]    1     scan_clk1  clk_core   784
+5      scan_in[5]    scan_out[5]    1     scan_clk1  clk_core   784
+6      scan_in[6]    scan_out[6]    1     scan_clk1  clk_link   646
+7      scan_in[7]    scan_out[7]    1     scan_clk1  clk_link   646
+8      scan_in[8]    scan_out[8]    2     scan_clk2  clk_core   770
+9      scan_in[9]    scan_out[9]    2     scan_clk2  clk_core   770
+10     scan_in[10]   scan_out[10]   2     scan_clk2  clk_link   647
+11     scan_in[11]   scan_out[11]   2     scan_clk2  clk_link   646
+12     scan_in[12]   scan_out[12]   3     scan_clk3  clk_core   855
+13     scan_in[13]   scan_out[13]   3     scan_clk3  clk_core   855
+14     scan_in[14]   scan_out[14]   3     scan_clk3  clk_link   646
+15     scan_in[15]   scan_out[15]   3     scan_clk3  clk_link   646
+====== ============= ============== ===== ========== ========== ======
+
+The four scan clocks drive 22.6, 25.4, 25.2 and 26.7% of the 11,241 flops
+(run r010).
 
 Power
 -----
 
-The block has VDD and VSS pins on TopMetal2 only, six per rail: at x = W/6,
-W/2 and 5W/6 on a strap pair along the north edge and one along the south edge
-(``signoff/power_sources.toml`` gives their positions). The chip's grid must
-land on all twelve. The block's own static drop is held to 1.6% per rail at
-the workload power, which is 2% at 1.25 times that power; the chip's grid
-drop adds to it, so the chip budget must leave the block that share.
+The block has VDD and VSS pins on TopMetal2 only, six per rail: taps at
+x = W/6, W/2 and 5W/6 on a strap pair along the north edge and one along the
+south edge. The chip grid must land on all twelve. The sign-off fed each
+rail at these taps only. Each tap is 20 x 20 um, centred at:
+
+==== ===== ======= =======
+Rail Edge  x (um)  y (um)
+==== ===== ======= =======
+VDD  south 495.28  32.34
+VDD  south 1465.68 32.34
+VDD  south 2436.08 32.34
+VDD  north 495.28  1895.92
+VDD  north 1465.68 1895.92
+VDD  north 2436.08 1895.92
+VSS  south 495.28  58.34
+VSS  south 1465.68 58.34
+VSS  south 2436.08 58.34
+VSS  north 495.28  1921.92
+VSS  north 1465.68 1921.92
+VSS  north 2436.08 1921.92
+==== ===== ======= =======
+
+Static IR drop was analysed at 1.20 V for two workloads: the sustained READ(10)
+with the other links idle on tokens, and random-fill shift at 20 ns. The
+farthest grid points lie at mid-height on x = 0, W/3, 2W/3 and W.
+
+======================= ========= ================== ================== ==============================
+Workload (run r010)     Power     Worst drop, VDD    Worst drop, VSS    Worst at the farthest points
+======================= ========= ================== ================== ==============================
+READ(10)                96.2 mW   5.50 mV (0.458%)   5.53 mV (0.461%)   4.06 mV (0.339%), VSS at x = 0
+random-fill shift       87.2 mW   4.54 mV (0.378%)   4.76 mV (0.397%)   3.53 mV (0.294%), VSS at x = 0
+======================= ========= ================== ================== ==============================
+
+Static drop scales with current, so the block's limit of 1.6% per rail at the
+workload power is 2% at 1.25 times that power. In run r010 the worst drop at
+1.25 times the power is 0.576%, about 29% of that allotment. The chip grid's
+drop up to the taps adds to the block's own, so the chip's static budget must
+leave the block its 2% at 1.25 times the power, and the chip grid can take the
+rest.
+
+Open items
+----------
+
+The closure run is still going, and the open items are listed in the README.
