@@ -1,7 +1,8 @@
 # one mode's SDC written out with its port budgets resolved, for hand-off (MODE_SDC, VIEW_CORNER)
 
 # The project SDCs take their port budgets from the registers' mean clock arrival through the
-# sign-off's helper procs. The hand-off copy holds the resulting numbers instead.
+# sign-off's helper procs. write_sdc gives the register that they chose as -reference_pin, so the
+# hand-off copy needs no procs and holds at every corner.
 set corner $::env(VIEW_CORNER)
 define_corners $corner
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
