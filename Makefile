@@ -191,7 +191,9 @@ check-cases: $(BUILD)/2_floorplan.odb $(BUILD)/3_place.odb
 	! BUILD_DIR=$(BUILD_DIR)/cases THREADS=4 scripts/shift_sim.sh $(BUILD_DIR)/cases/chains.odb $(BUILD_DIR)/scan_chains.txt
 	! DESIGN=$(CURDIR)/tests/cases/hold_share_heavy.v $(OPENROAD) scripts/hold_share.tcl
 	! scripts/ir_points.py tests/cases/ir_points_hot --die 2948.64 1965.6
-	! scripts/ir_summary.py --workload func tests/cases/ir_summary_unread tests/cases/ir_summary_unread/report.json \
+	mkdir -p $(BUILD_DIR)/cases/ir_summary
+	cp tests/cases/ir_summary_unread/VDD.ir $(BUILD_DIR)/cases/ir_summary/VDD.log
+	! scripts/ir_summary.py --workload func $(BUILD_DIR)/cases/ir_summary tests/cases/ir_summary_unread/report.json \
 	  --out $(BUILD_DIR)/cases/ir_summary.txt
 	DB=$(BUILD_DIR)/3_place.odb BAD_DB=$(BUILD_DIR)/cases/chain_map.odb $(OPENROAD) tests/cases/chain_map_moved_scd.tcl
 	! DESIGN=$(BUILD_DIR)/cases/chain_map.odb STITCHED=$(BUILD_DIR)/scan_chains.txt CHAIN_MAP=$(BUILD_DIR)/cases/scan_chains.txt \
