@@ -246,9 +246,9 @@ A test runs like this:
 2. Take scan_en low for the capture cycles and high again for the next shift.
    scan_en is sampled like the functional inputs: it changes between 0 and
    8 ns after scan_clk3 rises, so it leads the next scan_clk0 edge by at least
-   4.5 ns. The block then has 20 - 7.5 - 8.0 - 0.6 = 3.9 ns to spread it,
-   which run r010 misses by 1.721 ns (990 endpoints). Until that is closed,
-   the tester must change scan_en no later than 6.2 ns after scan_clk3 rises.
+   4.5 ns. The block then has 20 - 7.5 - 8.0 - 0.6 = 3.9 ns to spread it.
+   The 8 ns budget is the specification's and is not narrowed here; where a
+   run misses capture setup on scan_en, the README lists it as open.
 3. Unload the last response while the next pattern shifts in.
 4. To return to functional mode, take scan_en and test_mode low, start
    clk_core and clk_link, and assert rst_core_n and rst_link_n for at least
