@@ -115,13 +115,15 @@ command, which is the project's sign-off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the sign-off's lock, design, bench, mutant and coverage checks, synthesis through placement, `signoff run --early` on the placed database, the placed-design checks, the four-state simulation and the TopMetal2 spacing check |
+| `make ci` | the test command: the sign-off's lock, design, bench, mutant and coverage checks, synthesis through placement, `signoff run --early` on the placed database, the placed-design checks, the four-state simulation, the TopMetal2 spacing check and the reset-domain test |
 | `make synth floorplan place cts groute route final` | the flow stages into `build/sukhothai/`, each saving a database |
 | `make signoff` | everything from a clean checkout to GDS and the hand-off views, the whole sign-off with `-D power=func` and `-D power=shift`, and the project checks on the final netlist and layout |
 | `make views gds` | DEF, netlists, abstract LEF, SPEF per corner, Liberty per mode and corner, stand-alone mode SDCs, the chain map traced through the netlist, and the GDS |
 | `make views-readback` | every view read back: LEF, Liberty, netlist with each SDC and SPEF in OpenROAD, GDS in KLayout |
 | `make place-modes STAGE=...` | setup and hold of a stage's database in func, shift and capture |
-| `make check`, `make check-final` | floorplan and scan targets, flop share per shift clock, crossings by scan group (and, on the final design, TopMetal2 spacing, shift simulation, hold share, four-state) |
+| `make check`, `make check-final` | floorplan and scan targets, flop share per shift clock, crossings by scan group (and, on the final design, TopMetal2 spacing, shift simulation, hold share, four-state, the lockup-latch report) |
+| `make reset-domains` | the bench's reset run with every flip-flop of the RTL watched: no register of the running domain may change off its clock edge while the other domain's reset is asserted |
+| `make lockup-report` | hold slack of the worst lockup-latch hop per pair of scan groups, with the scan clocks at their 9 ns minimum high time |
 | `make sources` | the IR taps of the sign-off (`signoff/power_sources.toml`) from the floorplan's supply pins |
 | `make ir-points` | drop at the farthest grid points, from the sign-off's IR files |
 | `make ir-summary` | IR drop, power and taps of both workloads for integration (`views/ir_summary.txt`) |
