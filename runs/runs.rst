@@ -134,9 +134,30 @@ and routing exist. Area is standard-cell area after the stage, without the
      - --
      - --
      - --
+   * - r012
+     - 0d1d292
+     - one round of the rewritten ECO on r010's routed database, no sign-off
+     - --
+     - +0.165 after the round (flow SDC, extracted)
+     - 0
+     - -0.056 (10 endpoints)
+     - --
+     - --
+     - --
+   * - r013
+     - f9cee5d
+     - ``make signoff`` from a clean checkout, stopped in the clock balance stage
+     - 49,398 in synthesis
+     - capture -2.144 at placement (814 endpoints, reset pins through the crossing clears)
+     - -570.3 (capture, scan_clk0)
+     - --
+     - --
+     - --
+     - --
 
 Records: ``r001_r003_size.rst`` (cell count and DESKEW_DEPTH),
 ``r002_first_placement.rst``, ``r004_placement_modes.rst``,
 ``r005_test_modes_and_strip.rst``, ``r006_first_tree_and_global_route.rst``
-(r006 and r007), ``r008_first_routed_design.rst``, ``r009_channels_and_repair.rst``, ``r010_clock_columns_and_clean_build.rst`` (r010 and r011), ``bench_speed.rst`` for the testbench run
+(r006 and r007), ``r008_first_routed_design.rst``, ``r009_channels_and_repair.rst``, ``r010_clock_columns_and_clean_build.rst`` (r010 and r011),
+``r012_r014_review_cases_and_eco.rst`` (r012 to r014), ``bench_speed.rst`` for the testbench run
 time and ``mutants.rst`` for the mutant check.
