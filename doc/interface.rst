@@ -343,9 +343,9 @@ Each sender sends a SYN word in every 256th link cycle of its own counter, on
 both lanes in the same cycle, whatever else is in progress. The SYN word is
 inserted, not substituted, so a packet or token in progress resumes in the
 next cycle. Every receiver drops SYN symbols before it reads packets or tokens. Our
-slot sends its first SYN within 260 clk_link cycles of rst_link_n rising: its
-SYN counter starts 256 cycles before, once the link side has left reset
-through its synchronizer and crossing clear.
+slot sends its first SYN within 260 clk_link cycles of rst_link_n rising,
+which allows for the cycles that the link side takes to leave reset through
+its synchronizer.
 
 Deskew
 ~~~~~~
