@@ -12,13 +12,16 @@ set block [ord::get_db_block]
 set_false_path -from [get_ports test_mode]
 
 # parasitics
-# Global-route estimates first, then the extraction over them. Every routed net is then
-# judged on its extracted wires, and a net that repair creates or changes is estimated
-# again from its incremental global route. With the extraction alone, new nets had no wires
-# at all (EST-0027), and the second round of run r010 drove 0.45 pF from a buf_1.
+# Estimates first, then the extraction over them. Every routed net is then judged on its
+# extracted wires, and a net that repair creates or changes is estimated again. With the
+# extraction alone, new nets had no wires at all (EST-0027), and the second round of run
+# r010 drove 0.45 pF from a buf_1. The first round estimates from its incremental global
+# route (ECO_PARASITICS = global_routing), which sees the detours round the SRAM columns. In
+# the second round that route missed the antenna diodes that the first round had added, and
+# repair_design stopped on RSZ-0074 (run r014), so that round estimates from placement.
 remove_fillers
 global_route -start_incremental
-estimate_parasitics -global_routing
+estimate_parasitics -$::env(ECO_PARASITICS)
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(BUILD_DIR)/$::env(ECO_IN).spef
 }
