@@ -10,12 +10,31 @@ load_design $::env(DESIGN_DB)
 # test_mode is held in every sign-off mode.
 set_false_path -from [get_ports test_mode]
 
-# one set of extraction rules serves every corner
+# The kit's rules are nominal. The sign-off takes the slow corner at maximum and the fast
+# corner at minimum RC, with the capacitance unit of its SPEF at 1.12 and 0.88 pF, and
+# the flow judges each corner the same way: the nominal extraction, and a copy per corner
+# with that unit (SPEF_CAP_SCALE). On the nominal wires alone the ECO of run r014 saw
+# +0.061 ns where the sign-off read -0.435 ns (engine state to E0 write data).
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
 write_spef $::env(SPEF)
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(SPEF)
+foreach {corner scale} $::env(SPEF_CAP_SCALE) {
+  set nominal [open $::env(SPEF)]
+  set scaled [open [file rootname $::env(SPEF)]_$corner.spef w]
+  set units 0
+  while {[gets $nominal line] >= 0} {
+    if {$line == "*C_UNIT 1 PF"} {
+      set line "*C_UNIT $scale PF"
+      incr units
+    }
+    puts $scaled $line
+  }
+  close $nominal
+  close $scaled
+  if {$units != 1} {
+    error "$::env(SPEF): expected one *C_UNIT 1 PF line, found $units"
+  }
+  read_spef -corner $corner [file rootname $::env(SPEF)]_$corner.spef
 }
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3

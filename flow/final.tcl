@@ -23,7 +23,7 @@ remove_fillers
 global_route -start_incremental
 estimate_parasitics -$::env(ECO_PARASITICS)
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(BUILD_DIR)/$::env(ECO_IN).spef
+  read_spef -corner $corner $::env(BUILD_DIR)/$::env(ECO_IN)_$corner.spef
 }
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]

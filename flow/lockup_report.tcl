@@ -4,7 +4,7 @@ source $::env(FLOW_DIR)/load.tcl
 set ::clock_tree_built 1
 load_design $::env(DESIGN_DB) [file normalize constraints/capture.sdc]
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(SPEF)
+  read_spef -corner $corner [file rootname $::env(SPEF)]_$corner.spef
 }
 
 set latches [get_cells -hierarchical -filter "ref_name == sg13g2_dllrq_1" *]
