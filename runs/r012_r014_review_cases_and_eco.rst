@@ -118,3 +118,96 @@ the first two clock stages from the new RTL and flow before it was stopped.
 r010's routed, ECO and final databases, its SPEF files and its sign-off
 folders were not touched, and every r010 figure in this record comes from
 them, but its netlist and early databases are now those of the new RTL.
+
+Clean build (r014)
+------------------
+
+Run r014 is ``make signoff`` in a fresh clone of 9e05231 with an empty build
+folder. Its second ECO round stopped on an error of the resizer::
+
+  [ERROR RSZ-0074] Failed to build tree from global routes for pin
+  'u_slot1/u_link/u_packet_tx/_2731_/Y' and net 'u_slot1/u_link/u_packet_tx/_0933_'
+  at grid (1278000, 219600): found route to 2 pins, expected 3
+
+The net's third pin was an antenna diode that the first round had added after
+its own global route. The second round now estimates the nets it changes from
+placement (c1c3e47), and the first keeps the global-route estimates. The same
+command then went on in the same clone at c1c3e47: the stages up to the
+routed database and its extraction had unchanged inputs and were kept, and
+both ECO rounds, the views and the sign-off ran again.
+
+===================================== ==================== ====================
+Figure                                r010                 r014
+===================================== ==================== ====================
+Cells in synthesis                    46,726               49,398
+Setup at placement (func, clk_core)   --                   +0.102 ns
+Setup after the tree, flow SDC        -0.088 ns            -0.429 ns
+Global-route overflow                 0                    0
+Setup at global route, after repair   -0.224 ns            -0.238 ns
+Router markers, first to last round   34,902 to 0 in 6     36,020 to 0 in 5
+Extracted setup / hold, flow SDC      -0.807 / -0.264 ns   -0.549 / -0.134 ns
+After ECO round 1                     +0.151 / -0.202 ns   +0.051 / -0.081 ns
+After ECO round 2                     -1.335 / -0.042 ns   +0.061 / -0.080 ns
+Slew / capacitance pins, round 2      about 20 / --        1 / 0
+===================================== ==================== ====================
+
+The figures that each extraction wrote, and the comparison of each round::
+
+  round        setup WNS  TNS     hold WNS  hold ends  slew  cap  fanout
+  5_route      -0.549     -2.768  -0.134    43         7     52   14
+  6_1_eco      +0.051      0.000  -0.081     2         5     17   15
+  6_final      +0.061      0.000  -0.080     2         1      0    5
+  ECO round 6_1_eco: no figure worse
+  ECO round 6_final: no figure worse
+
+The two hold endpoints left are both B_DIN[25] of slot 2's payload buffers,
+fed by one register at the slow corner (-0.080 and -0.058 ns). Hold repair
+added one buffer and stopped, and the delay-cell fallback skipped them because
+their setup slack was under the 1.0 ns that it asks for.
+
+Sign-off (r014)
+---------------
+
+Both variants ended ``SIGNOFF OPEN ... 25 passed; open: antenna, slack,
+clocks, electrical``. Routing, DRC (main rules), LVS, crossings, gate
+simulation, equivalence, coverage (98.0% lines, 96.3% branches) and mutants
+(28 of 30, 19 of 20) passed::
+
+  slack       func setup -0.435 ns slow (17 endpoints, engine state to E0
+              A_DIN); func hold -0.037 / -0.034 / -0.017 ns slow / typical /
+              fast (2 endpoints, slot 2 b_wdata[25] to P0 and P1 B_DIN[25]);
+              capture and shift met at every corner
+  clocks      port skew met everywhere (slow: clk_core 0.123, clk_link 0.144,
+              scan_clk0 to 3 0.335 / 0.453 / 0.321 / 0.343 ns); clock-pin
+              slew 334 ps at typical on 14 of 11,928 pins (limit 150)
+  electrical  slew over on 1 pin (slot 3 R A_ADDR[0], 0.837 ns of 0.595),
+              capacitance over on 13 (worst 332.6 fF of 300), slow corner
+  antenna     3 nets on Metal3 (ratios 235, 287 and 309)
+
+Power 95.2 mW (func) and 86.6 mW (shift), static drop 0.490% and 0.406%.
+
+The ECO read +0.061 ns of setup on this database and the sign-off -0.435 ns.
+The sign-off takes the slow corner at 1.12 times the nominal capacitance and
+the fast corner at 0.88 (the capacitance unit of its SPEF files), while the
+flow read one nominal extraction for every corner. On the path to E0 the
+driver ``_3787_`` (o21ai_1) sees 134 fF in the flow and 150 fF in the
+sign-off, and the path is 0.71 ns longer there. The flow's extraction now
+writes a copy per corner with the same unit (fd0b9bc); on r014's final
+database it gives -0.435 ns (TNS -3.698), hold -0.037 ns on 2 endpoints, one
+slew and 13 capacitance pins, the sign-off's own figures. No run has repaired
+on it yet.
+
+The project checks (``make -k check-final ir-points ir-summary`` in the
+recipe)::
+
+  utilization 53.5%, die 2931.36 x 1954.26 um   check_floorplan: FAIL (bar 53.0%)
+  scan_clk0 22.7%, scan_clk1 25.4%, scan_clk2 25.3%, scan_clk3 26.7%   flop_share: pass
+  crossing_list: pass        tm2_spacing: pass
+  shift_sim: pass, 16 chains, 2608 shift cycles
+  standard cells 1321554.5 um2, hold buffers 1850, 30209.8 um2, 2.29%   hold_share: pass
+  four_state: pass
+  slow  scan_clk0 to scan_clk3   hold   1.116 ns (lockup report, nominal extraction)
+  ir_points: pass, at most 0.335% at the four farthest points (func, VSS)
+
+Not run in r014: the kit's extra DRC rules and density (as in every run),
+``make check-cases`` and ``make views-readback``.

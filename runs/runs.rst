@@ -154,6 +154,16 @@ and routing exist. Area is standard-cell area after the stage, without the
      - --
      - --
      - --
+   * - r014
+     - c1c3e47
+     - ``make signoff`` from a clean checkout: GDS, both variants, project checks
+     - 53,756 in the sign-off (49,398 in synthesis)
+     - func setup -0.435 (signoff, slow); capture and shift met
+     - -3.70 (func setup)
+     - -0.037 slow, -0.017 fast (func, 2 endpoints); shift and capture met
+     - 0
+     - 0 router markers; DRC 0; LVS clean
+     - 1,321,555, 53.5%
 
 Records: ``r001_r003_size.rst`` (cell count and DESKEW_DEPTH),
 ``r002_first_placement.rst``, ``r004_placement_modes.rst``,
