@@ -190,7 +190,7 @@ held off: no command is forwarded, and no response, release or event is taken
 or started while the clear is on. The clear synchronizers are scan flops, so
 the test modes keep them: a bypass there would take the tester's reset pins to
 every data pin that the clear reaches, about 2,700 of them, inside the 4.5 ns
-capture window of a tester input. Run r012 showed that at placement (capture
+capture window of a tester input. Run r013 showed that at placement (capture
 setup -2.1 ns on 869 endpoints from rst_core_n and rst_link_n), and the
 bypass was taken out.
 
