@@ -209,5 +209,9 @@ recipe)::
   slow  scan_clk0 to scan_clk3   hold   1.116 ns (lockup report, nominal extraction)
   ir_points: pass, at most 0.335% at the four farthest points (func, VSS)
 
-Not run in r014: the kit's extra DRC rules and density (as in every run),
-``make check-cases`` and ``make views-readback``.
+After the recipe, ``make check-cases`` and ``make views-readback`` ran in the
+same clone at c1c3e47, without redoing a stage: every project check failed on
+its bad input (13 cases), and every view read back (the abstract, the nine
+timing models, the netlist with each mode's SDC and the three SPEF files, and
+the GDS in KLayout with the die as its bounding box). Not run: the kit's
+extra DRC rules and density, as in every run.
