@@ -17,8 +17,9 @@ set_false_path -from [get_ports test_mode]
 # extraction alone, new nets had no wires at all (EST-0027), and the second round of run
 # r010 drove 0.45 pF from a buf_1. The first round estimates from its incremental global
 # route (ECO_PARASITICS = global_routing), which sees the detours round the SRAM columns. In
-# the second round that route missed the antenna diodes that the first round had added, and
-# repair_design stopped on RSZ-0074 (run r014), so that round estimates from placement.
+# the second round repair_design stopped on that route (RSZ-0074, a net of three buffers
+# whose route reached two of them, run r014; cause not found), so that round estimates from
+# placement.
 remove_fillers
 global_route -start_incremental
 estimate_parasitics -$::env(ECO_PARASITICS)

@@ -129,9 +129,11 @@ folder. Its second ECO round stopped on an error of the resizer::
   'u_slot1/u_link/u_packet_tx/_2731_/Y' and net 'u_slot1/u_link/u_packet_tx/_0933_'
   at grid (1278000, 219600): found route to 2 pins, expected 3
 
-The net's third pin was an antenna diode that the first round had added after
-its own global route. The second round now estimates the nets it changes from
-placement (c1c3e47), and the first keeps the global-route estimates. The same
+The net is driven by a ``nand2_1`` and feeds three ``fanout`` buffers that
+repair had added; no antenna diode is on it, although the commit message of
+c1c3e47 says so, and why the incremental route missed one buffer was not
+found. The second round now estimates the nets it changes from placement
+(c1c3e47), and the first keeps the global-route estimates. The same
 command then went on in the same clone at c1c3e47: the stages up to the
 routed database and its extraction had unchanged inputs and were kept, and
 both ECO rounds, the views and the sign-off ran again.
