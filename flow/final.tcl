@@ -110,6 +110,82 @@ proc delay_hold_misses {paths count} {
   return $count
 }
 
+# Drivers whose load comes within CAP_MARGIN of their limit at any corner move to the
+# smallest stronger twin that covers it. repair_design buffers a routed net by its Steiner
+# estimate, which misses the detour round an SRAM column: in the last round of run r018 it
+# found 79 capacitance misses on extracted wires and mended two. The same sizing covers a
+# net that keeps an antenna diode after repair moved its gate away (fanout21543/X in run
+# r015, 321 fF). Clock nets are the tree's.
+proc size_up_loaded_drivers {} {
+  set limits [dict create]
+  foreach lib $::env(SLOW_LIB_FILES) {
+    set stream [open $lib]
+    set cell ""
+    while {[gets $stream line] >= 0} {
+      if {[regexp {^\s*cell\s*\(\s*"?(\w+)"?\s*\)} $line -> cell]} {
+        continue
+      }
+      if {$cell != "" && [regexp {max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> limit]} {
+        set farads [expr {$limit * 1e-12}]
+        if {![dict exists $limits $cell] || $farads < [dict get $limits $cell]} {
+          dict set limits $cell $farads
+        }
+      }
+    }
+    close $stream
+  }
+
+  set ratio [expr {1.0 - $::env(CAP_MARGIN) / 100.0}]
+  set sized 0
+  set left {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] != "SIGNAL"} {
+      continue
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver == "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![dict exists $limits $master] || [$inst isDoNotTouch] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set pin [sta::find_pin [$inst getName]/[[$driver getMTerm] getName]]
+    set load 0.0
+    foreach corner $::env(CORNERS) {
+      set load [expr {max($load, [[get_nets -of_objects $pin] capacitance [sta::find_scene $corner] max])}]
+    }
+    if {$load <= $ratio * [dict get $limits $master]} {
+      continue
+    }
+    set base [regsub {_\d+$} $master ""]
+    set best ""
+    dict for {twin limit} $limits {
+      if {[regsub {_\d+$} $twin ""] == $base && $twin ni $::env(REPAIR_DONT_USE)
+          && $limit > [dict get $limits $master] && $load <= $ratio * $limit
+          && ($best == "" || $limit < [dict get $limits $best])} {
+        set best $twin
+      }
+    }
+    if {$best == ""} {
+      lappend left [format "%s (%s, %.0f fF)" [$inst getName] $master [expr {$load * 1e15}]]
+      continue
+    }
+    replace_cell [$inst getName] $best
+    incr sized
+  }
+  puts "ECO: $sized drivers sized up for their load"
+  if {[llength $left] > 0} {
+    puts "ECO: no stronger twin for [join $left {, }]"
+  }
+}
+
 # ECO
 # Only the cells that repair adds, resizes or moves change, and only their nets are routed
 # again. Antenna diodes go in after that routing, and their nets are routed once more.
@@ -133,6 +209,7 @@ if {$::env(FINAL_ECO) && ($setup < 0 || $hold < 0 || $antennas || [sta::max_slew
   puts "ECO: $delayed delay cells on routed hold misses"
 
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+  size_up_loaded_drivers
   repair_timing -setup -setup_margin 0.0
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0.0
 
@@ -162,23 +239,6 @@ if {$::env(FINAL_ECO) && ($setup < 0 || $hold < 0 || $antennas || [sta::max_slew
     }
   }
   puts "ECO: [dict size $touched] nets routed again"
-
-  # A diode stays where its gate was when repair moves that gate to a new net. In run r015
-  # one held a net 550 um long with no other load near it (fanout21543/X, 321 fF). The
-  # diodes of every net routed again go, and the antenna repair below puts back those that
-  # are still needed.
-  set diodes {}
-  dict for {name net} $touched {
-    foreach iterm [$net getITerms] {
-      if {[[[$iterm getInst] getMaster] getName] == $::env(ANTENNA_DIODE)} {
-        lappend diodes [$iterm getInst]
-      }
-    }
-  }
-  foreach diode [lsort -unique $diodes] {
-    odb::dbInst_destroy $diode
-  }
-  puts "ECO: [llength [lsort -unique $diodes]] antenna diodes taken off"
 
   dict for {name net} $touched {
     set wire [$net getWire]
