@@ -13,3 +13,6 @@ export ECO_HOLD_MARGIN = 0.05
 
 # Routed hold misses get delay cells before repair when there are at most this many.
 export ECO_DELAY_LIMIT = 20
+
+# buffer at a heavily loaded pin whose cell has no stronger twin (an SRAM output)
+export ECO_LOAD_BUFFER = sg13g2_buf_2

@@ -110,13 +110,13 @@ proc delay_hold_misses {paths count} {
   return $count
 }
 
-# Drivers whose load comes within CAP_MARGIN of their limit at any corner move to the
-# smallest stronger twin that covers it. repair_design buffers a routed net by its Steiner
-# estimate, which misses the detour round an SRAM column: in the last round of run r018 it
-# found 79 capacitance misses on extracted wires and mended two. The same sizing covers a
-# net that keeps an antenna diode after repair moved its gate away (fanout21543/X in run
-# r015, 321 fF). Clock nets are the tree's.
-proc size_up_loaded_drivers {} {
+# Drivers whose extracted load comes within CAP_MARGIN of their limit at any corner. Each
+# moves to the smallest stronger twin that covers its load, and a driver without one (an SRAM
+# output, a delay cell, the strongest mux) gets a buffer at its pin. repair_design buffers a
+# routed net by its Steiner estimate, which misses the detour round an SRAM column: in the
+# last round of run r018 it found 79 capacitance misses on extracted wires and mended two.
+# So this runs first, while every net still has its extracted wires. Clock nets are the tree's.
+proc relieve_loaded_drivers {} {
   set limits [dict create]
   foreach lib $::env(SLOW_LIB_FILES) {
     set stream [open $lib]
@@ -134,56 +134,98 @@ proc size_up_loaded_drivers {} {
     }
     close $stream
   }
-
   set ratio [expr {1.0 - $::env(CAP_MARGIN) / 100.0}]
-  set sized 0
-  set left {}
+
+  # drivers over the margin
+  set loaded {}
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] != "SIGNAL"} {
       continue
     }
-    set driver NULL
     foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {![dict exists $limits [$master getName]]} {
+        continue
+      }
+      set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set load 0.0
+      foreach corner $::env(CORNERS) {
+        set load [expr {max($load, [[get_nets -of_objects $pin] capacitance [sta::find_scene $corner] max])}]
+      }
+      if {$load > $ratio * [dict get $limits [$master getName]]} {
+        lappend loaded [list $iterm $load]
       }
     }
-    if {$driver == "NULL"} {
-      continue
-    }
-    set inst [$driver getInst]
+  }
+
+  # Buffers first: after replace_cell, insert_buffer stops with EST-0104 on these parasitics.
+  set sized 0
+  set buffered 0
+  set refused {}
+  set stronger {}
+  foreach entry $loaded {
+    lassign $entry iterm load
+    set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {![dict exists $limits $master] || [$inst isDoNotTouch] || [[$inst getMaster] isBlock]} {
+    set twin [stronger_twin $limits $master $load $ratio]
+    if {$twin != "" && ![[$inst getMaster] isBlock]} {
+      lappend stronger [list $inst $twin]
       continue
     }
-    set pin [sta::find_pin [$inst getName]/[[$driver getMTerm] getName]]
-    set load 0.0
-    foreach corner $::env(CORNERS) {
-      set load [expr {max($load, [[get_nets -of_objects $pin] capacitance [sta::find_scene $corner] max])}]
+    set buffer [stronger_twin $limits $::env(ECO_LOAD_BUFFER) $load $ratio]
+    if {$buffer == ""} {
+      set buffer $::env(ECO_LOAD_BUFFER)
     }
-    if {$load <= $ratio * [dict get $limits $master]} {
-      continue
-    }
-    set base [regsub {_\d+$} $master ""]
-    set best ""
-    dict for {twin limit} $limits {
-      if {[regsub {_\d+$} $twin ""] == $base && $twin ni $::env(REPAIR_DONT_USE)
-          && $limit > [dict get $limits $master] && $load <= $ratio * $limit
-          && ($best == "" || $limit < [dict get $limits $best])} {
-        set best $twin
+    set box [$iterm getBBox]
+    set name [$inst getName]/[[$iterm getMTerm] getName]
+    set loads {}
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isInputSignal]} {
+        lappend loads [sta::find_pin [[$other getInst] getName]/[[$other getMTerm] getName]]
       }
     }
-    if {$best == ""} {
-      lappend left [format "%s (%s, %.0f fF)" [$inst getName] $master [expr {$load * 1e15}]]
+    if {[catch {insert_buffer -load_pins $loads -buffer_cell $buffer \
+          -location [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]] \
+          -buffer_name $::env(ECO_OUT)_load$buffered -net_name $::env(ECO_OUT)_load_net$buffered} message]} {
+      lappend refused "$name ($message)"
       continue
     }
-    replace_cell [$inst getName] $best
-    incr sized
+    incr buffered
   }
-  puts "ECO: $sized drivers sized up for their load"
-  if {[llength $left] > 0} {
-    puts "ECO: no stronger twin for [join $left {, }]"
+  foreach entry $stronger {
+    lassign $entry inst twin
+    set master [[$inst getMaster] getName]
+    replace_cell [$inst getName] $twin
+    if {[[$inst getMaster] getName] == $twin} {
+      incr sized
+    } else {
+      lappend refused "[$inst getName] (kept as $master)"
+    }
   }
+  puts "ECO: [llength $loaded] drivers within the capacitance margin, $sized sized up, $buffered buffered"
+  foreach line $refused {
+    puts "ECO: not relieved: $line"
+  }
+}
+
+# the smallest cell of MASTER's family with a higher limit that covers LOAD at RATIO, or ""
+proc stronger_twin {limits master load ratio} {
+  set base [regsub {_\d+$} $master ""]
+  set floor [dict get $limits $master]
+  set best ""
+  dict for {twin limit} $limits {
+    if {[regsub {_\d+$} $twin ""] == $base && $twin ni $::env(REPAIR_DONT_USE) && $load <= $ratio * $limit
+        && ($limit > $floor || $twin == $master) && ($best == "" || $limit < [dict get $limits $best])} {
+      set best $twin
+    }
+  }
+  if {$best == $master} {
+    return ""
+  }
+  return $best
 }
 
 # ECO
@@ -208,8 +250,8 @@ if {$::env(FINAL_ECO) && ($setup < 0 || $hold < 0 || $antennas || [sta::max_slew
   }
   puts "ECO: $delayed delay cells on routed hold misses"
 
+  relieve_loaded_drivers
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-  size_up_loaded_drivers
   repair_timing -setup -setup_margin 0.0
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0.0
 
