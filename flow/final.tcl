@@ -179,7 +179,24 @@ proc relieve_loaded_drivers {} {
     if {$buffer == ""} {
       set buffer $::env(ECO_LOAD_BUFFER)
     }
+    # The buffer goes at the pin. At an SRAM pin it goes 2 um outside the macro's nearest
+    # edge, since legalizing a cell inside the macro crashed the placer (SIGFPE in
+    # pointOffMacro, run r019).
     set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {[[$inst getMaster] isBlock]} {
+      set outline [$inst getBBox]
+      set gap 2000
+      set edges [list [expr {$y - [$outline yMin]}] [expr {[$outline yMax] - $y}] \
+        [expr {$x - [$outline xMin]}] [expr {[$outline xMax] - $x}]]
+      switch [lsearch $edges [tcl::mathfunc::min {*}$edges]] {
+        0 {set y [expr {[$outline yMin] - $gap}]}
+        1 {set y [expr {[$outline yMax] + $gap}]}
+        2 {set x [expr {[$outline xMin] - $gap}]}
+        3 {set x [expr {[$outline xMax] + $gap}]}
+      }
+    }
     set name [$inst getName]/[[$iterm getMTerm] getName]
     set loads {}
     foreach other [[$iterm getNet] getITerms] {
@@ -188,7 +205,7 @@ proc relieve_loaded_drivers {} {
       }
     }
     if {[catch {insert_buffer -load_pins $loads -buffer_cell $buffer \
-          -location [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]] \
+          -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
           -buffer_name $::env(ECO_OUT)_load$buffered -net_name $::env(ECO_OUT)_load_net$buffered} message]} {
       lappend refused "$name ($message)"
       continue
