@@ -112,21 +112,21 @@ $(BUILD)/5_route.spef: $(BUILD)/5_route.odb $(BUILD)/EXTRACT.digest
 # that finds nothing to repair writes the database unchanged.
 final: $(BUILD)/final.odb $(BUILD)/final.png
 $(BUILD)/6_1_eco.odb: $(BUILD)/5_route.odb $(BUILD)/5_route.spef $(BUILD)/FINAL.digest
-	ECO_IN=5_route ECO_OUT=6_1_eco \
+	ECO_IN=5_route ECO_OUT=6_1_eco ECO_PARASITICS=global_routing \
 	  $(subst -threads $(THREADS),-threads $(ROUTE_THREADS),$(OPENROAD)) -log $(BUILD)/logs/6_1_eco.log flow/final.tcl
 $(BUILD)/6_1_eco.spef: $(BUILD)/6_1_eco.odb $(BUILD)/EXTRACT.digest
 	DESIGN_DB=$(BUILD_DIR)/6_1_eco.odb SPEF=$(abspath $@) \
 	  $(OPENROAD) -log $(BUILD)/logs/6_1_extract.log flow/extract.tcl
 	tclsh flow/eco_compare.tcl $(BUILD)/5_route.figures $(BUILD)/6_1_eco.figures | tee $(BUILD)/logs/6_1_compare.log
 $(BUILD)/6_2_eco.odb: $(BUILD)/6_1_eco.odb $(BUILD)/6_1_eco.spef $(BUILD)/FINAL.digest
-	ECO_IN=6_1_eco ECO_OUT=6_2_eco \
+	ECO_IN=6_1_eco ECO_OUT=6_2_eco ECO_PARASITICS=placement \
 	  $(subst -threads $(THREADS),-threads $(ROUTE_THREADS),$(OPENROAD)) -log $(BUILD)/logs/6_2_eco.log flow/final.tcl
 $(BUILD)/6_2_eco.spef: $(BUILD)/6_2_eco.odb $(BUILD)/EXTRACT.digest
 	DESIGN_DB=$(BUILD_DIR)/6_2_eco.odb SPEF=$(abspath $@) \
 	  $(OPENROAD) -log $(BUILD)/logs/6_2_extract.log flow/extract.tcl
 	tclsh flow/eco_compare.tcl $(BUILD)/6_1_eco.figures $(BUILD)/6_2_eco.figures | tee $(BUILD)/logs/6_2_compare.log
 $(BUILD)/final.odb: $(BUILD)/6_2_eco.odb $(BUILD)/6_2_eco.spef $(BUILD)/FINAL.digest
-	ECO_IN=6_2_eco ECO_OUT=final \
+	ECO_IN=6_2_eco ECO_OUT=final ECO_PARASITICS=placement \
 	  $(subst -threads $(THREADS),-threads $(ROUTE_THREADS),$(OPENROAD)) -log $(BUILD)/logs/6_3_eco.log flow/final.tcl
 $(BUILD)/final.png: $(BUILD)/final.odb $(BUILD)/EXTRACT.digest
 	DESIGN_DB=$(BUILD_DIR)/final.odb SPEF=$(BUILD_DIR)/6_final.spef IMAGE=$(abspath $@) \

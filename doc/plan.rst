@@ -423,6 +423,11 @@ corners), global route with repair on its parasitics, routing (global route
 again, antennas, fill, detailed route) and a scripted metal ECO with the GDS.
 The ECO repairs on the extracted parasitics and runs three times, since the
 nets that it routes again have no parasitics until the next extraction; a
-round with nothing to repair leaves the database as it is. Every
+round with nothing to repair leaves the database as it is. Each round first
+reads the load of every driver from the extraction. A driver within the
+capacitance margin of its limit moves to a stronger cell of its family, and
+one without a stronger twin (an SRAM output, a delay cell, the strongest mux)
+gets a buffer at its pin. Timing and design repair follow on placement
+estimates for the nets that change. Every
 extraction runs in a session of its own, because ``extract_parasitics``
 rewrites the wires that it reads. The flow runs on eight threads with one pinned seed.

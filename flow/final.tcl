@@ -15,14 +15,17 @@ set_false_path -from [get_ports test_mode]
 # Estimates first, then the extraction over them. Every routed net is then judged on its
 # extracted wires, and a net that repair creates or changes is estimated again. With the
 # extraction alone, new nets had no wires at all (EST-0027), and the second round of run
-# r010 drove 0.45 pF from a buf_1. Every round estimates from placement. On the estimates of
-# the incremental global route, repair_design stopped (RSZ-0074, a net whose route reached
-# one of its two pins, runs r014 and r019), and insert_buffer crashed the placer (SIGFPE in
-# pointOffMacro, run r019). The third round mends what the second left once it is routed:
-# in run r014 a hold miss that repair had closed on estimates came back at -0.080 ns.
+# r010 drove 0.45 pF from a buf_1. The first round estimates from its incremental global
+# route (ECO_PARASITICS = global_routing), which sees the detours round the SRAM columns. In
+# the second round repair_design stopped on that route (RSZ-0074, a net of three buffers
+# whose route reached two of them, run r014; cause not found), so the later rounds estimate
+# from placement. The third round mends what the second left once it is routed: in run
+# r014 a hold miss that repair had closed on estimates came back at -0.080 ns. On the
+# global-route estimates insert_buffer crashed the placer (SIGFPE in pointOffMacro, run
+# r019), so the first round only sizes, and load buffers wait for the later rounds.
 remove_fillers
 global_route -start_incremental
-estimate_parasitics -placement
+estimate_parasitics -$::env(ECO_PARASITICS)
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(BUILD_DIR)/$::env(ECO_IN)_$corner.spef
 }
@@ -172,6 +175,10 @@ proc relieve_loaded_drivers {} {
     set twin [stronger_twin $limits $master $load $ratio]
     if {$twin != "" && ![[$inst getMaster] isBlock]} {
       lappend stronger [list $inst $twin]
+      continue
+    }
+    if {$::env(ECO_PARASITICS) != "placement"} {
+      lappend refused "[$inst getName]/[[$iterm getMTerm] getName] (no buffer on global-route estimates)"
       continue
     }
     set buffer [stronger_twin $limits $::env(ECO_LOAD_BUFFER) $load $ratio]
