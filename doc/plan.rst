@@ -427,7 +427,8 @@ round with nothing to repair leaves the database as it is. Each round first
 reads the load of every driver from the extraction. A driver within the
 capacitance margin of its limit moves to a stronger cell of its family, and
 one without a stronger twin (an SRAM output, a delay cell, the strongest mux)
-gets a buffer at its pin. Timing and design repair follow on placement
-estimates for the nets that change. Every
+gets a buffer at its pin. Design and timing repair follow. This starts in the
+second round, because the first estimates from its incremental global route,
+and on those estimates both the sizing and the buffers stopped the tools. Every
 extraction runs in a session of its own, because ``extract_parasitics``
 rewrites the wires that it reads. The flow runs on eight threads with one pinned seed.

@@ -21,8 +21,9 @@ set_false_path -from [get_ports test_mode]
 # whose route reached two of them, run r014; cause not found), so the later rounds estimate
 # from placement. The third round mends what the second left once it is routed: in run
 # r014 a hold miss that repair had closed on estimates came back at -0.080 ns. On the
-# global-route estimates insert_buffer crashed the placer (SIGFPE in pointOffMacro, run
-# r019), so the first round only sizes, and load buffers wait for the later rounds.
+# global-route estimates insert_buffer crashed the placer (SIGFPE in pointOffMacro) and
+# replace_cell left them inconsistent for repair_design (EST-0104, run r019), so the loaded
+# drivers wait for the later rounds.
 remove_fillers
 global_route -start_incremental
 estimate_parasitics -$::env(ECO_PARASITICS)
@@ -177,10 +178,6 @@ proc relieve_loaded_drivers {} {
       lappend stronger [list $inst $twin]
       continue
     }
-    if {$::env(ECO_PARASITICS) != "placement"} {
-      lappend refused "[$inst getName]/[[$iterm getMTerm] getName] (no buffer on global-route estimates)"
-      continue
-    }
     set buffer [stronger_twin $limits $::env(ECO_LOAD_BUFFER) $load $ratio]
     if {$buffer == ""} {
       set buffer $::env(ECO_LOAD_BUFFER)
@@ -273,7 +270,9 @@ if {$::env(FINAL_ECO) && ($setup < 0 || $hold < 0 || $antennas || [sta::max_slew
   }
   puts "ECO: $delayed delay cells on routed hold misses"
 
-  relieve_loaded_drivers
+  if {$::env(ECO_PARASITICS) == "placement"} {
+    relieve_loaded_drivers
+  }
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
   repair_timing -setup -setup_margin 0.0
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0.0
