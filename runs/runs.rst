@@ -204,11 +204,32 @@ and routing exist. Area is standard-cell area after the stage, without the
      - --
      - 0 markers, 0 antenna nets
      - capacitance pins 5 to 4
+   * - r019
+     - 3311518, ECO at 4250bb7
+     - ``make signoff`` from a clean checkout, ECO with loaded drivers relieved from the extraction
+     - 49,398 in synthesis
+     - ECO round 2 of 3: +0.029 (flow, slow); stopped on 9 slew pins
+     - 0.000
+     - +0.013 (flow)
+     - 0
+     - --
+     - capacitance pins 30 to 2
+   * - r020
+     - 3311518
+     - one ECO round on r015's final database, drivers sized after repair
+     - --
+     - +0.083 (flow, slow)
+     - 0
+     - +0.038 (flow)
+     - --
+     - --
+     - capacitance pins 9 to 4
 
 Records: ``r001_r003_size.rst`` (cell count and DESKEW_DEPTH),
 ``r002_first_placement.rst``, ``r004_placement_modes.rst``,
 ``r005_test_modes_and_strip.rst``, ``r006_first_tree_and_global_route.rst``
 (r006 and r007), ``r008_first_routed_design.rst``, ``r009_channels_and_repair.rst``, ``r010_clock_columns_and_clean_build.rst`` (r010 and r011),
 ``r012_r014_review_cases_and_eco.rst`` (r012 to r014),
-``r015_r016_ties_clock_pins_eco.rst`` (r015 to r018), ``bench_speed.rst`` for the testbench run
+``r015_r016_ties_clock_pins_eco.rst`` (r015 to r018),
+``r019_r020_extracted_loads.rst`` (r019 and r020), ``bench_speed.rst`` for the testbench run
 time and ``mutants.rst`` for the mutant check.

@@ -66,10 +66,15 @@ only `signoff/pending`, with `-D power=func` and `-D power=shift` and
 `--record` (which wrote `runs/signoff.csv`), followed by the project checks.
 The commits after fa70b50 change documents, the run records, a duplicate
 ECO hold margin in `flow/route.mk` (the 0.05 ns in `flow/final.mk` was the
-one in force), and the ECO, which now takes the antenna diodes off every net
-that it routes again; one
-round on a copy of r015's database (r018) left 4 capacitance pins, and no
-complete run has used it yet.
+one in force), and the ECO. From its second round on, the ECO now reads every
+driver's load from the extraction before repair, and moves a driver within
+the capacitance margin to a stronger cell, or buffers it at its pin where
+there is none (an SRAM output). In run r019, `make signoff` from a clean
+checkout of 3311518 with the ECO at 4250bb7, that closed the capacitance
+class in two rounds (30 pins to 2, setup +0.029 ns), but the second round
+left 9 slew pins where the first had left 2, and the round check stopped the
+build there (`runs/r019_r020_extracted_loads.rst`). No sign-off has run on
+that ECO yet, so the figures above stay those of r015.
 
 ## What is closed and what is open
 
@@ -88,14 +93,15 @@ antennas and utilization, open in run r014, pass in r015.
 Open, also in `signoff/pending` (run r015):
 
 * Capacitance on 9 pins at the slow corner (worst 354.7 fF against 300) and
-  1 at typical. They are nets that ECO repair built or left, judged on
-  placement estimates that miss the detour round an SRAM column: a `buf_1`
-  that repair added in the south strip drives flops beside slot 3's R and a
-  buffer above it, a diode left 550 um from its net's only other pin after
-  repair moved the gate it protected, and channel muxes that drive the south
-  strip at 300 to 310 fF. A fourth ECO round with a 35% capacitance margin
-  (run r017) brought the count to 5, and a fifth with the stranded diodes
-  taken off (run r018) to 4, all under 310 fF.
+  1 at typical, in r015. They are nets that ECO repair left as they were,
+  because `repair_design` judges a routed net on its Steiner estimate, which
+  misses the detour round an SRAM column: a `buf_1` that drives flops beside
+  slot 3's R, a diode left 550 um from its net, channel muxes and USB read
+  registers at 300 to 310 fF, and three SRAM outputs at 68 fF against 64.
+  The ECO now relieves such drivers on the extraction (run r019: 2 pins
+  after the second round), and in r019 that round left 9 slew pins, up to
+  2.77 ns against 2.51, on `bot_engine`'s nets to E0 and slot 3's response
+  words, so the build stopped on the round check. That is the next work.
 * Release 1.0 waits for that class.
 * Mutant survivors 24, 26 and 103, which no specified behaviour shows at the
   ports (`runs/mutants.rst`).
