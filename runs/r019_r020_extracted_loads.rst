@@ -125,3 +125,15 @@ Not run
 The sign-off, the hand-off views and the project checks of r019, since the
 build stopped in the ECO. A ``report_checks -through`` on the second round's
 database did not end within half an hour and was stopped.
+
+Weaknesses found on the way
+---------------------------
+
+* The delay cells that the ECO puts on at most 20 routed hold misses go in
+  with ``insert_buffer`` before repair. In the first round that would run on
+  the global-route estimates, where ``insert_buffer`` crashed the placer. The
+  first round has always had more than 20 misses (158), so it has not been
+  met, but nothing prevents it.
+* The relief reads the Liberty limits of the slow corner only, and judges the
+  load at the slow and fast corners that the ECO loads; the typical corner,
+  which the sign-off also checks, is not loaded there.
