@@ -16,3 +16,6 @@ export ECO_DELAY_LIMIT = 20
 
 # buffer at a heavily loaded pin whose cell has no stronger twin (an SRAM output)
 export ECO_LOAD_BUFFER = sg13g2_buf_2
+
+# kept out of repair in the rounds on placement estimates
+export ECO_DONT_USE = sg13g2_buf_1

@@ -270,8 +270,12 @@ if {$::env(FINAL_ECO) && ($setup < 0 || $hold < 0 || $antennas || [sta::max_slew
   }
   puts "ECO: $delayed delay cells on routed hold misses"
 
+  # From the second round on, repair buffers nothing with a buf_1. In run r019 a buf_1 that
+  # repair built on placement estimates drove 425 fF round slot 3's R, and its 2.7 ns edge
+  # put 9 pins over slew; with buf_1 kept out (run r021) the same round left none.
   if {$::env(ECO_PARASITICS) == "placement"} {
     relieve_loaded_drivers
+    set_dont_use $::env(ECO_DONT_USE)
   }
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
   repair_timing -setup -setup_margin 0.0
