@@ -1,5 +1,5 @@
-r019 and r020: capacitance judged on the extracted wires
-========================================================
+r019 to r021: capacitance judged on the extracted wires
+=======================================================
 
 Run r015 ended open on capacitance alone: 9 pins over at the slow corner. Read
 on its final database they are long nets whose drivers ECO repair left as they
@@ -125,6 +125,28 @@ Not run
 The sign-off, the hand-off views and the project checks of r019, since the
 build stopped in the ECO. A ``report_checks -through`` on the second round's
 database did not end within half an hour and was stopped.
+
+Run r021: the second and third rounds without ``buf_1``
+-------------------------------------------------------
+
+Run r021 took r019's first-round database through the second and third
+rounds again, with ``buf_1`` kept out of repair (outside the recipe, by
+``REPAIR_DONT_USE`` on the command line; the recipe has it since 0203be1 as
+``ECO_DONT_USE``, from the second round on)::
+
+  round        setup WNS  TNS      hold WNS  hold ends  slew  cap  fanout
+  6_1_eco      -0.440      -0.661  +0.032      0         2     30  23
+  6_2_eco      +0.053       0.000  +0.014      0         0      2   8
+  6_final      +0.047       0.000  +0.038      0         0      0   5
+
+The third round relieved 17 drivers (10 sized up, 7 buffered) and routed
+with no router marker and no antenna net. Every figure of the flow's own
+check is met at the slow and fast corners; fanout stays at 5 pins, as in
+r015, whose sign-off passed fanout. Cells and macros fill 52.87% of the core
+(r015: 52.88%, the same sum read from both final databases; the floorplan
+check's bar is 53.0%). No sign-off ran on r021, so the typical
+corner, which the sign-off also checks for capacitance, was not read, and no
+complete run has used the change yet.
 
 Weaknesses found on the way
 ---------------------------

@@ -224,6 +224,16 @@ and routing exist. Area is standard-cell area after the stage, without the
      - --
      - --
      - capacitance pins 9 to 4
+   * - r021
+     - 4250bb7, buf_1 kept out
+     - ECO rounds 2 and 3 again on r019's first-round database
+     - --
+     - +0.047 (flow, slow)
+     - 0
+     - +0.038 (flow)
+     - --
+     - 0 markers, 0 antenna nets
+     - capacitance pins 30 to 2 to 0, slew 0
 
 Records: ``r001_r003_size.rst`` (cell count and DESKEW_DEPTH),
 ``r002_first_placement.rst``, ``r004_placement_modes.rst``,
@@ -231,5 +241,5 @@ Records: ``r001_r003_size.rst`` (cell count and DESKEW_DEPTH),
 (r006 and r007), ``r008_first_routed_design.rst``, ``r009_channels_and_repair.rst``, ``r010_clock_columns_and_clean_build.rst`` (r010 and r011),
 ``r012_r014_review_cases_and_eco.rst`` (r012 to r014),
 ``r015_r016_ties_clock_pins_eco.rst`` (r015 to r018),
-``r019_r020_extracted_loads.rst`` (r019 and r020), ``bench_speed.rst`` for the testbench run
+``r019_r020_extracted_loads.rst`` (r019 to r021), ``bench_speed.rst`` for the testbench run
 time and ``mutants.rst`` for the mutant check.

@@ -69,12 +69,13 @@ ECO hold margin in `flow/route.mk` (the 0.05 ns in `flow/final.mk` was the
 one in force), and the ECO. From its second round on, the ECO now reads every
 driver's load from the extraction before repair, and moves a driver within
 the capacitance margin to a stronger cell, or buffers it at its pin where
-there is none (an SRAM output). In run r019, `make signoff` from a clean
-checkout of 3311518 with the ECO at 4250bb7, that closed the capacitance
-class in two rounds (30 pins to 2, setup +0.029 ns), but the second round
-left 9 slew pins where the first had left 2, and the round check stopped the
-build there (`runs/r019_r020_extracted_loads.rst`). No sign-off has run on
-that ECO yet, so the figures above stay those of r015.
+there is none (an SRAM output); repair then uses no `buf_1`. In run r019,
+`make signoff` from a clean checkout of 3311518 with the ECO at 4250bb7, the
+relief took the capacitance class from 30 pins to 2 in the second round, but
+a `buf_1` that repair built in that round left 9 slew pins, and the round
+check stopped the build. Run r021 repeated the second and third rounds with
+`buf_1` kept out (`runs/r019_r020_extracted_loads.rst`). No sign-off has run
+on the new ECO yet, so the figures above stay those of r015.
 
 ## What is closed and what is open
 
@@ -98,10 +99,12 @@ Open, also in `signoff/pending` (run r015):
   misses the detour round an SRAM column: a `buf_1` that drives flops beside
   slot 3's R, a diode left 550 um from its net, channel muxes and USB read
   registers at 300 to 310 fF, and three SRAM outputs at 68 fF against 64.
-  The ECO now relieves such drivers on the extraction (run r019: 2 pins
-  after the second round), and in r019 that round left 9 slew pins, up to
-  2.77 ns against 2.51, on `bot_engine`'s nets to E0 and slot 3's response
-  words, so the build stopped on the round check. That is the next work.
+  The ECO now relieves such drivers on the extraction. In run r019 that left
+  2 pins after the second round, and 9 slew pins from a repair `buf_1`;
+  run r021, with `buf_1` kept out of repair, ended its third round with setup
+  +0.047 ns, hold +0.038 ns, and no slew, capacitance or antenna miss on the
+  flow's check at the slow and fast corners. A complete
+  `make signoff` with this ECO is the next work.
 * Release 1.0 waits for that class.
 * Mutant survivors 24, 26 and 103, which no specified behaviour shows at the
   ports (`runs/mutants.rst`).
