@@ -144,9 +144,24 @@ with no router marker and no antenna net. Every figure of the flow's own
 check is met at the slow and fast corners; fanout stays at 5 pins, as in
 r015, whose sign-off passed fanout. Cells and macros fill 52.87% of the core
 (r015: 52.88%, the same sum read from both final databases; the floorplan
-check's bar is 53.0%). No sign-off ran on r021, so the typical
-corner, which the sign-off also checks for capacitance, was not read, and no
-complete run has used the change yet.
+check's bar is 53.0%). The sign-off's electrical check alone then ran on r021's final database
+(``signoff run signoff/sukhothai.toml -D power=func --only electrical`` in a
+clone of 7228c9c, with that database as ``build/sukhothai/final.odb``). Every
+slew, capacitance and fanout item passed in all three modes at all three
+corners, 28 of 29 items; the one that failed is the pending row of r015, which
+had nothing left under it::
+
+  capacitance/func/slow_1p08V_125C  pass  0 pins over; worst u_slot2/u_link/u_r/u_mem/B_DOUT[1] 50.61 fF (at most 64)
+  capacitance/func/typ_1p20V_25C    pass  0 pins over; worst u_slot2/u_link/u_r/u_mem/B_DOUT[1] 45.77 fF (at most 64)
+  slew/func/slow_1p08V_125C         pass  0 pins over; worst u_bot_engine/u_e1/u_mem/A_DIN[31] 0.5512 ns (at most 0.5952)
+  fanout/func/slow_1p08V_125C       pass  0 pins over; worst fanout21624/X 8 (at most 8)
+  fail pending/*: nothing fails under the pending row sukhothai:electrical: remove the row
+  SIGNOFF FAIL sukhothai-func (not signed off): 0 passed; failed: electrical
+
+No other sign-off check ran on r021, and it is not a complete run: its first
+round came from r019, its later rounds ran outside ``make``, and it has no
+views or GDS. The row stays in ``signoff/pending`` until a complete run
+passes the class.
 
 Weaknesses found on the way
 ---------------------------

@@ -233,7 +233,7 @@ and routing exist. Area is standard-cell area after the stage, without the
      - +0.038 (flow)
      - --
      - 0 markers, 0 antenna nets
-     - capacitance pins 30 to 2 to 0, slew 0
+     - capacitance pins 30 to 2 to 0, slew 0; sign-off electrical alone: all items met
 
 Records: ``r001_r003_size.rst`` (cell count and DESKEW_DEPTH),
 ``r002_first_placement.rst``, ``r004_placement_modes.rst``,

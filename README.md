@@ -103,8 +103,10 @@ Open, also in `signoff/pending` (run r015):
   2 pins after the second round, and 9 slew pins from a repair `buf_1`;
   run r021, with `buf_1` kept out of repair, ended its third round with setup
   +0.047 ns, hold +0.038 ns, and no slew, capacitance or antenna miss on the
-  flow's check at the slow and fast corners. A complete
-  `make signoff` with this ECO is the next work.
+  flow's check at the slow and fast corners. The sign-off's electrical check
+  alone, run on that database, passed every slew, capacitance and fanout item
+  in all modes at all three corners (worst capacitance 50.61 fF of 64 at an
+  SRAM output). A complete `make signoff` with this ECO is the next work.
 * Release 1.0 waits for that class.
 * Mutant survivors 24, 26 and 103, which no specified behaviour shows at the
   ports (`runs/mutants.rst`).
