@@ -53,6 +53,9 @@ times while the insertion of load buffers was made to work:
 * ``insert_buffer -location`` at an SRAM pin, on the global-route estimates of
   the first round, crashed the placer (SIGFPE in ``Opendp::pointOffMacro``).
   Buffers at SRAM pins now go 2 um outside the macro's nearest edge.
+* Routing the new nets globally before the first round's estimates (a probe
+  on a copy, not committed) made ``repair_design`` stop with RSZ-0074, a net
+  whose route reached one of its two pins.
 * With the first round on placement estimates instead, it ran, but the second
   round left 9 slew pins where the first had left 8, and the round check
   stopped the build::
