@@ -161,6 +161,9 @@ had nothing left under it::
   fail pending/*: nothing fails under the pending row sukhothai:electrical: remove the row
   SIGNOFF FAIL sukhothai-func (not signed off): 0 passed; failed: electrical
 
+The layout of r021's final database is ``r021_route.png``, drawn by the
+flow's extraction script from that database.
+
 No other sign-off check ran on r021, and it is not a complete run: its first
 round came from r019, its later rounds ran outside ``make``, and it has no
 views or GDS. The row stays in ``signoff/pending`` until a complete run
@@ -174,6 +177,11 @@ Weaknesses found on the way
   the global-route estimates, where ``insert_buffer`` crashed the placer. The
   first round has always had more than 20 misses (158), so it has not been
   met, but nothing prevents it.
+* From the second round on, the delay cells for hold misses that repair leaves
+  go in with ``insert_buffer`` after the relief has run ``replace_cell`` in
+  the same session, which is the order in which ``insert_buffer`` stopped
+  with EST-0104. Repair leaves no hold miss in r021's rounds, so it has not
+  been met; if it is, the round stops with that error rather than passing.
 * The relief reads the Liberty limits of the slow corner only, and judges the
   load at the slow and fast corners that the ECO loads; the typical corner,
   which the sign-off also checks, is not loaded there.
