@@ -106,8 +106,9 @@ proc delay_hold_misses {paths count} {
   }
   foreach name $names {
     # Without a name of its own, insert_buffer crashed here (signal 11 in makeNewInstName).
+    # Names start with a letter, since write_verilog does not escape a leading digit.
     insert_buffer -buffer_cell $::env(ECO_DELAY_CELL) -load_pins [sta::find_pin $name] \
-      -buffer_name $::env(ECO_OUT)_delay$count -net_name $::env(ECO_OUT)_delay_net$count
+      -buffer_name eco_$::env(ECO_OUT)_delay$count -net_name eco_$::env(ECO_OUT)_delay_net$count
     incr count
   }
   return $count
@@ -209,7 +210,7 @@ proc relieve_loaded_drivers {} {
     }
     if {[catch {insert_buffer -load_pins $loads -buffer_cell $buffer \
           -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-          -buffer_name $::env(ECO_OUT)_load$buffered -net_name $::env(ECO_OUT)_load_net$buffered} message]} {
+          -buffer_name eco_$::env(ECO_OUT)_load$buffered -net_name eco_$::env(ECO_OUT)_load_net$buffered} message]} {
       lappend refused "$name ($message)"
       continue
     }
