@@ -217,6 +217,7 @@ Each row names the test or run that covers it. Runs are those of the testbench
        Group registers that take scan_en a shift cycle early remain the
        fallback, which changes the test protocol and would need review.
      - capture setup at the slow corner in the sign-off of the final layout
+       (run r022: +0.512 ns on scan_en)
    * - R23
      - The integration notes allowed scan clocks high for 8 ns while the
        constraints used 10 ns. A lockup latch opens when its group's clock
@@ -227,7 +228,8 @@ Each row names the test or run that covers it. Runs are those of the testbench
        constraints put every falling edge at the 9 ns minimum, the edge that
        sets the latches' hold margin.
      - shift and capture hold at both corners in the sign-off; the lockup
-       report of the final layout (``make lockup-report``)
+       report of the final layout (``make lockup-report``; run r022: worst
+       hop +1.088 ns, scan_clk0 to scan_clk3 at the slow corner)
    * - R24
      - A card swapped between two host commands is not reported. The new
        card's link comes up and the next READ(10) or WRITE(10) runs on it,

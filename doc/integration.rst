@@ -5,8 +5,8 @@ Sukhothai is handed to chip integration as one hard block of 2931.36 x 1954.26 u
 in IHP SG13G2. ``make views`` writes the views below into
 ``build/sukhothai/views/`` from the final database, ``make gds`` writes
 ``build/sukhothai/final.gds``, and ``make views-readback`` reads every one of
-them back. Figures marked run r015 come from that run (commit 73922a8). The
-release run will write the views again, and its figures replace these.
+them back. Figures marked run r022 come from the release run, ``make signoff``
+at commit 6522a4e, which ended ``SIGNOFF PASS`` in both power workloads.
 
 Views
 -----
@@ -20,7 +20,7 @@ File                                 Contents                                   
                                      taps
 ``sukhothai.def``                    placed and routed design                       the GDS is written from it
 ``sukhothai.v``                      netlist without fill and decap cells, with the OpenROAD, linked against the kit's views
-                                     727 antenna diodes (run r015)
+                                     717 antenna diodes (run r022)
 ``sukhothai_pg.v``                   netlist with supply connections and every      not read back
                                      instance
 ``sukhothai_<corner>.spef``          extracted parasitics at the slow, typical and  OpenROAD, against the netlist
@@ -69,7 +69,7 @@ edge has no pins. Positions are pin centres, as x on the north and south edges
 and as y on the west edge. Bit 0 of a bus comes first along the edge, and the
 step between bits varies by one routing track, so the LEF gives the position of
 each bit. The table is generated from the abstract by ``scripts/pin_table.py``
-(``make pin-table``, run r015).
+(``make pin-table``, run r022).
 
 ============= ===== ====== ===== ====== ============== ============= ==============
 Port          Width Dir    Edge  Layer  First bit (um) Last bit (um) Pitch (um)
@@ -132,18 +132,18 @@ Clocks
 ============ ========== ================ ========== =======================================
 Clock        Period     Rising edge      High time  Insertion delay, slow / typical / fast
 ============ ========== ================ ========== =======================================
-clk_core     8.000 ns   0                4.000 ns   3.25 to 4.31 / 2.01 to 2.72 / 1.33 to 1.83 ns
-clk_link     12.820 ns  0                6.410 ns   4.00 to 4.84 / 2.51 to 3.07 / 1.70 to 2.05 ns
-scan_clk0    20.000 ns  0                9 to 11 ns 2.54 to 3.35 / 1.60 to 2.12 / 1.09 to 1.41 ns
-scan_clk1    20.000 ns  2.5 ns           9 to 11 ns 2.91 to 3.67 / 1.77 to 2.30 / 1.15 to 1.54 ns
-scan_clk2    20.000 ns  5.0 ns           9 to 11 ns 2.54 to 3.35 / 1.57 to 2.11 / 1.03 to 1.41 ns
-scan_clk3    20.000 ns  7.5 ns           9 to 11 ns 2.79 to 3.68 / 1.73 to 2.38 / 1.14 to 1.61 ns
+clk_core     8.000 ns   0                4.000 ns   3.25 to 4.29 / 2.01 to 2.72 / 1.32 to 1.83 ns
+clk_link     12.820 ns  0                6.410 ns   4.01 to 4.88 / 2.51 to 3.10 / 1.70 to 2.06 ns
+scan_clk0    20.000 ns  0                9 to 11 ns 2.56 to 3.35 / 1.61 to 2.12 / 1.09 to 1.41 ns
+scan_clk1    20.000 ns  2.5 ns           9 to 11 ns 2.88 to 3.65 / 1.75 to 2.29 / 1.14 to 1.53 ns
+scan_clk2    20.000 ns  5.0 ns           9 to 11 ns 2.54 to 3.34 / 1.57 to 2.11 / 1.03 to 1.40 ns
+scan_clk3    20.000 ns  7.5 ns           9 to 11 ns 2.78 to 3.67 / 1.72 to 2.37 / 1.13 to 1.60 ns
 ============ ========== ================ ========== =======================================
 
 clk_core and clk_link are asynchronous to each other, and every crossing
 between them is inside the block. The scan clocks have one period and fixed
 offsets and are timed together. The insertion delays are the minimum and
-maximum clock tree paths of the func and shift timing models (run r015). clk_core enters on the
+maximum clock tree paths of the func and shift timing models (run r022). clk_core enters on the
 north edge and clk_link on the south edge between the ports of slots 1 and 2.
 Each passes four clock muxes, one per scan group, before its trees, and in the
 test modes scan_clk<k> drives both muxes of group k.
@@ -241,7 +241,7 @@ for hops that carry only wire.
 A test runs like this:
 
 1. With test_mode high and scan_en high, shift for as many cycles as the
-   longest chain has flops (864 in run r015). scan_in[c] changes between 0 and
+   longest chain has flops (864 in run r022). scan_in[c] changes between 0 and
    8 ns after the rising edge of its group's clock, and scan_out[c] is strobed
    in the last 8 ns before the next one. These times count from the clock edge at
    the registers, which is the edge at the pin plus the insertion delay.
@@ -256,7 +256,7 @@ A test runs like this:
    clk_core and clk_link, and assert rst_core_n and rst_link_n for at least
    100 ns. The block returns to functional mode only through this reset.
 
-The chains, traced through the final netlist (run r015, ``scan_chains.txt``):
+The chains, traced through the final netlist (run r022, ``scan_chains.txt``):
 
 ====== ============= ============== ===== ========== ========== ======
 Chain  Scan in       Scan out       Group Scan clock Clock      Length
@@ -280,7 +280,7 @@ Chain  Scan in       Scan out       Group Scan clock Clock      Length
 ====== ============= ============== ===== ========== ========== ======
 
 The four scan clocks drive 22.7, 25.4, 25.3 and 26.7% of the 11,367 flops
-(run r015).
+(run r022).
 
 Power
 -----
@@ -312,14 +312,14 @@ with the other links idle on tokens, and random-fill shift at 20 ns. The
 farthest grid points lie at mid-height on x = 0, W/3, 2W/3 and W.
 
 ======================= ========= ================== ================== ==============================
-Workload (run r015)     Power     Worst drop, VDD    Worst drop, VSS    Worst at the farthest points
+Workload (run r022)     Power     Worst drop, VDD    Worst drop, VSS    Worst at the farthest points
 ======================= ========= ================== ================== ==============================
-READ(10)                88.7 mW   5.19 mV (0.433%)   5.64 mV (0.470%)   3.74 mV (0.312%), VSS at x = 0
-random-fill shift       83.7 mW   4.40 mV (0.367%)   4.66 mV (0.388%)   3.40 mV (0.283%), VSS at x = 0
+READ(10)                88.6 mW   5.18 mV (0.432%)   5.64 mV (0.470%)   3.74 mV (0.312%), VSS at x = 0
+random-fill shift       83.7 mW   4.43 mV (0.369%)   4.63 mV (0.386%)   3.40 mV (0.283%), VSS at x = 0
 ======================= ========= ================== ================== ==============================
 
 Static drop scales with current, so the block's limit of 1.6% per rail at the
-workload power is 2% at 1.25 times that power. In run r015 the worst drop at
+workload power is 2% at 1.25 times that power. In run r022 the worst drop at
 1.25 times the power is 0.588%, about 29% of that allotment. The chip grid's
 drop up to the taps adds to the block's own, so the chip's static budget must
 leave the block its 2% at 1.25 times the power, and the chip grid can take the
@@ -328,5 +328,7 @@ rest.
 Open items
 ----------
 
-Capacitance is over its limit on 9 pins at the slow corner in run r015, so the
-block is not signed off; the README lists the open items.
+The block is signed off in run r022 with no pending item. The kit's extra DRC
+rules and its density deck were not run on the block, so density is left to
+the chip's fill and its own check. The SRAMs are black boxes to DRC and LVS.
+The README lists the remaining open items, none of which changes a view.

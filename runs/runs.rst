@@ -234,6 +234,16 @@ and routing exist. Area is standard-cell area after the stage, without the
      - --
      - 0 markers, 0 antenna nets
      - capacitance pins 30 to 2 to 0, slew 0; sign-off electrical alone: all items met
+   * - r022
+     - 5e98f75, ECO and later at 6522a4e
+     - ``make signoff`` from a clean checkout: GDS, views, both variants SIGNOFF PASS, project checks; release runs
+     - 49,398 in synthesis
+     - +0.047 (sign-off, slow); capture and shift met
+     - 0
+     - +0.038 (sign-off, fast); met in every mode and corner
+     - 0
+     - 0 router markers; DRC 0; LVS clean; 0 capacitance, slew or fanout pins
+     - 1,283,603, 52.87%
 
 Records: ``r001_r003_size.rst`` (cell count and DESKEW_DEPTH),
 ``r002_first_placement.rst``, ``r004_placement_modes.rst``,
@@ -241,5 +251,6 @@ Records: ``r001_r003_size.rst`` (cell count and DESKEW_DEPTH),
 (r006 and r007), ``r008_first_routed_design.rst``, ``r009_channels_and_repair.rst``, ``r010_clock_columns_and_clean_build.rst`` (r010 and r011),
 ``r012_r014_review_cases_and_eco.rst`` (r012 to r014),
 ``r015_r016_ties_clock_pins_eco.rst`` (r015 to r018),
-``r019_r020_extracted_loads.rst`` (r019 to r021), ``bench_speed.rst`` for the testbench run
+``r019_r020_extracted_loads.rst`` (r019 to r021),
+``r022_signoff.rst`` (the release run), ``bench_speed.rst`` for the testbench run
 time and ``mutants.rst`` for the mutant check.

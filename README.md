@@ -11,71 +11,60 @@ gating in 16 chains on four staggered 50 MHz shift clocks.
 
 ![layout](doc/layout.png)
 
-The picture is the routed design of run r015 (commit 73922a8): the two SRAM
+The picture is the routed design of run r022, the release run: the two SRAM
 columns each hold two slots' payload buffers P0/P1, which face each other
 across one channel per slot, and the two slots' retransmit buffers R at the
 bottom; E0 and E1 sit in the west band by the USB pins, and each slot's link
 logic sits in the south strip under its own UHS-II ports.
 
-**Status: not signed off.** `make signoff` ran from a clean checkout to GDS
-and through the whole sign-off in both power variants (run r015). Both end
-`SIGNOFF OPEN` with 28 checks passing and one open: electrical, where 9 pins
-are over their capacitance limit at the slow corner (worst 354.7 fF against
-300) and 1 at typical. Setup and hold in every mode at every corner, clock-pin
-slew and port skew, antennas, routing, DRC (the kit's main rules), LVS, bench,
-gate simulation, equivalence, coverage, mutants, crossings, power, the grid and
-IR drop pass, and so does every project check.
+**Status: release 1.0, signed off.** `make signoff` ran from a fresh clone
+with an empty build folder to GDS, the hand-off views and the whole sign-off
+in both power workloads (run r022, figures from commit 6522a4e). Both end
+`SIGNOFF PASS` with 29 checks passing and none pending, and so do the release
+runs (`signoff run signoff/sukhothai.toml --release`, with `-D power=func` and
+`-D power=shift`). Every project check passes on the final netlist and layout,
+every view reads back, and every project check fails on its bad input.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| func setup, slow corner (clk_core 8.000 ns, clk_link 12.820 ns) | >= 0 | +0.078 ns | r015, 73922a8 |
-| func hold, slow / typical / fast | >= 0 | +0.100 / +0.079 / +0.050 ns | r015, 73922a8 |
-| shift and capture, every corner | met | met; capture setup on scan_en +0.416 ns (slow); hold +0.050 ns (fast) | r015, 73922a8 |
-| Port skew, every corner | 0.5 ns (clk_core, clk_link), 0.6 ns (scan clocks) | slow: clk_core 0.146, clk_link 0.140, scan_clk0 to 3: 0.522 / 0.490 / 0.358 / 0.385 ns (capture) | r015, 73922a8 |
-| Clock-pin slew, typical corner | 150 ps | 93.7 ps worst, 0 of 11,928 pins over | r015, 73922a8 |
-| Slew, capacitance, slow corner | Liberty limits | slew met; 9 pins over capacitance (worst 354.7 fF of 300), 1 at typical (319.8 fF) | r015, 73922a8 |
-| Router markers, DRC, LVS | clean | clean | r015, 73922a8 |
-| Antennas | ratio 200 | 0 nets over | r015, 73922a8 |
-| Cells | about 30,000 (ceiling 60,000) | 49,398 in synthesis (53,756 with buffers and ties, as the sign-off counts) | r015, 73922a8 |
-| Outline | 1.5:1 at 52%, die at most 5,728,700 um2 | 2931.36 x 1954.26 um die (5,728,640 um2), 52.9% routed (check bar 53.0%) | r015, 73922a8 |
-| Flops per shift clock, final netlist | 22 to 28% | 22.7 / 25.4 / 25.3 / 26.7% | r015, 73922a8 |
-| Shift simulation, final netlist, staggered clocks | every chain carries its patterns | 16 of 16 pass, 2,608 shift cycles | r015, 73922a8 |
-| Crossings by scan group, final netlist | earlier to later only through a lockup latch | pass | r015, 73922a8 |
-| Lockup-latch hold at the 9 ns minimum high time | >= 0 | +1.091 ns worst (scan_clk0 to scan_clk3, slow) | r015, 73922a8 |
-| Hold buffers | < 10% of cell area | 2.50% (1,970 buffers) | r015, 73922a8 |
-| TopMetal2 wide-line spacing | 5 um over 50 um of run | pass | r015, 73922a8 |
-| Four-state simulation | no unknown control output after reset | pass | r015, 73922a8 |
-| Static IR drop, READ(10) workload | <= 1.6% per rail | 0.470% (88.7 mW); at most 0.312% at the farthest grid points | r015, 73922a8 |
-| Static IR drop, random-fill shift | <= 1.6% per rail | 0.388% (83.7 mW) | r015, 73922a8 |
-| 64 KB READ(10), core cycles first to last IN word | <= 32,768 | 27,517 | r015, 73922a8 |
-| NAK last symbol to resent start word | <= 12 link cycles | 6 | r015, 73922a8 |
-| Last free payload word to usb_out_ready low | <= 4 core cycles | 1 | r015, 73922a8 |
-| Coverage, lines and branches | 90% | 98.0% and 96.3% | r015, 73922a8 |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | r015, 73922a8 |
+| func setup, slow corner (clk_core 8.000 ns, clk_link 12.820 ns) | >= 0 | +0.047 ns | r022, 6522a4e |
+| func hold, slow / typical / fast | >= 0 | +0.116 / +0.077 / +0.038 ns | r022, 6522a4e |
+| shift and capture, every corner | met | met; capture setup on scan_en +0.512 ns (slow); hold +0.046 ns (fast) | r022, 6522a4e |
+| Port skew, every corner | 0.5 ns (clk_core, clk_link), 0.6 ns (scan clocks) | slow: clk_core 0.170, clk_link 0.149, scan_clk0 to 3: 0.519 / 0.486 / 0.358 / 0.375 ns (capture) | r022, 6522a4e |
+| Clock-pin slew, typical corner | 150 ps | 93.6 ps worst, 0 of 11,928 pins over | r022, 6522a4e |
+| Slew, capacitance, fanout, every corner | Liberty limits | met; worst capacitance 50.61 fF of 64 (an SRAM output), worst slew 0.551 ns of 0.595 | r022, 6522a4e |
+| Router markers, DRC, LVS | clean | clean | r022, 6522a4e |
+| Antennas | ratio 200 | 0 nets over | r022, 6522a4e |
+| Cells | about 30,000 (ceiling 60,000) | 49,398 in synthesis (53,756 with buffers and ties, as the sign-off counts) | r022, 6522a4e |
+| Outline | 1.5:1 at 52%, die at most 5,728,700 um2 | 2931.36 x 1954.26 um die (5,728,640 um2), 52.87% routed (check bar 53.0%) | r022, 6522a4e |
+| Flops per shift clock, final netlist | 22 to 28% | 22.7 / 25.4 / 25.3 / 26.7% | r022, 6522a4e |
+| Shift simulation, final netlist, staggered clocks | every chain carries its patterns | 16 of 16 pass, 2,608 shift cycles | r022, 6522a4e |
+| Crossings by scan group, final netlist | earlier to later only through a lockup latch | pass | r022, 6522a4e |
+| Lockup-latch hold at the 9 ns minimum high time | >= 0 | +1.088 ns worst (scan_clk0 to scan_clk3, slow) | r022, 6522a4e |
+| Hold buffers | < 10% of cell area | 2.52% (1,981 buffers) | r022, 6522a4e |
+| TopMetal2 wide-line spacing | 5 um over 50 um of run | pass | r022, 6522a4e |
+| Four-state simulation | no unknown control output after reset | pass | r022, 6522a4e |
+| Static IR drop, READ(10) workload | <= 1.6% per rail | 0.470% (88.6 mW); at most 0.312% at the farthest grid points | r022, 6522a4e |
+| Static IR drop, random-fill shift | <= 1.6% per rail | 0.386% (83.7 mW) | r022, 6522a4e |
+| 64 KB READ(10), core cycles first to last IN word | <= 32,768 | 27,517 | r022, 6522a4e |
+| NAK last symbol to resent start word | <= 12 link cycles | 6 | r022, 6522a4e |
+| Last free payload word to usb_out_ready low | <= 4 core cycles | 1 | r022, 6522a4e |
+| Coverage, lines and branches | 90% | 98.0% and 96.3% | r022, 6522a4e |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | r022, 6522a4e |
 
-The routed figures come from `make signoff` in a fresh clone with an empty
-build folder (run r015, `runs/r015_r016_ties_clock_pins_eco.rst`). The run
-started at b7984cb. Its ECO was started again from the routed database
-several times while the fixes in the record were made, and ran to the end at
-73922a8; the commits between change only the ECO script and its settings, so
-the stages up to the extraction of the routed design kept their inputs and
-were not redone. The sign-off then ran once more at fa70b50, which changes
-only `signoff/pending`, with `-D power=func` and `-D power=shift` and
-`--record` (which wrote `runs/signoff.csv`), followed by the project checks.
-The commits after fa70b50 change documents, the run records, a duplicate
-ECO hold margin in `flow/route.mk` (the 0.05 ns in `flow/final.mk` was the
-one in force), and the ECO. From its second round on, the ECO now reads every
-driver's load from the extraction before repair, and moves a driver within
-the capacitance margin to a stronger cell, or buffers it at its pin where
-there is none (an SRAM output); repair then uses no `buf_1`. In run r019,
-`make signoff` from a clean checkout of 3311518 with the ECO at 4250bb7, the
-relief took the capacitance class from 30 pins to 2 in the second round, but
-a `buf_1` that repair built in that round left 9 slew pins, and the round
-check stopped the build. Run r021 repeated the second and third rounds with
-`buf_1` kept out (`runs/r019_r020_extracted_loads.rst`). No sign-off has run
-on the new ECO yet, so the figures above stay those of r015.
+The figures come from run r022 (`runs/r022_signoff.rst`), `make signoff` in a
+fresh clone of 5e98f75 with an empty build folder. Its first attempt stopped
+in the hand-off views, because the netlist writer left the ECO's new net names
+(`6_2_eco_load_net0`) unescaped. The names were changed in the ECO script
+(6522a4e), the clone was brought to that commit, and `make signoff` ran on in
+the same folder: the stages up to the extraction of the routed design kept
+their inputs and were not redone, and the ECO, the views, the GDS, the
+sign-off (with `--record`, which wrote `runs/signoff.csv`) and the project
+checks all ran at 6522a4e. The release runs with `--release --record`, `make
+views-readback` and `make check-cases` followed on the same build. The commits
+after 6522a4e change only documents and the run records.
 
 ## What is closed and what is open
 
@@ -84,30 +73,17 @@ the review table (`doc/design_review.rst`, R1 to R24), the integration notes
 (`doc/integration.rst`), the protocol models (`make model`), the full RTL with
 all 14 SRAMs, the testbench (all twelve runs pass, also on the netlist), the
 reset-domain test, the three mode SDCs, the flow to GDS with the hand-off
-views, `make signoff` from a clean checkout, and the project checks on the
-final netlist and layout. The review cases of the second reading are in the
-design: reset-domain crossing (R21), the scan_en window (R22), the scan-clock
-high time of 9 to 11 ns (R23), the medium change (R24) and the order of
-responses and releases (R18, with an assertion). Setup, hold, clocks,
-antennas and utilization, open in run r014, pass in r015.
+views, `make signoff` from a clean checkout, the project checks on the final
+netlist and layout, and release 1.0. The review cases of the second reading
+are in the design: reset-domain crossing (R21), the scan_en window (R22), the
+scan-clock high time of 9 to 11 ns (R23), the medium change (R24) and the
+order of responses and releases (R18, with an assertion). Setup, hold, clocks,
+antennas and utilization, open in run r014, passed in r015; capacitance, open
+in r015, passes in r022, since the ECO now reads every driver's load from the
+extraction and relieves it before repair. `signoff/pending` is empty.
 
-Open, also in `signoff/pending` (run r015):
+Open, none of them a sign-off item:
 
-* Capacitance on 9 pins at the slow corner (worst 354.7 fF against 300) and
-  1 at typical, in r015. They are nets that ECO repair left as they were,
-  because `repair_design` judges a routed net on its Steiner estimate, which
-  misses the detour round an SRAM column: a `buf_1` that drives flops beside
-  slot 3's R, a diode left 550 um from its net, channel muxes and USB read
-  registers at 300 to 310 fF, and three SRAM outputs at 68 fF against 64.
-  The ECO now relieves such drivers on the extraction. In run r019 that left
-  2 pins after the second round, and 9 slew pins from a repair `buf_1`;
-  run r021, with `buf_1` kept out of repair, ended its third round with setup
-  +0.047 ns, hold +0.038 ns, and no slew, capacitance or antenna miss on the
-  flow's check at the slow and fast corners. The sign-off's electrical check
-  alone, run on that database, passed every slew, capacitance and fanout item
-  in all modes at all three corners (worst capacitance 50.61 fF of 64 at an
-  SRAM output). A complete `make signoff` with this ECO is the next work.
-* Release 1.0 waits for that class.
 * Mutant survivors 24, 26 and 103, which no specified behaviour shows at the
   ports (`runs/mutants.rst`).
 * The four-state simulation converts `packet_rx` and `packet_tx` with Yosys
@@ -115,6 +91,15 @@ Open, also in `signoff/pending` (run r015):
 * `usb_in_path` and `usb_out_path` each carry FIFO storage and pointer logic of
   the same shape, which one parameterized FIFO could serve.
 * The kit's extra DRC rules and the density checks were not run.
+* The ECO has three weaknesses that no run has met yet
+  (`runs/r019_r020_extracted_loads.rst`): delay cells for hold in the first
+  round would go in on global-route estimates, where `insert_buffer` crashed
+  the placer; delay cells after the relief's `replace_cell` may stop on
+  EST-0104; and the relief judges loads at the slow and fast corners only.
+* A stricter copy of the kit's antenna deck, which counts no diode that only a
+  higher metal joins, flags one scan flop input at a ratio of 200.4 against
+  200 in the release layout (a probe outside the flow, `runs/r022_signoff.rst`).
+  No net at an SRAM edge is flagged.
 
 The RTL changed after the freeze (62fd181) for review cases R21 and R24, with
 their reasons in the commits and in `doc/design_review.rst`.
