@@ -117,6 +117,22 @@ Project checks
   lockup report             worst +1.088 ns, scan_clk0 to scan_clk3 (slow)
   ir_points: pass           at most 0.312% at the farthest points (READ(10), VSS at x = 0)
 
+The IR summary for integration (``make ir-summary``, written into the views
+from the sign-off's IR files) reads::
+
+  Workload func: 88.6 mW at 1.20 V
+  rail  worst mV  worst %  share of limit  at 1.25 x power
+  VDD       5.18    0.432             27%           0.540%
+  VSS       5.64    0.470             29%           0.588%
+
+  Workload shift: 83.7 mW at 1.20 V
+  rail  worst mV  worst %  share of limit  at 1.25 x power
+  VDD       4.43    0.369             23%           0.461%
+  VSS       4.63    0.386             24%           0.482%
+
+The drop at the farthest grid points and the twelve TopMetal2 taps are in the
+same file and in the integration notes.
+
 ``make views-readback`` and ``make check-cases`` then ran in the same clone
 without redoing a stage. Every view read back: the abstract (outline, 493
 signal pins, obstructions on Metal1 to TopMetal2), the nine timing models
@@ -133,11 +149,12 @@ Antennas at the SRAM edges
 The sign-off's antenna check reads the router's view, whose abstract of an
 SRAM has no antenna values, and the kit's antenna deck counts a diode that
 only a higher metal joins. As a probe outside the flow, a copy of the kit's
-deck that counts no diode on such a net ran on the GDS of r022's first
-attempt (the same layout, with the old names) and on r015's. Both show one
-scan flop alone, ``u_slot0/u_buffer/response_status[0]``, with a cumulative
-ratio of 200.4 against 200 on a long Metal2 wire (Ant.b); r015 had one more
-gate at 200.6. No net into or out of an SRAM is flagged. The probe is not a
+deck that counts no diode on such a net ran on r022's final GDS, on the GDS
+of its first attempt and on r015's (KLayout, four threads, about 15 minutes
+each). r022 shows two gate shapes of one scan flop,
+``u_slot0/u_buffer/response_status[0]`` (found at those coordinates in the
+same layout), with a cumulative ratio of 200.4 against 200 on a long Metal2
+wire (Ant.b); r015 had one more gate at 200.6. No net into or out of an SRAM is flagged. The probe is not a
 project check and is not part of ``make``.
 
 Not run
