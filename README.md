@@ -62,7 +62,8 @@ in the hand-off views, because the netlist writer left the ECO's new net names
 the same folder: the stages up to the extraction of the routed design kept
 their inputs and were not redone, and the ECO, the views, the GDS, the
 sign-off (with `--record`, which wrote `runs/signoff.csv`) and the project
-checks all ran at 6522a4e. The release runs with `--release --record`, `make
+checks all ran at 6522a4e. The release runs (`--release`, which compares its
+figures with `runs/signoff.csv` and refuses `--record`), `make
 views-readback` and `make check-cases` followed on the same build. The commits
 after 6522a4e change only documents and the run records.
 
