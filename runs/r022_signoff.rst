@@ -134,7 +134,7 @@ The drop at the farthest grid points and the twelve TopMetal2 taps are in the
 same file and in the integration notes.
 
 ``make views-readback`` and ``make check-cases`` then ran in the same clone
-without redoing a stage. Every view read back: the abstract (outline, 493
+without redoing a stage. These views read back: the abstract (outline, 493
 signal pins, obstructions on Metal1 to TopMetal2), the nine timing models
 against the abstract's pins, the netlist (717 antenna diodes, 14 SRAMs) with
 each mode's SDC and one SPEF file each (slow with func, typical with shift,

@@ -22,8 +22,11 @@ with an empty build folder to GDS, the hand-off views and the whole sign-off
 in both power workloads (run r022, figures from commit 6522a4e). Both end
 `SIGNOFF PASS` with 29 checks passing and none pending, and so do the release
 runs (`signoff run signoff/sukhothai.toml --release`, with `-D power=func` and
-`-D power=shift`). Every project check passes on the final netlist and layout,
-every view reads back, and every project check fails on its bad input.
+`-D power=shift`). Every project check passes on the final netlist and layout.
+`make views-readback` read back the abstract, the timing models, the netlist
+with each SDC and SPEF, and the GDS; the netlist with supply connections and
+the DEF are not read back. Each of the 13 bad inputs in `tests/cases/` failed
+its check (`make check-cases`).
 
 ## Targets and results
 
