@@ -104,7 +104,7 @@ $(BUILD)/5_route.odb: $(BUILD)/5_1_global_route.odb $(BUILD)/ROUTE.digest
 
 # extracted timing of the routed design
 $(BUILD)/5_route.spef: $(BUILD)/5_route.odb $(BUILD)/EXTRACT.digest
-	DESIGN_DB=$(BUILD_DIR)/5_route.odb SPEF=$(abspath $@) \
+	DESIGN_DB=$(BUILD_DIR)/5_route.odb SPEF=$(abspath $@) DRC_REPORT=$(BUILD_DIR)/5_route_drc.rpt \
 	  $(OPENROAD) -log $(BUILD)/logs/5_extract.log flow/extract.tcl
 
 # the metal ECO in three rounds, each on the extraction of the database before it
@@ -115,21 +115,22 @@ $(BUILD)/6_1_eco.odb: $(BUILD)/5_route.odb $(BUILD)/5_route.spef $(BUILD)/FINAL.
 	ECO_IN=5_route ECO_OUT=6_1_eco ECO_PARASITICS=global_routing \
 	  $(subst -threads $(THREADS),-threads $(ROUTE_THREADS),$(OPENROAD)) -log $(BUILD)/logs/6_1_eco.log flow/final.tcl
 $(BUILD)/6_1_eco.spef: $(BUILD)/6_1_eco.odb $(BUILD)/EXTRACT.digest
-	DESIGN_DB=$(BUILD_DIR)/6_1_eco.odb SPEF=$(abspath $@) \
+	DESIGN_DB=$(BUILD_DIR)/6_1_eco.odb SPEF=$(abspath $@) DRC_REPORT=$(BUILD_DIR)/6_1_eco_drc.rpt \
 	  $(OPENROAD) -log $(BUILD)/logs/6_1_extract.log flow/extract.tcl
 	tclsh flow/eco_compare.tcl $(BUILD)/5_route.figures $(BUILD)/6_1_eco.figures | tee $(BUILD)/logs/6_1_compare.log
 $(BUILD)/6_2_eco.odb: $(BUILD)/6_1_eco.odb $(BUILD)/6_1_eco.spef $(BUILD)/FINAL.digest
 	ECO_IN=6_1_eco ECO_OUT=6_2_eco ECO_PARASITICS=placement \
 	  $(subst -threads $(THREADS),-threads $(ROUTE_THREADS),$(OPENROAD)) -log $(BUILD)/logs/6_2_eco.log flow/final.tcl
 $(BUILD)/6_2_eco.spef: $(BUILD)/6_2_eco.odb $(BUILD)/EXTRACT.digest
-	DESIGN_DB=$(BUILD_DIR)/6_2_eco.odb SPEF=$(abspath $@) \
+	DESIGN_DB=$(BUILD_DIR)/6_2_eco.odb SPEF=$(abspath $@) DRC_REPORT=$(BUILD_DIR)/6_2_eco_drc.rpt \
 	  $(OPENROAD) -log $(BUILD)/logs/6_2_extract.log flow/extract.tcl
 	tclsh flow/eco_compare.tcl $(BUILD)/6_1_eco.figures $(BUILD)/6_2_eco.figures | tee $(BUILD)/logs/6_2_compare.log
 $(BUILD)/final.odb: $(BUILD)/6_2_eco.odb $(BUILD)/6_2_eco.spef $(BUILD)/FINAL.digest
 	ECO_IN=6_2_eco ECO_OUT=final ECO_PARASITICS=placement \
 	  $(subst -threads $(THREADS),-threads $(ROUTE_THREADS),$(OPENROAD)) -log $(BUILD)/logs/6_3_eco.log flow/final.tcl
 $(BUILD)/final.png: $(BUILD)/final.odb $(BUILD)/EXTRACT.digest
-	DESIGN_DB=$(BUILD_DIR)/final.odb SPEF=$(BUILD_DIR)/6_final.spef IMAGE=$(abspath $@) \
+	DESIGN_DB=$(BUILD_DIR)/final.odb SPEF=$(BUILD_DIR)/6_final.spef DRC_REPORT=$(BUILD_DIR)/final_drc.rpt \
+	  IMAGE=$(abspath $@) \
 	  $(OPENROAD) -log $(BUILD)/logs/6_extract.log flow/extract.tcl
 	tclsh flow/eco_compare.tcl $(BUILD)/6_2_eco.figures $(BUILD)/6_final.figures | tee $(BUILD)/logs/6_3_compare.log
 
@@ -247,3 +248,4 @@ check-final: $(BUILD)/final.odb
 	test $$failed -eq 0
 
 include flow/handoff.mk
+include flow/eco.mk

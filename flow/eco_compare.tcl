@@ -1,7 +1,7 @@
 # figures of an ECO round, before and after, from the extraction of each database
 # usage: tclsh flow/eco_compare.tcl BEFORE.figures AFTER.figures
-# A round fails when it makes setup WNS or TNS, hold WNS, the hold endpoint count or the slew
-# or capacitance pin count worse. A WNS that stays met counts as no worse. The fanout count
+# A round fails when it makes setup WNS or TNS, hold WNS, the hold endpoint count, the slew or
+# capacitance pin count, the antenna net count or the router marker count worse. A WNS that stays met counts as no worse. The fanout count
 # is shown only, because the static timer counts antenna diodes, which the fanout limit leaves out.
 
 proc read_figures {path} {
@@ -14,7 +14,8 @@ proc read_figures {path} {
     dict set figures {*}$line
   }
   close $file
-  foreach name {setup_wns setup_tns hold_wns hold_endpoints slew_pins capacitance_pins fanout_pins} {
+  foreach name {setup_wns setup_tns hold_wns hold_endpoints slew_pins capacitance_pins fanout_pins antenna_nets
+    router_markers} {
     if {![dict exists $figures $name]} {
       error "$path: no $name"
     }
@@ -27,7 +28,8 @@ set before [read_figures $before_path]
 set after [read_figures $after_path]
 
 set worse {}
-foreach name {setup_wns setup_tns hold_wns hold_endpoints slew_pins capacitance_pins fanout_pins} {
+foreach name {setup_wns setup_tns hold_wns hold_endpoints slew_pins capacitance_pins fanout_pins antenna_nets
+    router_markers} {
   set old [dict get $before $name]
   set new [dict get $after $name]
   switch $name {

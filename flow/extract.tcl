@@ -50,8 +50,13 @@ puts $figures "hold_endpoints [sta::endpoint_violation_count min]"
 puts $figures "slew_pins [sta::max_slew_violation_count]"
 puts $figures "capacitance_pins [sta::max_capacitance_violation_count]"
 puts $figures "fanout_pins [sta::max_fanout_violation_count]"
+puts $figures "antenna_nets [check_antennas -report_file [file rootname $::env(SPEF)]_antenna.rpt]"
+
+# markers that the router left in the database's last detailed route
+set stream [open $::env(DRC_REPORT)]
+puts $figures "router_markers [regexp -all -line {^\s*violation type:} [read $stream]]"
+close $stream
 close $figures
-check_antennas -report_file [file rootname $::env(SPEF)]_antenna.rpt
 
 if {[info exists ::env(IMAGE)]} {
   save_image -resolution 2.0 -display_option {Nets/Power false} -display_option {Nets/Ground false} \

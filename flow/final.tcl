@@ -60,13 +60,14 @@ puts "scan_en tree: [llength $tree_nets] nets kept"
 # Router markers that the search-and-repair rounds leave
 # A rebuffered net to an SRAM data pin kept 8 shorts with the SRAM's supply and our Metal4
 # obstruction through six rounds, on one access point. The wires of every net that a marker
-# names are taken up and routed afresh, up to ANTENNA_ROUNDS times.
+# names are taken up and routed afresh, up to ANTENNA_ROUNDS times. A marker that is left
+# after that, or one that names no net, stops the stage.
 proc reroute_markers {} {
   set report $::env(BUILD_DIR)/$::env(ECO_OUT)_drc.rpt
   set block [ord::get_db_block]
   for {set round 0} {$round < $::env(ANTENNA_ROUNDS)} {incr round} {
     if {![file exists $report]} {
-      return
+      break
     }
     set names {}
     set stream [open $report]
@@ -77,7 +78,7 @@ proc reroute_markers {} {
     }
     close $stream
     if {[llength $names] == 0} {
-      return
+      break
     }
     puts "router markers on [llength $names] nets: $names"
     foreach name $names {
@@ -87,6 +88,12 @@ proc reroute_markers {} {
       }
     }
     detailed_route -output_drc $report -droute_end_iter $::env(DRT_ROUNDS) -verbose 1
+  }
+  set stream [open $report]
+  set left [regexp -all -line {^\s*violation type:} [read $stream]]
+  close $stream
+  if {$left > 0} {
+    error "ECO: $left router markers left after $::env(ANTENNA_ROUNDS) rounds of rerouting"
   }
 }
 
@@ -329,6 +336,13 @@ if {$::env(FINAL_ECO) && ($setup < 0 || $hold < 0 || $antennas || [sta::max_slew
     reroute_markers
     incr rounds
   }
+  set left [check_antennas]
+  if {$left > 0} {
+    error "ECO: $left antenna nets left after $rounds rounds of antenna repair"
+  }
+} else {
+  # Nothing to repair, so the routing and its markers are those of the database read.
+  file copy -force $::env(BUILD_DIR)/$::env(ECO_IN)_drc.rpt $::env(BUILD_DIR)/$::env(ECO_OUT)_drc.rpt
 }
 filler_placement $::env(FILL_CELLS)
 global_connect
