@@ -171,9 +171,9 @@ data-out, dH > dD                dD bytes taken, then the OUT pipe stalls,
                                  CSW with the command's status, residue dH - dD
 ================================ ===========================================================
 
-For INQUIRY, REQUEST SENSE and READ CAPACITY(10), dD is the smaller of the
-allocation length and the natural length of the data, and if dH is smaller
-still, dD is cut to dH (the host gets the first dH bytes).
+For INQUIRY, REQUEST SENSE, READ CAPACITY(10) and MODE SENSE(6), dD is the
+smaller of the allocation length and the natural length of the data, and if dH
+is smaller still, dD is cut to dH (the host gets the first dH bytes).
 
 A command that fails before its data stage (link down, an unsupported opcode,
 an invalid field, a card error) moves no data. If dH > 0 the pipe of the CBW
@@ -208,8 +208,18 @@ CAPACITY(10)        big-endian
 READ(10)     28h    data-in, LBA in bytes 2 to 5, block count in bytes 7 and 8,
                     dD = count x 512
 WRITE(10)    2Ah    data-out, fields as READ(10)
+MODE         1Ah    release 1.1: data-in, 4-byte mode parameter header
+SENSE(6)            (allocation length in byte 4), see below
+PREVENT      1Eh    release 1.1: no data; Prevent (byte 4, bits 1:0) of 0
+ALLOW               passes, any other value fails with ILLEGAL REQUEST,
+MEDIUM              INVALID FIELD IN CDB
+REMOVAL
 other               fails with ILLEGAL REQUEST, INVALID COMMAND OPERATION CODE
 ============ ====== ===========================================================
+
+Release 1.0 has no MODE SENSE(6) or PREVENT ALLOW MEDIUM REMOVAL and fails
+both with ILLEGAL REQUEST, INVALID COMMAND OPERATION CODE, like any other
+unsupported opcode.
 
 With the slot's link up, the commands become card commands:
 
@@ -229,6 +239,57 @@ With the link down, INQUIRY returns the reader's data from E0 unchanged (the
 removable bit is set), REQUEST SENSE returns and clears the stored sense, or
 NOT READY, MEDIUM NOT PRESENT if none is stored, and READ(10), WRITE(10),
 READ CAPACITY(10) and TEST UNIT READY fail with NOT READY, MEDIUM NOT PRESENT.
+
+Mode sense and medium removal (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Hosts send MODE SENSE(6) to read the write-protect bit of a LUN, and PREVENT
+ALLOW MEDIUM REMOVAL before they use a removable medium. Both are answered by
+the engine itself and send no card command.
+
+MODE SENSE(6) returns only the mode parameter header, since the reader has no
+mode pages of its own and no write-protect input:
+
+====== ===== =====================================================
+Byte   Value Field
+====== ===== =====================================================
+0      03h   mode data length (the bytes that follow byte 0)
+1      00h   medium type
+2      00h   device-specific parameter (WP, bit 7, is 0)
+3      00h   block descriptor length
+====== ===== =====================================================
+
+The natural length is 4 bytes, so a full header goes out as one IN word,
+32'h00000003 with keep 4'b1111 and last 1. An allocation length of 1 to 3, or
+a dH of 1 to 3, sends the first bytes of that word with keep 4'b0001, 4'b0011
+or 4'b0111. An allocation length of 0 gives dD = 0. Byte 2 of the command
+block holds the page control (bits 7:6) and the page code (bits 5:0). Bytes 1,
+3 and 5 (DBD, subpage code, control) are not checked.
+
+A command of either opcode is checked in this order, and the first rule that
+applies decides it:
+
+============================================== ==============================
+Case                                           Result
+============================================== ==============================
+data stage case with status 2 (table above)    phase error, command not run
+medium-changed flag of the LUN set             UNIT ATTENTION 06h/28h/00h,
+                                               flag cleared
+MODE SENSE(6), page control 3                  ILLEGAL REQUEST 05h/39h/00h
+MODE SENSE(6), page code other than 3Fh        ILLEGAL REQUEST 05h/24h/00h
+PREVENT ALLOW MEDIUM REMOVAL, Prevent not 0    ILLEGAL REQUEST 05h/24h/00h
+link of the LUN down                           NOT READY 02h/3Ah/00h
+otherwise                                      passes: MODE SENSE(6) sends
+                                               dD bytes of the header
+============================================== ==============================
+
+A failure moves no data, as for any command that fails before its data stage.
+For example, MODE SENSE(6) with page 3Fh, allocation length 192 and dH = 192
+to a LUN whose link is up sends 4 bytes and a CSW with status 0 and residue
+188. The same CBW with the flag data-out is a phase error (status 2, residue
+192, OUT pipe stalled). PREVENT ALLOW MEDIUM REMOVAL with dH = 8 and the flag
+data-in passes on a LUN whose link is up, stalls the IN pipe and ends with
+status 0 and residue 8.
 
 Medium change
 ~~~~~~~~~~~~~
@@ -283,6 +344,7 @@ medium may have changed (flag set)             06h  28h  00h
 retry limit or card response timeout           0Bh  4Bh  00h
 unsupported opcode                             05h  20h  00h
 invalid field in the command block             05h  24h  00h
+saved mode values asked for (release 1.1)      05h  39h  00h
 card error (READ, WRITE, STATUS response)      as the card reports
 ============================================== ==== ==== =====
 
