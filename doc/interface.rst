@@ -173,7 +173,14 @@ data-out, dH > dD                dD bytes taken, then the OUT pipe stalls,
 
 For INQUIRY, REQUEST SENSE, READ CAPACITY(10) and MODE SENSE(6), dD is the
 smaller of the allocation length and the natural length of the data, and if dH
-is smaller still, dD is cut to dH (the host gets the first dH bytes).
+is smaller still, dD is cut to dH (the host gets the first dH bytes). The cut
+applies to dH = 0 too, so such a command with dH = 0 has dD = 0 and runs as a
+command without data. Only READ(10) and WRITE(10) can meet the row dH = 0,
+dD > 0. A command with dD = 0 has no direction, so the direction row applies
+only when dD > 0, and the direction flag of a CBW with dH = 0 is not read.
+
+The fields of the command block are read from CBW bytes 15 to 30 whatever
+cblen is.
 
 A command that fails before its data stage (link down, an unsupported opcode,
 an invalid field, a card error) moves no data. If dH > 0 the pipe of the CBW
@@ -212,7 +219,7 @@ MODE         1Ah    release 1.1: data-in, 4-byte mode parameter header
 SENSE(6)            (allocation length in byte 4), see below
 PREVENT      1Eh    release 1.1: no data; Prevent (byte 4, bits 1:0) of 0
 ALLOW               passes, any other value fails with ILLEGAL REQUEST,
-MEDIUM              INVALID FIELD IN CDB
+MEDIUM              INVALID FIELD IN CDB, see below
 REMOVAL
 other               fails with ILLEGAL REQUEST, INVALID COMMAND OPERATION CODE
 ============ ====== ===========================================================
@@ -238,7 +245,9 @@ With the slot's link up, the commands become card commands:
 With the link down, INQUIRY returns the reader's data from E0 unchanged (the
 removable bit is set), REQUEST SENSE returns and clears the stored sense, or
 NOT READY, MEDIUM NOT PRESENT if none is stored, and READ(10), WRITE(10),
-READ CAPACITY(10) and TEST UNIT READY fail with NOT READY, MEDIUM NOT PRESENT.
+READ CAPACITY(10), TEST UNIT READY and, in release 1.1, MODE SENSE(6) and
+PREVENT ALLOW MEDIUM REMOVAL fail with NOT READY, MEDIUM NOT PRESENT (the last
+two after their field checks, see below).
 
 Mode sense and medium removal (release 1.1)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -264,7 +273,8 @@ The natural length is 4 bytes, so a full header goes out as one IN word,
 a dH of 1 to 3, sends the first bytes of that word with keep 4'b0001, 4'b0011
 or 4'b0111. An allocation length of 0 gives dD = 0. Byte 2 of the command
 block holds the page control (bits 7:6) and the page code (bits 5:0). Bytes 1,
-3 and 5 (DBD, subpage code, control) are not checked.
+3 and 5 (DBD, subpage code, control) are not checked. Of PREVENT ALLOW MEDIUM
+REMOVAL only bits 1:0 of byte 4 are checked, so byte 4 = 04h passes.
 
 A command of either opcode is checked in this order, and the first rule that
 applies decides it:
@@ -287,9 +297,11 @@ A failure moves no data, as for any command that fails before its data stage.
 For example, MODE SENSE(6) with page 3Fh, allocation length 192 and dH = 192
 to a LUN whose link is up sends 4 bytes and a CSW with status 0 and residue
 188. The same CBW with the flag data-out is a phase error (status 2, residue
-192, OUT pipe stalled). PREVENT ALLOW MEDIUM REMOVAL with dH = 8 and the flag
-data-in passes on a LUN whose link is up, stalls the IN pipe and ends with
-status 0 and residue 8.
+192, OUT pipe stalled). With dH = 0 it has dD = 0 and passes with residue 0
+and no stall, and with allocation length 0, dH = 8 and the flag data-out it
+passes too, stalls the OUT pipe and ends with residue 8. PREVENT ALLOW MEDIUM
+REMOVAL with dH = 8 and the flag data-in passes on a LUN whose link is up,
+stalls the IN pipe and ends with status 0 and residue 8.
 
 Medium change
 ~~~~~~~~~~~~~

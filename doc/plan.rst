@@ -237,6 +237,18 @@ cycle apart. The crossbar gives both the same number of stages.
 Each crossing is bounded by ``set_max_delay 8.0 -ignore_clock_latency`` with
 ``set_false_path -hold``.
 
+A held word does not have to settle before its toggle flips. The response
+header, for example, loads on the very ``clk_link`` edge that flips
+``response_toggle``. What keeps it safe is the distance on the core side: the
+toggle passes the two synchronizer flops and ``response_late`` before
+``rsp_take`` is asserted, so the header is taken at the fourth core edge after
+the flip at the earliest. That is at least three core periods (24 ns) after it
+loaded, against a data path of at most 8 ns. The header then stays as it is
+until the next response, and that needs a new command, which the core sends
+only after it has taken this one. In release 1.1 the assertion
+``response_header_settled`` in ``slot_buffer`` checks in every bench run that
+the header held its value at the three core edges before it was taken.
+
 Clock trees
 -----------
 
