@@ -47,7 +47,7 @@ CTS_INPUTS := flow/cts.mk flow/load.tcl flow/flow.sdc flow/cts_repair.tcl
 GROUTE_INPUTS := flow/route.mk flow/cts.mk flow/load.tcl flow/flow.sdc flow/route_global.tcl
 ROUTE_INPUTS := flow/route.mk flow/load.tcl flow/flow.sdc flow/route_detail.tcl
 EXTRACT_INPUTS := flow/load.tcl flow/flow.sdc flow/extract.tcl flow/eco_compare.tcl
-FINAL_INPUTS := flow/final.mk flow/route.mk flow/cts.mk flow/load.tcl flow/flow.sdc flow/final.tcl
+FINAL_INPUTS := flow/final.mk flow/route.mk flow/cts.mk flow/load.tcl flow/flow.sdc flow/final.tcl flow/eco_procs.tcl
 
 $(BUILD)/%.digest: FORCE
 	@mkdir -p $(@D)

@@ -57,204 +57,7 @@ while {[llength $frontier] > 0} {
 set_dont_touch [get_nets [lmap net $tree_nets {$net getName}]]
 puts "scan_en tree: [llength $tree_nets] nets kept"
 
-# Router markers that the search-and-repair rounds leave
-# A rebuffered net to an SRAM data pin kept 8 shorts with the SRAM's supply and our Metal4
-# obstruction through six rounds, on one access point. The wires of every net that a marker
-# names are taken up and routed afresh, up to ANTENNA_ROUNDS times. A marker that is left
-# after that, or one that names no net, stops the stage.
-proc reroute_markers {} {
-  set report $::env(BUILD_DIR)/$::env(ECO_OUT)_drc.rpt
-  set block [ord::get_db_block]
-  for {set round 0} {$round < $::env(ANTENNA_ROUNDS)} {incr round} {
-    if {![file exists $report]} {
-      break
-    }
-    set names {}
-    set stream [open $report]
-    foreach {- name} [regexp -all -inline {net:(\S+)} [read $stream]] {
-      if {$name ni {VDD VSS} && $name ni $names} {
-        lappend names $name
-      }
-    }
-    close $stream
-    if {[llength $names] == 0} {
-      break
-    }
-    puts "router markers on [llength $names] nets: $names"
-    foreach name $names {
-      set net [$block findNet $name]
-      if {$net != "NULL" && [$net getWire] != "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    detailed_route -output_drc $report -droute_end_iter $::env(DRT_ROUNDS) -verbose 1
-  }
-  set stream [open $report]
-  set left [regexp -all -line {^\s*violation type:} [read $stream]]
-  close $stream
-  if {$left > 0} {
-    error "ECO: $left router markers left after $::env(ANTENNA_ROUNDS) rounds of rerouting"
-  }
-}
-
-# A delay cell in front of each hold endpoint of the paths given, where its setup slack
-# allows. Returns the count of cells so far, which also numbers their names. The endpoints
-# are named before the first insertion, because a path found earlier is not valid once the
-# netlist has changed (signal 11 in Path::vertex on the second of two misses).
-proc delay_hold_misses {paths count} {
-  set names {}
-  foreach path $paths {
-    set pin [get_property $path endpoint]
-    set name [get_full_name $pin]
-    if {![get_property $pin is_port] && [get_property $pin slack_max] >= $::env(ECO_DELAY_SETUP)
-        && $name ni $names} {
-      lappend names $name
-    }
-  }
-  foreach name $names {
-    # Without a name of its own, insert_buffer crashed here (signal 11 in makeNewInstName).
-    # Names start with a letter, since write_verilog does not escape a leading digit.
-    insert_buffer -buffer_cell $::env(ECO_DELAY_CELL) -load_pins [sta::find_pin $name] \
-      -buffer_name eco_$::env(ECO_OUT)_delay$count -net_name eco_$::env(ECO_OUT)_delay_net$count
-    incr count
-  }
-  return $count
-}
-
-# Drivers whose extracted load comes within CAP_MARGIN of their limit at any corner. Each
-# moves to the smallest stronger twin that covers its load, and a driver without one (an SRAM
-# output, a delay cell, the strongest mux) gets a buffer at its pin. repair_design buffers a
-# routed net by its Steiner estimate, which misses the detour round an SRAM column: in the
-# last round of run r018 it found 79 capacitance misses on extracted wires and mended two.
-# So this runs first, while every net still has its extracted wires. Clock nets are the tree's.
-proc relieve_loaded_drivers {} {
-  set limits [dict create]
-  foreach lib $::env(SLOW_LIB_FILES) {
-    set stream [open $lib]
-    set cell ""
-    while {[gets $stream line] >= 0} {
-      if {[regexp {^\s*cell\s*\(\s*"?(\w+)"?\s*\)} $line -> cell]} {
-        continue
-      }
-      if {$cell != "" && [regexp {max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> limit]} {
-        set farads [expr {$limit * 1e-12}]
-        if {![dict exists $limits $cell] || $farads < [dict get $limits $cell]} {
-          dict set limits $cell $farads
-        }
-      }
-    }
-    close $stream
-  }
-  set ratio [expr {1.0 - $::env(CAP_MARGIN) / 100.0}]
-
-  # drivers over the margin
-  set loaded {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] != "SIGNAL"} {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal]} {
-        continue
-      }
-      set master [[$iterm getInst] getMaster]
-      if {![dict exists $limits [$master getName]]} {
-        continue
-      }
-      set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-      set load 0.0
-      foreach corner $::env(CORNERS) {
-        set load [expr {max($load, [[get_nets -of_objects $pin] capacitance [sta::find_scene $corner] max])}]
-      }
-      if {$load > $ratio * [dict get $limits [$master getName]]} {
-        lappend loaded [list $iterm $load]
-      }
-    }
-  }
-
-  # Buffers first: after replace_cell, insert_buffer stops with EST-0104 on these parasitics.
-  set sized 0
-  set buffered 0
-  set refused {}
-  set stronger {}
-  foreach entry $loaded {
-    lassign $entry iterm load
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    set twin [stronger_twin $limits $master $load $ratio]
-    if {$twin != "" && ![[$inst getMaster] isBlock]} {
-      lappend stronger [list $inst $twin]
-      continue
-    }
-    set buffer [stronger_twin $limits $::env(ECO_LOAD_BUFFER) $load $ratio]
-    if {$buffer == ""} {
-      set buffer $::env(ECO_LOAD_BUFFER)
-    }
-    # The buffer goes at the pin. At an SRAM pin it goes 2 um outside the macro's nearest
-    # edge, since legalizing a cell inside the macro crashed the placer (SIGFPE in
-    # pointOffMacro, run r019).
-    set box [$iterm getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    if {[[$inst getMaster] isBlock]} {
-      set outline [$inst getBBox]
-      set gap 2000
-      set edges [list [expr {$y - [$outline yMin]}] [expr {[$outline yMax] - $y}] \
-        [expr {$x - [$outline xMin]}] [expr {[$outline xMax] - $x}]]
-      switch [lsearch $edges [tcl::mathfunc::min {*}$edges]] {
-        0 {set y [expr {[$outline yMin] - $gap}]}
-        1 {set y [expr {[$outline yMax] + $gap}]}
-        2 {set x [expr {[$outline xMin] - $gap}]}
-        3 {set x [expr {[$outline xMax] + $gap}]}
-      }
-    }
-    set name [$inst getName]/[[$iterm getMTerm] getName]
-    set loads {}
-    foreach other [[$iterm getNet] getITerms] {
-      if {[$other isInputSignal]} {
-        lappend loads [sta::find_pin [[$other getInst] getName]/[[$other getMTerm] getName]]
-      }
-    }
-    if {[catch {insert_buffer -load_pins $loads -buffer_cell $buffer \
-          -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-          -buffer_name eco_$::env(ECO_OUT)_load$buffered -net_name eco_$::env(ECO_OUT)_load_net$buffered} message]} {
-      lappend refused "$name ($message)"
-      continue
-    }
-    incr buffered
-  }
-  foreach entry $stronger {
-    lassign $entry inst twin
-    set master [[$inst getMaster] getName]
-    replace_cell [$inst getName] $twin
-    if {[[$inst getMaster] getName] == $twin} {
-      incr sized
-    } else {
-      lappend refused "[$inst getName] (kept as $master)"
-    }
-  }
-  puts "ECO: [llength $loaded] drivers within the capacitance margin, $sized sized up, $buffered buffered"
-  foreach line $refused {
-    puts "ECO: not relieved: $line"
-  }
-}
-
-# the smallest cell of MASTER's family with a higher limit that covers LOAD at RATIO, or ""
-proc stronger_twin {limits master load ratio} {
-  set base [regsub {_\d+$} $master ""]
-  set floor [dict get $limits $master]
-  set best ""
-  dict for {twin limit} $limits {
-    if {[regsub {_\d+$} $twin ""] == $base && $twin ni $::env(REPAIR_DONT_USE) && $load <= $ratio * $limit
-        && ($limit > $floor || $twin == $master) && ($best == "" || $limit < [dict get $limits $best])} {
-      set best $twin
-    }
-  }
-  if {$best == $master} {
-    return ""
-  }
-  return $best
-}
+source $::env(FLOW_DIR)/eco_procs.tcl
 
 # ECO
 # Only the cells that repair adds, resizes or moves change, and only their nets are routed
@@ -266,6 +69,23 @@ if {$::env(FINAL_ECO) && ($setup < 0 || $hold < 0 || $antennas || [sta::max_slew
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   }
   set_dont_use $::env(REPAIR_DONT_USE)
+
+  # In the release 1.1 ECO the cells of release 1.0 keep their size and place, so repair
+  # can only size the new cells and add buffers.
+  set frozen {}
+  if {[info exists ::env(ECO_FROZEN)]} {
+    set stream [open $::env(ECO_FROZEN)]
+    foreach name [split [string trim [read $stream]] "\n"] {
+      set inst [$block findInst $name]
+      if {$inst == "NULL"} {
+        error "ECO: frozen cell $name is not in the database"
+      }
+      $inst setDoNotTouch true
+      lappend frozen $inst
+    }
+    close $stream
+    puts "ECO: [llength $frozen] cells frozen"
+  }
 
   # A few hold misses on routed wires get a delay cell at the endpoint before repair. In run
   # r015 repair closed slot 2's B_DIN[25] on its estimates in two rounds, and each time the
@@ -295,7 +115,14 @@ if {$::env(FINAL_ECO) && ($setup < 0 || $hold < 0 || $antennas || [sta::max_slew
     -endpoint_path_count 1] $delayed]
   set delayed [expr {$delayed - $before_repair}]
   puts "ECO: $delayed delay cells on hold misses left by repair"
+  set statuses [lmap inst $frozen {$inst getPlacementStatus}]
+  foreach inst $frozen {
+    $inst setPlacementStatus LOCKED
+  }
   detailed_placement
+  foreach inst $frozen status $statuses {
+    $inst setPlacementStatus $status
+  }
 
   # Antenna repair must still reach the tree's nets.
   unset_dont_touch [get_nets [lmap net $tree_nets {$net getName}]]
