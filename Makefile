@@ -28,7 +28,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flo
 	WORK_HOME=$(BUILD_DIR)/orfs FLOW_VARIANT=base
 ORFS_NETLIST := $(BUILD_DIR)/orfs/results/$(PLATFORM)/$(DESIGN_NAME)/base/1_2_yosys.v
 
-.PHONY: synth floorplan place cts groute route final signoff check-final sources place-modes ci-flow check model ci four-state tm2-spacing shift-sim hold-share ir-points check-cases picture reset-domains lockup-report
+.PHONY: synth floorplan place cts groute route final signoff release-signoff check-final sources place-modes ci-flow check model ci four-state tm2-spacing shift-sim hold-share ir-points check-cases picture reset-domains lockup-report
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 place: $(BUILD)/3_place_timing.rpt
@@ -156,9 +156,10 @@ check: $(BUILD)/3_place.odb flow/clock_groups.tcl scripts/check_floorplan.tcl sc
 model:
 	$(MAKE) -C model
 
-# four-state RTL simulation: no control output unknown after reset
+# four-state RTL simulation: no control output unknown after reset (FOUR_STATE_PATCH=eco/rtl.patch
+# for the release 1.1 RTL)
 four-state: scripts/four_state.sh scripts/four_state_tb.sv
-	scripts/four_state.sh
+	scripts/four_state.sh $(FOUR_STATE_PATCH)
 
 # Resets alone in mid-traffic, with every flip-flop of the RTL watched for a change off its own
 # clock's edges. It reaches inside the design, so it runs outside the sign-off.
@@ -177,7 +178,7 @@ shift-sim: $(FINAL) scripts/shift_sim.sh scripts/shift_sim_tb.sv scripts/shift_s
 
 # hold slack of the lockup-latch hops at the minimum scan-clock high time
 lockup-report: $(FINAL) flow/lockup_report.tcl
-	DESIGN_DB=$(abspath $(FINAL)) SPEF=$(BUILD_DIR)/6_final.spef $(OPENROAD) flow/lockup_report.tcl
+	DESIGN_DB=$(abspath $(FINAL)) SPEF=$(abspath $(dir $(FINAL)))/6_final.spef $(OPENROAD) flow/lockup_report.tcl
 
 hold-share: $(FINAL) scripts/hold_share.tcl
 	DESIGN=$(abspath $(FINAL)) $(OPENROAD) scripts/hold_share.tcl
@@ -227,8 +228,11 @@ ci:
 	$(SIGNOFF) --early $(BUILD)/3_place.odb --out build/signoff_ci/early
 	$(MAKE) check four-state tm2-spacing reset-domains
 
-# sign-off of the final design with both power workloads, then the project checks on it
-signoff: $(BUILD)/final.odb $(BUILD)/final.png $(BUILD)/final.gds views
+# Sign-off of release 1.0's final design with both power workloads and the project checks on
+# it, then the release 1.1 ECO on that database, with its own sign-off and checks.
+signoff: release-signoff host-signoff
+
+release-signoff: $(BUILD)/final.odb $(BUILD)/final.png $(BUILD)/final.gds views
 	$(SIGNOFF) --record -D power=func > $(BUILD)/logs/signoff_func.log 2>&1 & \
 	$(SIGNOFF) --record -D power=shift > $(BUILD)/logs/signoff_shift.log 2>&1 & \
 	first=0; second=0; wait -n || first=$$?; wait -n || second=$$?; \
@@ -238,12 +242,12 @@ signoff: $(BUILD)/final.odb $(BUILD)/final.png $(BUILD)/final.gds views
 
 # project checks of the final netlist and layout
 # Every check runs, and the target fails at the end if any of them failed.
-check-final: $(BUILD)/final.odb
+check-final: $(FINAL)
 	failed=0; \
-	DB=$(BUILD_DIR)/final.odb $(OPENROAD) scripts/check_floorplan.tcl || failed=1; \
-	DESIGN=$(BUILD_DIR)/final.odb $(OPENROAD) scripts/flop_share.tcl || failed=1; \
-	DESIGN=$(BUILD_DIR)/final.odb $(OPENROAD) scripts/crossing_list.tcl || failed=1; \
-	DESIGN=$(BUILD_DIR)/final.odb $(OPENROAD) scripts/tm2_spacing.tcl || failed=1; \
+	DB=$(abspath $(FINAL)) $(OPENROAD) scripts/check_floorplan.tcl || failed=1; \
+	DESIGN=$(abspath $(FINAL)) $(OPENROAD) scripts/flop_share.tcl || failed=1; \
+	DESIGN=$(abspath $(FINAL)) $(OPENROAD) scripts/crossing_list.tcl || failed=1; \
+	DESIGN=$(abspath $(FINAL)) $(OPENROAD) scripts/tm2_spacing.tcl || failed=1; \
 	$(MAKE) -k shift-sim hold-share four-state lockup-report || failed=1; \
 	test $$failed -eq 0
 

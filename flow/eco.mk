@@ -34,3 +34,68 @@ $(HOST)/1_synth.v: $(HOST)/src/design.json $(BUILD)/SYNTH.digest
 	cp $(HOST_NETLIST) $@.tmp
 	NETLIST=$@.tmp $(OPENROAD) -log $(HOST)/logs/1_synth_count.log flow/synth_count.tcl
 	mv $@.tmp $@
+
+# the logic difference: changed register inputs and their new logic
+$(HOST)/eco_patch.json: $(BUILD)/1_synth.v $(HOST)/1_synth.v flow/eco_diff.py
+	python3 flow/eco_diff.py $(BUILD)/1_synth.v $(HOST)/1_synth.v $@.tmp --report $(HOST)/eco_diff.txt \
+	  --liberty $(SLOW_LIB_FILES)
+	mv $@.tmp $@
+
+# The difference on a copy of release 1.0's final database, then two repair rounds like the
+# release's own, with the release's cells frozen. Each extraction writes its figures, and the
+# rounds are held to them as in release 1.0.
+HOST_ECO_INPUTS := flow/final.mk flow/route.mk flow/cts.mk flow/load.tcl flow/flow.sdc flow/host_eco.tcl \
+	flow/eco_procs.tcl
+HOST_ROUND_INPUTS := $(FINAL_INPUTS)
+HOST_OPENROAD := $(subst -threads $(THREADS),-threads $(ROUTE_THREADS),$(OPENROAD))
+
+.PHONY: host-eco
+host-eco: $(HOST)/final.odb $(HOST)/final.png
+
+$(HOST)/7_1_logic.odb: $(BUILD)/final.odb $(HOST)/eco_patch.json $(BUILD)/HOST_ECO.digest
+	mkdir -p $(HOST)/logs
+	START_DB=$(BUILD_DIR)/final.odb ECO_PATCH=$(HOST_DIR)/eco_patch.json BUILD_DIR=$(HOST_DIR) ECO_OUT=7_1_logic \
+	  $(HOST_OPENROAD) -log $(HOST)/logs/7_1_logic.log flow/host_eco.tcl
+$(HOST)/7_1_logic.spef: $(HOST)/7_1_logic.odb $(BUILD)/EXTRACT.digest
+	DESIGN_DB=$(HOST_DIR)/7_1_logic.odb SPEF=$(abspath $@) DRC_REPORT=$(HOST_DIR)/7_1_logic_drc.rpt \
+	  $(OPENROAD) -log $(HOST)/logs/7_1_extract.log flow/extract.tcl
+$(HOST)/7_2_eco.odb: $(HOST)/7_1_logic.odb $(HOST)/7_1_logic.spef $(BUILD)/HOST_ROUND.digest
+	ECO_IN=7_1_logic ECO_OUT=7_2_eco ECO_PARASITICS=global_routing BUILD_DIR=$(HOST_DIR) \
+	  ECO_FROZEN=$(HOST_DIR)/frozen_cells.txt $(HOST_OPENROAD) -log $(HOST)/logs/7_2_eco.log flow/final.tcl
+$(HOST)/7_2_eco.spef: $(HOST)/7_2_eco.odb $(BUILD)/EXTRACT.digest
+	DESIGN_DB=$(HOST_DIR)/7_2_eco.odb SPEF=$(abspath $@) DRC_REPORT=$(HOST_DIR)/7_2_eco_drc.rpt \
+	  $(OPENROAD) -log $(HOST)/logs/7_2_extract.log flow/extract.tcl
+	tclsh flow/eco_compare.tcl $(HOST)/7_1_logic.figures $(HOST)/7_2_eco.figures | tee $(HOST)/logs/7_2_compare.log
+$(HOST)/final.odb: $(HOST)/7_2_eco.odb $(HOST)/7_2_eco.spef $(BUILD)/HOST_ROUND.digest
+	ECO_IN=7_2_eco ECO_OUT=final ECO_PARASITICS=placement BUILD_DIR=$(HOST_DIR) \
+	  ECO_FROZEN=$(HOST_DIR)/frozen_cells.txt $(HOST_OPENROAD) -log $(HOST)/logs/7_3_eco.log flow/final.tcl
+
+# The finished ECO is held to release 1.0's own final figures.
+$(HOST)/final.png: $(HOST)/final.odb $(BUILD)/final.png $(BUILD)/EXTRACT.digest
+	DESIGN_DB=$(HOST_DIR)/final.odb SPEF=$(HOST_DIR)/6_final.spef DRC_REPORT=$(HOST_DIR)/final_drc.rpt \
+	  IMAGE=$(abspath $@) $(OPENROAD) -log $(HOST)/logs/7_extract.log flow/extract.tcl
+	tclsh flow/eco_compare.tcl $(HOST)/7_2_eco.figures $(HOST)/6_final.figures | tee $(HOST)/logs/7_3_compare.log
+	tclsh flow/eco_compare.tcl $(BUILD)/6_final.figures $(HOST)/6_final.figures | tee $(HOST)/logs/7_release_compare.log
+
+# sign-off of the ECO in both power workloads, its views, and the project checks on it
+HOST_SIGNOFF := signoff run signoff/sukhothai_host.toml -j $(THREADS)
+
+.PHONY: host-views host-signoff host-check-final
+host-views: $(HOST)/final.png
+	$(MAKE) --no-print-directory HANDOFF=$(HOST) views gds
+
+host-signoff: host-views
+	$(HOST_SIGNOFF) --record -D power=func > $(HOST)/logs/signoff_func.log 2>&1 & \
+	$(HOST_SIGNOFF) --record -D power=shift > $(HOST)/logs/signoff_shift.log 2>&1 & \
+	first=0; second=0; wait -n || first=$$?; wait -n || second=$$?; \
+	tail -n 3 $(HOST)/logs/signoff_func.log $(HOST)/logs/signoff_shift.log; \
+	$(MAKE) host-check-final || first=1; \
+	test $$first -eq 0 -a $$second -eq 0
+
+host-check-final: $(HOST)/final.odb
+	failed=0; \
+	$(MAKE) -k check-final FINAL=$(HOST)/final.odb FOUR_STATE_PATCH=eco/rtl.patch || failed=1; \
+	$(MAKE) -k ir-summary HANDOFF=$(HOST) SIGNOFF_NAME=sukhothai_host || failed=1; \
+	scripts/ir_points.py build/signoff/sukhothai_host-func/ir build/signoff/sukhothai_host-shift/ir \
+	  --die $$(sed -n 's/^outline: .* die \([0-9.]*\) x \([0-9.]*\) um$$/\1 \2/p' $(BUILD)/logs/2_floorplan.log) || failed=1; \
+	test $$failed -eq 0

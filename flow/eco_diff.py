@@ -295,13 +295,117 @@ class Simulation:
         return driver, values, origin, sinks
 
 
+class Miter:
+    """Both netlists as one BLIF model over shared leaves, with one output per pair of nets
+    that must be equal. ABC's SAT sweeping (&fraig) then proves the pairs: an output that it
+    reduces to constant 0 is a proved pair, and any other (a difference, or a proof that ran
+    out of conflicts) is taken as changed."""
+
+    def __init__(self, functions, stateful, simulation):
+        self.functions = functions
+        self.simulation = simulation
+        self.covers = {}
+
+    def cover(self, kind, pin, inputs):
+        key = (kind, pin)
+        if key not in self.covers:
+            rows = 1 << len(inputs)
+            values = {'0': np.zeros(1, dtype=np.uint64)}
+            for index, name in enumerate(inputs):
+                pattern = 0
+                for row in range(rows):
+                    if row >> index & 1:
+                        pattern |= 1 << row
+                values[name] = np.array([pattern], dtype=np.uint64)
+            result = int(self.simulation.evaluators[key](values)[0])
+            self.covers[key] = [''.join(str(row >> index & 1) for index in range(len(inputs)))
+                                for row in range(rows) if result >> row & 1]
+        return self.covers[key]
+
+    def prove(self, circuits, pairs, workdir, label):
+        """circuits: {prefix: (flat, driver, origin)}; pairs: list of ((prefix, net), (prefix, net)).
+        Returns the indices of the pairs proved equal."""
+        lines = []
+        inputs = {}
+        written = set()
+
+        def leaf_input(key):
+            if key[-1] in ('Q_N', 'QN'):
+                return leaf_input(key[:-1] + ('Q',)), True
+            if key not in inputs:
+                inputs[key] = f'p{len(inputs)}'
+            return inputs[key], False
+
+        def node(prefix, net):
+            flat, driver, origin = circuits[prefix]
+            net = flat.canonical(net)
+            if net[0] == 'const':
+                return 'k' + net[1]
+            name = f'{prefix}{id_of(prefix, net)}'
+            stack = [(net, name)]
+            while stack:
+                current, current_name = stack.pop()
+                if current_name in written:
+                    continue
+                written.add(current_name)
+                source = origin[current]
+                if source[0] in ('port', 'leaf'):
+                    key = ('port', source[1]) if source[0] == 'port' else (source[1], source[2])
+                    pi, inverted = leaf_input(key)
+                    lines.append(f'.names {pi} {current_name}\n{"0" if inverted else "1"} 1')
+                    continue
+                cell, pin = source[1], source[2]
+                kind, pins = flat.cells[cell]
+                names = sorted(p for p in pins if flat.directions[cell].get(p) == 'input')
+                fanin = []
+                for p in names:
+                    child = flat.canonical(pins[p])
+                    if child[0] == 'const':
+                        fanin.append('k' + child[1])
+                        continue
+                    child_name = f'{prefix}{id_of(prefix, child)}'
+                    fanin.append(child_name)
+                    if child_name not in written:
+                        stack.append((child, child_name))
+                rows = self.cover(kind, pin, names)
+                lines.append(f'.names {" ".join(fanin)} {current_name}' + ''.join(f'\n{row} 1' for row in rows))
+            return name
+
+        identities = {}
+
+        def id_of(prefix, net):
+            return identities.setdefault((prefix, net), len(identities))
+
+        outputs = []
+        for index, (first, second) in enumerate(pairs):
+            a = node(*first)
+            b = node(*second)
+            outputs.append(f's{index}')
+            lines.append(f'.names {a} {b} s{index}\n10 1\n01 1')
+        path = os.path.join(workdir, f'{label}.blif')
+        with open(path, 'w') as stream:
+            stream.write('.model miter\n')
+            stream.write('.inputs ' + ' '.join(sorted(set(inputs.values()))) + '\n')
+            stream.write('.outputs ' + ' '.join(outputs) + '\n')
+            stream.write('.names k0\n.names k1\n1\n')
+            stream.write('\n'.join(lines) + '\n.end\n')
+        result = os.path.join(workdir, f'{label}.out.blif')
+        subprocess.run(['yosys-abc', '-c', f'read_blif {path}; strash; &get -n; &fraig; &put; write_blif {result}'],
+                       check=True, stdout=subprocess.DEVNULL)
+        proved = set()
+        text = open(result).read()
+        for match in re.finditer(r'^\.names\s+(s\d+)\s*\n((?:[ \t]*[01]?[ \t]*\n)*)', text, re.M):
+            if match.group(2).strip() in ('', '0'):
+                proved.add(int(match.group(1)[1:]))
+        return proved
+
+
 def signature(value):
     return hashlib.sha256(value.tobytes()).digest()
 
 
-# 65,536 random vectors, and the fewest ones or zeros a net needs to be matched by signature
+# 65,536 random vectors for the signatures that pick candidate pairs
 WORDS = 1024
-RARE = 64
 
 
 def main():
@@ -330,21 +434,73 @@ def main():
         for key in only_old:
             print(f'sink only in the old netlist: {key}', file=sys.stderr)
         raise SystemExit('the netlists differ in their registers, macros or ports')
-    changed = sorted(key for key in new_sinks if not np.array_equal(new_sinks[key], old_sinks[key]))
+    # changed sinks, proved by SAT on a miter of both netlists
+    miter = Miter(functions, stateful, simulation)
+    circuits = {'o': (old, old_driver, old_origin), 'n': (new, new_driver, new_origin)}
+    keys = sorted(new_sinks)
 
-    # Old nets by signature, with every driver that gives one, for the database to choose from.
-    # A net that is almost always 0 or 1 here could match another one by chance, so such a net
-    # is never taken from the old netlist unless it is the same leaf or port.
-    vectors = WORDS * 64
+    def sink_net(flat, key):
+        if key[0] == 'port':
+            return flat.ports[key[1]][1]
+        return flat.cells[key[0]][1][key[1]]
+
+    with tempfile.TemporaryDirectory() as workdir:
+        proved = miter.prove(circuits, [(('o', sink_net(old, key)), ('n', sink_net(new, key))) for key in keys],
+                             workdir, 'sinks')
+        changed = [key for index, key in enumerate(keys) if index not in proved]
+        differing = sum(1 for key in changed if not np.array_equal(new_sinks[key], old_sinks[key]))
+
+        # New nets in the changed cones, each paired with up to three old nets of the same
+        # signature; only a pair that the miter proves lets a new net reuse an old one.
+        by_signature = {}
+        for net, value in old_values.items():
+            if old_origin[net][0] == 'cell':
+                by_signature.setdefault(signature(value), []).append(net)
+        cone = []
+        seen = set()
+        stack = [new.canonical(sink_net(new, key)) for key in changed]
+        while stack:
+            net = stack.pop()
+            if net in seen or net[0] == 'const':
+                continue
+            seen.add(net)
+            origin = new_origin[net]
+            if origin[0] != 'cell':
+                continue
+            cone.append(net)
+            name = origin[1]
+            for pin, child in new.cells[name][1].items():
+                if new.directions[name].get(pin) == 'input':
+                    stack.append(new.canonical(child))
+        pairs = []
+        for net in cone:
+            candidates = sorted(by_signature.get(signature(new_values[net]), []),
+                                key=lambda old_net: len(old.cells[old_origin[old_net][1]][1]) == 2)
+            for old_net in candidates[:3]:
+                pairs.append((net, old_net))
+        proved_pairs = miter.prove(circuits, [(('n', net), ('o', old_net)) for net, old_net in pairs],
+                                   workdir, 'nets') if pairs else set()
+    # A proved old net also offers the drivers behind its buffers, since the flow removes
+    # synthesis buffers and the database may keep only the net in front of one.
+    def drivers_behind(net):
+        sources = []
+        while True:
+            origin = old_origin[net]
+            sources.append(list(origin[1:]))
+            if origin[0] != 'cell':
+                return sources
+            kind, pins = old.cells[origin[1]]
+            inputs = [p for p in pins if old.directions[origin[1]].get(p) == 'input']
+            if len(inputs) != 1 or functions[(kind, origin[2])] != inputs[0] or pins[inputs[0]][0] != 'net':
+                return sources
+            net = old.canonical(pins[inputs[0]])
+
     reusable = {}
-    for net, value in old_values.items():
-        kind = old_origin[net][0]
-        ones = int(np.unpackbits(value.view(np.uint8)).sum())
-        if kind == 'cell' and min(ones, vectors - ones) < RARE:
-            continue
-        source = list(old_origin[net][1:])
-        buffered = kind == 'cell' and len(old.cells[source[0]][1]) == 2
-        reusable.setdefault(signature(value), []).append((buffered, source))
+    for index, (net, old_net) in enumerate(pairs):
+        if index in proved_pairs:
+            for source in drivers_behind(old_net):
+                if source not in reusable.setdefault(net, []):
+                    reusable[net].append(source)
 
     cells = []
     made = {}
@@ -359,19 +515,18 @@ def main():
             return {'port': origin[1]}
         if origin[0] == 'leaf':
             return {'old': [[origin[1], origin[2]]]}
-        key = signature(new_values[net])
-        if key in reusable:
-            return {'old': [source for _, source in sorted(reusable[key], key=lambda entry: entry[0])]}
-        if key in made:
-            return {'new': made[key]}
+        if net in reusable:
+            return {'old': reusable[net]}
+        if net in made:
+            return {'new': made[net]}
         name, pin = origin[1], origin[2]
         kind, pins = new.cells[name]
         inputs = sorted(p for p in pins if new.directions[name].get(p) == 'input')
         if len(inputs) == 1 and functions[(kind, pin)] == inputs[0]:
             return reference(pins[inputs[0]])
         connections = {p: reference(pins[p]) for p in inputs}
-        net_name = f'n{len(made)}'
-        made[key] = net_name
+        net_name = f'n{len(cells)}'
+        made[net] = net_name
         connections[pin] = {'new': net_name}
         cells.append({'master': kind, 'pins': connections, 'source': name})
         counter[kind] += 1
@@ -387,7 +542,9 @@ def main():
     patch = {'cells': cells, 'sinks': sink_changes}
     json.dump(patch, open(args.patch, 'w'), indent=1)
 
-    lines = [f'sinks compared on {vectors} random vectors: {len(new_sinks)}', f'sinks changed: {len(changed)}']
+    lines = [f'sinks compared: {len(new_sinks)}',
+             f'sinks changed: {len(changed)} ({differing} of them seen to differ on {WORDS * 64} random vectors)',
+             f'new nets proved equal to old ones: {len(reusable)} of {len(cone)} in the changed cones']
     lines += [f'  {inst}/{pin}' for inst, pin in changed]
     lines.append(f'cells of the new logic: {len(cells)}')
     lines += [f'  {kind} {count}' for kind, count in sorted(counter.items())]

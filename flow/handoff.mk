@@ -1,6 +1,9 @@
 # hand-off views and GDS of the final design
 
-VIEWS := $(BUILD)/views
+# The views of release 1.0's database, or with HANDOFF=build/host those of the release 1.1 ECO
+HANDOFF ?= $(BUILD)
+HANDOFF_DIR = $(abspath $(HANDOFF))
+VIEWS := $(HANDOFF)/views
 
 # corners and modes of the views
 # Integration also times at the typical corner, which synthesis and our stages never load, so its
@@ -21,37 +24,38 @@ TIMING_VIEWS := $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(mode).sdc \
 
 .PHONY: views gds views-readback ir-summary pin-table
 views: $(LAYOUT_VIEWS) $(TIMING_VIEWS) $(VIEWS)/scan_chains.txt
-gds: $(BUILD)/final.gds
+gds: $(HANDOFF)/final.gds
 
 # DEF, netlists, abstract and extracted parasitics
-$(LAYOUT_VIEWS) &: $(BUILD)/final.odb $(BUILD)/HANDOFF.digest
-	mkdir -p $(VIEWS) $(BUILD)/logs
-	DESIGN_DB=$(BUILD_DIR)/final.odb VIEWS_DIR=$(BUILD_DIR)/views \
-	  $(OPENROAD) -log $(BUILD)/logs/6_handoff.log flow/handoff.tcl
+$(LAYOUT_VIEWS) &: $(HANDOFF)/final.odb $(BUILD)/HANDOFF.digest
+	mkdir -p $(VIEWS) $(HANDOFF)/logs
+	DESIGN_DB=$(HANDOFF_DIR)/final.odb VIEWS_DIR=$(HANDOFF_DIR)/views \
+	  $(OPENROAD) -log $(HANDOFF)/logs/6_handoff.log flow/handoff.tcl
 
 # mode SDCs with their port budgets resolved at the slow corner
 $(VIEWS)/%.sdc: constraints/%.sdc flow/mode_sdc.tcl $(VIEWS)/$(DESIGN_NAME)_slow.spef
-	DESIGN_DB=$(BUILD_DIR)/final.odb VIEWS_DIR=$(BUILD_DIR)/views VIEW_CORNER=slow MODE_SDC=$< OUT_SDC=$@ \
-	  $(OPENROAD) -log $(BUILD)/logs/6_sdc_$*.log flow/mode_sdc.tcl
+	DESIGN_DB=$(HANDOFF_DIR)/final.odb VIEWS_DIR=$(HANDOFF_DIR)/views VIEW_CORNER=slow MODE_SDC=$< OUT_SDC=$@ \
+	  $(OPENROAD) -log $(HANDOFF)/logs/6_sdc_$*.log flow/mode_sdc.tcl
 
 # timing model of one mode at one corner (sukhothai_func_slow.lib), a session each
 .SECONDEXPANSION:
-$(VIEWS)/$(DESIGN_NAME)_%.lib: $(BUILD)/final.odb $(BUILD)/VIEW.digest \
+$(VIEWS)/$(DESIGN_NAME)_%.lib: $(HANDOFF)/final.odb $(BUILD)/VIEW.digest \
 		$$(VIEWS)/$$(word 1,$$(subst _, ,$$*)).sdc $$(VIEWS)/$(DESIGN_NAME)_$$(word 2,$$(subst _, ,$$*)).spef
-	DESIGN_DB=$(BUILD_DIR)/final.odb VIEWS_DIR=$(BUILD_DIR)/views \
+	DESIGN_DB=$(HANDOFF_DIR)/final.odb VIEWS_DIR=$(HANDOFF_DIR)/views \
 	  VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
-	  $(OPENROAD) -log $(BUILD)/logs/6_timing_view_$*.log flow/timing_view.tcl
+	  $(OPENROAD) -log $(HANDOFF)/logs/6_timing_view_$*.log flow/timing_view.tcl
 
 # chain and clock-group map, traced through the final netlist and held to the stitching list
 $(VIEWS)/scan_chains.txt: $(VIEWS)/$(DESIGN_NAME).v scripts/chain_map.tcl flow/clock_groups.tcl
-	DESIGN=$(BUILD_DIR)/views/$(DESIGN_NAME).v STITCHED=$(BUILD_DIR)/scan_chains.txt CHAIN_MAP=$(abspath $@) \
-	  $(OPENROAD) -log $(BUILD)/logs/6_chain_map.log scripts/chain_map.tcl
+	DESIGN=$(HANDOFF_DIR)/views/$(DESIGN_NAME).v STITCHED=$(BUILD_DIR)/scan_chains.txt CHAIN_MAP=$(abspath $@) \
+	  $(OPENROAD) -log $(HANDOFF)/logs/6_chain_map.log scripts/chain_map.tcl
 
 # IR figures of both workloads for integration, after signoff -D power=func and -D power=shift
 SIGNOFF_OUT ?= build/signoff
+SIGNOFF_NAME ?= $(DESIGN_NAME)
 ir-summary: scripts/ir_summary.py scripts/ir_points.py
 	scripts/ir_summary.py --out $(VIEWS)/ir_summary.txt $(foreach power,func shift, \
-	  --workload $(power) $(SIGNOFF_OUT)/$(DESIGN_NAME)-$(power)/ir $(SIGNOFF_OUT)/$(DESIGN_NAME)-$(power)/report.json)
+	  --workload $(power) $(SIGNOFF_OUT)/$(SIGNOFF_NAME)-$(power)/ir $(SIGNOFF_OUT)/$(SIGNOFF_NAME)-$(power)/report.json)
 
 # pin table of the integration notes, from the abstract
 pin-table: $(VIEWS)/$(DESIGN_NAME).lef scripts/pin_table.py
@@ -60,17 +64,17 @@ pin-table: $(VIEWS)/$(DESIGN_NAME).lef scripts/pin_table.py
 # Every view read back by the tools that integration uses: the abstract and the models, then per
 # mode the netlist with its SDC and one corner's parasitics, then the GDS in KLayout. Every step
 # runs, and the target fails at the end if any of them failed.
-READBACK = READBACK_DIR=$(BUILD_DIR)/readback VIEWS_DIR=$(BUILD_DIR)/views VIEW_MODES="$(VIEW_MODES)" \
-	$(OPENROAD) -log $(BUILD)/logs/6_readback_$(1).log flow/views_readback.tcl
-views-readback: views $(BUILD)/final.gds flow/views_readback.tcl flow/views_readback.py
-	mkdir -p $(BUILD)/readback
+READBACK = READBACK_DIR=$(HANDOFF_DIR)/readback VIEWS_DIR=$(HANDOFF_DIR)/views VIEW_MODES="$(VIEW_MODES)" \
+	$(OPENROAD) -log $(HANDOFF)/logs/6_readback_$(1).log flow/views_readback.tcl
+views-readback: views $(HANDOFF)/final.gds flow/views_readback.tcl flow/views_readback.py
+	mkdir -p $(HANDOFF)/readback
 	failed=0; \
 	READBACK=abstract $(call READBACK,abstract) || failed=1; \
 	for mode in $(VIEW_MODES); do \
 	  READBACK=models VIEW_MODE=$$mode $(call READBACK,models_$$mode) || failed=1; \
 	  READBACK=netlist VIEW_MODE=$$mode $(call READBACK,netlist_$$mode) || failed=1; \
 	done; \
-	klayout -zz -rd gds=$(BUILD)/final.gds -rd design_name=$(DESIGN_NAME) -rd die="$(DIE_WIDTH) $(DIE_HEIGHT)" \
+	klayout -zz -rd gds=$(HANDOFF)/final.gds -rd design_name=$(DESIGN_NAME) -rd die="$(DIE_WIDTH) $(DIE_HEIGHT)" \
 	  -r flow/views_readback.py || failed=1; \
 	test $$failed -eq 0
 
@@ -81,7 +85,7 @@ SRAM_EMPTY_CELLS := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_
 # KLayout reads the LEF paths of the tech file relative to the DEF's folder, and a DEF read with
 # wrong paths loses its vias with only a warning. The tech file is therefore written next to the
 # DEF, and the stream must hold Via1 shapes from the DEF.
-$(BUILD)/final.gds: $(VIEWS)/$(DESIGN_NAME).def $(BUILD)/GDS.digest
+$(HANDOFF)/final.gds: $(VIEWS)/$(DESIGN_NAME).def $(BUILD)/GDS.digest
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
 	  --template $(PLATFORM_DIR)/sg13g2.lyt --output $(VIEWS)/klayout.lyt \
 	  --lef-files $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) \
@@ -89,5 +93,5 @@ $(BUILD)/final.gds: $(VIEWS)/$(DESIGN_NAME).def $(BUILD)/GDS.digest
 	GDS_ALLOW_EMPTY='$(SRAM_EMPTY_CELLS)' klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$< \
 	  -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(ADDITIONAL_GDS)" -rd seal_file= \
 	  -rd out_file=$@ -rd tech_file=$(VIEWS)/klayout.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
-	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/logs/6_gds.log
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(HANDOFF)/logs/6_gds.log
 	klayout -zz -rd in_def=$< -rd gds=$@ -r flow/gds_vias.py
