@@ -224,6 +224,9 @@ SIGNOFF := signoff run signoff/sukhothai.toml -j $(THREADS)
 
 ci:
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff_ci/function
+	$(MAKE) host-sources
+	signoff run signoff/sukhothai_host.toml -j $(THREADS) --only lock,design,bench,mutants,coverage \
+	  --out build/signoff_ci/host_function
 	$(MAKE) place
 	$(SIGNOFF) --early $(BUILD)/3_place.odb --out build/signoff_ci/early
 	$(MAKE) check four-state tm2-spacing reset-domains

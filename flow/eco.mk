@@ -44,10 +44,13 @@ $(HOST)/eco_patch.json: $(BUILD)/1_synth.v $(HOST)/1_synth.v flow/eco_diff.py
 # The difference on a copy of release 1.0's final database, then two repair rounds like the
 # release's own, with the release's cells frozen. Each extraction writes its figures, and the
 # rounds are held to them as in release 1.0.
-HOST_ECO_INPUTS := flow/final.mk flow/route.mk flow/cts.mk flow/load.tcl flow/flow.sdc flow/host_eco.tcl \
+HOST_ECO_INPUTS := flow/eco.mk flow/final.mk flow/route.mk flow/cts.mk flow/load.tcl flow/flow.sdc flow/host_eco.tcl \
 	flow/eco_procs.tcl
 HOST_ROUND_INPUTS := $(FINAL_INPUTS)
 HOST_OPENROAD := $(subst -threads $(THREADS),-threads $(ROUTE_THREADS),$(OPENROAD))
+
+# nets whose gates get a diode beside them (the stricter antenna deck's finding on release 1.0)
+export ECO_ANTENNA_NETS = u_slot0/u_buffer/response_status[0]
 
 .PHONY: host-eco
 host-eco: $(HOST)/final.odb $(HOST)/final.png

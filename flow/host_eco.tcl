@@ -147,6 +147,36 @@ while {[llength $queue] > 0} {
 }
 puts "ECO: [llength $removed] cells removed"
 
+# antennas that the kit's deck counts stricter than the router
+# The stricter copy of the antenna deck, which counts no diode that only a higher metal joins,
+# found two gate shapes on a long Metal2 wire of release 1.0 at a ratio of 200.4. Each gate on
+# such a net gets a diode of its own in the next free site, which the router joins on the low
+# metals, and the net is routed again.
+set diodes {}
+foreach name $::env(ECO_ANTENNA_NETS) {
+  set net [$block findNet $name]
+  if {$net == "NULL"} {
+    set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$net == "NULL"} {
+    error "ECO: no net $name for antenna diodes"
+  }
+  puts "antenna ratios of [$net getName] before the ECO:"
+  check_antennas -net [$net getName] -verbose
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] getName] == $::env(ANTENNA_DIODE)} {
+      continue
+    }
+    set diode [odb::dbInst_create $block [[ord::get_db] findMaster $::env(ANTENNA_DIODE)] \
+      eco_host_antenna[llength $diodes]]
+    [$diode findITerm A] connect $net
+    lappend added $diode
+    dict set is_added [$diode getName] 1
+    lappend diodes [list $diode [$iterm getInst]]
+  }
+  dict set touched [$net getName] 1
+}
+
 # placement: each new cell at the mean of the cells it joins, over a few passes so that cells
 # joined only to new cells follow them, then legalized with every other cell locked
 set centres [dict create]
@@ -188,6 +218,10 @@ foreach inst [$block getInsts] {
     lappend locked [list $inst [$inst getPlacementStatus] [$inst getLocation]]
     $inst setPlacementStatus LOCKED
   }
+}
+foreach entry $diodes {
+  lassign $entry diode gate
+  dict set centres [$diode getName] [$gate getLocation]
 }
 foreach inst $added {
   if {![dict exists $centres [$inst getName]]} {
@@ -238,6 +272,14 @@ while {[check_antennas] && $rounds < $::env(ANTENNA_ROUNDS)} {
 set left [check_antennas]
 if {$left > 0} {
   error "ECO: $left antenna nets left after $rounds rounds of antenna repair"
+}
+foreach name $::env(ECO_ANTENNA_NETS) {
+  set net [$block findNet $name]
+  if {$net == "NULL"} {
+    set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+  }
+  puts "antenna ratios of [$net getName] after the ECO:"
+  check_antennas -net [$net getName] -verbose
 }
 filler_placement $::env(FILL_CELLS)
 global_connect

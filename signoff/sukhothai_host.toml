@@ -12,3 +12,27 @@ stage = "final"
 synth = "build/host/1_synth.v"
 odb = "build/host/$stage.odb"
 gds = "build/host/final.gds"
+
+# Release 1.0's final database is the start. Its pins, outline, placement and clock tree stay
+# as they are: new cells go into free sites, and no register is added.
+[frozen]
+start = "build/sukhothai/final.odb"
+keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
+
+# ECO size, estimated before the first run from the logic difference on the placed database
+# (435 cells added and 297 removed there), with room for the repair rounds' buffers and diodes
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 700
+
+[[goal]]
+figure = "cells_removed"
+max = 500
+
+[[goal]]
+figure = "nets_rerouted"
+max = 2000
