@@ -121,18 +121,26 @@
    always_ff @(posedge clk_link or negedge rst_link_n) begin
      if (!rst_link_n) begin
        response_toggle <= 1'b0;
-@@ -1140,4 +1143,15 @@
+@@ -1140,4 +1143,23 @@
        else $error("slot_buffer %0d: response longer than the hold registers", SLOT);
    end
  
 +  // The header loads on the same link edge that flips response_toggle, and the core side takes
 +  // it only after two synchronizer stages and response_late. So at the core edge that takes it,
 +  // the header must have held its value at the three core edges before.
++  logic [19:0] header_history [3];
++
++  always_ff @(posedge clk_core) begin
++    header_history[0] <= response_header;
++    header_history[1] <= header_history[0];
++    header_history[2] <= header_history[1];
++  end
++
 +  always_ff @(posedge clk_core) begin
 +    response_header_settled : assert (!rsp_take || reset_answer ||
-+                                      ($past(response_header, 1) == response_header &&
-+                                       $past(response_header, 2) == response_header &&
-+                                       $past(response_header, 3) == response_header))
++                                      (header_history[0] == response_header &&
++                                       header_history[1] == response_header &&
++                                       header_history[2] == response_header))
 +      else $error("slot_buffer %0d: response header taken less than three core edges after it loaded", SLOT);
 +  end
 +
