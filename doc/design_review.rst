@@ -6,6 +6,9 @@ were given only the requirements and the plan. They worked concrete cases
 through it and reported the faults they could show. A second review of the
 plan added R14 and R15, R16 to R20 are faults that the project's own runs
 found in the layout, and R21 to R24 come from a second reading of the plan.
+R25 to R31 come from the release review of release 1.0, and R32 to R36 from a
+review of the release 1.1 interface text by a reader who had no part in the
+change.
 Each row names the test or run that covers it. Runs are those of the testbench
 (``+test=NAME``) or of the flow.
 
@@ -241,3 +244,66 @@ Each row names the test or run that covers it. Runs are those of the testbench
        with UNIT ATTENTION (06h/28h/00h), and clears the flag. The check is
        registered one state ahead of the decode.
      - ``luns``: a card swap between two commands and during a command
+   * - R25
+     - The release record said that ``make signoff`` ran from a fresh clone
+       with an empty build folder at 6522a4e. It ran from 5e98f75, stopped in
+       the hand-off views, and went on in the same folder at 6522a4e.
+     - moderate
+     - The README and the run record say what run r022 was. A later clean
+       ``make signoff`` of 685dce0 repeated its figures, so the record stands.
+       A release run is one uninterrupted ``make`` from a fresh clone with an
+       empty build folder, started again from empty after any fix.
+     - the release 1.1 run record
+   * - R26
+     - The stricter antenna deck (no credit for a diode that only a higher
+       metal joins) flags two gate shapes on
+       ``u_slot0/u_buffer/response_status[0]``, a long Metal2 wire, at a
+       cumulative ratio of 200.4 against 200.
+     - minor
+     - The release 1.1 ECO puts a diode in the free site next to each gate of
+       that net and routes the net again, so the diode is joined on the low
+       metals.
+     - the router's per-layer antenna report of the net before and after, in
+       the log of the ECO's first stage
+   * - R27
+     - The crossing reason said that the response header is written before
+       ``response_toggle`` flips. Both load on the same ``clk_link`` edge.
+     - moderate
+     - The reason and the plan now give the real argument: the core side
+       takes the header at the fourth core edge after the flip at the
+       earliest, three core periods after it loaded, and ``set_max_delay 8.0``
+       bounds the data path.
+     - assertion ``response_header_settled`` in ``slot_buffer`` (release 1.1
+       RTL), live in every bench run
+   * - R28
+     - ``lockup_report`` stopped only when no latch or path was found, so a
+       negative hold slack passed although the target is >= 0.
+     - moderate
+     - The report fails when any pair of scan groups has a negative worst
+       hop.
+     - ``make check-cases``: a capture SDC with a high time shorter than the
+       group offset
+   * - R29
+     - ``floorplan_faults.tcl`` planted six faults at once and
+       ``eco_round_worse.figures`` worsened every figure, so either case
+       passed if any one rule fired.
+     - moderate
+     - Each rule has a bad input of its own, and ``make check-cases`` also
+       checks that the check names the planted rule.
+     - ``make check-cases``
+   * - R30
+     - The README listed the four-state simulation among the checks on the
+       final netlist, but it runs on the RTL.
+     - minor
+     - The wording says RTL. For release 1.1 it runs on the patched RTL.
+     - ``make four-state``
+   * - R31
+     - When ``reroute_markers`` or the antenna loop of the post-route ECO ran
+       out of rounds, the stage ended without an error, and neither count was
+       in the round comparison.
+     - moderate
+     - The stage fails with markers or antenna nets left, and
+       ``eco_compare`` holds every round to both counts. Release 1.0's
+       database and figures are unchanged by this.
+     - ``make check-cases``; the record check of release 1.0's sign-off
+
