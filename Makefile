@@ -189,11 +189,27 @@ ir-points: scripts/ir_points.py $(BUILD)/2_floorplan.odb
 	  --die $$(sed -n 's/^outline: .* die \([0-9.]*\) x \([0-9.]*\) um$$/\1 \2/p' $(BUILD)/logs/2_floorplan.log)
 
 # every project check fails on its bad input under tests/cases
+# A case passes only when its check fails and prints the line of the rule that the case plants
+# (an extended regular expression), so that a check failing for another reason is caught. That
+# line is shown, and the whole output stays in the case's log.
+expect_failure = \
+	if $(3) > $(BUILD)/cases/$(1).log 2>&1; then echo "$(1): the check passed"; exit 1; fi; \
+	grep -m 1 -E -e '$(2)' $(BUILD)/cases/$(1).log | sed 's|^|$(1): |' \
+	  || { echo "$(1): the check failed without a line '$(2)', see $(BUILD)/cases/$(1).log"; exit 1; }
+ECO_COMPARE := tclsh flow/eco_compare.tcl tests/cases/eco_round_before.figures
+
 check-cases: $(BUILD)/2_floorplan.odb $(BUILD)/3_place.odb
 	mkdir -p $(BUILD)/cases
 	! BUILD_DIR=$(BUILD_DIR)/cases scripts/four_state.sh tests/cases/four_state_stall_no_reset.patch
 	! BUILD_DIR=$(BUILD_DIR)/cases scripts/reset_domains.sh tests/cases/reset_domains_async_clear.patch
-	! tclsh flow/eco_compare.tcl tests/cases/eco_round_before.figures tests/cases/eco_round_worse.figures
+	@$(call expect_failure,eco_setup_wns,^setup_wns .* worse,$(ECO_COMPARE) tests/cases/eco_round_worse_setup_wns.figures)
+	@$(call expect_failure,eco_setup_tns,^setup_tns .* worse,$(ECO_COMPARE) tests/cases/eco_round_worse_setup_tns.figures)
+	@$(call expect_failure,eco_hold_wns,^hold_wns .* worse,$(ECO_COMPARE) tests/cases/eco_round_worse_hold_wns.figures)
+	@$(call expect_failure,eco_hold_endpoints,^hold_endpoints .* worse,$(ECO_COMPARE) tests/cases/eco_round_worse_hold_endpoints.figures)
+	@$(call expect_failure,eco_slew_pins,^slew_pins .* worse,$(ECO_COMPARE) tests/cases/eco_round_worse_slew_pins.figures)
+	@$(call expect_failure,eco_capacitance_pins,^capacitance_pins .* worse,$(ECO_COMPARE) tests/cases/eco_round_worse_capacitance_pins.figures)
+	@$(call expect_failure,eco_antenna_nets,^antenna_nets .* worse,$(ECO_COMPARE) tests/cases/eco_round_worse_antenna_nets.figures)
+	@$(call expect_failure,eco_router_markers,^router_markers .* worse,$(ECO_COMPARE) tests/cases/eco_round_worse_router_markers.figures)
 	DB=$(BUILD_DIR)/2_floorplan.odb BAD_DB=$(BUILD_DIR)/cases/tm2_close.odb $(OPENROAD) tests/cases/tm2_straps_close.tcl
 	! DESIGN=$(BUILD_DIR)/cases/tm2_close.odb $(OPENROAD) scripts/tm2_spacing.tcl
 	DB=$(BUILD_DIR)/3_place.odb BAD_DB=$(BUILD_DIR)/cases/chains.odb $(OPENROAD) tests/cases/shift_chain_faults.tcl
