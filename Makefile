@@ -223,8 +223,18 @@ check-cases: $(BUILD)/2_floorplan.odb $(BUILD)/3_place.odb
 	DB=$(BUILD_DIR)/3_place.odb BAD_DB=$(BUILD_DIR)/cases/chain_map.odb $(OPENROAD) tests/cases/chain_map_moved_scd.tcl
 	! DESIGN=$(BUILD_DIR)/cases/chain_map.odb STITCHED=$(BUILD_DIR)/scan_chains.txt CHAIN_MAP=$(BUILD_DIR)/cases/scan_chains.txt \
 	  $(OPENROAD) scripts/chain_map.tcl
-	DB=$(BUILD_DIR)/3_place.odb BAD_DB=$(BUILD_DIR)/cases/floorplan.odb $(OPENROAD) tests/cases/floorplan_faults.tcl
-	! DB=$(BUILD_DIR)/cases/floorplan.odb $(OPENROAD) scripts/check_floorplan.tcl
+	FAULT=outline DB=$(BUILD_DIR)/3_place.odb BAD_DB=$(BUILD_DIR)/cases/floorplan_outline.odb $(OPENROAD) tests/cases/floorplan_faults.tcl
+	@$(call expect_failure,floorplan_outline,FAIL die .* is not the fixed outline,DB=$(BUILD_DIR)/cases/floorplan_outline.odb $(OPENROAD) scripts/check_floorplan.tcl)
+	FAULT=orientation DB=$(BUILD_DIR)/3_place.odb BAD_DB=$(BUILD_DIR)/cases/floorplan_orientation.odb $(OPENROAD) tests/cases/floorplan_faults.tcl
+	@$(call expect_failure,floorplan_orientation,FAIL u_slot2/u_buffer/u_p0/u_mem is R90,DB=$(BUILD_DIR)/cases/floorplan_orientation.odb $(OPENROAD) scripts/check_floorplan.tcl)
+	FAULT=pin_side DB=$(BUILD_DIR)/3_place.odb BAD_DB=$(BUILD_DIR)/cases/floorplan_pin_side.odb $(OPENROAD) tests/cases/floorplan_faults.tcl
+	@$(call expect_failure,floorplan_pin_side,FAIL usb_out_valid on the north edge,DB=$(BUILD_DIR)/cases/floorplan_pin_side.odb $(OPENROAD) scripts/check_floorplan.tcl)
+	FAULT=chain_clock DB=$(BUILD_DIR)/3_place.odb BAD_DB=$(BUILD_DIR)/cases/floorplan_chain_clock.odb $(OPENROAD) tests/cases/floorplan_faults.tcl
+	@$(call expect_failure,floorplan_chain_clock,FAIL chain 0 mixes clocks,DB=$(BUILD_DIR)/cases/floorplan_chain_clock.odb $(OPENROAD) scripts/check_floorplan.tcl)
+	FAULT=keepout DB=$(BUILD_DIR)/3_place.odb BAD_DB=$(BUILD_DIR)/cases/floorplan_keepout.odb $(OPENROAD) tests/cases/floorplan_faults.tcl
+	@$(call expect_failure,floorplan_keepout,FAIL channel at y = .* is not covered by a soft keep-out,DB=$(BUILD_DIR)/cases/floorplan_keepout.odb $(OPENROAD) scripts/check_floorplan.tcl)
+	FAULT=obstruction DB=$(BUILD_DIR)/3_place.odb BAD_DB=$(BUILD_DIR)/cases/floorplan_obstruction.odb $(OPENROAD) tests/cases/floorplan_faults.tcl
+	@$(call expect_failure,floorplan_obstruction,FAIL .* has no Metal4 routing obstruction,DB=$(BUILD_DIR)/cases/floorplan_obstruction.odb $(OPENROAD) scripts/check_floorplan.tcl)
 	! DESIGN=$(CURDIR)/tests/cases/flop_share_unbalanced.v $(OPENROAD) scripts/flop_share.tcl
 	! DESIGN=$(CURDIR)/tests/cases/crossing_no_lockup.v $(OPENROAD) scripts/crossing_list.tcl
 	CASE_DIR=$(BUILD_DIR)/cases/gds_vias tests/cases/gds_tech_elsewhere.sh
