@@ -212,8 +212,12 @@ check-cases: $(BUILD)/2_floorplan.odb $(BUILD)/3_place.odb
 	@$(call expect_failure,eco_router_markers,^router_markers .* worse,$(ECO_COMPARE) tests/cases/eco_round_worse_router_markers.figures)
 	DB=$(BUILD_DIR)/2_floorplan.odb BAD_DB=$(BUILD_DIR)/cases/tm2_close.odb $(OPENROAD) tests/cases/tm2_straps_close.tcl
 	! DESIGN=$(BUILD_DIR)/cases/tm2_close.odb $(OPENROAD) scripts/tm2_spacing.tcl
-	DB=$(BUILD_DIR)/3_place.odb BAD_DB=$(BUILD_DIR)/cases/chains.odb $(OPENROAD) tests/cases/shift_chain_faults.tcl
-	! BUILD_DIR=$(BUILD_DIR)/cases THREADS=4 scripts/shift_sim.sh $(BUILD_DIR)/cases/chains.odb $(BUILD_DIR)/scan_chains.txt
+	FAULT=cut DB=$(BUILD_DIR)/3_place.odb BAD_DB=$(BUILD_DIR)/cases/chains_cut.odb $(OPENROAD) tests/cases/shift_chain_faults.tcl
+	@$(call expect_failure,shift_chain_cut,^chain +3: .* FAIL,BUILD_DIR=$(BUILD_DIR)/cases/shift_cut THREADS=4 \
+	  scripts/shift_sim.sh $(BUILD_DIR)/cases/chains_cut.odb $(BUILD_DIR)/scan_chains.txt)
+	FAULT=swap DB=$(BUILD_DIR)/3_place.odb BAD_DB=$(BUILD_DIR)/cases/chains_swap.odb $(OPENROAD) tests/cases/shift_chain_faults.tcl
+	@$(call expect_failure,shift_chain_swap,^chain +0: .* shifts as,BUILD_DIR=$(BUILD_DIR)/cases/shift_swap THREADS=4 \
+	  scripts/shift_sim.sh $(BUILD_DIR)/cases/chains_swap.odb $(BUILD_DIR)/scan_chains.txt)
 	! DESIGN=$(CURDIR)/tests/cases/hold_share_heavy.v $(OPENROAD) scripts/hold_share.tcl
 	! scripts/ir_points.py tests/cases/ir_points_hot --die 2948.64 1965.6
 	mkdir -p $(BUILD_DIR)/cases/ir_summary

@@ -1,4 +1,5 @@
-# placed design DB with a cut link in chain 3 and a group 0 flop of chain 0 swapped with a group 3 flop of chain 12, as BAD_DB
+# placed design DB with a cut link in chain 3 (FAULT=cut) or a group 0 flop of chain 0 swapped with a group 3 flop of
+# chain 12 (FAULT=swap), as BAD_DB
 
 read_db $::env(DB)
 set block [ord::get_db_block]
@@ -45,22 +46,30 @@ proc middle_flop {chain} {
   error "chain $chain has no flop between plain links"
 }
 
-# cut link
-lassign [middle_flop 3] cut
-[$cut findITerm SCD] disconnect
-puts "chain 3: [$cut getName] has no scan input"
+switch $::env(FAULT) {
+  cut {
+    lassign [middle_flop 3] cut
+    [$cut findITerm SCD] disconnect
+    puts "chain 3: [$cut getName] has no scan input"
+  }
 
-# swap
-lassign [middle_flop 0] early early_next
-lassign [middle_flop 12] late late_next
-set early_in [[$early findITerm SCD] getNet]
-set late_in [[$late findITerm SCD] getNet]
-foreach {pin net} [list [$early findITerm SCD] $late_in [$late findITerm SCD] $early_in \
-                       [$early_next findITerm SCD] [[$late findITerm Q] getNet] \
-                       [$late_next findITerm SCD] [[$early findITerm Q] getNet]] {
-  $pin disconnect
-  $pin connect $net
+  swap {
+    lassign [middle_flop 0] early early_next
+    lassign [middle_flop 12] late late_next
+    set early_in [[$early findITerm SCD] getNet]
+    set late_in [[$late findITerm SCD] getNet]
+    foreach {pin net} [list [$early findITerm SCD] $late_in [$late findITerm SCD] $early_in \
+                           [$early_next findITerm SCD] [[$late findITerm Q] getNet] \
+                           [$late_next findITerm SCD] [[$early findITerm Q] getNet]] {
+      $pin disconnect
+      $pin connect $net
+    }
+    puts "chains 0 and 12: [$early getName] and [$late getName] swapped"
+  }
+
+  default {
+    error "no chain fault '$::env(FAULT)'"
+  }
 }
-puts "chains 0 and 12: [$early getName] and [$late getName] swapped"
 
 write_db $::env(BAD_DB)
