@@ -200,8 +200,10 @@ ECO_COMPARE := tclsh flow/eco_compare.tcl tests/cases/eco_round_before.figures
 
 check-cases: $(BUILD)/2_floorplan.odb $(BUILD)/3_place.odb
 	mkdir -p $(BUILD)/cases
-	! BUILD_DIR=$(BUILD_DIR)/cases scripts/four_state.sh tests/cases/four_state_stall_no_reset.patch
-	! BUILD_DIR=$(BUILD_DIR)/cases scripts/reset_domains.sh tests/cases/reset_domains_async_clear.patch
+	@$(call expect_failure,four_state_stall_no_reset,four_state: usb_in_stall unknown,\
+	  BUILD_DIR=$(BUILD_DIR)/cases scripts/four_state.sh tests/cases/four_state_stall_no_reset.patch)
+	@$(call expect_failure,reset_domains_async_clear,u_buffer.core_rd_.* changed from .* off its clock edges,\
+	  BUILD_DIR=$(BUILD_DIR)/cases scripts/reset_domains.sh tests/cases/reset_domains_async_clear.patch)
 	@$(call expect_failure,eco_setup_wns,^setup_wns .* worse,$(ECO_COMPARE) tests/cases/eco_round_worse_setup_wns.figures)
 	@$(call expect_failure,eco_setup_tns,^setup_tns .* worse,$(ECO_COMPARE) tests/cases/eco_round_worse_setup_tns.figures)
 	@$(call expect_failure,eco_hold_wns,^hold_wns .* worse,$(ECO_COMPARE) tests/cases/eco_round_worse_hold_wns.figures)
@@ -211,22 +213,22 @@ check-cases: $(BUILD)/2_floorplan.odb $(BUILD)/3_place.odb
 	@$(call expect_failure,eco_antenna_nets,^antenna_nets .* worse,$(ECO_COMPARE) tests/cases/eco_round_worse_antenna_nets.figures)
 	@$(call expect_failure,eco_router_markers,^router_markers .* worse,$(ECO_COMPARE) tests/cases/eco_round_worse_router_markers.figures)
 	DB=$(BUILD_DIR)/2_floorplan.odb BAD_DB=$(BUILD_DIR)/cases/tm2_close.odb $(OPENROAD) tests/cases/tm2_straps_close.tcl
-	! DESIGN=$(BUILD_DIR)/cases/tm2_close.odb $(OPENROAD) scripts/tm2_spacing.tcl
+	@$(call expect_failure,tm2_straps_close,tm2_spacing: [0-9]+ pairs under 5 um,DESIGN=$(BUILD_DIR)/cases/tm2_close.odb $(OPENROAD) scripts/tm2_spacing.tcl)
 	FAULT=cut DB=$(BUILD_DIR)/3_place.odb BAD_DB=$(BUILD_DIR)/cases/chains_cut.odb $(OPENROAD) tests/cases/shift_chain_faults.tcl
 	@$(call expect_failure,shift_chain_cut,^chain +3: .* FAIL,BUILD_DIR=$(BUILD_DIR)/cases/shift_cut THREADS=4 \
 	  scripts/shift_sim.sh $(BUILD_DIR)/cases/chains_cut.odb $(BUILD_DIR)/scan_chains.txt)
 	FAULT=swap DB=$(BUILD_DIR)/3_place.odb BAD_DB=$(BUILD_DIR)/cases/chains_swap.odb $(OPENROAD) tests/cases/shift_chain_faults.tcl
 	@$(call expect_failure,shift_chain_swap,^chain +0: .* shifts as,BUILD_DIR=$(BUILD_DIR)/cases/shift_swap THREADS=4 \
 	  scripts/shift_sim.sh $(BUILD_DIR)/cases/chains_swap.odb $(BUILD_DIR)/scan_chains.txt)
-	! DESIGN=$(CURDIR)/tests/cases/hold_share_heavy.v $(OPENROAD) scripts/hold_share.tcl
-	! scripts/ir_points.py tests/cases/ir_points_hot --die 2948.64 1965.6
+	@$(call expect_failure,hold_share_heavy,hold_share: over 10%,DESIGN=$(CURDIR)/tests/cases/hold_share_heavy.v $(OPENROAD) scripts/hold_share.tcl)
+	@$(call expect_failure,ir_points_hot,FAIL VDD x = +982\.9: .* over,scripts/ir_points.py tests/cases/ir_points_hot --die 2948.64 1965.6)
 	mkdir -p $(BUILD_DIR)/cases/ir_summary
 	cp tests/cases/ir_summary_unread/VDD.ir $(BUILD_DIR)/cases/ir_summary/VDD.log
-	! scripts/ir_summary.py --workload func $(BUILD_DIR)/cases/ir_summary tests/cases/ir_summary_unread/report.json \
-	  --out $(BUILD_DIR)/cases/ir_summary.txt
+	@$(call expect_failure,ir_summary_unread,VDD.log:[0-9]+: unread line .Worst instance,scripts/ir_summary.py --workload func \
+	  $(BUILD_DIR)/cases/ir_summary tests/cases/ir_summary_unread/report.json --out $(BUILD_DIR)/cases/ir_summary.txt)
 	DB=$(BUILD_DIR)/3_place.odb BAD_DB=$(BUILD_DIR)/cases/chain_map.odb $(OPENROAD) tests/cases/chain_map_moved_scd.tcl
-	! DESIGN=$(BUILD_DIR)/cases/chain_map.odb STITCHED=$(BUILD_DIR)/scan_chains.txt CHAIN_MAP=$(BUILD_DIR)/cases/scan_chains.txt \
-	  $(OPENROAD) scripts/chain_map.tcl
+	@$(call expect_failure,chain_map_moved_scd,FAIL.* reaches 2 scan inputs or outputs,DESIGN=$(BUILD_DIR)/cases/chain_map.odb \
+	  STITCHED=$(BUILD_DIR)/scan_chains.txt CHAIN_MAP=$(BUILD_DIR)/cases/scan_chains.txt $(OPENROAD) scripts/chain_map.tcl)
 	FAULT=outline DB=$(BUILD_DIR)/3_place.odb BAD_DB=$(BUILD_DIR)/cases/floorplan_outline.odb $(OPENROAD) tests/cases/floorplan_faults.tcl
 	@$(call expect_failure,floorplan_outline,FAIL die .* is not the fixed outline,DB=$(BUILD_DIR)/cases/floorplan_outline.odb $(OPENROAD) scripts/check_floorplan.tcl)
 	FAULT=orientation DB=$(BUILD_DIR)/3_place.odb BAD_DB=$(BUILD_DIR)/cases/floorplan_orientation.odb $(OPENROAD) tests/cases/floorplan_faults.tcl
@@ -239,10 +241,13 @@ check-cases: $(BUILD)/2_floorplan.odb $(BUILD)/3_place.odb
 	@$(call expect_failure,floorplan_keepout,FAIL channel at y = .* is not covered by a soft keep-out,DB=$(BUILD_DIR)/cases/floorplan_keepout.odb $(OPENROAD) scripts/check_floorplan.tcl)
 	FAULT=obstruction DB=$(BUILD_DIR)/3_place.odb BAD_DB=$(BUILD_DIR)/cases/floorplan_obstruction.odb $(OPENROAD) tests/cases/floorplan_faults.tcl
 	@$(call expect_failure,floorplan_obstruction,FAIL .* has no Metal4 routing obstruction,DB=$(BUILD_DIR)/cases/floorplan_obstruction.odb $(OPENROAD) scripts/check_floorplan.tcl)
-	! DESIGN=$(CURDIR)/tests/cases/flop_share_unbalanced.v $(OPENROAD) scripts/flop_share.tcl
-	! DESIGN=$(CURDIR)/tests/cases/crossing_no_lockup.v $(OPENROAD) scripts/crossing_list.tcl
+	@$(call expect_failure,flop_share_unbalanced,flop_share: [0-9]+ groups outside 22 to 28%,\
+	  DESIGN=$(CURDIR)/tests/cases/flop_share_unbalanced.v $(OPENROAD) scripts/flop_share.tcl)
+	@$(call expect_failure,crossing_no_lockup,launch_reg \(group 0\) reaches .*capture_reg/D \(group 1\) without a lockup latch,\
+	  DESIGN=$(CURDIR)/tests/cases/crossing_no_lockup.v $(OPENROAD) scripts/crossing_list.tcl)
 	CASE_DIR=$(BUILD_DIR)/cases/gds_vias tests/cases/gds_tech_elsewhere.sh
-	! klayout -zz -rd in_def=$(BUILD_DIR)/cases/gds_vias/def/via.def -rd gds=$(BUILD_DIR)/cases/gds_vias/via.gds -r flow/gds_vias.py
+	@$(call expect_failure,gds_tech_elsewhere,missing via Via1_XX,klayout -zz -rd in_def=$(BUILD_DIR)/cases/gds_vias/def/via.def \
+	  -rd gds=$(BUILD_DIR)/cases/gds_vias/via.gds -r flow/gds_vias.py)
 
 # README picture from the final stage's image (needs ImageMagick, Debian package imagemagick)
 picture: $(BUILD)/final.png

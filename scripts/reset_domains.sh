@@ -53,9 +53,13 @@ timeout 900 make -s -C "$work/obj" -f Vbench.mk -j 3 OPT_FAST=-O1 OPT_GLOBAL=-O1
   || fail "the bench did not compile, see $work/compile.log"
 
 # run, then the bench's verdict and the watch's
+# The errors come first, even from a stopped run, because an assertion of the design may stop it
+# just after the change that the watch reported.
+status=0
 timeout 600 "$work/obj/bench" +verilator+seed+1 +test=reset_domains +max_errors=1000 +period_ns=8 >"$work/run.log" 2>&1 \
-  || fail "the run stopped, see $work/run.log"
+  || status=$?
 grep -E '^BENCH ERROR' "$work/run.log" | head -40 || true
+[ $status -eq 0 ] || fail "the run stopped, see $work/run.log"
 grep -E '^BENCH (PASS|FAIL)' "$work/run.log" || fail "no bench verdict in $work/run.log"
 grep '^reset_domains:' "$work/run.log" || fail "no verdict of the watch in $work/run.log"
 grep -q '^BENCH PASS' "$work/run.log" && grep -q '^reset_domains: pass' "$work/run.log"

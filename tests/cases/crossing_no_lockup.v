@@ -17,5 +17,5 @@ module sukhothai (clk_core, scan_clk0, scan_clk1, test_mode, rst_core_n, scan_en
   sg13g2_mux2_2 \u_cmux_core1/u_cell  (.A0(clk_core), .A1(scan_clk1), .S(test_mode), .X(clk1));
   sg13g2_sdfrbpq_1 \u_usb_out/launch_reg  (.CLK(clk0), .D(d), .SCD(d), .SCE(scan_en), .RESET_B(rst_core_n), .Q(launch));
   sg13g2_and2_1 \u_usb_in/gate  (.A(launch), .B(d), .X(mixed));
-  sg13g2_sdfrbpq_1 \u_usb_in/capture_reg  (.CLK(clk1), .D(mixed), .SCD(launch), .SCE(scan_en), .RESET_B(rst_core_n), .Q(q));
+  sg13g2_sdfrbpq_1 \u_usb_in/capture_reg  (.CLK(clk1), .D(mixed), .SCD(d), .SCE(scan_en), .RESET_B(rst_core_n), .Q(q));
 endmodule
