@@ -28,7 +28,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flo
 	WORK_HOME=$(BUILD_DIR)/orfs FLOW_VARIANT=base
 ORFS_NETLIST := $(BUILD_DIR)/orfs/results/$(PLATFORM)/$(DESIGN_NAME)/base/1_2_yosys.v
 
-.PHONY: synth floorplan place cts groute route final signoff check-final sources place-modes ci-flow check model ci four-state tm2-spacing shift-sim hold-share ir-points check-cases picture reset-domains lockup-report
+.PHONY: synth floorplan place cts groute route final signoff check-final sources place-modes ci-flow check model ci four-state tm2-spacing shift-sim hold-share ir-points check-cases check-case-lockup picture reset-domains lockup-report
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 place: $(BUILD)/3_place_timing.rpt
@@ -198,7 +198,7 @@ expect_failure = \
 	  || { echo "$(1): the check failed without a line '$(2)', see $(BUILD)/cases/$(1).log"; exit 1; }
 ECO_COMPARE := tclsh flow/eco_compare.tcl tests/cases/eco_round_before.figures
 
-check-cases: $(BUILD)/2_floorplan.odb $(BUILD)/3_place.odb
+check-cases: $(BUILD)/2_floorplan.odb $(BUILD)/3_place.odb check-case-lockup
 	mkdir -p $(BUILD)/cases
 	@$(call expect_failure,four_state_stall_no_reset,four_state: usb_in_stall unknown,\
 	  BUILD_DIR=$(BUILD_DIR)/cases scripts/four_state.sh tests/cases/four_state_stall_no_reset.patch)
@@ -248,6 +248,16 @@ check-cases: $(BUILD)/2_floorplan.odb $(BUILD)/3_place.odb
 	CASE_DIR=$(BUILD_DIR)/cases/gds_vias tests/cases/gds_tech_elsewhere.sh
 	@$(call expect_failure,gds_tech_elsewhere,missing via Via1_XX,klayout -zz -rd in_def=$(BUILD_DIR)/cases/gds_vias/def/via.def \
 	  -rd gds=$(BUILD_DIR)/cases/gds_vias/via.gds -r flow/gds_vias.py)
+
+# The lockup case reads the final database and its SPEF files, so it has a target of its own.
+# With every scan clock high for 7.5 ns, scan_clk3's offset, a latch of a hop from group 0 to
+# group 3 opens on the edge that captures its data, and the hop is left no hold margin.
+check-case-lockup: $(FINAL) flow/lockup_report.tcl tests/cases/lockup_high_time.tcl
+	mkdir -p $(BUILD)/cases
+	HIGH_TIME=7.5 SDC=$(BUILD_DIR)/cases/capture_high_7.5.sdc tclsh tests/cases/lockup_high_time.tcl
+	@$(call expect_failure,lockup_no_margin,FAIL scan_clk0 to scan_clk3: (slow|fast) hold -,\
+	  CAPTURE_SDC=$(BUILD_DIR)/cases/capture_high_7.5.sdc DESIGN_DB=$(abspath $(FINAL)) SPEF=$(BUILD_DIR)/6_final.spef \
+	  $(OPENROAD) flow/lockup_report.tcl)
 
 # README picture from the final stage's image (needs ImageMagick, Debian package imagemagick)
 picture: $(BUILD)/final.png

@@ -2,7 +2,12 @@
 
 source $::env(FLOW_DIR)/load.tcl
 set ::clock_tree_built 1
-load_design $::env(DESIGN_DB) [file normalize constraints/capture.sdc]
+if {[info exists ::env(CAPTURE_SDC)]} {
+  set sdc $::env(CAPTURE_SDC)
+} else {
+  set sdc constraints/capture.sdc
+}
+load_design $::env(DESIGN_DB) [file normalize $sdc]
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner [file rootname $::env(SPEF)]_$corner.spef
 }
@@ -14,6 +19,7 @@ if {[llength $latches] == 0} {
 puts "lockup latches: [llength $latches]"
 
 # worst hop per pair of groups and corner
+set failing {}
 foreach corner {slow fast} {
   set worst [dict create]
   foreach path [find_timing_paths -path_delay min -from $latches -corner $corner \
@@ -31,5 +37,15 @@ foreach corner {slow fast} {
   foreach pair [lsort [dict keys $worst]] {
     lassign [dict get $worst $pair] slack from to
     puts [format "%-5s %-24s hold %7.3f ns  %s -> %s" $corner $pair $slack $from $to]
+    if {$slack < 0} {
+      lappend failing $pair [format "%s hold %.3f ns" $corner $slack]
+    }
   }
+}
+
+foreach {pair message} $failing {
+  puts "FAIL $pair: $message"
+}
+if {[llength $failing] > 0} {
+  error "failing lockup hops: [join [lsort -unique [dict keys $failing]] {, }]"
 }
