@@ -249,14 +249,19 @@ check-cases: $(BUILD)/2_floorplan.odb $(BUILD)/3_place.odb check-case-lockup
 	@$(call expect_failure,gds_tech_elsewhere,missing via Via1_XX,klayout -zz -rd in_def=$(BUILD_DIR)/cases/gds_vias/def/via.def \
 	  -rd gds=$(BUILD_DIR)/cases/gds_vias/via.gds -r flow/gds_vias.py)
 
-# The lockup case reads the final database and its SPEF files, so it has a target of its own.
+# The lockup cases read the final database and its SPEF files, so they have a target of their own.
 # With every scan clock high for 7.5 ns, scan_clk3's offset, a latch of a hop from group 0 to
-# group 3 opens on the edge that captures its data, and the hop is left no hold margin.
+# group 3 opens on the edge that captures its data, and the hop is left no hold margin. At 7 ns
+# the latch opens before that edge.
 check-case-lockup: $(FINAL) flow/lockup_report.tcl tests/cases/lockup_high_time.tcl
 	mkdir -p $(BUILD)/cases
 	HIGH_TIME=7.5 SDC=$(BUILD_DIR)/cases/capture_high_7.5.sdc tclsh tests/cases/lockup_high_time.tcl
 	@$(call expect_failure,lockup_no_margin,FAIL scan_clk0 to scan_clk3: (slow|fast) hold -,\
 	  CAPTURE_SDC=$(BUILD_DIR)/cases/capture_high_7.5.sdc DESIGN_DB=$(abspath $(FINAL)) SPEF=$(BUILD_DIR)/6_final.spef \
+	  $(OPENROAD) flow/lockup_report.tcl)
+	HIGH_TIME=7.0 SDC=$(BUILD_DIR)/cases/capture_high_7.0.sdc tclsh tests/cases/lockup_high_time.tcl
+	@$(call expect_failure,lockup_short_pulse,FAIL scan_clk0 to scan_clk3: latches open at 7.00 ns. before scan_clk3 rises,\
+	  CAPTURE_SDC=$(BUILD_DIR)/cases/capture_high_7.0.sdc DESIGN_DB=$(abspath $(FINAL)) SPEF=$(BUILD_DIR)/6_final.spef \
 	  $(OPENROAD) flow/lockup_report.tcl)
 
 # README picture from the final stage's image (needs ImageMagick, Debian package imagemagick)

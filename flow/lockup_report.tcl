@@ -20,6 +20,7 @@ puts "lockup latches: [llength $latches]"
 
 # worst hop per pair of groups and corner
 set failing {}
+set pairs {}
 foreach corner {slow fast} {
   set worst [dict create]
   foreach path [find_timing_paths -path_delay min -from $latches -corner $corner \
@@ -35,11 +36,24 @@ foreach corner {slow fast} {
     error "no timed path from a lockup latch at the $corner corner"
   }
   foreach pair [lsort [dict keys $worst]] {
+    lappend pairs $pair
     lassign [dict get $worst $pair] slack from to
     puts [format "%-5s %-24s hold %7.3f ns  %s -> %s" $corner $pair $slack $from $to]
     if {$slack < 0} {
       lappend failing $pair [format "%s hold %.3f ns" $corner $slack]
     }
+  }
+}
+
+# A latch that opens before the capturing clock rises is timed for hold against that clock's edge
+# a period earlier, so the report would show most of a period of slack on a hop that races.
+foreach pair [lsort -unique $pairs] {
+  lassign $pair launch - capture
+  set opens [lindex [[get_clocks $launch] waveform] 1]
+  set rises [lindex [[get_clocks $capture] waveform] 0]
+  if {$opens < $rises} {
+    lappend failing $pair [format "latches open at %.2f ns, before %s rises at %.2f ns" \
+      [expr {$opens * 1e9}] $capture [expr {$rises * 1e9}]]
   }
 }
 
