@@ -125,11 +125,11 @@ command, which is the project's sign-off.
 | `make place-modes STAGE=...` | setup and hold of a stage's database in func, shift and capture |
 | `make check`, `make check-final` | floorplan and scan targets, flop share per shift clock, crossings by scan group (and, on the final design, TopMetal2 spacing, shift simulation, hold share, four-state, the lockup-latch report) |
 | `make reset-domains` | the bench's reset run with every flip-flop of the RTL watched: no register of the running domain may change off its clock edge while the other domain's reset is asserted |
-| `make lockup-report` | hold slack of the worst lockup-latch hop per pair of scan groups, with the scan clocks at their 9 ns minimum high time |
+| `make lockup-report` | hold slack of the worst lockup-latch hop per pair of scan groups, with the scan clocks at their 9 ns minimum high time, failing on a slack below 0 ns or on latches that open before the capturing clock rises |
 | `make sources` | the IR taps of the sign-off (`signoff/power_sources.toml`) from the floorplan's supply pins |
 | `make ir-points` | drop at the farthest grid points, from the sign-off's IR files |
 | `make ir-summary` | IR drop, power and taps of both workloads for integration (`views/ir_summary.txt`) |
-| `make check-cases` | every project check against its bad input in `tests/cases/` |
+| `make check-cases` | every project check against its bad inputs in `tests/cases/`, one fault to a case, where a case passes only when its check fails with the line of the rule it plants (the lockup cases, `make check-case-lockup`, need the final database) |
 | `make model` | the Murphi models (outside CI, about 70 s) |
 
 `.ci/run` runs `make ci` from a clean checkout. `build/` is kept out of git; a
