@@ -28,7 +28,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flo
 	WORK_HOME=$(BUILD_DIR)/orfs FLOW_VARIANT=base
 ORFS_NETLIST := $(BUILD_DIR)/orfs/results/$(PLATFORM)/$(DESIGN_NAME)/base/1_2_yosys.v
 
-.PHONY: synth floorplan place cts groute route final signoff release-signoff check-final sources place-modes ci-flow check model ci four-state tm2-spacing shift-sim hold-share ir-points check-cases picture reset-domains lockup-report
+.PHONY: synth floorplan place cts groute route final signoff release-signoff check-final sources place-modes ci-flow check model ci four-state tm2-spacing shift-sim hold-share ir-points check-cases check-case-lockup picture reset-domains lockup-report
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 place: $(BUILD)/3_place_timing.rpt
@@ -190,30 +190,80 @@ ir-points: scripts/ir_points.py $(BUILD)/2_floorplan.odb
 	  --die $$(sed -n 's/^outline: .* die \([0-9.]*\) x \([0-9.]*\) um$$/\1 \2/p' $(BUILD)/logs/2_floorplan.log)
 
 # every project check fails on its bad input under tests/cases
-check-cases: $(BUILD)/2_floorplan.odb $(BUILD)/3_place.odb
+# A case passes only when its check fails and prints the line of the rule that the case plants
+# (an extended regular expression), so that a check failing for another reason is caught. That
+# line is shown, and the whole output stays in the case's log.
+expect_failure = \
+	if $(3) > $(BUILD)/cases/$(1).log 2>&1; then echo "$(1): the check passed"; exit 1; fi; \
+	grep -m 1 -E -e '$(2)' $(BUILD)/cases/$(1).log | sed 's|^|$(1): |' \
+	  || { echo "$(1): the check failed without a line '$(2)', see $(BUILD)/cases/$(1).log"; exit 1; }
+ECO_COMPARE := tclsh flow/eco_compare.tcl tests/cases/eco_round_before.figures
+
+check-cases: $(BUILD)/2_floorplan.odb $(BUILD)/3_place.odb check-case-lockup
 	mkdir -p $(BUILD)/cases
-	! BUILD_DIR=$(BUILD_DIR)/cases scripts/four_state.sh tests/cases/four_state_stall_no_reset.patch
-	! BUILD_DIR=$(BUILD_DIR)/cases scripts/reset_domains.sh tests/cases/reset_domains_async_clear.patch
-	! tclsh flow/eco_compare.tcl tests/cases/eco_round_before.figures tests/cases/eco_round_worse.figures
+	@$(call expect_failure,four_state_stall_no_reset,four_state: usb_in_stall unknown,\
+	  BUILD_DIR=$(BUILD_DIR)/cases scripts/four_state.sh tests/cases/four_state_stall_no_reset.patch)
+	@$(call expect_failure,reset_domains_async_clear,u_buffer.core_rd_.* changed from .* off its clock edges,\
+	  BUILD_DIR=$(BUILD_DIR)/cases scripts/reset_domains.sh tests/cases/reset_domains_async_clear.patch)
+	@$(call expect_failure,eco_setup_wns,^setup_wns .* worse,$(ECO_COMPARE) tests/cases/eco_round_worse_setup_wns.figures)
+	@$(call expect_failure,eco_setup_tns,^setup_tns .* worse,$(ECO_COMPARE) tests/cases/eco_round_worse_setup_tns.figures)
+	@$(call expect_failure,eco_hold_wns,^hold_wns .* worse,$(ECO_COMPARE) tests/cases/eco_round_worse_hold_wns.figures)
+	@$(call expect_failure,eco_hold_endpoints,^hold_endpoints .* worse,$(ECO_COMPARE) tests/cases/eco_round_worse_hold_endpoints.figures)
+	@$(call expect_failure,eco_slew_pins,^slew_pins .* worse,$(ECO_COMPARE) tests/cases/eco_round_worse_slew_pins.figures)
+	@$(call expect_failure,eco_capacitance_pins,^capacitance_pins .* worse,$(ECO_COMPARE) tests/cases/eco_round_worse_capacitance_pins.figures)
+	@$(call expect_failure,eco_antenna_nets,^antenna_nets .* worse,$(ECO_COMPARE) tests/cases/eco_round_worse_antenna_nets.figures)
+	@$(call expect_failure,eco_router_markers,^router_markers .* worse,$(ECO_COMPARE) tests/cases/eco_round_worse_router_markers.figures)
 	DB=$(BUILD_DIR)/2_floorplan.odb BAD_DB=$(BUILD_DIR)/cases/tm2_close.odb $(OPENROAD) tests/cases/tm2_straps_close.tcl
-	! DESIGN=$(BUILD_DIR)/cases/tm2_close.odb $(OPENROAD) scripts/tm2_spacing.tcl
-	DB=$(BUILD_DIR)/3_place.odb BAD_DB=$(BUILD_DIR)/cases/chains.odb $(OPENROAD) tests/cases/shift_chain_faults.tcl
-	! BUILD_DIR=$(BUILD_DIR)/cases THREADS=4 scripts/shift_sim.sh $(BUILD_DIR)/cases/chains.odb $(BUILD_DIR)/scan_chains.txt
-	! DESIGN=$(CURDIR)/tests/cases/hold_share_heavy.v $(OPENROAD) scripts/hold_share.tcl
-	! scripts/ir_points.py tests/cases/ir_points_hot --die 2948.64 1965.6
+	@$(call expect_failure,tm2_straps_close,tm2_spacing: [0-9]+ pairs under 5 um,DESIGN=$(BUILD_DIR)/cases/tm2_close.odb $(OPENROAD) scripts/tm2_spacing.tcl)
+	FAULT=cut DB=$(BUILD_DIR)/3_place.odb BAD_DB=$(BUILD_DIR)/cases/chains_cut.odb $(OPENROAD) tests/cases/shift_chain_faults.tcl
+	@$(call expect_failure,shift_chain_cut,^chain +3: .* FAIL,BUILD_DIR=$(BUILD_DIR)/cases/shift_cut THREADS=4 \
+	  scripts/shift_sim.sh $(BUILD_DIR)/cases/chains_cut.odb $(BUILD_DIR)/scan_chains.txt)
+	FAULT=swap DB=$(BUILD_DIR)/3_place.odb BAD_DB=$(BUILD_DIR)/cases/chains_swap.odb $(OPENROAD) tests/cases/shift_chain_faults.tcl
+	@$(call expect_failure,shift_chain_swap,^chain +0: .* shifts as,BUILD_DIR=$(BUILD_DIR)/cases/shift_swap THREADS=4 \
+	  scripts/shift_sim.sh $(BUILD_DIR)/cases/chains_swap.odb $(BUILD_DIR)/scan_chains.txt)
+	@$(call expect_failure,hold_share_heavy,hold_share: over 10%,DESIGN=$(CURDIR)/tests/cases/hold_share_heavy.v $(OPENROAD) scripts/hold_share.tcl)
+	@$(call expect_failure,ir_points_hot,FAIL VDD x = +982\.9: .* over,scripts/ir_points.py tests/cases/ir_points_hot --die 2948.64 1965.6)
 	mkdir -p $(BUILD_DIR)/cases/ir_summary
 	cp tests/cases/ir_summary_unread/VDD.ir $(BUILD_DIR)/cases/ir_summary/VDD.log
-	! scripts/ir_summary.py --workload func $(BUILD_DIR)/cases/ir_summary tests/cases/ir_summary_unread/report.json \
-	  --out $(BUILD_DIR)/cases/ir_summary.txt
+	@$(call expect_failure,ir_summary_unread,VDD.log:[0-9]+: unread line .Worst instance,scripts/ir_summary.py --workload func \
+	  $(BUILD_DIR)/cases/ir_summary tests/cases/ir_summary_unread/report.json --out $(BUILD_DIR)/cases/ir_summary.txt)
 	DB=$(BUILD_DIR)/3_place.odb BAD_DB=$(BUILD_DIR)/cases/chain_map.odb $(OPENROAD) tests/cases/chain_map_moved_scd.tcl
-	! DESIGN=$(BUILD_DIR)/cases/chain_map.odb STITCHED=$(BUILD_DIR)/scan_chains.txt CHAIN_MAP=$(BUILD_DIR)/cases/scan_chains.txt \
-	  $(OPENROAD) scripts/chain_map.tcl
-	DB=$(BUILD_DIR)/3_place.odb BAD_DB=$(BUILD_DIR)/cases/floorplan.odb $(OPENROAD) tests/cases/floorplan_faults.tcl
-	! DB=$(BUILD_DIR)/cases/floorplan.odb $(OPENROAD) scripts/check_floorplan.tcl
-	! DESIGN=$(CURDIR)/tests/cases/flop_share_unbalanced.v $(OPENROAD) scripts/flop_share.tcl
-	! DESIGN=$(CURDIR)/tests/cases/crossing_no_lockup.v $(OPENROAD) scripts/crossing_list.tcl
+	@$(call expect_failure,chain_map_moved_scd,FAIL.* reaches 2 scan inputs or outputs,DESIGN=$(BUILD_DIR)/cases/chain_map.odb \
+	  STITCHED=$(BUILD_DIR)/scan_chains.txt CHAIN_MAP=$(BUILD_DIR)/cases/scan_chains.txt $(OPENROAD) scripts/chain_map.tcl)
+	FAULT=outline DB=$(BUILD_DIR)/3_place.odb BAD_DB=$(BUILD_DIR)/cases/floorplan_outline.odb $(OPENROAD) tests/cases/floorplan_faults.tcl
+	@$(call expect_failure,floorplan_outline,FAIL die .* is not the fixed outline,DB=$(BUILD_DIR)/cases/floorplan_outline.odb $(OPENROAD) scripts/check_floorplan.tcl)
+	FAULT=orientation DB=$(BUILD_DIR)/3_place.odb BAD_DB=$(BUILD_DIR)/cases/floorplan_orientation.odb $(OPENROAD) tests/cases/floorplan_faults.tcl
+	@$(call expect_failure,floorplan_orientation,FAIL u_slot2/u_buffer/u_p0/u_mem is R90,DB=$(BUILD_DIR)/cases/floorplan_orientation.odb $(OPENROAD) scripts/check_floorplan.tcl)
+	FAULT=pin_side DB=$(BUILD_DIR)/3_place.odb BAD_DB=$(BUILD_DIR)/cases/floorplan_pin_side.odb $(OPENROAD) tests/cases/floorplan_faults.tcl
+	@$(call expect_failure,floorplan_pin_side,FAIL usb_out_valid on the north edge,DB=$(BUILD_DIR)/cases/floorplan_pin_side.odb $(OPENROAD) scripts/check_floorplan.tcl)
+	FAULT=chain_clock DB=$(BUILD_DIR)/3_place.odb BAD_DB=$(BUILD_DIR)/cases/floorplan_chain_clock.odb $(OPENROAD) tests/cases/floorplan_faults.tcl
+	@$(call expect_failure,floorplan_chain_clock,FAIL chain 0 mixes clocks,DB=$(BUILD_DIR)/cases/floorplan_chain_clock.odb $(OPENROAD) scripts/check_floorplan.tcl)
+	FAULT=keepout DB=$(BUILD_DIR)/3_place.odb BAD_DB=$(BUILD_DIR)/cases/floorplan_keepout.odb $(OPENROAD) tests/cases/floorplan_faults.tcl
+	@$(call expect_failure,floorplan_keepout,FAIL channel at y = .* is not covered by a soft keep-out,DB=$(BUILD_DIR)/cases/floorplan_keepout.odb $(OPENROAD) scripts/check_floorplan.tcl)
+	FAULT=obstruction DB=$(BUILD_DIR)/3_place.odb BAD_DB=$(BUILD_DIR)/cases/floorplan_obstruction.odb $(OPENROAD) tests/cases/floorplan_faults.tcl
+	@$(call expect_failure,floorplan_obstruction,FAIL .* has no Metal4 routing obstruction,DB=$(BUILD_DIR)/cases/floorplan_obstruction.odb $(OPENROAD) scripts/check_floorplan.tcl)
+	@$(call expect_failure,flop_share_unbalanced,flop_share: [0-9]+ groups outside 22 to 28%,\
+	  DESIGN=$(CURDIR)/tests/cases/flop_share_unbalanced.v $(OPENROAD) scripts/flop_share.tcl)
+	@$(call expect_failure,crossing_no_lockup,launch_reg \(group 0\) reaches .*capture_reg/D \(group 1\) without a lockup latch,\
+	  DESIGN=$(CURDIR)/tests/cases/crossing_no_lockup.v $(OPENROAD) scripts/crossing_list.tcl)
 	CASE_DIR=$(BUILD_DIR)/cases/gds_vias tests/cases/gds_tech_elsewhere.sh
-	! klayout -zz -rd in_def=$(BUILD_DIR)/cases/gds_vias/def/via.def -rd gds=$(BUILD_DIR)/cases/gds_vias/via.gds -r flow/gds_vias.py
+	@$(call expect_failure,gds_tech_elsewhere,missing via Via1_XX,klayout -zz -rd in_def=$(BUILD_DIR)/cases/gds_vias/def/via.def \
+	  -rd gds=$(BUILD_DIR)/cases/gds_vias/via.gds -r flow/gds_vias.py)
+
+# The lockup cases read the final database and its SPEF files, so they have a target of their own.
+# With every scan clock high for 7.5 ns, scan_clk3's offset, a latch of a hop from group 0 to
+# group 3 opens on the edge that captures its data, and the hop is left no hold margin. At 7 ns
+# the latch opens before that edge.
+check-case-lockup: $(FINAL) flow/lockup_report.tcl tests/cases/lockup_high_time.tcl
+	mkdir -p $(BUILD)/cases
+	HIGH_TIME=7.5 SDC=$(BUILD_DIR)/cases/capture_high_7.5.sdc tclsh tests/cases/lockup_high_time.tcl
+	@$(call expect_failure,lockup_no_margin,FAIL scan_clk0 to scan_clk3: (slow|fast) hold -,\
+	  CAPTURE_SDC=$(BUILD_DIR)/cases/capture_high_7.5.sdc DESIGN_DB=$(abspath $(FINAL)) SPEF=$(BUILD_DIR)/6_final.spef \
+	  $(OPENROAD) flow/lockup_report.tcl)
+	HIGH_TIME=7.0 SDC=$(BUILD_DIR)/cases/capture_high_7.0.sdc tclsh tests/cases/lockup_high_time.tcl
+	@$(call expect_failure,lockup_short_pulse,FAIL scan_clk0 to scan_clk3: latches open at 7.00 ns. before scan_clk3 rises,\
+	  CAPTURE_SDC=$(BUILD_DIR)/cases/capture_high_7.0.sdc DESIGN_DB=$(abspath $(FINAL)) SPEF=$(BUILD_DIR)/6_final.spef \
+	  $(OPENROAD) flow/lockup_report.tcl)
 
 # README picture from the final stage's image (needs ImageMagick, Debian package imagemagick)
 picture: $(BUILD)/final.png
