@@ -3,6 +3,7 @@
 # sign-off configuration reads as its design. The copy is synthesized with the release's settings.
 
 HOST ?= build/host
+include flow/host.mk
 HOST_DIR := $(abspath $(HOST))
 HOST_SOURCES := $(shell find rtl tb model constraints -type f) design.json
 HOST_PATCHES := $(sort $(wildcard eco/*.patch))
@@ -25,7 +26,8 @@ $(HOST)/src/design.json: $(HOST_SOURCES) $(HOST_PATCHES)
 	mv $@.tmp $@
 
 # synthesis of the copy, with the release's settings
-$(HOST)/1_synth.v: $(HOST)/src/design.json $(BUILD)/SYNTH.digest
+# The bench and model patches change the copy but not its synthesis.
+$(HOST)/1_synth.v: $(filter rtl/%,$(HOST_SOURCES)) eco/rtl.patch $(BUILD)/SYNTH.digest | $(HOST)/src/design.json
 	mkdir -p $(HOST)/logs
 	rm -rf $(dir $(HOST_NETLIST))
 	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) \
@@ -44,13 +46,10 @@ $(HOST)/eco_patch.json: $(BUILD)/1_synth.v $(HOST)/1_synth.v flow/eco_diff.py
 # The difference on a copy of release 1.0's final database, then two repair rounds like the
 # release's own, with the release's cells frozen. Each extraction writes its figures, and the
 # rounds are held to them as in release 1.0.
-HOST_ECO_INPUTS := flow/eco.mk flow/final.mk flow/route.mk flow/cts.mk flow/load.tcl flow/flow.sdc flow/host_eco.tcl \
+HOST_ECO_INPUTS := flow/host.mk flow/final.mk flow/route.mk flow/cts.mk flow/load.tcl flow/flow.sdc flow/host_eco.tcl \
 	flow/eco_procs.tcl
 HOST_ROUND_INPUTS := $(FINAL_INPUTS)
 HOST_OPENROAD := $(subst -threads $(THREADS),-threads $(ROUTE_THREADS),$(OPENROAD))
-
-# nets whose gates get a diode beside them (the stricter antenna deck's finding on release 1.0)
-export ECO_ANTENNA_NETS = u_slot0/u_buffer/response_status[0]
 
 .PHONY: host-eco
 host-eco: $(HOST)/final.odb $(HOST)/final.png
