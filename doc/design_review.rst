@@ -306,4 +306,44 @@ Each row names the test or run that covers it. Runs are those of the testbench
        ``eco_compare`` holds every round to both counts. Release 1.0's
        database and figures are unchanged by this.
      - ``make check-cases``; the record check of release 1.0's sign-off
+   * - R32
+     - MODE SENSE(6) with dH = 0, flag data-out and page 3Fh could be read
+       three ways: dD cut to 0 (a command without data), dD = 4 against
+       dH = 0 (phase error), or a direction mismatch (phase error, OUT pipe
+       stalled). The medium-changed flag is cleared in the first reading only.
+     - moderate
+     - The specification states that the cut to dH applies to dH = 0 too, so
+       the command has dD = 0 and runs without data, and that the direction
+       flag of a CBW with dH = 0 is not read. This is release 1.0's rule for
+       INQUIRY, REQUEST SENSE and READ CAPACITY(10) as well.
+     - ``luns``: MODE SENSE(6) with dH = 0 at allocation lengths 0 and 4
+   * - R33
+     - MODE SENSE(6) with allocation length 0, dH = 8 and the flag data-out
+       matched both the row dH > 0, dD = 0 (status 0) and the direction row
+       (status 2).
+     - moderate
+     - A command with dD = 0 has no direction, so the direction row applies
+       only when dD > 0.
+     - ``luns``: data-out flag with dD = 0, link up and down
+   * - R34
+     - The paragraph on a link that is down did not list the two new
+       commands, and the PREVENT ALLOW MEDIUM REMOVAL row said only that a
+       Prevent of 0 passes.
+     - minor
+     - Both commands are listed there, after their field checks, and the row
+       points to the new subsection.
+     - ``luns``: both commands to LUNs 1 and 3 with their links down, with and
+       without field errors
+   * - R35
+     - The text did not say which bits of PREVENT ALLOW MEDIUM REMOVAL are
+       checked (reserved bits of byte 4, bytes 1 to 3 and 5).
+     - minor
+     - Only bits 1:0 of byte 4 are checked, so byte 4 = 04h passes.
+     - ``luns``: Prevent 0 to 3, byte 4 = 04h and the unchecked bytes set
+   * - R36
+     - Nothing said whether command block bytes beyond cblen are read.
+     - minor
+     - The fields are read from CBW bytes 15 to 30 whatever cblen is, as in
+       release 1.0.
+     - ``luns``: cblen 1, 2 and 16 with the new commands
 
