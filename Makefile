@@ -5,6 +5,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 BUILD ?= build/sukhothai
+HOST ?= build/host
 THREADS ?= 8
 
 ifeq ($(FLOW_HOME),)
@@ -28,7 +29,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flo
 	WORK_HOME=$(BUILD_DIR)/orfs FLOW_VARIANT=base
 ORFS_NETLIST := $(BUILD_DIR)/orfs/results/$(PLATFORM)/$(DESIGN_NAME)/base/1_2_yosys.v
 
-.PHONY: synth floorplan place cts groute route final signoff release-signoff check-final sources place-modes ci-flow check model ci four-state tm2-spacing shift-sim hold-share ir-points check-cases check-case-lockup picture reset-domains lockup-report
+.PHONY: synth floorplan place cts groute route final signoff release-signoff check-final sources place-modes ci-flow check model ci four-state tm2-spacing shift-sim hold-share ir-points check-cases check-case-lockup check-case-header picture reset-domains lockup-report
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 place: $(BUILD)/3_place_timing.rpt
@@ -199,7 +200,7 @@ expect_failure = \
 	  || { echo "$(1): the check failed without a line '$(2)', see $(BUILD)/cases/$(1).log"; exit 1; }
 ECO_COMPARE := tclsh flow/eco_compare.tcl tests/cases/eco_round_before.figures
 
-check-cases: $(BUILD)/2_floorplan.odb $(BUILD)/3_place.odb check-case-lockup
+check-cases: $(BUILD)/2_floorplan.odb $(BUILD)/3_place.odb check-case-lockup check-case-header
 	mkdir -p $(BUILD)/cases
 	@$(call expect_failure,four_state_stall_no_reset,four_state: usb_in_stall unknown,\
 	  BUILD_DIR=$(BUILD_DIR)/cases scripts/four_state.sh tests/cases/four_state_stall_no_reset.patch)
@@ -249,6 +250,17 @@ check-cases: $(BUILD)/2_floorplan.odb $(BUILD)/3_place.odb check-case-lockup
 	CASE_DIR=$(BUILD_DIR)/cases/gds_vias tests/cases/gds_tech_elsewhere.sh
 	@$(call expect_failure,gds_tech_elsewhere,missing via Via1_XX,klayout -zz -rd in_def=$(BUILD_DIR)/cases/gds_vias/def/via.def \
 	  -rd gds=$(BUILD_DIR)/cases/gds_vias/via.gds -r flow/gds_vias.py)
+
+# The release 1.1 bench on a copy whose core side takes each card response one edge early:
+# the response header assertion must fire.
+check-case-header: $(HOST)/src/design.json tests/cases/response_header_early.patch
+	rm -rf build/host_case
+	mkdir -p build/host_case $(BUILD)/cases
+	cp -r $(HOST)/src build/host_case/src
+	patch -s -d build/host_case/src -p1 < tests/cases/response_header_early.patch
+	sed 's#$(HOST)/src/#build/host_case/src/#' $(HOST)/src/design.json > build/host_case/src/design.json
+	@$(call expect_failure,response_header_early,response header taken less than three core edges after it loaded,\
+	  signoff run signoff/sukhothai_host.toml -j $(THREADS) --only bench -D copy=host_case --out build/signoff_cases/header)
 
 # The lockup cases read the final database and its SPEF files, so they have a target of their own.
 # With every scan clock high for 7.5 ns, scan_clk3's offset, a latch of a hop from group 0 to

@@ -1,12 +1,14 @@
 include = ["signoff/sukhothai.limits.toml", "signoff/sukhothai_common.toml", "signoff/power_$power.toml",
   "signoff/power_sources.toml"]
 name = "sukhothai_host-$power"
-design = "build/host/src/design.json"
+design = "build/$copy/src/design.json"
 
-# -D power=shift gives the shift workload; -D stage=NAME judges an earlier database of the ECO
+# -D power=shift gives the shift workload, -D stage=NAME judges an earlier database of the ECO,
+# and -D copy=NAME another patched copy of the sources (a bad input of make check-cases)
 [vars]
 power = "func"
 stage = "final"
+copy = "host"
 
 [files]
 synth = "build/host/1_synth.v"
