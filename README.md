@@ -117,19 +117,21 @@ command, which is the project's sign-off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the sign-off's lock, design, bench, mutant and coverage checks, synthesis through placement, `signoff run --early` on the placed database, the placed-design checks, the four-state simulation, the TopMetal2 spacing check and the reset-domain test |
+| `make ci` | the test command: the sign-off's lock, design, bench, mutant and coverage checks of release 1.0 and of the release 1.1 copy, synthesis through placement, `signoff run --early` on the placed database, the placed-design checks, the four-state simulation of the RTL, the TopMetal2 spacing check and the reset-domain test |
 | `make synth floorplan place cts groute route final` | the flow stages into `build/sukhothai/`, each saving a database |
-| `make signoff` | everything from a clean checkout to GDS and the hand-off views, the whole sign-off with `-D power=func` and `-D power=shift`, and the project checks on the final netlist and layout |
+| `make signoff` | everything from a clean checkout: release 1.0 to GDS and the hand-off views, its whole sign-off with `-D power=func` and `-D power=shift` and the project checks (`make release-signoff`), then the release 1.1 ECO on that database with its own views, sign-off and checks (`make host-signoff`) |
+| `make host-sources host-synth` | the release sources patched by `eco/*.patch` into `build/host/src/`, and their synthesis with the release's settings |
+| `make host-eco` | the logic difference of the two syntheses (`flow/eco_diff.py`), applied to a copy of release 1.0's final database with no release cell moved (`flow/host_eco.tcl`), and two repair rounds |
 | `make views gds` | DEF, netlists, abstract LEF, SPEF per corner, Liberty per mode and corner, stand-alone mode SDCs, the chain map traced through the netlist, and the GDS |
 | `make views-readback` | every view read back: LEF, Liberty, netlist with each SDC and SPEF in OpenROAD, GDS in KLayout |
 | `make place-modes STAGE=...` | setup and hold of a stage's database in func, shift and capture |
-| `make check`, `make check-final` | floorplan and scan targets, flop share per shift clock, crossings by scan group (and, on the final design, TopMetal2 spacing, shift simulation, hold share, four-state, the lockup-latch report) |
+| `make check`, `make check-final` | floorplan and scan targets, flop share per shift clock, crossings by scan group (and, on the final design, TopMetal2 spacing, shift simulation, hold share, the lockup-latch report, and the four-state simulation, which runs on the RTL) |
 | `make reset-domains` | the bench's reset run with every flip-flop of the RTL watched: no register of the running domain may change off its clock edge while the other domain's reset is asserted |
 | `make lockup-report` | hold slack of the worst lockup-latch hop per pair of scan groups, with the scan clocks at their 9 ns minimum high time, failing on a slack below 0 ns or on latches that open before the capturing clock rises |
 | `make sources` | the IR taps of the sign-off (`signoff/power_sources.toml`) from the floorplan's supply pins |
 | `make ir-points` | drop at the farthest grid points, from the sign-off's IR files |
 | `make ir-summary` | IR drop, power and taps of both workloads for integration (`views/ir_summary.txt`) |
-| `make check-cases` | every project check against its bad inputs in `tests/cases/`, one fault to a case, where a case passes only when its check fails with the line of the rule it plants (the lockup cases, `make check-case-lockup`, need the final database) |
+| `make check-cases` | every project check against its bad inputs in `tests/cases/`, one fault to a case, where a case passes only when its check fails with the line of the rule it plants (the lockup cases, `make check-case-lockup`, need the final database; `make check-case-header` runs the release 1.1 bench on a copy that takes card responses one core edge early) |
 | `make model` | the Murphi models (outside CI, about 70 s) |
 
 `.ci/run` runs `make ci` from a clean checkout. `build/` is kept out of git; a
@@ -139,11 +141,12 @@ stage is redone when the content of its inputs changes.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file; kit cells only inside the wrappers |
-| `tb/`, `model/` | testbench, card model, link monitor, reference model, protocol models |
-| `constraints/` | `func.sdc`, `shift.sdc`, `capture.sdc` |
+| `rtl/` | SystemVerilog, one module per file; kit cells only inside the wrappers (release 1.0, frozen) |
+| `tb/`, `model/` | testbench, card model, link monitor, reference model, protocol models (release 1.0, frozen) |
+| `constraints/` | `func.sdc`, `shift.sdc`, `capture.sdc` (release 1.0, frozen) |
+| `eco/` | release 1.1 as patches of the frozen sources: `rtl.patch`, `tb.patch`, `model.patch` |
 | `flow/` | ORFS synthesis settings, our OpenROAD stages and the hand-off views |
 | `scripts/`, `tests/cases/` | project checks and the bad inputs they are seen to fail on |
-| `signoff/` | sign-off configuration, locked limits, IR taps, pending list |
+| `signoff/` | sign-off configurations (`sukhothai.toml` for release 1.0, `sukhothai_host.toml` for the release 1.1 ECO, both including `sukhothai_common.toml`), locked limits, IR taps, pending list |
 | `doc/` | specification, plan, design review, protocol models |
 | `runs/` | runs table, run records, layout pictures, and the figures that `signoff run --record` writes (`signoff.csv`) |
