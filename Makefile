@@ -29,7 +29,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flo
 	WORK_HOME=$(BUILD_DIR)/orfs FLOW_VARIANT=base
 ORFS_NETLIST := $(BUILD_DIR)/orfs/results/$(PLATFORM)/$(DESIGN_NAME)/base/1_2_yosys.v
 
-.PHONY: synth floorplan place cts groute route final signoff release-signoff check-final sources place-modes ci-flow check model ci four-state tm2-spacing shift-sim hold-share ir-points check-cases check-case-lockup check-case-header picture reset-domains lockup-report
+.PHONY: synth floorplan place cts groute route final signoff release-signoff ci-release ci-host check-final sources place-modes ci-flow check model ci four-state tm2-spacing shift-sim hold-share ir-points check-cases check-case-lockup check-case-header picture reset-domains lockup-report
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 place: $(BUILD)/3_place_timing.rpt
@@ -284,14 +284,20 @@ picture: $(BUILD)/final.png
 # landing checks: function, then the flow through placement with the early sign-off
 SIGNOFF := signoff run signoff/sukhothai.toml -j $(THREADS)
 
+# The release 1.1 copy's function checks run beside release 1.0's checks and flow.
 ci:
+	$(MAKE) -j2 ci-release ci-host
+
+ci-release:
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff_ci/function
-	$(MAKE) host-sources
-	signoff run signoff/sukhothai_host.toml -j $(THREADS) --only lock,design,bench,mutants,coverage \
-	  --out build/signoff_ci/host_function
 	$(MAKE) place
 	$(SIGNOFF) --early $(BUILD)/3_place.odb --out build/signoff_ci/early
 	$(MAKE) check four-state tm2-spacing reset-domains
+
+ci-host:
+	$(MAKE) host-sources
+	signoff run signoff/sukhothai_host.toml -j $(THREADS) --only lock,design,bench,mutants,coverage \
+	  --out build/signoff_ci/host_function
 
 # Sign-off of release 1.0's final design with both power workloads and the project checks on
 # it, then the release 1.1 ECO on that database, with its own sign-off and checks.

@@ -325,6 +325,26 @@ drop up to the taps adds to the block's own, so the chip's static budget must
 leave the block its 2% at 1.25 times the power, and the chip grid can take the
 rest.
 
+Release 1.1
+-----------
+
+Release 1.1 adds MODE SENSE(6) and PREVENT ALLOW MEDIUM REMOVAL to the
+engine (the interface specification, section Mode sense and medium removal).
+It is a functional ECO on release 1.0's final database, so nothing that chip
+integration placed around the block moves:
+
+* The outline, the pins and their order, the macros, the power grid and its
+  taps, and the clock trees are those of release 1.0. The ports, registers,
+  clocks, resets, modes and port budgets do not change.
+* The new logic sits inside ``bot_engine`` in the west band by the USB pins.
+  It changes no register: no flop is added or removed, so the scan chains,
+  their lengths and the chain map stay as they are.
+* Every view is written again from the ECO's database into
+  ``build/host/views/`` (``make host-views``), and the GDS is
+  ``build/host/final.gds``. The timing models and the netlist change inside
+  the block only. The IR summary of both workloads is written again by the
+  ECO's sign-off.
+
 Open items
 ----------
 
