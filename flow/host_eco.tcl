@@ -149,31 +149,24 @@ puts "ECO: [llength $removed] cells removed"
 
 # antennas that the kit's deck counts stricter than the router
 # The stricter copy of the antenna deck, which counts no diode that only a higher metal joins,
-# found two gate shapes on a long Metal2 wire of release 1.0 at a ratio of 200.4. Each gate on
-# such a net gets a diode of its own in the next free site, which the router joins on the low
-# metals, and the net is routed again.
+# found the gates of a scan flop's D pin at a ratio of 200.4 on a long Metal2 wire of release
+# 1.0. Each such pin gets a diode of its own in the next free site, which the router joins on
+# the low metals, and its net is routed again.
 set diodes {}
-foreach name $::env(ECO_ANTENNA_NETS) {
-  set net [$block findNet $name]
-  if {$net == "NULL"} {
-    set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+foreach name $::env(ECO_ANTENNA_PINS) {
+  set iterm [find_iterm [file dirname $name] [file tail $name]]
+  if {$iterm == "NULL" || [$iterm getNet] == "NULL"} {
+    error "ECO: no pin $name for an antenna diode"
   }
-  if {$net == "NULL"} {
-    error "ECO: no net $name for antenna diodes"
-  }
+  set net [$iterm getNet]
   puts "antenna ratios of [$net getName] before the ECO:"
   check_antennas -net [$net getName] -verbose
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] getName] == $::env(ANTENNA_DIODE)} {
-      continue
-    }
-    set diode [odb::dbInst_create $block [[ord::get_db] findMaster $::env(ANTENNA_DIODE)] \
-      eco_host_antenna[llength $diodes]]
-    [$diode findITerm A] connect $net
-    lappend added $diode
-    dict set is_added [$diode getName] 1
-    lappend diodes [list $diode [$iterm getInst]]
-  }
+  set diode [odb::dbInst_create $block [[ord::get_db] findMaster $::env(ANTENNA_DIODE)] \
+    eco_host_antenna[llength $diodes]]
+  [$diode findITerm A] connect $net
+  lappend added $diode
+  dict set is_added [$diode getName] 1
+  lappend diodes [list $diode [$iterm getInst] [$net getName]]
   dict set touched [$net getName] 1
 }
 
@@ -273,13 +266,10 @@ set left [check_antennas]
 if {$left > 0} {
   error "ECO: $left antenna nets left after $rounds rounds of antenna repair"
 }
-foreach name $::env(ECO_ANTENNA_NETS) {
-  set net [$block findNet $name]
-  if {$net == "NULL"} {
-    set net [$block findNet [string map {[ \\[ ] \\]} $name]]
-  }
-  puts "antenna ratios of [$net getName] after the ECO:"
-  check_antennas -net [$net getName] -verbose
+foreach entry $diodes {
+  set name [lindex $entry 2]
+  puts "antenna ratios of $name after the ECO:"
+  check_antennas -net $name -verbose
 }
 filler_placement $::env(FILL_CELLS)
 global_connect
