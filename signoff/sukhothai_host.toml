@@ -1,5 +1,5 @@
 include = ["signoff/sukhothai.limits.toml", "signoff/sukhothai_common.toml", "signoff/power_$power.toml",
-  "signoff/power_sources.toml"]
+  "signoff/power_sources.toml", "signoff/sukhothai_host_removed.toml"]
 name = "sukhothai_host-$power"
 design = "build/$copy/src/design.json"
 
