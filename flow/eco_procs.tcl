@@ -125,7 +125,7 @@ proc relieve_loaded_drivers {} {
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
     set twin [stronger_twin $limits $master $load $ratio]
-    set kept [expr {[info exists ::env(ECO_FROZEN)] && [$inst isDoNotTouch]}]
+    set kept [expr {[info exists ::frozen_masters] && [dict exists $::frozen_masters [$inst getName]]}]
     if {$twin != "" && ![[$inst getMaster] isBlock] && !$kept} {
       lappend stronger [list $inst $twin]
       continue

@@ -70,9 +70,12 @@ if {$::env(FINAL_ECO) && ($setup < 0 || $hold < 0 || $antennas || [sta::max_slew
   }
   set_dont_use $::env(REPAIR_DONT_USE)
 
-  # In the release 1.1 ECO the cells of release 1.0 keep their size and place, so repair
-  # can only size the new cells and add buffers.
+  # In the release 1.1 ECO the cells of release 1.0 keep their place: repair removes none of
+  # them, and one that it sizes keeps its new size only where the width is the same. They are
+  # not made dont_touch, since repair then refuses to buffer in front of them (RSZ-3006).
   set frozen {}
+  set ::frozen_masters [dict create]
+  set timing_options {}
   if {[info exists ::env(ECO_FROZEN)]} {
     set stream [open $::env(ECO_FROZEN)]
     foreach name [split [string trim [read $stream]] "\n"] {
@@ -80,10 +83,11 @@ if {$::env(FINAL_ECO) && ($setup < 0 || $hold < 0 || $antennas || [sta::max_slew
       if {$inst == "NULL"} {
         error "ECO: frozen cell $name is not in the database"
       }
-      $inst setDoNotTouch true
       lappend frozen $inst
+      dict set ::frozen_masters $name [[$inst getMaster] getName]
     }
     close $stream
+    lappend timing_options -skip_buffer_removal
     puts "ECO: [llength $frozen] cells frozen"
   }
 
@@ -106,8 +110,8 @@ if {$::env(FINAL_ECO) && ($setup < 0 || $hold < 0 || $antennas || [sta::max_slew
     set_dont_use $::env(ECO_DONT_USE)
   }
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-  repair_timing -setup -setup_margin 0.0
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0.0
+  repair_timing -setup -setup_margin 0.0 {*}$timing_options
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0.0 {*}$timing_options
 
   # Hold repair can leave a few endpoints (RSZ-0064), which get delay cells too.
   set before_repair $delayed
@@ -115,6 +119,24 @@ if {$::env(FINAL_ECO) && ($setup < 0 || $hold < 0 || $antennas || [sta::max_slew
     -endpoint_path_count 1] $delayed]
   set delayed [expr {$delayed - $before_repair}]
   puts "ECO: $delayed delay cells on hold misses left by repair"
+  set kept 0
+  set reverted 0
+  foreach inst $frozen {
+    set original [dict get $::frozen_masters [$inst getName]]
+    set master [$inst getMaster]
+    if {[$master getName] == $original} {
+      continue
+    }
+    if {[$master getWidth] == [[[ord::get_db] findMaster $original] getWidth]} {
+      incr kept
+    } else {
+      replace_cell [$inst getName] $original
+      incr reverted
+    }
+  }
+  if {[llength $frozen] > 0} {
+    puts "ECO: $kept frozen cells sized in their width, $reverted sized back"
+  }
   set statuses [lmap inst $frozen {$inst getPlacementStatus}]
   foreach inst $frozen {
     $inst setPlacementStatus LOCKED
