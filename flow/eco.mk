@@ -45,7 +45,9 @@ $(HOST)/eco_patch.json: $(BUILD)/1_synth.v $(HOST)/1_synth.v flow/eco_diff.py
 
 # The difference on a copy of release 1.0's final database, then two repair rounds like the
 # release's own, with the release's cells frozen. Each extraction writes its figures, and the
-# rounds are held to them as in release 1.0.
+# rounds are held to them as in release 1.0. Both rounds estimate new nets from placement: on
+# the global-route estimates repair_design stopped on RSZ-0074 in the first round of run r023,
+# as in the release's second round of run r014.
 HOST_ECO_INPUTS := flow/host.mk flow/final.mk flow/route.mk flow/cts.mk flow/load.tcl flow/flow.sdc flow/host_eco.tcl \
 	flow/eco_procs.tcl
 HOST_ROUND_INPUTS := $(FINAL_INPUTS)
@@ -62,7 +64,7 @@ $(HOST)/7_1_logic.spef: $(HOST)/7_1_logic.odb $(BUILD)/EXTRACT.digest
 	DESIGN_DB=$(HOST_DIR)/7_1_logic.odb SPEF=$(abspath $@) DRC_REPORT=$(HOST_DIR)/7_1_logic_drc.rpt \
 	  $(OPENROAD) -log $(HOST)/logs/7_1_extract.log flow/extract.tcl
 $(HOST)/7_2_eco.odb: $(HOST)/7_1_logic.odb $(HOST)/7_1_logic.spef $(BUILD)/HOST_ROUND.digest
-	ECO_IN=7_1_logic ECO_OUT=7_2_eco ECO_PARASITICS=global_routing BUILD_DIR=$(HOST_DIR) \
+	ECO_IN=7_1_logic ECO_OUT=7_2_eco ECO_PARASITICS=placement BUILD_DIR=$(HOST_DIR) \
 	  ECO_FROZEN=$(HOST_DIR)/frozen_cells.txt $(HOST_OPENROAD) -log $(HOST)/logs/7_2_eco.log flow/final.tcl
 $(HOST)/7_2_eco.spef: $(HOST)/7_2_eco.odb $(BUILD)/EXTRACT.digest
 	DESIGN_DB=$(HOST_DIR)/7_2_eco.odb SPEF=$(abspath $@) DRC_REPORT=$(HOST_DIR)/7_2_eco_drc.rpt \
