@@ -32,3 +32,78 @@ final        +0.047    0         +0.038   0             0     0     5      0    
 counts of slew, capacitance and fanout; the last two columns are new.) The
 sign-off of the rebuilt database (``make release-signoff``) was not run in
 this session, so its record check, which would show the same, is still owed.
+
+The release 1.0 synthesis counts 49,317 cells with buffers and ties aside
+(53,756 with them, as the sign-off counts). The README had said 49,398; the
+sign-off's count of run r022 was also 53,756, so that figure was wrong and
+not the netlist.
+
+The lockup report of the rebuilt database passes at +1.088 ns (scan_clk0 to
+scan_clk3, slow), as in r022, and both of its new bad inputs fail on it with
+their own lines::
+
+    lockup_no_margin: FAIL scan_clk0 to scan_clk3: slow hold -0.412 ns
+    lockup_short_pulse: FAIL scan_clk0 to scan_clk3: latches open at 7.00 ns, before scan_clk3 rises at 7.50 ns
+
+Release 1.1: the logic difference
+---------------------------------
+
+The patched sources (``eco/rtl.patch``) were synthesized with the release's
+settings. ABC restructures every module when any of them changes, so the two
+netlists have the same registers but almost no gate in common: a comparison
+by structure marked 20,218 cells as new. ``flow/eco_diff.py`` therefore
+compares by function. Both netlists go into one miter over shared register,
+macro and port outputs, with one output per register, macro or port input,
+and ABC's SAT sweeping (``&fraig``) proves which of them are equal. Random
+simulation on 65,536 vectors alone had found 39 changed inputs; the proof
+found 65, since a MODE SENSE(6) that passes needs opcode 1Ah, page 3Fh and
+several state bits at once, about one vector in 350,000. The equivalence check
+of a first ECO built on the 39 failed on 31 registers, which is how the gap
+showed.
+
+For the 65 changed register inputs (``state``, ``op``, ``status``,
+``sense_word``, ``short_length`` and ``in_push_data`` in ``bot_engine``) the
+new netlist's cones are copied, except where a net is proved equal to one of
+the old netlist's (574 of 1,117 nets in the cones), which is then taken from
+the database. That leaves 435 new cells. A first version that matched nets
+by their simulation signature alone built a loop, which the sign-off's
+equivalence check found.
+
+=========================================== =========== ==========
+ECO size                                    Goal        First stage
+=========================================== =========== ==========
+cells added (435 logic, 1 antenna diode)    <= 700      435
+cells removed (logic no register reads)     <= 500      297
+cells moved                                 0           0
+nets rerouted                               <= 2,000    1,568
+=========================================== =========== ==========
+
+The goals were set from the logic difference on the placed database (435
+added, 297 removed) before the first ECO on a routed database; the figures
+are the sign-off's ``frozen`` check on the first ECO stage (``-D
+stage=7_1_logic``), which passed with the 297 removed cells listed as
+exceptions (``signoff/sukhothai_host_removed.toml``, written by ``make
+host-except``). ``equiv`` passed on that stage against the patched synthesis.
+
+The antenna finding of the release review
+-----------------------------------------
+
+The stricter antenna deck had flagged the scan flop
+``u_slot0/u_buffer/response_status[0]``. Its gates on the long Metal2 wire are
+those of the D pin, on net ``u_slot0/lk_rsp_status[0]`` from the slot's link
+controller; the flop's output net is short (a first try of run r023 put the
+diode on that net by mistake and was stopped). The ECO places a diode in the
+free site next to the flop and routes the net again. The router's antenna
+report of the D pin, before and after (from the log of ``7_1_logic``)::
+
+    before  Metal2  partial area ratio 199.42, cumulative 199.42 (limit 200)
+                    side area ratio 898.13
+            Metal3  cumulative 205.20 (limit 93264, with the diode credit)
+    after   Metal2  partial area ratio   0.65, cumulative   0.65 (limit 200)
+                    side area ratio   3.68
+            Metal3  cumulative   8.39
+            Metal4  cumulative  77.56
+
+The rerouted net runs long on Metal4 and reaches the pin through a short
+Metal2 stub, so no layer's cumulative ratio comes near 200 even without the
+diode's credit, which is what the stricter deck counts.

@@ -6,7 +6,7 @@ from a USB controller at 125 MHz, runs SCSI READ(10), WRITE(10), INQUIRY,
 REQUEST SENSE, READ CAPACITY(10) and TEST UNIT READY on one of four logical
 units, and turns them into command packets and 512-byte data bursts on four
 two-lane UHS-II links at 78 MHz, with CRC-16, flow-control tokens and ACK/NAK
-go-back-N retry. It has about 49,400 cells and 14 SRAMs, full scan with clock
+go-back-N retry. It has about 49,300 cells and 14 SRAMs, full scan with clock
 gating in 16 chains on four staggered 50 MHz shift clocks.
 
 ![layout](doc/layout.png)
@@ -17,16 +17,18 @@ across one channel per slot, and the two slots' retransmit buffers R at the
 bottom; E0 and E1 sit in the west band by the USB pins, and each slot's link
 logic sits in the south strip under its own UHS-II ports.
 
-**Status: release 1.0, signed off.** `make signoff` ran from a fresh clone
-with an empty build folder to GDS, the hand-off views and the whole sign-off
-in both power workloads (run r022, figures from commit 6522a4e). Both end
-`SIGNOFF PASS` with 29 checks passing and none pending, and so do the release
-runs (`signoff run signoff/sukhothai.toml --release`, with `-D power=func` and
-`-D power=shift`). Every project check passes on the final netlist and layout.
-`make views-readback` read back the abstract, the timing models, the netlist
-with each SDC and SPEF, and the GDS; the netlist with supply connections and
-the DEF are not read back. Each of the 13 bad inputs in `tests/cases/` failed
-its check (`make check-cases`).
+**Status: release 1.0, signed off; release 1.1 in progress, not signed off.**
+Release 1.0 (figures of run r022, commit 6522a4e) ended `SIGNOFF PASS` with
+29 checks passing in both power workloads and in the release runs
+(`signoff run signoff/sukhothai.toml --release`, `-D power=func` and `-D
+power=shift`). Run r022 was not one clean run: `make signoff` started in a
+fresh clone of 5e98f75 with an empty build folder, stopped in the hand-off
+views, and went on in the same folder once the ECO's net names were fixed in
+6522a4e (below). Release 1.1 adds MODE SENSE(6) and PREVENT ALLOW MEDIUM
+REMOVAL as a functional ECO on release 1.0's layout (`eco/`,
+`signoff/sukhothai_host.toml`). Its flow runs, and run r023 took it through
+the logic change and its repair rounds on a rebuilt release 1.0 database, but
+its sign-off, its views and the release run are still owed (see below).
 
 ## Targets and results
 
@@ -40,7 +42,7 @@ its check (`make check-cases`).
 | Slew, capacitance, fanout, every corner | Liberty limits | met; worst capacitance 50.61 fF of 64 (an SRAM output), worst slew 0.551 ns of 0.595 | r022, 6522a4e |
 | Router markers, DRC, LVS | clean | clean | r022, 6522a4e |
 | Antennas | ratio 200 | 0 nets over | r022, 6522a4e |
-| Cells | about 30,000 (ceiling 60,000) | 49,398 in synthesis (53,756 with buffers and ties, as the sign-off counts) | r022, 6522a4e |
+| Cells | about 30,000 (ceiling 60,000) | 49,317 in synthesis (53,756 with buffers and ties, as the sign-off counts) | r022, 6522a4e (count from r023) |
 | Outline | 1.5:1 at 52%, die at most 5,728,700 um2 | 2931.36 x 1954.26 um die (5,728,640 um2), 52.87% routed (check bar 53.0%) | r022, 6522a4e |
 | Flops per shift clock, final netlist | 22 to 28% | 22.7 / 25.4 / 25.3 / 26.7% | r022, 6522a4e |
 | Shift simulation, final netlist, staggered clocks | every chain carries its patterns | 16 of 16 pass, 2,608 shift cycles | r022, 6522a4e |
@@ -48,7 +50,7 @@ its check (`make check-cases`).
 | Lockup-latch hold at the 9 ns minimum high time | >= 0 | +1.088 ns worst (scan_clk0 to scan_clk3, slow) | r022, 6522a4e |
 | Hold buffers | < 10% of cell area | 2.52% (1,981 buffers) | r022, 6522a4e |
 | TopMetal2 wide-line spacing | 5 um over 50 um of run | pass | r022, 6522a4e |
-| Four-state simulation | no unknown control output after reset | pass | r022, 6522a4e |
+| Four-state simulation of the RTL | no unknown control output after reset | pass | r022, 6522a4e |
 | Static IR drop, READ(10) workload | <= 1.6% per rail | 0.470% (88.6 mW); at most 0.312% at the farthest grid points | r022, 6522a4e |
 | Static IR drop, random-fill shift | <= 1.6% per rail | 0.386% (83.7 mW) | r022, 6522a4e |
 | 64 KB READ(10), core cycles first to last IN word | <= 32,768 | 27,517 | r022, 6522a4e |
@@ -65,31 +67,92 @@ in the hand-off views, because the netlist writer left the ECO's new net names
 the same folder: the stages up to the extraction of the routed design kept
 their inputs and were not redone, and the ECO, the views, the GDS, the
 sign-off (with `--record`, which wrote `runs/signoff.csv`) and the project
-checks all ran at 6522a4e. The release runs (`--release`, which compares its
-figures with `runs/signoff.csv` and refuses `--record`), `make
-views-readback` and `make check-cases` followed on the same build. The commits
-after 6522a4e change only documents and the run records.
+checks all ran at 6522a4e. So r022 was a resumed run, not one clean run. The
+release runs (`--release`, which compares its figures with `runs/signoff.csv`
+and refuses `--record`), `make views-readback` and `make check-cases`
+followed on the same build. The synthesis count of 49,317 cells (buffers and
+ties aside) is that of run r023, whose netlist is the same as r022's (53,756
+cells with them in both); this table had said 49,398.
+
+In run r023 (`runs/r023_release_1_1_eco.rst`) release 1.0 was rebuilt in an
+empty build folder on a new machine, at the commits that carry the release
+review's fixes to the ECO rounds. Every ECO round repeated r022's figures to
+the last digit, and the lockup report repeated +1.088 ns. Its sign-off was not
+run in r023.
+
+## Release 1.1
+
+MODE SENSE(6) and PREVENT ALLOW MEDIUM REMOVAL are specified in
+`doc/interface.rst` (section Mode sense and medium removal, marked release
+1.1). The frozen sources of release 1.0 stay as they are. The change is in
+`eco/`: the RTL patch (`bot_engine`, and an assertion in `slot_buffer` for the
+response header crossing), the reference model and the bench. `make
+host-sources` applies it to a copy, `make host-synth` synthesizes the copy
+with the release's settings, and `make host-eco` implements the difference on
+a copy of release 1.0's final database:
+
+1. `flow/eco_diff.py` proves which register inputs change (65, all in
+   `bot_engine`) by SAT sweeping on a miter of the two syntheses, and builds
+   their new logic from the new netlist, taking a net from the database
+   wherever it is proved equal to one of the old netlist's. That gives 435
+   new cells, listed in `build/host/eco_diff.txt`.
+2. `flow/host_eco.tcl` creates them, moves the changed register inputs to
+   them, removes the 297 cells that no register reads any more, places the
+   new cells in free sites beside the pins they join with every release cell
+   locked, and routes only the changed nets. It also puts a diode beside the
+   flop input that the stricter antenna deck flagged (R26).
+3. Two repair rounds (`flow/final.tcl` in its frozen mode) follow, which may
+   buffer but never move or remove a release cell.
+
+The ECO has its own sign-off configuration, `signoff/sukhothai_host.toml`,
+with the same limits and both power workloads, and a `[frozen]` table that
+keeps the pins, their order, the outline, the placement and the clock tree of
+release 1.0 (the 297 removed cells are its listed exceptions) with goals of
+0 cells moved, at most 700 added, 500 removed and 2,000 nets rerouted.
+
+| Release 1.1 figure | Limit or goal | Measured | Run, commit |
+|---|---|---|---|
+| Bench on the patched RTL, 12 runs with 102 new table cases and 40 random commands | pass | pass | r023 (bench), c792d87 |
+| Mutants caught, patched RTL | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | r023, c792d87 |
+| Coverage, lines and branches, patched RTL | 90% | 98.1% and 96.4% | r023, c792d87 |
+| Response header assertion on its bad input | fires | fires (`make check-case-header`) | r023, c792d87 |
+| Four-state simulation, patched RTL | no unknown control output | pass | r023, cd1313f |
+| Equivalence of the first ECO stage with the patched synthesis | proved | pass | r023 (`-D stage=7_1_logic`) |
+| Cells moved / added / removed, nets rerouted (first ECO stage) | 0 / 700 / 500 / 2,000 | 0 / 435 / 297 / 1,568 | r023 |
+| Strict antenna deck's flop input, router's Metal2 ratio | 200 | 199.42 before, 0.65 after | r023 |
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/interface.rst`), the plan (`doc/plan.rst`),
-the review table (`doc/design_review.rst`, R1 to R24), the integration notes
-(`doc/integration.rst`), the protocol models (`make model`), the full RTL with
-all 14 SRAMs, the testbench (all twelve runs pass, also on the netlist), the
-reset-domain test, the three mode SDCs, the flow to GDS with the hand-off
-views, `make signoff` from a clean checkout, the project checks on the final
-netlist and layout, and release 1.0. The review cases of the second reading
-are in the design: reset-domain crossing (R21), the scan_en window (R22), the
-scan-clock high time of 9 to 11 ns (R23), the medium change (R24) and the
-order of responses and releases (R18, with an assertion). Setup, hold, clocks,
-antennas and utilization, open in run r014, passed in r015; capacitance, open
-in r015, passes in r022, since the ECO now reads every driver's load from the
-extraction and relieves it before repair. `signoff/pending` is empty.
+Closed: the specification (`doc/interface.rst`, with release 1.1), the plan
+(`doc/plan.rst`), the review table (`doc/design_review.rst`, R1 to R36), the
+integration notes (`doc/integration.rst`), the protocol models (`make
+model`), the full RTL with all 14 SRAMs, the testbench (all twelve runs pass,
+also on the netlist), the reset-domain test, the three mode SDCs, the flow to
+GDS with the hand-off views, release 1.0's `make signoff` from a clean
+checkout (now `make release-signoff`), the project checks on the final
+netlist and layout, and release 1.0. The release review's
+findings on 1.0 have their fixes (R25 to R31): the README says what r022 was,
+the antenna finding is mended in the ECO's routing, the response header
+crossing has its real argument and an assertion, the lockup report fails
+below 0 ns, every bad input plants one fault and is held to its rule's line,
+the four-state simulation is named as an RTL check, and the ECO rounds stop
+when markers or antenna nets are left. `signoff/pending` is empty.
 
-Open, none of them a sign-off item:
+Open:
 
-* Mutant survivors 24, 26 and 103, which no specified behaviour shows at the
-  ports (`runs/mutants.rst`).
+* Release 1.1 is not signed off. Its sign-off in both workloads, its views
+  and their readback, the project checks on its layout, and the release run
+  (one uninterrupted `make` from a fresh clone with an empty build folder,
+  with `--release` runs of both configurations and `runs/signoff.csv` holding
+  both) are owed. The sign-off of the rebuilt release 1.0 database was not
+  run in r023 either.
+* CI now also runs the release 1.1 copy's function checks. On a machine
+  loaded by the flow it took 32.5 minutes with both configurations in
+  sequence, against an aim of 20; the two now run side by side, and the
+  landing's CI time is the figure that counts.
+* Mutant survivors 24, 26 and 103 of release 1.0, which no specified
+  behaviour shows at the ports (`runs/mutants.rst`). The patched copy's three
+  survivors are reset mutants in synchronizers outside `bot_engine`.
 * The four-state simulation converts `packet_rx` and `packet_tx` with Yosys
   first, because Icarus does not parse them.
 * `usb_in_path` and `usb_out_path` each carry FIFO storage and pointer logic of
@@ -100,10 +163,10 @@ Open, none of them a sign-off item:
   round would go in on global-route estimates, where `insert_buffer` crashed
   the placer; delay cells after the relief's `replace_cell` may stop on
   EST-0104; and the relief judges loads at the slow and fast corners only.
-* A stricter copy of the kit's antenna deck, which counts no diode that only a
-  higher metal joins, flags one scan flop input at a ratio of 200.4 against
-  200 in the release layout (a probe outside the flow, `runs/r022_signoff.rst`).
-  No net at an SRAM edge is flagged.
+* A link or core reset during one of the two new commands is not tested, and
+  card swaps before them are tested on LUNs 0 and 2 only.
+* `flow/eco_diff.py` takes an undecided proof as a change, which is safe but
+  can make the ECO larger; its simulation only picks candidate pairs.
 
 The RTL changed after the freeze (62fd181) for review cases R21 and R24, with
 their reasons in the commits and in `doc/design_review.rst`.
