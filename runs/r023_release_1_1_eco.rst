@@ -107,3 +107,41 @@ report of the D pin, before and after (from the log of ``7_1_logic``)::
 The rerouted net runs long on Metal4 and reaches the pin through a short
 Metal2 stub, so no layer's cumulative ratio comes near 200 even without the
 diode's credit, which is what the stricter deck counts.
+
+Release 1.1: routing and repair
+-------------------------------
+
+``host_eco.tcl`` routed 879 nets again; detailed routing went from 2,787
+markers to 0 in five passes, and two rounds of antenna repair left no antenna
+net. The first repair round then stopped twice, and each stop changed the
+flow:
+
+* With the release cells dont_touch, ``repair_design`` refused to buffer a net
+  whose loads include one (``[ERROR RSZ-3006] Failed to insert buffer before
+  loads for net u_bot_engine/_2395_``, after ``ODB-1211 ... Load pin
+  'u_bot_engine/fanout5963/A' is dont_touch``). The frozen mode now keeps the
+  release cells in place another way: repair may not remove a buffer, and a
+  release cell that it sizes is sized back unless the width is the same. In
+  this run it sized none.
+* On the global-route estimates ``repair_design`` stopped with RSZ-0074 on a
+  net in slot 1's packet_tx, as the release's own second round did in run
+  r014. Both rounds of the ECO now estimate from placement.
+
+Because ``final.tcl`` changed after release 1.0's rounds had run, its stages
+were marked up to date by hand (``make -t``) rather than run again; the
+changes leave release 1.0's path through the rounds as it was, and the release
+run will show it.
+
+======================== ========= ========= ======== ===== ===== ====== ======== =======
+Database                 Setup WNS Setup TNS Hold WNS Hold  Slew  Fanout Antennas Markers
+======================== ========= ========= ======== ===== ===== ====== ======== =======
+release 1.0 final        +0.047    0         +0.038   0     0     5      0        0
+7_1_logic (new logic)    +0.046    0         +0.026   0     31    25     0        0
+7_2_eco (repair)         +0.047    0         +0.050   0     0     3      0        0
+final (nothing to do)    +0.047    0         +0.050   0     0     3      0        0
+======================== ========= ========= ======== ===== ===== ====== ======== =======
+
+The repair round added 48 buffers for 12 slew and 23 fanout misses of the new
+logic, 6 hold buffers and 4 buffers at loaded drivers, and routed 220 nets
+again. No capacitance pin was over in any round. ``eco_compare`` found no
+figure of the ECO's final database worse than release 1.0's.

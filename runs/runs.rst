@@ -244,6 +244,16 @@ and routing exist. Area is standard-cell area after the stage, without the
      - 0
      - 0 router markers; DRC 0; LVS clean; 0 capacitance, slew or fanout pins
      - 1,283,603, 52.87%
+   * - r023
+     - 685dce0 to this session's last commit (a development run, scripts changed between stages)
+     - release 1.0 rebuilt to its final database; release 1.1 ECO to its final database, views and a partial sign-off
+     - 49,317 in synthesis (1.0), 49,075 (1.1 copy); ECO +435 logic cells, +58 repair buffers, +1 diode, -297 cells
+     - +0.047 (flow's extraction, slow) for 1.0 and for the ECO
+     - 0
+     - +0.038 (1.0), +0.050 (ECO), flow's extraction, fast
+     - 0
+     - 0 router markers, 0 antenna nets in every round
+     - 1.0 as r022; ECO: see ``r023_release_1_1_eco.rst``
 
 Records: ``r001_r003_size.rst`` (cell count and DESKEW_DEPTH),
 ``r002_first_placement.rst``, ``r004_placement_modes.rst``,
@@ -252,5 +262,6 @@ Records: ``r001_r003_size.rst`` (cell count and DESKEW_DEPTH),
 ``r012_r014_review_cases_and_eco.rst`` (r012 to r014),
 ``r015_r016_ties_clock_pins_eco.rst`` (r015 to r018),
 ``r019_r020_extracted_loads.rst`` (r019 to r021),
-``r022_signoff.rst`` (the release run), ``bench_speed.rst`` for the testbench run
+``r022_signoff.rst`` (the release run), ``r023_release_1_1_eco.rst`` (release 1.0
+rebuilt and the release 1.1 ECO), ``bench_speed.rst`` for the testbench run
 time and ``mutants.rst`` for the mutant check.
