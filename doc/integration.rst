@@ -343,7 +343,13 @@ integration placed around the block moves:
   ``build/host/views/`` (``make host-views``), and the GDS is
   ``build/host/final.gds``. The timing models and the netlist change inside
   the block only. The IR summary of both workloads is written again by the
-  ECO's sign-off.
+  ECO's sign-off. In run r023 every view of the ECO was read back (``make
+  views-readback HANDOFF=build/host``): the abstract, the nine timing
+  models, the netlist with each mode's SDC and a SPEF, and the GDS.
+* The ECO adds 435 logic cells, 58 repair buffers and antenna diodes, and
+  removes 297 cells of release 1.0, all in free sites. Its flow's extracted
+  figures are no worse than release 1.0's (setup +0.047 ns at the slow
+  corner, hold +0.050 ns at the fast corner, run r023).
 
 Open items
 ----------
