@@ -26,9 +26,13 @@ fresh clone of 5e98f75 with an empty build folder, stopped in the hand-off
 views, and went on in the same folder once the ECO's net names were fixed in
 6522a4e (below). Release 1.1 adds MODE SENSE(6) and PREVENT ALLOW MEDIUM
 REMOVAL as a functional ECO on release 1.0's layout (`eco/`,
-`signoff/sukhothai_host.toml`). Its flow runs, and run r023 took it through
-the logic change and its repair rounds on a rebuilt release 1.0 database, but
-its sign-off, its views and the release run are still owed (see below).
+`signoff/sukhothai_host.toml`). In run r023, a development run in which the
+flow scripts changed between stages, the ECO was built on a rebuilt release
+1.0 database, its views were read back, and its sign-off passed every check
+that was run: all but DRC and LVS with `-D power=func`, then DRC alone, and
+power and IR with `-D power=shift`, with every project check passing on its
+layout. It is not signed off: no single `signoff run` has given `SIGNOFF PASS`
+for it, and the release run is owed (see below).
 
 ## Targets and results
 
@@ -117,9 +121,20 @@ release 1.0 (the 297 removed cells are its listed exceptions) with goals of
 | Coverage, lines and branches, patched RTL | 90% | 98.1% and 96.4% | r023, c792d87 |
 | Response header assertion on its bad input | fires | fires (`make check-case-header`) | r023, c792d87 |
 | Four-state simulation, patched RTL | no unknown control output | pass | r023, cd1313f |
-| Equivalence of the first ECO stage with the patched synthesis | proved | pass | r023 (`-D stage=7_1_logic`) |
-| Cells moved / added / removed, nets rerouted (first ECO stage) | 0 / 700 / 500 / 2,000 | 0 / 435 / 297 / 1,568 | r023 |
-| Strict antenna deck's flop input, router's Metal2 ratio | 200 | 199.42 before, 0.65 after | r023 |
+| Sign-off of the ECO, `-D power=func`, every check but DRC and LVS (`--only function,logic,timing,layout,project`) | pass | 28 pass, 4 not applicable (rebuilt, levels, faults, record) | r023, b6b8344 |
+| func setup, slow corner | >= 0 | +0.047 ns (+0.046943; release 1.0 +0.047237) | r023, b6b8344 |
+| Hold, fast corner, func / shift and capture | >= 0 | +0.051 / +0.050 ns | r023, b6b8344 |
+| Capture setup, slow corner | >= 0 | +0.494 ns | r023, b6b8344 |
+| Equivalence with the patched synthesis, and with the patched RTL | proved | pass (equiv, rtl) | r023, b6b8344 |
+| Frozen: pins, pin order, outline, placement, clock tree | kept | pass, with the 297 removed cells as listed exceptions | r023, b6b8344 |
+| Cells moved / added / removed, nets rerouted | 0 / <= 700 / <= 500 / <= 2,000 | 0 / 493 / 297 / 1,744 | r023, b6b8344 |
+| Static IR drop, READ(10) workload | <= 1.6% per rail | 0.470% (88.65 mW) | r023, b6b8344 |
+| Utilization | 52% (check bar 53.0%) | 52.90% | r023, b6b8344 |
+| DRC, kit's main rules | clean | pass | r023 (`--only decks`), b6b8344 |
+| Views read back (abstract, nine timing models, netlist with each SDC and a SPEF, GDS) | pass | pass | r023, b6b8344 |
+| Project checks on the ECO's netlist and layout (`make check-final FINAL=build/host/final.odb`) | pass | floorplan, flop share (22.7 to 26.7%), crossings by scan group, TopMetal2 spacing, shift simulation 16 of 16 chains, hold buffers 2.52% (1,987), lockup hops +1.086 ns worst | r023, b6b8344 |
+| Sign-off of the ECO, `-D power=shift`, power and IR (`--only power,ir`) | pass | power pass; IR see the run record | r023, b6b8344 |
+| Strict antenna deck's flop input, router's Metal2 ratio | 200 | 199.42 before, 0.65 after | r023, b6b8344 |
 
 ## What is closed and what is open
 
@@ -140,16 +155,18 @@ when markers or antenna nets are left. `signoff/pending` is empty.
 
 Open:
 
-* Release 1.1 is not signed off. Its sign-off in both workloads, its views
-  and their readback, the project checks on its layout, and the release run
-  (one uninterrupted `make` from a fresh clone with an empty build folder,
-  with `--release` runs of both configurations and `runs/signoff.csv` holding
-  both) are owed. The sign-off of the rebuilt release 1.0 database was not
-  run in r023 either.
-* CI now also runs the release 1.1 copy's function checks. On a machine
-  loaded by the flow it took 32.5 minutes with both configurations in
-  sequence, against an aim of 20; the two now run side by side, and the
-  landing's CI time is the figure that counts.
+* Release 1.1 is not signed off. Run r023 ran its sign-off in parts on a
+  database built by changing scripts, so the release run is owed: one
+  uninterrupted `make` from a fresh clone with an empty build folder, ending
+  `SIGNOFF PASS` for both configurations in both workloads, then `--release`
+  runs of both, with `runs/signoff.csv` holding the figures of both. The
+  `sukhothai_host-func` rows in `runs/signoff.csv` are r023's (`--record` on
+  the partial run); the release run writes them again. The sign-off of the
+  rebuilt release 1.0 database was not run in r023.
+* CI now also runs the release 1.1 copy's function checks. It took 32.5
+  minutes with both configurations in sequence and 28.8 minutes with them side
+  by side (the current `make ci`), both on a machine loaded by the flow and
+  the sign-off, against an aim of 20; an unloaded run has not been timed.
 * Mutant survivors 24, 26 and 103 of release 1.0, which no specified
   behaviour shows at the ports (`runs/mutants.rst`). The patched copy's three
   survivors are reset mutants in synchronizers outside `bot_engine`.
