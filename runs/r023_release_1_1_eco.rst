@@ -145,3 +145,55 @@ The repair round added 48 buffers for 12 slew and 23 fanout misses of the new
 logic, 6 hold buffers and 4 buffers at loaded drivers, and routed 220 nets
 again. No capacitance pin was over in any round. ``eco_compare`` found no
 figure of the ECO's final database worse than release 1.0's.
+
+Release 1.1: sign-off in parts
+------------------------------
+
+With the ECO's final database, its views (``make host-views``) and GDS built,
+the sign-off of ``signoff/sukhothai_host.toml`` ran in three parts so that
+they could run beside the views: ``-D power=func --record --only
+function,logic,timing,layout,project`` (28 checks pass; rebuilt, levels,
+faults and record not applicable), ``-D power=func --only decks`` (DRC on the
+kit's main rules and LVS pass) and ``-D power=shift --record --only power,ir``
+(both pass). No single run covered every check, so none gave ``SIGNOFF
+PASS``, and the checks that the two workloads share were run once::
+
+    PASS  equiv        6 of 6 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  frozen       6 of 6 items passed
+            note: placement: frozen.except allows 297 changes
+    PASS  goals        8 of 8 items passed
+    PASS  slack        63 of 63 items passed
+    PASS  electrical   28 of 28 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          12 of 12 items passed
+    figures: ... setup_slack_ns=0.046943 hold_slack_ns=0.049561 power_mw=88.654 synth_cells=53430
+
+=================================== ============ ============
+Figure                              Release 1.0  Release 1.1
+                                    (r022)       (r023)
+=================================== ============ ============
+func setup, slow                    +0.047237    +0.046943
+hold, fast (worst mode)             +0.037982    +0.049561
+capture setup, slow                 +0.512       +0.494
+cell area (um2)                     1,283,603    1,285,481
+utilization                         52.87%       52.90%
+hold buffers                        2.52%        2.52% (1,987)
+IR, READ(10) / shift                0.470% /     0.470% /
+                                    0.386%       0.386%
+power, READ(10) / shift (mW)        88.6 / 83.7  88.65 / 83.84
+bench, read64k / NAK / ready fall   27,517/6/1   27,517/6/1
+lockup hops, worst (slow)           +1.088       +1.086
+=================================== ============ ============
+
+The project checks on the ECO's layout all pass (``make check-final
+FINAL=build/host/final.odb FOUR_STATE_PATCH=eco/rtl.patch``): floorplan,
+flop shares 22.7 / 25.4 / 25.3 / 26.7%, crossings by scan group, TopMetal2
+spacing, the shift simulation of all 16 chains, hold buffers, the four-state
+simulation of the patched RTL and the lockup report. ``make views-readback
+HANDOFF=build/host`` read back the abstract, the nine timing models, the
+netlist with each mode's SDC and a SPEF, and the GDS; the netlist with supply
+pins and the DEF were not read back.
+
+The sign-off of the rebuilt release 1.0 database, the release runs
+(``--release``) and the clean ``make`` from a fresh clone were not run.

@@ -29,8 +29,8 @@ REMOVAL as a functional ECO on release 1.0's layout (`eco/`,
 `signoff/sukhothai_host.toml`). In run r023, a development run in which the
 flow scripts changed between stages, the ECO was built on a rebuilt release
 1.0 database, its views were read back, and its sign-off passed every check
-that was run: all but DRC and LVS with `-D power=func`, then DRC alone, and
-power and IR with `-D power=shift`, with every project check passing on its
+that was run: all but DRC and LVS with `-D power=func`, then DRC and LVS,
+and power and IR with `-D power=shift`, with every project check passing on its
 layout. It is not signed off: no single `signoff run` has given `SIGNOFF PASS`
 for it, and the release run is owed (see below).
 
@@ -130,10 +130,10 @@ release 1.0 (the 297 removed cells are its listed exceptions) with goals of
 | Cells moved / added / removed, nets rerouted | 0 / <= 700 / <= 500 / <= 2,000 | 0 / 493 / 297 / 1,744 | r023, b6b8344 |
 | Static IR drop, READ(10) workload | <= 1.6% per rail | 0.470% (88.65 mW) | r023, b6b8344 |
 | Utilization | 52% (check bar 53.0%) | 52.90% | r023, b6b8344 |
-| DRC, kit's main rules | clean | pass | r023 (`--only decks`), b6b8344 |
+| DRC (kit's main rules) and LVS | clean | pass | r023 (`--only decks`), b6b8344 |
 | Views read back (abstract, nine timing models, netlist with each SDC and a SPEF, GDS) | pass | pass | r023, b6b8344 |
 | Project checks on the ECO's netlist and layout (`make check-final FINAL=build/host/final.odb`) | pass | floorplan, flop share (22.7 to 26.7%), crossings by scan group, TopMetal2 spacing, shift simulation 16 of 16 chains, hold buffers 2.52% (1,987), lockup hops +1.086 ns worst | r023, b6b8344 |
-| Sign-off of the ECO, `-D power=shift`, power and IR (`--only power,ir`) | pass | power pass; IR see the run record | r023, b6b8344 |
+| Static IR drop, random-fill shift (`-D power=shift --only power,ir`) | <= 1.6% per rail | 0.386% (83.84 mW); IR summary and farthest points (`make ir-summary`, `scripts/ir_points.py`) pass | r023, b6b8344 |
 | Strict antenna deck's flop input, router's Metal2 ratio | 200 | 199.42 before, 0.65 after | r023, b6b8344 |
 
 ## What is closed and what is open
