@@ -195,5 +195,14 @@ HANDOFF=build/host`` read back the abstract, the nine timing models, the
 netlist with each mode's SDC and a SPEF, and the GDS; the netlist with supply
 pins and the DEF were not read back.
 
+The drop at the farthest grid points passes in both workloads
+(``scripts/ir_points.py``; at most 0.270% on VDD and 0.284% on VSS in the
+shift workload). ``make ir-summary`` failed on the shift run's report::
+
+    ir_summary: FAIL, no power or die figures in build/signoff/sukhothai_host-shift/report.json: 'die_width_um'
+
+A run limited to power and IR measures no die, so the IR summary view of
+release 1.1 waits for a whole sign-off run.
+
 The sign-off of the rebuilt release 1.0 database, the release runs
 (``--release``) and the clean ``make`` from a fresh clone were not run.
