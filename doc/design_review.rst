@@ -256,15 +256,16 @@ Each row names the test or run that covers it. Runs are those of the testbench
      - the release 1.1 run record
    * - R26
      - The stricter antenna deck (no credit for a diode that only a higher
-       metal joins) flags two gate shapes on
-       ``u_slot0/u_buffer/response_status[0]``, a long Metal2 wire, at a
-       cumulative ratio of 200.4 against 200.
+       metal joins) flags two gate shapes of the scan flop
+       ``u_slot0/u_buffer/response_status[0]`` at a cumulative ratio of 200.4
+       against 200. They are its D pin, on the long Metal2 wire of net
+       ``u_slot0/lk_rsp_status[0]`` (router's ratio 199.42).
      - minor
-     - The release 1.1 ECO puts a diode in the free site next to each gate of
-       that net and routes the net again, so the diode is joined on the low
-       metals.
-     - the router's per-layer antenna report of the net before and after, in
-       the log of the ECO's first stage
+     - The release 1.1 ECO puts a diode in the free site next to the flop and
+       routes the net again.
+     - the router's per-layer antenna report of the pin before and after, in
+       the log of the ECO's first stage (run r023: Metal2 199.42 before, 0.65
+       after, no layer above 77.6)
    * - R27
      - The crossing reason said that the response header is written before
        ``response_toggle`` flips. Both load on the same ``clk_link`` edge.
@@ -304,8 +305,10 @@ Each row names the test or run that covers it. Runs are those of the testbench
      - moderate
      - The stage fails with markers or antenna nets left, and
        ``eco_compare`` holds every round to both counts. Release 1.0's
-       database and figures are unchanged by this.
-     - ``make check-cases``; the record check of release 1.0's sign-off
+       path through the rounds is unchanged.
+     - ``make check-cases``; run r023, in which every round of release 1.0
+       repeated r022's figures (the record check of release 1.0's sign-off is
+       still owed)
    * - R32
      - MODE SENSE(6) with dH = 0, flag data-out and page 3Fh could be read
        three ways: dD cut to 0 (a command without data), dD = 4 against
