@@ -50,3 +50,4 @@ sukhothai_host-func,setup_slack_ns,0.046943
 sukhothai_host-func,synth_cells,53430
 sukhothai_host-func,timed_endpoints,111744
 sukhothai_host-func,wire_length_um,5.31826e+06
+sukhothai_host-shift,power_mw,83.8385
