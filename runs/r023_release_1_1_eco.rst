@@ -108,6 +108,13 @@ The rerouted net runs long on Metal4 and reaches the pin through a short
 Metal2 stub, so no layer's cumulative ratio comes near 200 even without the
 diode's credit, which is what the stricter deck counts.
 
+The stricter deck itself (the kit's antenna deck with diode credit only on the
+gate's own layers, a probe outside the flow, 34 minutes in KLayout) was then
+run on the ECO's GDS. Its report holds all 31 rule categories, through Ant.i,
+and no item, where release 1.0's GDS had one (200.4). The probe ran detached,
+so its exit status was not kept; the complete list of categories is what shows
+that it ran to the end.
+
 Release 1.1: routing and repair
 -------------------------------
 

@@ -134,7 +134,7 @@ release 1.0 (the 297 removed cells are its listed exceptions) with goals of
 | Views read back (abstract, nine timing models, netlist with each SDC and a SPEF, GDS) | pass | pass | r023, b6b8344 |
 | Project checks on the ECO's netlist and layout (`make check-final FINAL=build/host/final.odb`) | pass | floorplan, flop share (22.7 to 26.7%), crossings by scan group, TopMetal2 spacing, shift simulation 16 of 16 chains, hold buffers 2.52% (1,987), lockup hops +1.086 ns worst | r023, b6b8344 |
 | Static IR drop, random-fill shift (`-D power=shift --only power,ir`) | <= 1.6% per rail | 0.386% (83.84 mW); farthest points (`scripts/ir_points.py`) pass; `make ir-summary` failed, since the partial shift run's report has no die figures | r023, b6b8344 |
-| Strict antenna deck's flop input, router's Metal2 ratio | 200 | 199.42 before, 0.65 after | r023, b6b8344 |
+| Strict antenna deck's flop input, router's Metal2 ratio | 200 | 199.42 before, 0.65 after; the stricter deck (a probe outside the flow) reports no item on the ECO's GDS | r023, b6b8344 |
 
 ## What is closed and what is open
 
@@ -175,6 +175,8 @@ Open:
 * `usb_in_path` and `usb_out_path` each carry FIFO storage and pointer logic of
   the same shape, which one parameterized FIFO could serve.
 * The kit's extra DRC rules and the density checks were not run.
+* Release 1.0's own layout keeps the input that the stricter antenna deck
+  flags at 200.4 (R26); release 1.1 mends it.
 * The ECO has three weaknesses that no run has met yet
   (`runs/r019_r020_extracted_loads.rst`): delay cells for hold in the first
   round would go in on global-route estimates, where `insert_buffer` crashed
