@@ -150,8 +150,8 @@ puts "ECO: [llength $removed] cells removed"
 # antennas that the kit's deck counts stricter than the router
 # The stricter copy of the antenna deck, which counts no diode that only a higher metal joins,
 # found the gates of a scan flop's D pin at a ratio of 200.4 on a long Metal2 wire of release
-# 1.0. Each such pin gets a diode of its own in the next free site, which the router joins on
-# the low metals, and its net is routed again.
+# 1.0. Each such pin gets a diode of its own in the next free site, and its net is routed
+# again.
 set diodes {}
 foreach name $::env(ECO_ANTENNA_PINS) {
   set iterm [find_iterm [file dirname $name] [file tail $name]]

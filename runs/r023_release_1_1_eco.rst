@@ -104,9 +104,10 @@ report of the D pin, before and after (from the log of ``7_1_logic``)::
             Metal3  cumulative   8.39
             Metal4  cumulative  77.56
 
-The rerouted net runs long on Metal4 and reaches the pin through a short
-Metal2 stub, so no layer's cumulative ratio comes near 200 even without the
-diode's credit, which is what the stricter deck counts.
+After the reroute the router's report gives the pin's net little Metal2
+(0.65) and most of its area on Metal4 (77.56), so no layer's cumulative ratio
+comes near 200 even without a diode's credit, which is what the stricter deck
+counts. The report does not say which metals join the new diode.
 
 The stricter deck itself (the kit's antenna deck with diode credit only on the
 gate's own layers, a probe outside the flow, 34 minutes in KLayout) was then
