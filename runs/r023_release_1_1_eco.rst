@@ -214,3 +214,14 @@ release 1.1 waits for a whole sign-off run.
 
 The sign-off of the rebuilt release 1.0 database, the release runs
 (``--release``) and the clean ``make`` from a fresh clone were not run.
+
+Weaknesses found by reading the rounds
+--------------------------------------
+
+Two cases in ``flow/final.tcl`` have not been met by a run. In frozen mode a
+release cell that repair sized to another width is sized back after repair,
+and nothing times the design again before routing (r023 sized none). And a
+round routes again only the nets of cells whose master or place changed, so a
+pin swap by ``repair_timing`` would leave the swapped nets on their old pins;
+this holds for release 1.0's rounds too. LVS was clean in r022 and on the
+ECO in r023.

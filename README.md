@@ -184,6 +184,12 @@ Open:
   EST-0104; and the relief judges loads at the slow and fast corners only.
 * A link or core reset during one of the two new commands is not tested, and
   card swaps before them are tested on LUNs 0 and 2 only.
+* Two weaknesses of the ECO rounds found by reading them, which no run has met
+  yet: in frozen mode a release cell that repair sized to another width is
+  sized back with no timing check after it (run r023 sized none), and a round
+  routes again only the nets of cells whose master or place changed, so a pin
+  swap by `repair_timing` would leave its nets on the old pins (release 1.0's
+  rounds too; LVS was clean in r022 and the ECO's r023 run).
 * `flow/eco_diff.py` takes an undecided proof as a change, which is safe but
   can make the ECO larger; its simulation only picks candidate pairs.
 
