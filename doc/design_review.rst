@@ -253,7 +253,8 @@ Each row names the test or run that covers it. Runs are those of the testbench
        ``make signoff`` of 685dce0 repeated its figures, so the record stands.
        A release run is one uninterrupted ``make`` from a fresh clone with an
        empty build folder, started again from empty after any fix.
-     - the release 1.1 run record
+     - run r024, the release 1.1 run: one ``make signoff`` from a fresh
+       clone of 680afee with an empty build folder, with no stop
    * - R26
      - The stricter antenna deck (no credit for a diode that only a higher
        metal joins) flags two gate shapes of the scan flop
@@ -264,8 +265,8 @@ Each row names the test or run that covers it. Runs are those of the testbench
      - The release 1.1 ECO puts a diode in the free site next to the flop and
        routes the net again.
      - the router's per-layer antenna report of the pin before and after, in
-       the log of the ECO's first stage (run r023: Metal2 199.42 before, 0.65
-       after, no layer above 77.6)
+       the log of the ECO's first stage (runs r023 and r024: Metal2 199.42
+       before, 0.65 after, no layer above 77.6)
    * - R27
      - The crossing reason said that the response header is written before
        ``response_toggle`` flips. Both load on the same ``clk_link`` edge.
@@ -306,9 +307,9 @@ Each row names the test or run that covers it. Runs are those of the testbench
      - The stage fails with markers or antenna nets left, and
        ``eco_compare`` holds every round to both counts. Release 1.0's
        path through the rounds is unchanged.
-     - ``make check-cases``; run r023, in which every round of release 1.0
-       repeated r022's figures (the record check of release 1.0's sign-off is
-       still owed)
+     - ``make check-cases``; runs r023 and r024, in which every round of
+       release 1.0 repeated r022's figures, and r024's sign-off of release
+       1.0 wrote r022's rows of ``runs/signoff.csv`` unchanged
    * - R32
      - MODE SENSE(6) with dH = 0, flag data-out and page 3Fh could be read
        three ways: dD cut to 0 (a command without data), dD = 4 against

@@ -342,19 +342,25 @@ integration placed around the block moves:
 * Every view is written again from the ECO's database into
   ``build/host/views/`` (``make host-views``), and the GDS is
   ``build/host/final.gds``. The timing models and the netlist change inside
-  the block only. The IR summary of both workloads is written again by the
-  ECO's sign-off. In run r023 every view of the ECO was read back (``make
-  views-readback HANDOFF=build/host``): the abstract, the nine timing
-  models, the netlist with each mode's SDC and a SPEF, and the GDS.
-* The ECO adds 435 logic cells, 58 repair buffers and antenna diodes, and
-  removes 297 cells of release 1.0, all in free sites. Its flow's extracted
-  figures are no worse than release 1.0's (setup +0.047 ns at the slow
-  corner, hold +0.050 ns at the fast corner, run r023).
+  the block only. The IR summary of both workloads
+  (``build/host/views/ir_summary.txt``) is written again from the ECO's
+  sign-off: 0.470% on VSS at 88.7 mW, and 0.386% at 83.8 mW in shift (run
+  r024), as in release 1.0.
+* In run r024, the release run of 1.1, every view of the ECO was read back
+  (``make views-readback HANDOFF=build/host``): the abstract, the nine timing
+  models, the netlist with each mode's SDC and a SPEF, and the GDS. The
+  netlist with supply pins and the DEF are not read back, as for release 1.0.
+* The ECO adds 493 cells (its logic, repair buffers and antenna diodes) and
+  removes 297 cells of release 1.0, all in free sites, with no release cell
+  moved. Its sign-off gives setup +0.047 ns at the slow corner and hold
+  +0.050 ns at the fast corner (release 1.0: +0.047 and +0.038 ns, run
+  r024).
 
 Open items
 ----------
 
-The block is signed off in run r022 with no pending item. The kit's extra DRC
+Release 1.0 is signed off in run r022 and release 1.1 in run r024, with no
+pending item. The kit's extra DRC
 rules and its density deck were not run on the block, so density is left to
 the chip's fill and its own check. The SRAMs are black boxes to DRC and LVS.
 The README lists the remaining open items, none of which changes a view.

@@ -254,6 +254,16 @@ and routing exist. Area is standard-cell area after the stage, without the
      - 0
      - 0 router markers, 0 antenna nets in every round
      - 1.0 as r022; ECO: see ``r023_release_1_1_eco.rst``
+   * - r024
+     - 680afee
+     - the release 1.1 run: ``make signoff`` from a fresh clone with an empty build folder; release 1.0 and release 1.1 to GDS and views, all four sign-off runs SIGNOFF PASS, project checks on both layouts
+     - 49,317 in synthesis (1.0), 49,075 (1.1 copy); ECO +493 cells, -297 cells, 0 moved
+     - +0.047 (sign-off, slow) for both; capture and shift met
+     - 0
+     - +0.038 (1.0), +0.050 (1.1), sign-off, fast; met in every mode and corner
+     - 0
+     - 0 router markers; DRC 0; LVS clean; 0 antenna nets
+     - 1,283,603, 52.87% (1.0); 1,285,481, 52.90% (1.1)
 
 Records: ``r001_r003_size.rst`` (cell count and DESKEW_DEPTH),
 ``r002_first_placement.rst``, ``r004_placement_modes.rst``,
@@ -262,6 +272,6 @@ Records: ``r001_r003_size.rst`` (cell count and DESKEW_DEPTH),
 ``r012_r014_review_cases_and_eco.rst`` (r012 to r014),
 ``r015_r016_ties_clock_pins_eco.rst`` (r015 to r018),
 ``r019_r020_extracted_loads.rst`` (r019 to r021),
-``r022_signoff.rst`` (the release run), ``r023_release_1_1_eco.rst`` (release 1.0
-rebuilt and the release 1.1 ECO), ``bench_speed.rst`` for the testbench run
+``r022_signoff.rst`` (the release run of 1.0), ``r023_release_1_1_eco.rst`` (release 1.0
+rebuilt and the release 1.1 ECO), ``r024_release_1_1.rst`` (the release run of 1.1), ``bench_speed.rst`` for the testbench run
 time and ``mutants.rst`` for the mutant check.
