@@ -31,7 +31,11 @@ release runs of release 1.0 passed with the figures that r024 repeated.
 ## Targets and results
 
 Both releases are from run r024 at 680afee. Release 1.0's figures are those
-of its release run r022, which r024 repeated to the last digit.
+of its release run r022 (`runs/r022_signoff.rst`), which r024 repeated to the
+last digit. Run r022 was not one clean run: `make signoff` started in a fresh
+clone of 5e98f75 with an empty build folder, stopped in the hand-off views,
+and went on in the same folder at 6522a4e once the ECO's net names were
+fixed. Run r024 is one clean run of both releases.
 
 | Target | Limit | Release 1.1 | Release 1.0 |
 |---|---|---|---|
