@@ -213,7 +213,9 @@ A run limited to power and IR measures no die, so the IR summary view of
 release 1.1 waits for a whole sign-off run.
 
 The sign-off of the rebuilt release 1.0 database, the release runs
-(``--release``) and the clean ``make`` from a fresh clone were not run.
+(``--release``) and the clean ``make`` from a fresh clone were not run. The
+clean ``make`` and both sign-offs followed in run r024
+(``r024_release_1_1.rst``).
 
 Weaknesses found by reading the rounds
 --------------------------------------

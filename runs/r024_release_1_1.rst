@@ -145,7 +145,12 @@ After the run
 ``make views-readback HANDOFF=build/host`` then read back the ECO's
 abstract, its nine timing models, its netlist with each mode's SDC and a
 SPEF, and its GDS, all passing; the netlist with supply pins and the DEF are
-not read back. The release runs (``--release``) of
-``signoff/sukhothai_host.toml`` were started on the same build, beside ``make
-check-cases``; those of ``signoff/sukhothai.toml`` were not started in this
-run.
+not read back. ``make check-cases`` passed on the same build: every
+project check failed on each of its 29 bad inputs with the line of the rule
+that the input plants, among them the two lockup cases on the rebuilt database
+(-0.412 ns, and latches that open at 7.00 ns before scan_clk3 rises at 7.50
+ns) and the release 1.1 bench on a copy that takes card responses one core
+edge early (``response_header_settled`` fires). The release runs
+(``--release``) of ``signoff/sukhothai_host.toml`` were started on the same
+build beside it; those of ``signoff/sukhothai.toml`` were not started in this
+session.
