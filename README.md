@@ -169,6 +169,7 @@ command, which is the project's sign-off.
 | `make signoff` | everything from a clean checkout: release 1.0 to GDS and the hand-off views, its whole sign-off with `-D power=func` and `-D power=shift` and the project checks (`make release-signoff`), then the release 1.1 ECO on that database with its own views, sign-off and checks (`make host-signoff`) |
 | `make host-sources host-synth` | the release sources patched by `eco/*.patch` into `build/host/src/`, and their synthesis with the release's settings |
 | `make host-eco` | the logic difference of the two syntheses (`flow/eco_diff.py`), applied to a copy of release 1.0's final database with no release cell moved (`flow/host_eco.tcl`), and two repair rounds |
+| `signoff run signoff/NAME.toml --release -D power=func` (and `shift`) | the release bars of `sukhothai` or `sukhothai_host` on a build that `make signoff` finished, compared with `runs/signoff.csv` (give each its own `--out`) |
 | `make views gds` | DEF, netlists, abstract LEF, SPEF per corner, Liberty per mode and corner, stand-alone mode SDCs, the chain map traced through the netlist, and the GDS |
 | `make views-readback` | every view read back: LEF, Liberty, netlist with each SDC and SPEF in OpenROAD, GDS in KLayout |
 | `make place-modes STAGE=...` | setup and hold of a stage's database in func, shift and capture |
