@@ -151,6 +151,13 @@ that the input plants, among them the two lockup cases on the rebuilt database
 (-0.412 ns, and latches that open at 7.00 ns before scan_clk3 rises at 7.50
 ns) and the release 1.1 bench on a copy that takes card responses one core
 edge early (``response_header_settled`` fires). The release runs
-(``--release``) of ``signoff/sukhothai_host.toml`` were started on the same
-build beside it; those of ``signoff/sukhothai.toml`` were not started in this
-session.
+(``--release``) of ``signoff/sukhothai_host.toml`` ran on the same build
+beside it, each with its own ``--out``, and both passed::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS sukhothai_host-func: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS sukhothai_host-shift: 31 passed; not applicable: rebuilt, levels, faults
+
+Both state that the kit's extra DRC rules were not run ("this is a release of
+over 10,000 cells") and that density was not checked. The release runs of
+``signoff/sukhothai.toml`` on this build were not started in this session.

@@ -24,9 +24,12 @@ build folder, one uninterrupted run of 4 h 59 min. It rebuilt release 1.0 and
 signed it off, with `SIGNOFF PASS` in both power workloads and every figure of
 `runs/signoff.csv` equal to run r022's, then built the release 1.1 ECO on that
 database and signed it off with `SIGNOFF PASS` for `sukhothai_host` in both
-workloads. Every project check passed on both layouts. The release runs
-(`--release`) of both configurations on this build are owed; run r022's
-release runs of release 1.0 passed with the figures that r024 repeated.
+workloads. Every project check passed on both layouts. The release runs of
+`sukhothai_host` (`--release`, `-D power=func` and `-D power=shift`) then
+passed on the same build, 31 checks each with the record check comparing 19
+figures with `runs/signoff.csv`. Those of release 1.0's configuration on this
+build are owed; run r022's release runs passed with the figures that r024
+repeated.
 
 ## Targets and results
 
@@ -119,8 +122,9 @@ ECO, and release 1.1's `make signoff` from a clean checkout (run r024).
 
 Open:
 
-* The release runs (`--release`) of both configurations on r024's build
-  have not passed yet, so release 1.1 is signed off but not released.
+* The release runs (`--release`) of `signoff/sukhothai.toml` on r024's
+  rebuilt release 1.0 database have not run; the session ended first. Those
+  of `sukhothai_host` passed.
 * CI runs the function checks of both configurations. The landing of
   680afee took 1,296 s, 96 s over the aim of 20 minutes.
 * The two sign-off runs that `make signoff` starts side by side peaked at
