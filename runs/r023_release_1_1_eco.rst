@@ -19,14 +19,14 @@ the next round to. The procedures of the rounds moved to
 ``flow/eco_procs.tcl``, and a frozen mode for the release 1.1 ECO is off for
 release 1.0. Every round repeated run r022's figures to the last digit:
 
-============ ========= ========= ======== ============= ===== ===== ====== ======== =======
+============ ========= ========= ======== ============== ===== ===== ====== ======== =======
 Database     Setup WNS Setup TNS Hold WNS Hold endpoints Slew  Cap   Fanout Antennas Markers
-============ ========= ========= ======== ============= ===== ===== ====== ======== =======
-5_route      -1.749    -10.399   -0.258   158           76    109   13     79       0
-6_1_eco      -0.440    -0.661    +0.032   0             2     30    23     0        0
-6_2_eco      +0.053    0         +0.014   0             0     2     8      0        0
-final        +0.047    0         +0.038   0             0     0     5      0        0
-============ ========= ========= ======== ============= ===== ===== ====== ======== =======
+============ ========= ========= ======== ============== ===== ===== ====== ======== =======
+5_route      -1.749    -10.399   -0.258   158            76    109   13     79       0
+6_1_eco      -0.440    -0.661    +0.032   0              2     30    23     0        0
+6_2_eco      +0.053    0         +0.014   0              0     2     8      0        0
+final        +0.047    0         +0.038   0              0     0     5      0        0
+============ ========= ========= ======== ============== ===== ===== ====== ======== =======
 
 (ns at the flow's own extraction, slow corner for setup and fast for hold; pin
 counts of slew, capacitance and fanout; the last two columns are new.) The

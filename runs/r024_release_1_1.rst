@@ -20,8 +20,8 @@ global and detailed routing, extraction        13:44
 three ECO rounds of release 1.0                15:04
 release 1.0 views and GDS                      15:14
 release 1.0 sign-off, both workloads           16:01
-release 1.0 project checks                     16:03
-release 1.1 copy, synthesis and difference     16:08
+release 1.0 project checks                     16:05
+release 1.1 copy, synthesis and difference     16:07
 release 1.1 ECO and its two rounds             16:42
 release 1.1 views and GDS                      16:51
 release 1.1 sign-off, both workloads           17:35
@@ -35,16 +35,16 @@ Every stage of release 1.0 repeated runs r022 and r023 to the last digit
 (ns at the flow's own extraction, slow corner for setup and fast for hold, and
 pin counts):
 
-============ ========= ========= ======== ============= ===== ===== ====== ======== =======
+============ ========= ========= ======== ============== ===== ===== ====== ======== =======
 Database     Setup WNS Setup TNS Hold WNS Hold endpoints Slew  Cap   Fanout Antennas Markers
-============ ========= ========= ======== ============= ===== ===== ====== ======== =======
-5_route      -1.749    -10.399   -0.258   158           76    109   13     79       0
-6_1_eco      -0.440    -0.661    +0.032   0             2     30    23     0        0
-6_2_eco      +0.053    0         +0.014   0             0     2     8      0        0
-final        +0.047    0         +0.038   0             0     0     5      0        0
-============ ========= ========= ======== ============= ===== ===== ====== ======== =======
+============ ========= ========= ======== ============== ===== ===== ====== ======== =======
+5_route      -1.749    -10.399   -0.258   158            76    109   13     79       0
+6_1_eco      -0.440    -0.661    +0.032   0              2     30    23     0        0
+6_2_eco      +0.053    0         +0.014   0              0     2     8      0        0
+final        +0.047    0         +0.038   0              0     0     5      0        0
+============ ========= ========= ======== ============== ===== ===== ====== ======== =======
 
-Both sign-off runs of ``signoff/sukhothai.toml`` passed, and the 36 rows that
+Both sign-off runs of ``signoff/sukhothai.toml`` passed, and the 34 rows that
 they wrote into ``runs/signoff.csv`` with ``--record`` are those of run r022,
 unchanged to the last digit (``git diff`` of the file shows no
 ``sukhothai-`` row)::
@@ -96,28 +96,27 @@ Its ``-D power=func`` rows in ``runs/signoff.csv`` are those that r023's
 partial run had written, to the last digit, and the ``-D power=shift`` rows
 are now complete.
 
-=================================== ============ ============
-Figure (sign-off)                   Release 1.0  Release 1.1
-=================================== ============ ============
-func setup, slow                    +0.047237    +0.046943
-hold, fast, func                    +0.037982    +0.050600
-hold, fast, shift and capture       +0.045708    +0.049561
-hold, slow / typical, func          +0.116/+0.077 +0.130/+0.092
-capture setup, slow                 +0.512       +0.494
-port skew, worst                    0.519        0.518
-clock-pin slew, worst (ps)          93.56        93.57
-cells (sign-off count)              53,756       53,430
-cell area (um2)                     1,283,603    1,285,481
-utilization                         52.87%       52.90%
-power, READ(10) / shift (mW)        88.62 / 83.71 88.65 / 83.84
-IR, READ(10) / shift                0.470% /     0.470% /
-                                    0.386%       0.386%
-bench, read64k / NAK / ready fall   27,517/6/1   27,517/6/1
-lines / branches                    98.0 / 96.3% 98.1 / 96.4%
-mutants                             28/30, 19/20 28/30, 19/20
-cells moved / added / removed       --           0 / 493 / 297
-nets rerouted                       --           1,744
-=================================== ============ ============
+=================================== ================ ================
+Figure (sign-off)                   Release 1.0      Release 1.1
+=================================== ================ ================
+func setup, slow                    +0.047237        +0.046943
+hold, fast, func                    +0.037982        +0.050600
+hold, fast, shift and capture       +0.045708        +0.049561
+hold, slow / typical, func          +0.116 / +0.077  +0.130 / +0.092
+capture setup, slow                 +0.512           +0.494
+port skew, worst                    0.519            0.518
+clock-pin slew, worst (ps)          93.56            93.57
+cells (sign-off count)              53,756           53,430
+cell area (um2)                     1,283,603        1,285,481
+utilization                         52.87%           52.90%
+power, READ(10) / shift (mW)        88.62 / 83.71    88.65 / 83.84
+IR, READ(10) / shift                0.470% / 0.386%  0.470% / 0.386%
+bench, read64k / NAK / ready fall   27,517 / 6 / 1   27,517 / 6 / 1
+lines / branches                    98.0 / 96.3%     98.1 / 96.4%
+mutants                             28/30, 19/20     28/30, 19/20
+cells moved / added / removed       --               0 / 493 / 297
+nets rerouted                       --               1,744
+=================================== ================ ================
 
 The project checks on the ECO's netlist and layout passed (``make
 host-check-final``): floorplan, flop shares 22.7 / 25.4 / 25.3 / 26.7%,

@@ -45,7 +45,7 @@ fixed. Run r024 is one clean run of both releases.
 | func setup, slow corner (clk_core 8.000 ns, clk_link 12.820 ns) | >= 0 | +0.047 ns (+0.046943) | +0.047 ns |
 | func hold, slow / typical / fast | >= 0 | +0.130 / +0.092 / +0.051 ns | +0.116 / +0.077 / +0.038 ns |
 | shift and capture, every corner | met | met; capture setup on scan_en +0.494 ns (slow); hold +0.050 ns (fast) | met; capture setup on scan_en +0.512 ns (slow); hold +0.046 ns (fast) |
-| Port skew, every corner | 0.5 ns (clk_core, clk_link), 0.6 ns (scan clocks) | met, worst 0.518 ns (scan clocks, capture, slow) | met, worst 0.519 ns (scan clocks, capture, slow) |
+| Port skew, every corner | 0.5 ns (clk_core, clk_link), 0.6 ns (scan clocks) | met, worst 0.518 ns | met, worst 0.519 ns (scan_clk0, capture, slow) |
 | Clock-pin slew, typical corner | 150 ps | 93.6 ps worst | 93.6 ps worst |
 | Slew, capacitance, fanout, every corner | Liberty limits | met | met |
 | Router markers, DRC (kit's main rules), LVS | clean | clean | clean |
