@@ -158,5 +158,18 @@ beside it, each with its own ``--out``, and both passed::
     SIGNOFF PASS sukhothai_host-shift: 31 passed; not applicable: rebuilt, levels, faults
 
 Both state that the kit's extra DRC rules were not run ("this is a release of
-over 10,000 cells") and that density was not checked. The release runs of
-``signoff/sukhothai.toml`` on this build were not started in this session.
+over 10,000 cells") and that density was not checked.
+
+The release runs of ``signoff/sukhothai.toml`` followed in the next session
+on the same build, which was still there, unchanged. Both ran side by side
+(``-j 8`` each, 18:39 to 19:22) and passed, with the record check comparing 19
+figures with the release 1.0 rows of ``runs/signoff.csv``::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS sukhothai-func: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS sukhothai-shift: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Their figures equal those of the sign-off runs above (setup +0.047237 ns,
+hold +0.037982 ns, 53,756 cells, 88.6235 and 83.7073 mW). They state the
+same two gaps, the kit's extra DRC rules and density. The pair peaked at 43.8
+GB in use (``free``, sampled every 10 s).

@@ -256,7 +256,7 @@ and routing exist. Area is standard-cell area after the stage, without the
      - 1.0 as r022; ECO: see ``r023_release_1_1_eco.rst``
    * - r024
      - 680afee
-     - the release 1.1 run: ``make signoff`` from a fresh clone with an empty build folder; release 1.0 and release 1.1 to GDS and views, all four sign-off runs SIGNOFF PASS, project checks on both layouts
+     - the release 1.1 run: ``make signoff`` from a fresh clone with an empty build folder; release 1.0 and release 1.1 to GDS and views, all four sign-off runs SIGNOFF PASS, project checks on both layouts, then the four release runs (``--release``) PASS on the same build
      - 49,317 in synthesis (1.0), 49,075 (1.1 copy); ECO +493 cells, -297 cells, 0 moved
      - +0.047 (sign-off, slow) for both; capture and shift met
      - 0

@@ -24,12 +24,11 @@ build folder, one uninterrupted run of 4 h 59 min. It rebuilt release 1.0 and
 signed it off, with `SIGNOFF PASS` in both power workloads and every figure of
 `runs/signoff.csv` equal to run r022's, then built the release 1.1 ECO on that
 database and signed it off with `SIGNOFF PASS` for `sukhothai_host` in both
-workloads. Every project check passed on both layouts. The release runs of
-`sukhothai_host` (`--release`, `-D power=func` and `-D power=shift`) then
-passed on the same build, 31 checks each with the record check comparing 19
-figures with `runs/signoff.csv`. Those of release 1.0's configuration on this
-build are owed; run r022's release runs passed with the figures that r024
-repeated.
+workloads. Every project check passed on both layouts. The release runs
+(`--release`, `-D power=func` and `-D power=shift`) of both configurations
+then passed on the same build: 31 checks each for `sukhothai_host` and 30 for
+`sukhothai`, each with the record check comparing 19 figures with
+`runs/signoff.csv`.
 
 ## Targets and results
 
@@ -117,16 +116,14 @@ model`), the full RTL with all 14 SRAMs, the testbench (all twelve runs pass,
 also on the netlist), the reset-domain test, the three mode SDCs, the flow to
 GDS with the hand-off views, release 1.0 (run r022, repeated by r024), the
 release review's findings on it (R25 to R31), the release 1.1 change and its
-ECO, and release 1.1's `make signoff` from a clean checkout (run r024).
+ECO, release 1.1's `make signoff` from a clean checkout (run r024), and the
+release runs of both configurations on r024's build. CI (`make ci`, the
+function checks of both configurations and the flow through placement) took
+883 s on the landing of 6549c64, within the aim of 20 minutes.
 `signoff/pending` is empty.
 
 Open:
 
-* The release runs (`--release`) of `signoff/sukhothai.toml` on r024's
-  rebuilt release 1.0 database have not run; the session ended first. Those
-  of `sukhothai_host` passed.
-* CI runs the function checks of both configurations. The landing of
-  680afee took 1,296 s, 96 s over the aim of 20 minutes.
 * The two sign-off runs that `make signoff` starts side by side peaked at
   45.4 GB of the machine's 47 GB in run r024 (sampled every 10 s), so no other
   large job may run beside them.
