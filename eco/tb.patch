@@ -31,7 +31,7 @@
    endtask
  
    // a TEST UNIT READY for each LUN whose medium changed, which takes its UNIT ATTENTION
-@@ -2000,6 +2017,272 @@
+@@ -2000,6 +2017,356 @@
      read_blocks(2, 32'h0000_0100, 2);
    endtask
  
@@ -45,7 +45,9 @@
 +    SETUP_SWAP,
 +    SETUP_SWAP_PULL,
 +    SETUP_INSERT_PULL,
-+    SETUP_LINK_RESET
++    SETUP_LINK_RESET,
++    SETUP_INSERT,
++    SETUP_PULL
 +  } setup_e;
 +
 +  typedef struct packed {
@@ -68,7 +70,7 @@
 +
 +  // setup, LUN, opcode, CDB bytes 2 and 4, bytes 1, 3 and 5, cblen, dH, data-in, then the CSW
 +  // status and residue, data-in bytes and sense expected, sense left for the next case, E0 check
-+  localparam int MODE_CASES = 102;
++  localparam int MODE_CASES = 114;
 +  mode_case_t mode_cases [MODE_CASES] = '{
 +    // page control 0, 1 and 2 on LUN 0, whose card is in
 +    '{SETUP_NONE, 0, OP_MODE_SENSE6, 8'h3F, 8'h04, 8'h00, 6, 4, 1, STATUS_PASSED, 0, 4, SENSE_NONE, 0, 1},
@@ -172,6 +174,20 @@
 +    '{SETUP_SWAP, 0, OP_PREVENT_ALLOW, 8'h00, 8'h01, 8'h00, 6, 8, 1, STATUS_FAILED, 8, 0, SENSE_MEDIUM_CHANGED, 0, 0},
 +    '{SETUP_NONE, 0, OP_PREVENT_ALLOW, 8'h00, 8'h01, 8'h00, 6, 8, 1, STATUS_FAILED, 8, 0, SENSE_INVALID_FIELD, 0, 0},
 +    '{SETUP_NONE, 0, OP_MODE_SENSE6, 8'h48, 8'h04, 8'h00, 6, 4, 1, STATUS_FAILED, 4, 0, SENSE_INVALID_FIELD, 0, 0},
++    // The same on LUNs 1 and 3, which get a card first and lose it again at the end. Their first
++    // link-up since the core reset sets no flag.
++    '{SETUP_INSERT, 1, OP_MODE_SENSE6, 8'h3F, 8'h04, 8'h00, 6, 4, 1, STATUS_PASSED, 0, 4, SENSE_NONE, 0, 0},
++    '{SETUP_SWAP, 1, OP_MODE_SENSE6, 8'h3F, 8'h04, 8'h00, 6, 4, 1, STATUS_FAILED, 4, 0, SENSE_MEDIUM_CHANGED, 0, 0},
++    '{SETUP_NONE, 1, OP_MODE_SENSE6, 8'h3F, 8'h04, 8'h00, 6, 4, 1, STATUS_PASSED, 0, 4, SENSE_NONE, 0, 0},
++    '{SETUP_SWAP, 1, OP_PREVENT_ALLOW, 8'h00, 8'h00, 8'h00, 6, 0, 0, STATUS_FAILED, 0, 0, SENSE_MEDIUM_CHANGED, 0, 0},
++    '{SETUP_NONE, 1, OP_PREVENT_ALLOW, 8'h00, 8'h00, 8'h00, 6, 0, 0, STATUS_PASSED, 0, 0, SENSE_NONE, 0, 0},
++    '{SETUP_PULL, 1, OP_PREVENT_ALLOW, 8'h00, 8'h00, 8'h00, 6, 0, 0, STATUS_FAILED, 0, 0, SENSE_MEDIUM_NOT_PRESENT, 0, 0},
++    '{SETUP_INSERT, 3, OP_PREVENT_ALLOW, 8'h00, 8'h00, 8'h00, 6, 8, 1, STATUS_PASSED, 8, 0, SENSE_NONE, 0, 0},
++    '{SETUP_SWAP, 3, OP_PREVENT_ALLOW, 8'h00, 8'h00, 8'h00, 6, 8, 1, STATUS_FAILED, 8, 0, SENSE_MEDIUM_CHANGED, 0, 0},
++    '{SETUP_NONE, 3, OP_PREVENT_ALLOW, 8'h00, 8'h00, 8'h00, 6, 8, 1, STATUS_PASSED, 8, 0, SENSE_NONE, 0, 0},
++    '{SETUP_SWAP, 3, OP_MODE_SENSE6, 8'h3F, 8'hC0, 8'h00, 6, 192, 1, STATUS_FAILED, 192, 0, SENSE_MEDIUM_CHANGED, 0, 0},
++    '{SETUP_NONE, 3, OP_MODE_SENSE6, 8'h3F, 8'hC0, 8'h00, 6, 192, 1, STATUS_PASSED, 188, 4, SENSE_NONE, 0, 0},
++    '{SETUP_PULL, 3, OP_MODE_SENSE6, 8'h3F, 8'h04, 8'h00, 6, 4, 1, STATUS_FAILED, 4, 0, SENSE_MEDIUM_NOT_PRESENT, 0, 0},
 +    // a phase error leaves the flag set
 +    '{SETUP_SWAP, 0, OP_MODE_SENSE6, 8'h3F, 8'h04, 8'h00, 6, 4, 0, STATUS_PHASE_ERROR, 4, 0, SENSE_NONE, 0, 0},
 +    '{SETUP_NONE, 0, OP_MODE_SENSE6, 8'h3F, 8'h04, 8'h00, 6, 4, 1, STATUS_FAILED, 4, 0, SENSE_MEDIUM_CHANGED, 0, 0},
@@ -214,7 +230,7 @@
 +          swap_card(test.lun, serial);
 +          serial++;
 +        end
-+        SETUP_INSERT_PULL: begin
++        SETUP_INSERT, SETUP_INSERT_PULL: begin
 +          replace_card(test.lun, serial);
 +          serial++;
 +          set_present(test.lun, 1'b1);
@@ -233,7 +249,7 @@
 +        default: begin
 +        end
 +      endcase
-+      if (test.setup == SETUP_SWAP_PULL || test.setup == SETUP_INSERT_PULL) begin
++      if (test.setup == SETUP_SWAP_PULL || test.setup == SETUP_INSERT_PULL || test.setup == SETUP_PULL) begin
 +        set_present(test.lun, 1'b0);
 +        wait_links();
 +      end
@@ -298,13 +314,154 @@
 +    for (int lun = 0; lun < 3; lun++) begin
 +      check_e1(lun);
 +    end
++    mode_resets();
 +    reg_expect(REG_COMMANDS, 32'hFFFF, 32'(csw_count), "COMMANDS after MODE SENSE(6) and PREVENT ALLOW MEDIUM REMOVAL");
++  endtask
++
++  // MODE SENSE(6) 3Fh to LUN 0 (4 of 192 bytes, or all of 4), or PREVENT ALLOW MEDIUM REMOVAL to
++  // LUN 2 (no data, or an IN stall on dH = 8)
++  function automatic cbw mode_reset_command(int kind, bit long_form);
++    if (kind == 0) begin
++      return long_form ? make_mode_sense(next_tag(), 0, 2'd0, PAGE_ALL, 192, 192)
++                       : make_mode_sense(next_tag(), 0, 2'd0, PAGE_ALL, 4, 4);
++    end
++    return make_prevent_allow(next_tag(), 2, 8'h00, long_form ? 8 : 0, 1'b1);
++  endfunction
++
++  // A link reset alone and a core reset alone in each command, from the last CBW word to a few
++  // cycles past its CSW. The two kinds take turns, so that every core reset has a sense to clear
++  // in E1, stored by the UNIT ATTENTION after the link reset before it. A core reset sets
++  // RETRY_LIMIT back to 3 and a link reset keeps it.
++  // A link reset never meets the IN stall of PREVENT ALLOW MEDIUM REMOVAL with dH = 8, because
++  // its CSW may be queued long before the cleared stall lets it out, and judge_link_reset takes
++  // the offered CSW for the end of the command.
++  task automatic mode_resets();
++    int windows [2];
++    int longest;
++    in_ready_mode = READY_HIGH;
++    slot_write(0, SLOT_RETRY_LIMIT, 32'd6);
++
++    // windows from undisturbed commands
++    for (int kind = 0; kind < 2; kind++) begin
++      usb_result r;
++      expectation e;
++      command_checked(mode_reset_command(kind, kind == 0), no_bytes, LINK_DONE, r, e);
++      windows[kind] = int'(r.csw_offered - r.cbw_end) + 4;
++    end
++    longest = (windows[0] > windows[1]) ? windows[0] : windows[1];
++    $display("reset windows: MODE SENSE(6) %0d cycles, PREVENT ALLOW MEDIUM REMOVAL %0d cycles", windows[0],
++             windows[1]);
++
++    // cases
++    for (int index = 0; index < 4 * (longest + 8); index++) begin
++      int kind;
++      int offset;
++      bit core;
++      cbw command;
++      cbw follow;
++      logic [31:0] limit;
++      kind = (index / 2) % 2;
++      offset = index / 4;
++      core = index % 2;
++      if (offset >= windows[kind] + 8) begin
++        continue;
++      end
++      command = mode_reset_command(kind, offset % 2 == 1 && (core || kind == 0));
++      follow = mode_reset_command(kind, offset % 2 == 1);
++      reset_case(command, core ? INJECT_CORE_RESET : INJECT_LINK_RESET, offset, 1'b0, follow);
++      slot_read(0, SLOT_RETRY_LIMIT, limit);
++      if (limit[7:0] != (core ? 8'd3 : 8'd6)) begin
++        fail($sformatf("RETRY_LIMIT of slot 0 is %0d after a %s reset in %s", limit[7:0], core ? "core" : "link",
++                       command.describe()));
++      end
++
++      // The first link-up since the core reset is taken here, so that the next one sets the flags.
++      if (core) begin
++        wait_links();
++        check_e1(command.lun);
++        slot_write(0, SLOT_RETRY_LIMIT, 32'd6);
++      end
++    end
++    slot_write(0, SLOT_RETRY_LIMIT, 32'd3);
 +  endtask
 +
    // a READ(10) or WRITE(10) with a link event once the card has moved some blocks
    task automatic failing_transfer(input int slot, input bit write, input int count, input int at_block,
                                    input inject_e event_kind, input link_cause_e cause, input logic [31:0] lba);
-@@ -2937,17 +3220,7 @@
+@@ -2429,6 +2796,12 @@
+     queued_earliest = r.csw_offered - ((r.data_words < IN_FIFO_WORDS) ? r.data_words : IN_FIFO_WORDS) - 3;
+     must_fail = asserted >= r.cbw_end + 8 && (r.csw_offered < 0 || asserted < queued_earliest - 8);
+     must_pass = r.csw_offered >= 0 && asserted >= r.csw_offered + 8;
++
++    // Once the host has taken the whole data-in stage with usb_in_last, a reset before the CSW
++    // leaves no stage to cut, and whether the IN pipe then stalls is not fixed, so either is taken.
++    if (command.data_in() && r.data_last) begin
++      cut.in_stall = r.in_stall;
++    end
+     if (must_fail || (!must_pass && r.csw_words == 4 && r.csw[3][7:0] == STATUS_FAILED)) begin
+       check_command(command, cut, r, commands_before);
+       luns[slot] = cut.after;
+@@ -2505,9 +2878,50 @@
+     end
+   endtask
+ 
++  // One server process runs every reset case. Verilator copies reset_in_command into each place
++  // that calls it, and a second copy added about 35 s to the build of the bench.
++  cbw      reset_job_command;
++  cbw      reset_job_follow;
++  inject_e reset_job_kind;
++  int      reset_job_offset;
++  bit      reset_job_from_burst;
++  bit      reset_posted = 1'b0;
++  bit      reset_finished = 1'b0;
++
++  initial begin : reset_server
++    forever begin
++      wait (reset_posted);
++      reset_posted = 1'b0;
++      reset_in_command(reset_job_command, reset_job_kind, reset_job_offset, reset_job_from_burst, reset_job_follow);
++      reset_finished = 1'b1;
++    end
++  end
++
++  task automatic reset_case(input cbw command, input inject_e kind, input int offset, input bit from_burst,
++                            input cbw follow);
++    reset_job_command = command;
++    reset_job_kind = kind;
++    reset_job_offset = offset;
++    reset_job_from_burst = from_burst;
++    reset_job_follow = follow;
++    reset_finished = 1'b0;
++    reset_posted = 1'b1;
++    wait (reset_finished);
++  endtask
++
+   // bytes that moved before a core reset dropped the command
+   task automatic check_prefix(input cbw command, input usb_result r);
+     logic [7:0] expected [$];
++    logic [7:0] header [MODE_HEADER_BYTES];
++    if (command.opcode() == OP_MODE_SENSE6 || command.opcode() == OP_PREVENT_ALLOW) begin
++      mode_header(header);
++      for (int i = 0; i < r.data.size(); i++) begin
++        if (command.opcode() == OP_PREVENT_ALLOW || i >= MODE_HEADER_BYTES || r.data[i] !== header[i]) begin
++          fail($sformatf("%s: data-in byte %0d before the core reset is %02h", command.describe(), i, r.data[i]));
++          break;
++        end
++      end
++    end
+     if (command.opcode() == OP_READ10 && r.data.size() > 0) begin
+       card_bytes(command.lun[1:0], command.lba(), r.data.size(), expected);
+       for (int i = 0; i < r.data.size() && i < expected.size(); i++) begin
+@@ -2632,7 +3046,7 @@
+         if (pass >= 4) begin
+           follow = make_cbw(next_tag(), command.lun, 0, 1'b0, 8'h1B, 6);
+         end
+-        reset_in_command(command, kind, offset, from_burst, follow);
++        reset_case(command, kind, offset, from_burst, follow);
+         if (pass >= 4) begin
+           wait_links();
+           clear_link_reset_seen();
+@@ -2937,17 +3351,7 @@
        cbw command;
        command = make_read_capacity(next_tag(), 2, 8);
        command_checked(command, no_bytes, LINK_DONE, r, e);
@@ -323,7 +480,7 @@
      end
  
      // stall bits in STATUS, read before the host clears them
-@@ -3655,6 +3928,58 @@
+@@ -3655,6 +4059,58 @@
      run(make_read_capacity(next_tag(), 1, 8));
    endtask
  
@@ -382,7 +539,7 @@
    // random commands, sizes, pipes and link errors
    task automatic run_mix();
      int commands;
-@@ -3765,6 +4090,7 @@
+@@ -3765,6 +4221,7 @@
          end
        endcase
      end
