@@ -724,7 +724,20 @@ A link reset asserted in that window fails it with UNIT ATTENTION, as a failed
 data stage if its data stage has begun, so the bytes the host has already taken
 count as moved. Because the reset reaches the engine through a synchronizer, a
 link reset asserted within 8 core cycles of either end of the window may or may
-not count, and the testbench accepts both outcomes there.
+not count, and the testbench accepts both outcomes there. A command that a
+link reset fails reports 06h/29h/00h, also where the reset has taken its link
+down before the command is checked. If the host has already taken the whole
+data-in stage (the word with usb_in_last) when the reset fails the command,
+no bytes are left to cut, so the CSW has status 1 and residue dH minus dD,
+and the IN pipe may or may not stall before it.
+
+A core reset clears the IN FIFO along with the rest of usb_port, so a CSW
+that has been offered but not wholly taken is cut off, and the host may have
+taken its first words. For example, MODE SENSE(6) with allocation length 4
+and dH = 4, hit by a core reset a few cycles after its data word, can leave
+the host with the header and the first words of the CSW. The testbench checks
+that any data bytes taken before a core reset are the start of the command's
+data, and counts a CSW that was cut off as no CSW.
 
 The testbench accesses the USB and register ports in the first cycle after a
 core reset ends, and these accesses wait (ready low, no ack) until the block

@@ -28,7 +28,10 @@ workloads. Every project check passed on both layouts. The release runs
 (`--release`, `-D power=func` and `-D power=shift`) of both configurations
 then passed on the same build: 31 checks each for `sukhothai_host` and 30 for
 `sukhothai`, each with the record check comparing 19 figures with
-`runs/signoff.csv`.
+`runs/signoff.csv`. The release 1.1 bench has since gained link and core
+resets in the two new commands and card swaps before them on LUNs 1 and 3
+(5d22239, a change of `eco/tb.patch` only). The design did not change, and
+the sign-off figures above were made with the bench of 680afee.
 
 ## Targets and results
 
@@ -139,8 +142,16 @@ Open:
   cells.
 * Release 1.0's own layout keeps the input that the stricter antenna deck
   flags at 200.4 (R26); release 1.1 mends it.
-* A link or core reset during one of the two new commands is not tested, and
-  card swaps before them are tested on LUNs 0 and 2 only.
+* The `luns` run of the release 1.1 bench puts a link reset alone and a core
+  reset alone in every core cycle of a MODE SENSE(6) and a PREVENT ALLOW
+  MEDIUM REMOVAL, but a link reset never meets the IN stall of PREVENT ALLOW
+  MEDIUM REMOVAL with dH > 0.
+* No run puts a link reset in the window of a command that reports a medium
+  change. The reference model then keeps 06h/28h/00h, which the
+  specification allows only where the reset does not count, and would reject
+  the 06h/29h/00h that it gives for a reset that counts (interface, section
+  Resets). Such a window is too short for the outcome to be fixed, so a bench
+  case there could not tell the design right from wrong.
 * Weaknesses of the ECO rounds that no run has met yet: delay cells for hold
   in the first round would go in on global-route estimates, where
   `insert_buffer` crashed the placer; delay cells after the relief's
