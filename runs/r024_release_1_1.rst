@@ -160,8 +160,8 @@ beside it, each with its own ``--out``, and both passed::
 Both state that the kit's extra DRC rules were not run ("this is a release of
 over 10,000 cells") and that density was not checked.
 
-The release runs of ``signoff/sukhothai.toml`` followed two days later
-on the same build, which was still there, unchanged. Both ran side by side
+The release runs of ``signoff/sukhothai.toml`` followed the same day,
+an hour after the run ended, on the same build. Both ran side by side
 (``-j 8`` each, 18:39 to 19:22) and passed, with the record check comparing 19
 figures with the release 1.0 rows of ``runs/signoff.csv``::
 
