@@ -726,10 +726,7 @@ count as moved. Because the reset reaches the engine through a synchronizer, a
 link reset asserted within 8 core cycles of either end of the window may or may
 not count, and the testbench accepts both outcomes there. A command that a
 link reset fails reports 06h/29h/00h, also where the reset has taken its link
-down before the command is checked. If the host has already taken the whole
-data-in stage (the word with usb_in_last) when the reset fails the command,
-no bytes are left to cut, so the CSW has status 1 and residue dH minus dD,
-and the IN pipe may or may not stall before it.
+down before the command is checked.
 
 A core reset clears the IN FIFO along with the rest of usb_port, so a CSW
 that has been offered but not wholly taken is cut off, and the host may have

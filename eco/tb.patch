@@ -388,20 +388,7 @@
    // a READ(10) or WRITE(10) with a link event once the card has moved some blocks
    task automatic failing_transfer(input int slot, input bit write, input int count, input int at_block,
                                    input inject_e event_kind, input link_cause_e cause, input logic [31:0] lba);
-@@ -2429,6 +2796,12 @@
-     queued_earliest = r.csw_offered - ((r.data_words < IN_FIFO_WORDS) ? r.data_words : IN_FIFO_WORDS) - 3;
-     must_fail = asserted >= r.cbw_end + 8 && (r.csw_offered < 0 || asserted < queued_earliest - 8);
-     must_pass = r.csw_offered >= 0 && asserted >= r.csw_offered + 8;
-+
-+    // Once the host has taken the whole data-in stage with usb_in_last, a reset before the CSW
-+    // leaves no stage to cut, and whether the IN pipe then stalls is not fixed, so either is taken.
-+    if (command.data_in() && r.data_last) begin
-+      cut.in_stall = r.in_stall;
-+    end
-     if (must_fail || (!must_pass && r.csw_words == 4 && r.csw[3][7:0] == STATUS_FAILED)) begin
-       check_command(command, cut, r, commands_before);
-       luns[slot] = cut.after;
-@@ -2505,9 +2878,50 @@
+@@ -2505,9 +2872,50 @@
      end
    endtask
  
@@ -452,7 +439,7 @@
      if (command.opcode() == OP_READ10 && r.data.size() > 0) begin
        card_bytes(command.lun[1:0], command.lba(), r.data.size(), expected);
        for (int i = 0; i < r.data.size() && i < expected.size(); i++) begin
-@@ -2632,7 +3046,7 @@
+@@ -2632,7 +3040,7 @@
          if (pass >= 4) begin
            follow = make_cbw(next_tag(), command.lun, 0, 1'b0, 8'h1B, 6);
          end
@@ -461,7 +448,7 @@
          if (pass >= 4) begin
            wait_links();
            clear_link_reset_seen();
-@@ -2937,17 +3351,7 @@
+@@ -2937,17 +3345,7 @@
        cbw command;
        command = make_read_capacity(next_tag(), 2, 8);
        command_checked(command, no_bytes, LINK_DONE, r, e);
@@ -480,7 +467,7 @@
      end
  
      // stall bits in STATUS, read before the host clears them
-@@ -3655,6 +4059,58 @@
+@@ -3655,6 +4053,58 @@
      run(make_read_capacity(next_tag(), 1, 8));
    endtask
  
@@ -539,7 +526,7 @@
    // random commands, sizes, pipes and link errors
    task automatic run_mix();
      int commands;
-@@ -3765,6 +4221,7 @@
+@@ -3765,6 +4215,7 @@
          end
        endcase
      end
