@@ -30,7 +30,7 @@ then passed on the same build: 31 checks each for `sukhothai_host` and 30 for
 `sukhothai`, each with the record check comparing 19 figures with
 `runs/signoff.csv`. The release 1.1 bench has since gained link and core
 resets in the two new commands and card swaps before them on LUNs 1 and 3
-(5d22239, a change of `eco/tb.patch` only). The design did not change, and
+(5d22239 and 21e9d6f, changes of `eco/tb.patch` only). The design did not change, and
 the sign-off figures above were made with the bench of 680afee.
 
 ## Targets and results
