@@ -122,8 +122,8 @@ release review's findings on it (R25 to R31), the release 1.1 change and its
 ECO, release 1.1's `make signoff` from a clean checkout (run r024), and the
 release runs of both configurations on r024's build. CI (`make ci`, the
 function checks of both configurations and the flow through placement) took
-883 s on the landing of 6549c64, and `.ci/run` took 914 s in a clean clone
-of 10854e4 with the new bench cases, both within the aim of 20 minutes.
+883 s on the landing of 6549c64, and `.ci/run` took 948 s in a clean clone
+of 21e9d6f with the new bench cases, both within the aim of 20 minutes.
 `signoff/pending` is empty.
 
 Open:
