@@ -5,7 +5,6 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 BUILD ?= build/sukhothai
-HOST ?= build/host
 THREADS ?= 8
 
 ifeq ($(FLOW_HOME),)
@@ -29,7 +28,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flo
 	WORK_HOME=$(BUILD_DIR)/orfs FLOW_VARIANT=base
 ORFS_NETLIST := $(BUILD_DIR)/orfs/results/$(PLATFORM)/$(DESIGN_NAME)/base/1_2_yosys.v
 
-.PHONY: synth floorplan place cts groute route final signoff release-signoff ci-release ci-host check-final sources place-modes ci-flow check model ci four-state tm2-spacing shift-sim hold-share ir-points check-cases check-case-lockup check-case-header picture reset-domains lockup-report
+.PHONY: synth floorplan place cts groute route final signoff release-signoff check-final sources place-modes ci-flow check model ci four-state tm2-spacing shift-sim hold-share ir-points check-cases check-case-lockup check-case-header picture reset-domains lockup-report
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 place: $(BUILD)/3_place_timing.rpt
@@ -157,10 +156,9 @@ check: $(BUILD)/3_place.odb flow/clock_groups.tcl scripts/check_floorplan.tcl sc
 model:
 	$(MAKE) -C model
 
-# four-state RTL simulation: no control output unknown after reset (FOUR_STATE_PATCH=eco/rtl.patch
-# for the release 1.1 RTL)
+# four-state RTL simulation: no control output unknown after reset
 four-state: scripts/four_state.sh scripts/four_state_tb.sv
-	scripts/four_state.sh $(FOUR_STATE_PATCH)
+	scripts/four_state.sh
 
 # Resets alone in mid-traffic, with every flip-flop of the RTL watched for a change off its own
 # clock's edges. It reaches inside the design, so it runs outside the sign-off.
@@ -251,16 +249,17 @@ check-cases: $(BUILD)/2_floorplan.odb $(BUILD)/3_place.odb check-case-lockup che
 	@$(call expect_failure,gds_tech_elsewhere,missing via Via1_XX,klayout -zz -rd in_def=$(BUILD_DIR)/cases/gds_vias/def/via.def \
 	  -rd gds=$(BUILD_DIR)/cases/gds_vias/via.gds -r flow/gds_vias.py)
 
-# The release 1.1 bench on a copy whose core side takes each card response one edge early:
-# the response header assertion must fire.
-check-case-header: $(HOST)/src/design.json tests/cases/response_header_early.patch
-	rm -rf build/host_case
-	mkdir -p build/host_case $(BUILD)/cases
-	cp -r $(HOST)/src build/host_case/src
-	patch -s -d build/host_case/src -p1 < tests/cases/response_header_early.patch
-	sed 's#$(HOST)/src/#build/host_case/src/#' $(HOST)/src/design.json > build/host_case/src/design.json
+# The bench on a copy whose core side takes each card response one edge early: the response
+# header assertion must fire.
+CASE_SOURCES := $(shell find rtl tb model constraints -type f) design.json
+check-case-header: $(CASE_SOURCES) tests/cases/response_header_early.patch
+	rm -rf build/header_case
+	mkdir -p build/header_case/src $(BUILD)/cases
+	cp -r rtl tb model constraints build/header_case/src/
+	patch -s -d build/header_case/src -p1 < tests/cases/response_header_early.patch
+	sed -E 's#"(rtl|tb|model|constraints)/#"build/header_case/src/\1/#' design.json > build/header_case/src/design.json
 	@$(call expect_failure,response_header_early,response header taken less than three core edges after it loaded,\
-	  signoff run signoff/sukhothai_host.toml -j $(THREADS) --only bench -D copy=host_case --out build/signoff_cases/header)
+	  $(SIGNOFF) --only bench -D sources=build/header_case/src --out build/signoff_cases/header)
 
 # The lockup cases read the final database and its SPEF files, so they have a target of their own.
 # With every scan clock high for 7.5 ns, scan_clk3's offset, a latch of a hop from group 0 to
@@ -284,24 +283,14 @@ picture: $(BUILD)/final.png
 # landing checks: function, then the flow through placement with the early sign-off
 SIGNOFF := signoff run signoff/sukhothai.toml -j $(THREADS)
 
-# The release 1.1 copy's function checks run beside release 1.0's checks and flow.
 ci:
-	$(MAKE) -j2 ci-release ci-host
-
-ci-release:
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff_ci/function
 	$(MAKE) place
 	$(SIGNOFF) --early $(BUILD)/3_place.odb --out build/signoff_ci/early
 	$(MAKE) check four-state tm2-spacing reset-domains
 
-ci-host:
-	$(MAKE) host-sources
-	signoff run signoff/sukhothai_host.toml -j $(THREADS) --only lock,design,bench,mutants,coverage \
-	  --out build/signoff_ci/host_function
-
-# Sign-off of release 1.0's final design with both power workloads and the project checks on
-# it, then the release 1.1 ECO on that database, with its own sign-off and checks.
-signoff: release-signoff host-signoff
+# sign-off of the final design with both power workloads, and the project checks on it
+signoff: release-signoff
 
 release-signoff: $(BUILD)/final.odb $(BUILD)/final.png $(BUILD)/final.gds views
 	$(SIGNOFF) --record -D power=func > $(BUILD)/logs/signoff_func.log 2>&1 & \
@@ -323,4 +312,3 @@ check-final: $(FINAL)
 	test $$failed -eq 0
 
 include flow/handoff.mk
-include flow/eco.mk

@@ -340,7 +340,8 @@ integration placed around the block moves:
   It changes no register: no flop is added or removed, so the scan chains,
   their lengths and the chain map stay as they are.
 * Every view is written again from the ECO's database into
-  ``build/host/views/`` (``make host-views``), and the GDS is
+  ``build/host/views/`` (``make host-views`` at release 1.1's commit,
+  1fec0ee), and the GDS is
   ``build/host/final.gds``. The timing models and the netlist change inside
   the block only. The IR summary of both workloads
   (``build/host/views/ir_summary.txt``) is written again from the ECO's

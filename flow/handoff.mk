@@ -1,6 +1,6 @@
 # hand-off views and GDS of the final design
 
-# The views of release 1.0's database, or with HANDOFF=build/host those of the release 1.1 ECO
+# The views of the final database, or of another build folder's with HANDOFF=DIR
 HANDOFF ?= $(BUILD)
 HANDOFF_DIR = $(abspath $(HANDOFF))
 VIEWS := $(HANDOFF)/views

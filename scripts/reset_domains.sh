@@ -36,7 +36,7 @@ libs=("$lib/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib")
 for macro in 2P_512x32 2P_256x32 1P_256x32; do
   libs+=("$sram/lib/RM_IHPSG13_${macro}_c2_bm_bist_typ_1p20V_25C.lib")
 done
-timeout 300 yosys -q -l "$work/yosys.log" -p "read_liberty -lib ${libs[*]}; read_slang ${files[*]} --top sukhothai; hierarchy -top sukhothai; proc; flatten; opt_clean; write_json $work/flat.json" \
+timeout 300 yosys -q -l "$work/yosys.log" -p "read_liberty -lib ${libs[*]}; read_slang ${files[*]} --top sukhothai; hierarchy -top sukhothai; proc; flatten; memory_map; opt_clean; write_json $work/flat.json" \
   >/dev/null || fail "yosys could not read the RTL, see $work/yosys.log"
 python3 scripts/reset_domains.py "$work/flat.json" "$work/reset_domain_check.sv" "${files[@]}"
 

@@ -1,4 +1,4 @@
-# design settings shared by release 1.0 (sukhothai.toml) and the release 1.1 ECO (sukhothai_host.toml)
+# design settings of the block: modes, macros, scan and crossings
 
 # The four shift clocks have one period and fixed offsets, and the SDC times them together.
 related_clocks = [["scan_clk0", "scan_clk1", "scan_clk2", "scan_clk3"]]
@@ -67,7 +67,7 @@ reason = "held words, loaded before their toggle flips and taken by the link sid
 [[crossing]]
 scheme = "qualified"
 from = ["u_slot*/u_buffer/*held", "u_slot*/u_buffer/response_status", "u_slot*/u_buffer/response_code", "u_slot*/u_buffer/response_len"]
-reason = "response words and header. The words load on the link edges before the one that flips response_toggle, and the header loads on that same edge. The core side takes them only once the toggle has passed the two-flop synchronizer and response_late, at the fourth core edge after the flip at the earliest, so at least three core periods (24 ns) after they loaded, while set_max_delay holds each data path to 8 ns. They stay unchanged until the next response, which needs a new command, which the core sends only after it has taken this one. The assertion response_header_settled in slot_buffer checks the three edges in every bench run of release 1.1"
+reason = "response words and header. The words load on the link edges before the one that flips response_toggle, and the header loads on that same edge. The core side takes them only once the toggle has passed the two-flop synchronizer and response_late, at the fourth core edge after the flip at the earliest, so at least three core periods (24 ns) after they loaded, while set_max_delay holds each data path to 8 ns. They stay unchanged until the next response, which needs a new command, which the core sends only after it has taken this one. The assertion response_header_settled in slot_buffer checks the three edges in every bench run"
 
 [[crossing]]
 scheme = "reset"

@@ -18,20 +18,24 @@ across one channel per slot, and the two slots' retransmit buffers R at the
 bottom; E0 and E1 sit in the west band by the USB pins, and each slot's link
 logic sits in the south strip under its own UHS-II ports.
 
-**Status: release 1.1, signed off.** Run r024 (`runs/r024_release_1_1.rst`) is
-the release run: `make signoff` in a fresh clone of 680afee with an empty
-build folder, one uninterrupted run of 4 h 59 min. It rebuilt release 1.0 and
-signed it off, with `SIGNOFF PASS` in both power workloads and every figure of
-`runs/signoff.csv` equal to run r022's, then built the release 1.1 ECO on that
-database and signed it off with `SIGNOFF PASS` for `sukhothai_host` in both
-workloads. Every project check passed on both layouts. The release runs
-(`--release`, `-D power=func` and `-D power=shift`) of both configurations
-then passed on the same build: 31 checks each for `sukhothai_host` and 30 for
-`sukhothai`, each with the record check comparing 19 figures with
-`runs/signoff.csv`. The release 1.1 bench has since gained link and core
-resets in the two new commands and card swaps before them on LUNs 1 and 3
-(5d22239 and 21e9d6f, changes of `eco/tb.patch` only). The design did not change, and
-the sign-off figures above were made with the bench of 680afee.
+**Status: release 2.0 in progress; release 1.1 is the signed-off release.**
+Release 1.1 stands at commit 1fec0ee, where `make signoff` from a clean
+checkout rebuilds its layout and hand-off views. Run r024
+(`runs/r024_release_1_1.rst`) is its release run: `make signoff` in a fresh
+clone of 680afee with an empty build folder, one uninterrupted run of 4 h 59
+min, which rebuilt release 1.0, built the release 1.1 ECO on that database and
+signed both off with `SIGNOFF PASS` in both power workloads. The release runs
+(`--release`) of both configurations then passed on the same build. The
+release 1.1 bench later gained link and core resets in the two new commands
+and card swaps before them on LUNs 1 and 3 (5d22239 and 21e9d6f); the design
+did not change.
+
+Main now moves to release 2.0, a new spin of the base layers that recovers
+power by clock gating and carries spare cells for metal-only changes. Its
+first step folds release 1.1 into the sources: `rtl/`, `tb/` and `model/` hold
+release 1.1's RTL, bench and reference model, and the patches, the ECO's own
+sign-off configuration and its make targets are gone. No layout of release 2.0
+has been built yet, so every figure below is release 1.1's or 1.0's.
 
 ## Targets and results
 
@@ -71,44 +75,24 @@ fixed. Run r024 is one clean run of both releases.
 | ECO: cells moved / added / removed, nets rerouted | 0 / <= 700 / <= 500 / <= 2,000 | 0 / 493 / 297 / 1,744 | |
 | ECO: frozen pins, pin order, outline, placement, clock tree | kept | pass, with the 297 removed cells as listed exceptions | |
 
-Release 1.1's figures are from its own sign-off, `signoff/sukhothai_host.toml`,
-on the ECO's netlist and layout, and from the project checks on them (`make
-host-check-final`). The bench, coverage and mutant figures are those of the
-patched RTL.
+Release 1.1's figures are from its own sign-off at 1fec0ee (configuration
+`sukhothai_host`, on the ECO's netlist and layout) and from the project checks
+on them. The bench, coverage and mutant figures are those of release 1.1's
+RTL, which the sources now hold.
 
 ## Release 1.1
 
 MODE SENSE(6) and PREVENT ALLOW MEDIUM REMOVAL are specified in
-`doc/interface.rst` (section Mode sense and medium removal, marked release
-1.1). Release 1.0's sources stay as they are, and the change is in `eco/` as
-patches of them: the RTL (`bot_engine`, and an assertion in `slot_buffer` for
-the response header crossing), the reference model and the bench. `make
-host-sources` applies the patches to a copy, `make host-synth` synthesizes the
-copy with the release's settings, and `make host-eco` implements the
-difference on a copy of release 1.0's final database:
-
-1. `flow/eco_diff.py` proves which register inputs change (65, all in
-   `bot_engine`) by SAT sweeping on a miter of the two syntheses, and builds
-   their new logic from the new netlist, taking a net from the database
-   wherever it is proved equal to one of the old netlist's. That gives 435
-   new cells, listed in `build/host/eco_diff.txt`.
-2. `flow/host_eco.tcl` creates them, moves the changed register inputs to
-   them, removes the 297 cells that no register reads any more, places the
-   new cells in free sites with every release cell locked, and routes only
-   the changed nets. It also puts a diode beside the flop input that the
-   stricter antenna deck flagged in release 1.0 (review item R26).
-3. Two repair rounds (`flow/final.tcl` in its frozen mode) follow, which may
-   buffer but never move or remove a release cell.
-
-No register is added or removed, so the scan chains and the chain map are
-release 1.0's. The sign-off configuration `signoff/sukhothai_host.toml` has the
-same limits and both power workloads, and a `[frozen]` table that keeps the
-pins, their order, the outline, the placement and the clock tree of release
-1.0, with the 297 removed cells as its listed exceptions
-(`signoff/sukhothai_host_removed.toml`, generated by `make host-except`).
-`doc/integration.rst` (section Release 1.1) says what changes for chip
-integration, and `runs/r023_release_1_1_eco.rst` tells how the ECO flow was
-built.
+`doc/interface.rst` (section Mode sense and medium removal). At 1fec0ee they
+were a functional ECO on release 1.0's final database: patches of the frozen
+sources in `eco/`, a logic difference of the two syntheses proved by SAT
+sweeping (`flow/eco_diff.py`, 435 new cells), its application to the
+database with no release cell moved (`flow/host_eco.tcl`), two repair rounds
+(`flow/final.tcl` in its frozen mode), and a sign-off configuration with a
+`[frozen]` table of its own. `runs/r023_release_1_1_eco.rst` tells how that
+flow was built, and `doc/integration.rst` (section Release 1.1) what changed
+for chip integration. The patches are now part of the sources. The ECO
+scripts stay for the next functional change on release 2.0's database.
 
 ## What is closed and what is open
 
@@ -120,11 +104,11 @@ also on the netlist), the reset-domain test, the three mode SDCs, the flow to
 GDS with the hand-off views, release 1.0 (run r022, repeated by r024), the
 release review's findings on it (R25 to R31), the release 1.1 change and its
 ECO, release 1.1's `make signoff` from a clean checkout (run r024), and the
-release runs of both configurations on r024's build. CI (`make ci`, the
-function checks of both configurations and the flow through placement) took
-883 s on the landing of 6549c64, and `.ci/run` took 948 s in a clean clone
-of 21e9d6f with the new bench cases, both within the aim of 20 minutes.
-`signoff/pending` is empty.
+release runs of both configurations on r024's build, and the fold of release
+1.1 into the sources. At 1fec0ee, CI (`make ci`, then with the function
+checks of both configurations) took 883 s on the landing of 6549c64, and
+`.ci/run` took 948 s in a clean clone of 21e9d6f, both within the aim of 20
+minutes. `signoff/pending` is empty.
 
 Open:
 
@@ -143,6 +127,8 @@ Open:
   cells.
 * Release 1.0's own layout keeps the input that the stricter antenna deck
   flags at 200.4 (R26); release 1.1 mends it.
+* Release 2.0: no layout yet. Clock gating, the spare cells and the closing
+  `make signoff` are to come.
 * The `luns` run of the release 1.1 bench puts a link reset alone and a core
   reset alone in every core cycle of a MODE SENSE(6) and a PREVENT ALLOW
   MEDIUM REMOVAL, but a link reset never meets the IN stall of PREVENT ALLOW
@@ -177,12 +163,10 @@ command, which is the project's sign-off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the sign-off's lock, design, bench, mutant and coverage checks of release 1.0 and of the release 1.1 copy, synthesis through placement, `signoff run --early` on the placed database, the placed-design checks, the four-state simulation of the RTL, the TopMetal2 spacing check and the reset-domain test |
+| `make ci` | the test command: the sign-off's lock, design, bench, mutant and coverage checks, synthesis through placement, `signoff run --early` on the placed database, the placed-design checks, the four-state simulation of the RTL, the TopMetal2 spacing check and the reset-domain test |
 | `make synth floorplan place cts groute route final` | the flow stages into `build/sukhothai/`, each saving a database |
-| `make signoff` | everything from a clean checkout: release 1.0 to GDS and the hand-off views, its whole sign-off with `-D power=func` and `-D power=shift` and the project checks (`make release-signoff`), then the release 1.1 ECO on that database with its own views, sign-off and checks (`make host-signoff`) |
-| `make host-sources host-synth` | the release sources patched by `eco/*.patch` into `build/host/src/`, and their synthesis with the release's settings |
-| `make host-eco` | the logic difference of the two syntheses (`flow/eco_diff.py`), applied to a copy of release 1.0's final database with no release cell moved (`flow/host_eco.tcl`), and two repair rounds |
-| `signoff run signoff/NAME.toml --release -D power=func` (and `shift`) | the release bars of `sukhothai` or `sukhothai_host` on a build that `make signoff` finished, compared with `runs/signoff.csv` (give each its own `--out`) |
+| `make signoff` | everything from a clean checkout: the flow to GDS and the hand-off views, the whole sign-off with `-D power=func` and `-D power=shift`, and the project checks |
+| `signoff run signoff/sukhothai.toml --release -D power=func` (and `shift`) | the release bars on a build that `make signoff` finished, compared with `runs/signoff.csv` (give each its own `--out`) |
 | `make views gds` | DEF, netlists, abstract LEF, SPEF per corner, Liberty per mode and corner, stand-alone mode SDCs, the chain map traced through the netlist, and the GDS |
 | `make views-readback` | every view read back: LEF, Liberty, netlist with each SDC and SPEF in OpenROAD, GDS in KLayout |
 | `make place-modes STAGE=...` | setup and hold of a stage's database in func, shift and capture |
@@ -202,12 +186,11 @@ stage is redone when the content of its inputs changes.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file; kit cells only inside the wrappers (release 1.0, frozen) |
-| `tb/`, `model/` | testbench, card model, link monitor, reference model, protocol models (release 1.0, frozen) |
-| `constraints/` | `func.sdc`, `shift.sdc`, `capture.sdc` (release 1.0, frozen) |
-| `eco/` | release 1.1 as patches of the frozen sources: `rtl.patch`, `tb.patch`, `model.patch` |
+| `rtl/` | SystemVerilog, one module per file; kit cells only inside the wrappers |
+| `tb/`, `model/` | testbench, card model, link monitor, reference model, protocol models (release 1.1's, locked) |
+| `constraints/` | `func.sdc`, `shift.sdc`, `capture.sdc` |
 | `flow/` | ORFS synthesis settings, our OpenROAD stages and the hand-off views |
 | `scripts/`, `tests/cases/` | project checks and the bad inputs they are seen to fail on |
-| `signoff/` | sign-off configurations (`sukhothai.toml` for release 1.0, `sukhothai_host.toml` for the release 1.1 ECO, both including `sukhothai_common.toml`), locked limits, IR taps, pending list |
+| `signoff/` | sign-off configuration (`sukhothai.toml`, including `sukhothai_common.toml`), locked limits, IR taps, pending list |
 | `doc/` | specification, plan, design review, protocol models |
 | `runs/` | runs table, run records, layout pictures, and the figures that `signoff run --record` writes (`signoff.csv`) |
