@@ -264,6 +264,16 @@ and routing exist. Area is standard-cell area after the stage, without the
      - 0
      - 0 router markers; DRC 0; LVS clean; 0 antenna nets
      - 1,283,603, 52.87% (1.0); 1,285,481, 52.90% (1.1)
+   * - r025
+     - 395e1df
+     - measurement only, on r024's release 1.1 final database and its sign-off power: power by group, unit and clock, and the flops behind a clock gate (2,080 of 11,367)
+     - 53,430 (release 1.1 final)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 1,285,481, 52.90% (release 1.1)
 
 Records: ``r001_r003_size.rst`` (cell count and DESKEW_DEPTH),
 ``r002_first_placement.rst``, ``r004_placement_modes.rst``,
@@ -273,5 +283,5 @@ Records: ``r001_r003_size.rst`` (cell count and DESKEW_DEPTH),
 ``r015_r016_ties_clock_pins_eco.rst`` (r015 to r018),
 ``r019_r020_extracted_loads.rst`` (r019 to r021),
 ``r022_signoff.rst`` (the release run of 1.0), ``r023_release_1_1_eco.rst`` (release 1.0
-rebuilt and the release 1.1 ECO), ``r024_release_1_1.rst`` (the release run of 1.1), ``bench_speed.rst`` for the testbench run
+rebuilt and the release 1.1 ECO), ``r024_release_1_1.rst`` (the release run of 1.1), ``r025_power_breakdown.rst`` (release 1.1's power by group), ``bench_speed.rst`` for the testbench run
 time and ``mutants.rst`` for the mutant check.
