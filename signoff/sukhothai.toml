@@ -3,13 +3,15 @@ include = ["signoff/sukhothai.limits.toml", "signoff/sukhothai_common.toml", "si
 name = "sukhothai-$power"
 design = "$sources/design.json"
 
-# -D power=shift gives the shift workload, and -D sources=DIR a copy of the sources with its own
-# design.json (a bad input of make check-cases)
+# -D power=shift gives the shift workload, -D sources=DIR a copy of the sources with its own
+# design.json (a bad input of make check-cases), and -D synth=FILE another synthesis for the
+# equivalence check (release 1.1's RTL: build/release_1_1/1_synth.v)
 [vars]
 power = "func"
 sources = "."
+synth = "build/sukhothai/1_synth.v"
 
 [files]
-synth = "build/sukhothai/1_synth.v"
+synth = "$synth"
 odb = "build/sukhothai/final.odb"
 gds = "build/sukhothai/final.gds"
