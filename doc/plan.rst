@@ -363,6 +363,17 @@ not by growing the die. Ties are shared: pins of one level within 50 um of
 each other take one tie, up to the fanout limit of 8, which leaves about
 1,200 ties where one per pin gave 5,440 (0.55 points of utilization).
 
+Release 2.0 keeps this outline. ``check_floorplan`` holds the placed and the
+final design to a band of 42.1% to 53.0%: the upper edge is the 52% target
+plus one point, and the lower edge leaves room for the tree and repair
+(0.52 / 1.18 - 0.02). Gating takes out area and the spares put some back, so
+the gated design with its spares must still fill the core within that band.
+Only if the recovered area took placement below 42.1% would the outline be
+derived again from the new cell area, at 1.5:1 and 52%, with the same pin sides
+and orders and the same floorplan, and the old and the new die recorded. Release 1.1's placed
+design fills 50.6% (the placed-design check in CI), so that would take a loss
+of 8.5 points, about 478,000 um2, which no gating plan here comes near.
+
 ::
 
    north: reg_*  clk_core rst_*        scan_* test_mode
@@ -404,6 +415,74 @@ only in strips between their supply pins, so a Metal4 routing obstruction
 covers each SRAM and no signal crosses a column on Metal4. The west band holds
 ``usb_port`` against the west edge, the engine, E0 and E1, ``reg_port`` near
 its north pins and the crossbar root.
+
+Spare cells
+~~~~~~~~~~~
+
+From release 2.0 the base carries spare cells, so that the next small
+functional change can be made in the metal layers alone. They are placed after
+global placement, in clusters spread over the standard-cell area in proportion
+to each unit's logic: the engine band beside E0 and E1 (``bot_engine`` and
+``reg_port``), the USB paths in the west band (``usb_port``), the crossbar
+(``xbar`` with its hops) and each slot (its ``slot_buffer`` and link units,
+most of them in the slot's link strip). A cluster holds what a small logic fix
+needs:
+
+============== ===== ============================ ==========
+Cell           Count Use                          Area (um2)
+============== ===== ============================ ==========
+``nand2_1``    2     NAND                         14.52
+``nor2_1``     2     NOR                          14.52
+``xor2_1``     1     XOR, a compare bit           14.52
+``inv_1``      2     inversion                    10.89
+``a21o_1``     1     AND-OR                       12.70
+``o21ai_1``    1     OR-AND with inversion        9.07
+``mux2_1``     1     a select or a hold term      18.14
+``buf_2``      1     a buffer for a longer wire   9.07
+``sdfrbpq_1``  1     a register                   63.50
+``tielo``      3     gate and data inputs low     21.77
+``tiehi``      1     the flop's reset high        7.26
+total          16                                 195.96
+============== ===== ============================ ==========
+
+The kit has no OR-AND gate without an output inverter, so the cluster takes
+``o21ai_1``. Every gate input is tied low, outputs stay open, and the gates and
+ties are ``dont_touch``. The spare flop is a scan flop on its cluster's group
+clock: its clock pin joins the functional clock net of the cluster's scan group
+and domain (the group and domain of most flops within 100 um) before the
+trees are built, it is stitched into that group's chains like any other flop,
+and it counts in the flop shares. A metal-only change that uses it therefore
+needs no clock wiring and no new chain. It is not ``dont_touch``, since that
+stops the tree builder.
+
+Spares take about 1% of the standard-cell area, and that area must come out of
+what the gating recovers. Release 1.1 fills 52.90% of the core (run r024),
+against the upper edge of ``check_floorplan``'s band at 53.0%, and the die
+cannot grow, because the die-area goal leaves 60 um2. The upper edge allows
+0.530 x 5,623,243 - 1,689,245 = 1,291,074 um2 of standard cells, 5,593 um2 more
+than release 1.1's 1,285,481 um2. Each register bank that a gate takes
+instead of its enable multiplexers gives back 18.14 um2 a flop and costs one
+gate of 30.84 um2. The count is set once the gated design's area is known:
+clusters = min(1% of its standard-cell area, the room left under 53.0% at the
+routed stage of the gated design without spares, less a margin of 0.1 points
+for the change that the spares themselves bring to repair) / 195.96 um2. At
+release 1.1's area, 1% is 12,855 um2, about 65 clusters, so the gating must
+give back at least about 7,300 um2 of the 53.0% edge for the full count. If it
+gives less, the plan takes the smaller count and says why.
+
+Clusters are shared out among the regions by their standard-cell area at
+global placement, at least one a region. Within a region they are placed at
+the centres of a k-means partition of its cells' positions (fixed start and
+twenty passes, so the result repeats). About 3.9 mm2 of the core is open to
+standard cells, so 65 clusters in an even grid would each serve a square of
+60,000 um2, 245 um on a side, and leave every point within half its diagonal,
+173 um, of a cluster. The regions are not square,
+and the south strip is 330 um tall, so we allow half as much again: every
+standard cell must lie within 250 um of a cluster's centre. Where one does
+not, a cluster is added to that cell's region and the partition is run again,
+so the final count can exceed the proportional one. A project script checks
+the distance on the placed and the final design, and the spare map, a
+hand-off view, lists every cluster with its place, region, clock and cells.
 
 Power grid and IR
 -----------------
