@@ -299,6 +299,95 @@ unchanged. This keeps the registers on port paths within the skew that the
 port budgets allow (0.5 ns from the mean for clk_core and clk_link, 0.6 ns
 for the scan clocks).
 
+Clock gating
+------------
+
+Release 1.1 clocks nearly every flop in every cycle. On the READ(10)
+workload it draws 88.65 mW, and the breakdown of its final database (run
+r025) puts 31.9 mW in the clock network and 46.1 mW in the registers, most of
+that the flops' own clock pins, against 4.0 mW of logic and 6.5 mW in the
+SRAMs. Only the held crossing words, 2,080 of the 11,367 flops (18.3%), sit
+behind a gate. Three slots only idle on tokens, and in the busy one most banks
+hold their value for the whole data stage. Release 2.0 gates those banks, with
+a goal of at most 79.8 mW on this workload, 10% below release 1.1.
+
+A new gate follows the rules of the present ones and four more:
+
+* It is a ``clock_gate`` wrapper (``sg13g2_slgcp_1``) with scan_en as its test
+  enable, so it is open in shift and follows its enable in capture.
+* Its enable comes only from registers of the gated clock's own scan group,
+  through a few levels of logic. In capture, an enable launched by scan_clk0
+  reaches a scan_clk3 gate about 7 ns before its latch closes, so it would
+  change the gated bank's capture, and a lockup latch on the enable costs half
+  a cycle in func. The landing register of a group hop therefore keeps its
+  enable multiplexer and gets no gate. ``crossing_list`` fails on any path
+  from another group into a gate's enable, not only on an early-to-late one.
+* Function stays release 1.1's in every state, not only in the reachable
+  ones, because the sign-off proves the final netlist register by register
+  against the synthesis of release 1.1's RTL as well as against its own. A
+  bank that loads under a condition of its own takes that condition as its
+  enable, or a broader one that keeps its multiplexer. A pipeline stage with no
+  load condition can be gated only where its next value equals its present one
+  whenever the enable is low, as in a stage that zeroes its word while its
+  valid is low (enable: the valid, or any bit of the word set). Registers keep
+  their names, and no register is added.
+* A gate serves a bank of 8 flops or more. The gate is 30.84 um2, and a flop's
+  hold multiplexer 18.14 um2.
+
+The enable must meet the gate's setup in every mode at every corner. The
+gate's clock pin sits ahead of the bank's leaf buffers, so an enable has about
+one leaf delay less than a register's data input, and the deepest enable below
+is about five gate levels after its register.
+
+Where the enable is exactly the bank's load condition and the data input is
+quiet while the bank holds, the multiplexer goes, and its area pays for the
+spare cells. Where the data input keeps toggling, the multiplexer stays,
+because a closed flop whose data pin toggles still draws about 1.5 uW (slot
+0's held response words in run r025, whose data follows every payload word).
+
+The sites, with the line of the breakdown that each answers (run r025, flops
+at their share of the clock tree). The saving is estimated from the
+per-instance power and the net activity of release 1.1's sign-off, as the
+bank's power times the share of cycles in which it holds, less the gates:
+
+============================ ===== ===== ===== ================================ =========== ===========
+Bank                         Group Flops Gates Enable                           Multiplexer Saving (mW)
+============================ ===== ===== ===== ================================ =========== ===========
+``usb_in_path`` FIFO entries 1     560   16    push to that entry               kept        3.1
+(``u_usb_port``, 10.6 mW)
+``bot_engine`` CBW, command  2     406   3     the one-hot state bits of the    kept        2.9
+and outcome fields                             states that load them
+(``u_bot_engine``, 6.6 mW)
+``slot_buffer`` event        k     384   24    register write to that counter,  removed     2.6
+counters (slot core sides)                     or its event
+``xbar_slice`` response and  k     256   8     the word's valid, or any bit of  none        2.0
+read-back words (``u_xbar``,                   the word set
+18.6 mW)
+``usb_out_path`` skid FIFO   0     296   8     push to that entry               removed     2.0
+entries (``u_usb_port``)
+``deskew`` entries           k     576   16    write pointer at that entry      removed     1.8
+(slot link sides)
+total                              2,478 75                                                 14.5
+============================ ===== ===== ===== ================================ =========== ===========
+
+The crossbar is the largest line of the breakdown, but most of its flops are
+landing registers of hops, which the second rule leaves clocked: about 8 mW of
+flops in the block cannot be gated for that reason, more than two thirds of
+them in the crossbar. With these sites, 4,558 flops (40%) sit behind a gate.
+The SRAM ports are already enabled only on access (``MEN`` follows the
+access), and what an idle macro draws from its clock, about 0.8 mW in all,
+could only be removed by driving its read and write enables differently,
+which the equivalence check compares at the macro inputs, so the SRAMs are
+left as they are. The estimate leaves out the buffers that the tree no
+longer needs above the gates, about 1.3 mW. Below a new gate the tree uses
+``buf_4`` leaves with eight sinks, as elsewhere. The existing gates' subtrees
+(``buf_16`` leaves with four flops) cost nothing while closed, but the deskew
+gates open in a quarter of the cycles.
+
+Area: the removed multiplexers give back 1,256 x 18.14 = 22,800 um2, and the
+gates and the enable logic take about 3,100 um2, so about 19,700 um2 comes back
+before the spares.
+
 Test
 ----
 
