@@ -268,6 +268,8 @@ check-cases: $(BUILD)/2_floorplan.odb $(BUILD)/3_place.odb check-case-lockup che
 	@$(call expect_failure,floorplan_obstruction,FAIL .* has no Metal4 routing obstruction,DB=$(BUILD_DIR)/cases/floorplan_obstruction.odb $(OPENROAD) scripts/check_floorplan.tcl)
 	@$(call expect_failure,flop_share_unbalanced,flop_share: [0-9]+ groups outside 22 to 28%,\
 	  DESIGN=$(CURDIR)/tests/cases/flop_share_unbalanced.v $(OPENROAD) scripts/flop_share.tcl)
+	@$(call expect_failure,crossing_gate_enable,enable_reg \(group 1\) reaches the clock gate enable .*u_gate.*/GATE \(group 0\),\
+	  DESIGN=$(CURDIR)/tests/cases/crossing_gate_enable.v $(OPENROAD) scripts/crossing_list.tcl)
 	@$(call expect_failure,crossing_no_lockup,launch_reg \(group 0\) reaches .*capture_reg/D \(group 1\) without a lockup latch,\
 	  DESIGN=$(CURDIR)/tests/cases/crossing_no_lockup.v $(OPENROAD) scripts/crossing_list.tcl)
 	CASE_DIR=$(BUILD_DIR)/cases/gds_vias tests/cases/gds_tech_elsewhere.sh

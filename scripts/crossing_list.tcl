@@ -49,7 +49,9 @@ proc launches {net} {
 # A path from an earlier group to a later one must start at a lockup latch.
 # Capture pins are the data inputs of registers, latches and clock gates. Asynchronous
 # resets are held in capture, and an SRAM captures nothing with MEN low, so
-# neither is counted.
+# neither is counted. A clock gate's enable must come from its own group alone:
+# through a latch it would cost half a cycle in func, and from a later group it
+# would change the gate's bank in the same capture cycle.
 set pairs [dict create]
 set failures 0
 foreach inst [$block getInsts] {
@@ -57,6 +59,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set to [lindex [clock_source [lindex [clock_pins $inst] 0]] 0]
+  set gate [string match sg13g2_slgcp* [[$inst getMaster] getName]]
   foreach pin [input_pins $inst] {
     set name [[$pin getMTerm] getName]
     if {$name in {CLK GATE_N RESET_B SET_B} || [$pin getNet] == "NULL"} {
@@ -68,7 +71,10 @@ foreach inst [$block getInsts] {
         continue
       }
       dict incr pairs [list $from $to $kind]
-      if {$from < $to && $kind == "register" && $failures < 20} {
+      if {$gate && $failures < 20} {
+        puts "FAIL $example (group $from) reaches the clock gate enable [$inst getName]/$name (group $to)"
+        incr failures
+      } elseif {$from < $to && $kind == "register" && $failures < 20} {
         puts "FAIL $example (group $from) reaches [$inst getName]/$name (group $to) without a lockup latch"
         incr failures
       }
@@ -89,7 +95,7 @@ for {set from 0} {$from < $::env(SCAN_GROUPS)} {incr from} {
   }
 }
 if {$failures > 0} {
-  puts "crossing_list: earlier-to-later paths without a lockup latch"
+  puts "crossing_list: earlier-to-later paths without a lockup latch, or gate enables from another group"
   exit 1
 }
 puts "crossing_list: pass"
