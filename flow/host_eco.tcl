@@ -86,7 +86,10 @@ foreach cell [dict get $patch cells] {
 }
 
 # changed register inputs
+# The new net can be one that the database already has (a register output, an input port or a
+# reused net), whose wire does not reach the pin yet, so it is routed again like a new one.
 set released_nets {}
+set touched [dict create]
 foreach sink [dict get $patch sinks] {
   set iterm [find_iterm [dict get $sink inst] [dict get $sink pin]]
   if {$iterm == "NULL"} {
@@ -94,15 +97,18 @@ foreach sink [dict get $patch sinks] {
   }
   lappend released_nets [[$iterm getNet] getName]
   $iterm disconnect
-  $iterm connect [patch_net [dict get $sink net]]
+  set net [patch_net [dict get $sink net]]
+  $iterm connect $net
+  dict set touched [$net getName] 1
 }
 puts "ECO: [llength $added] cells added, [llength [dict get $patch sinks]] register inputs moved to new logic"
 
 # dead logic
 # A net that no longer has a load loses its driver, unless that holds state, and the driver's
-# inputs are looked at in turn. Antenna diodes on such a net go with it.
+# inputs are looked at in turn. Antenna diodes on such a net go with it. Where the driver stays,
+# the net keeps no wire, because its wire still runs to the pin that moved.
 set removed {}
-set touched [dict create]
+set unloaded 0
 set queue $released_nets
 while {[llength $queue] > 0} {
   set net [$block findNet [lindex $queue 0]]
@@ -127,13 +133,18 @@ while {[llength $queue] > 0} {
     dict set touched [$net getName] 1
     continue
   }
-  if {$driver == "" || [[$driver getMaster] isBlock] || [[$driver getMaster] isSequential]
-      || [$driver findITerm CLK] != "NULL" || [$driver findITerm GATE] != "NULL"} {
-    continue
-  }
   foreach diode $diodes {
     lappend removed "[$diode getName] [[$diode getMaster] getName]"
     odb::dbInst_destroy $diode
+  }
+  dict unset touched [$net getName]
+  if {$driver == "" || [[$driver getMaster] isBlock] || [[$driver getMaster] isSequential]
+      || [$driver findITerm CLK] != "NULL" || [$driver findITerm GATE] != "NULL"} {
+    if {[$net getWire] != "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr unloaded
+    }
+    continue
   }
   foreach iterm [$driver getITerms] {
     if {[$iterm isInputSignal] && [$iterm getNet] != "NULL"} {
@@ -142,10 +153,9 @@ while {[llength $queue] > 0} {
   }
   lappend removed "[$driver getName] [[$driver getMaster] getName]"
   odb::dbInst_destroy $driver
-  dict unset touched [$net getName]
   odb::dbNet_destroy $net
 }
-puts "ECO: [llength $removed] cells removed"
+puts "ECO: [llength $removed] cells removed, $unloaded nets left without a load lose their wires"
 
 # antennas that the kit's deck counts stricter than the router
 # The stricter copy of the antenna deck, which counts no diode that only a higher metal joins,
