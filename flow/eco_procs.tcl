@@ -1,4 +1,4 @@
-# procedures of the metal ECO rounds, shared by release 1.0's ECO and the release 1.1 ECO
+# procedures of the metal ECO rounds, shared by a release's own rounds and a functional ECO
 
 # Router markers that the search-and-repair rounds leave
 # A rebuffered net to an SRAM data pin kept 8 shorts with the SRAM's supply and our Metal4
@@ -66,11 +66,12 @@ proc delay_hold_misses {paths count} {
 
 # Drivers whose extracted load comes within CAP_MARGIN of their limit at any corner. Each
 # moves to the smallest stronger twin that covers its load, and a driver without one (an SRAM
-# output, a delay cell, the strongest mux) gets a buffer at its pin. repair_design buffers a
-# routed net by its Steiner estimate, which misses the detour round an SRAM column: in the
-# last round of run r018 it found 79 capacitance misses on extracted wires and mended two.
-# So this runs first, while every net still has its extracted wires. Clock nets are the tree's.
-proc relieve_loaded_drivers {} {
+# output, a delay cell, the strongest mux) or named in FIXED gets a buffer at its pin.
+# repair_design buffers a routed net by its Steiner estimate, which misses the detour round an
+# SRAM column: in the last round of run r018 it found 79 capacitance misses on extracted wires
+# and mended two. So this runs first, while every net still has its extracted wires. Clock nets
+# are the tree's.
+proc relieve_loaded_drivers {fixed} {
   set limits [dict create]
   foreach lib $::env(SLOW_LIB_FILES) {
     set stream [open $lib]
@@ -125,8 +126,7 @@ proc relieve_loaded_drivers {} {
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
     set twin [stronger_twin $limits $master $load $ratio]
-    set kept [expr {[info exists ::frozen_masters] && [dict exists $::frozen_masters [$inst getName]]}]
-    if {$twin != "" && ![[$inst getMaster] isBlock] && !$kept} {
+    if {$twin != "" && ![[$inst getMaster] isBlock] && ![dict exists $fixed [$inst getName]]} {
       lappend stronger [list $inst $twin]
       continue
     }

@@ -70,25 +70,13 @@ if {$::env(FINAL_ECO) && ($setup < 0 || $hold < 0 || $antennas || [sta::max_slew
   }
   set_dont_use $::env(REPAIR_DONT_USE)
 
-  # In the release 1.1 ECO the cells of release 1.0 keep their place: repair removes none of
-  # them, and one that it sizes keeps its new size only where the width is the same. They are
-  # not made dont_touch, since repair then refuses to buffer in front of them (RSZ-3006).
-  set frozen {}
-  set ::frozen_masters [dict create]
+  # frozen mode of a functional ECO, whose procedures no release stage reads
+  set frozen [dict create]
   set timing_options {}
   if {[info exists ::env(ECO_FROZEN)]} {
-    set stream [open $::env(ECO_FROZEN)]
-    foreach name [split [string trim [read $stream]] "\n"] {
-      set inst [$block findInst $name]
-      if {$inst == "NULL"} {
-        error "ECO: frozen cell $name is not in the database"
-      }
-      lappend frozen $inst
-      dict set ::frozen_masters $name [[$inst getMaster] getName]
-    }
-    close $stream
+    source $::env(FLOW_DIR)/functional_eco.tcl
+    set frozen [read_frozen $::env(ECO_FROZEN)]
     lappend timing_options -skip_buffer_removal
-    puts "ECO: [llength $frozen] cells frozen"
   }
 
   # A few hold misses on routed wires get a delay cell at the endpoint before repair. In run
@@ -106,7 +94,7 @@ if {$::env(FINAL_ECO) && ($setup < 0 || $hold < 0 || $antennas || [sta::max_slew
   # repair built on placement estimates drove 425 fF round slot 3's R, and its 2.7 ns edge
   # put 9 pins over slew; with buf_1 kept out (run r021) the same round left none.
   if {$::env(ECO_PARASITICS) == "placement"} {
-    relieve_loaded_drivers
+    relieve_loaded_drivers $frozen
     set_dont_use $::env(ECO_DONT_USE)
   }
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
@@ -119,31 +107,12 @@ if {$::env(FINAL_ECO) && ($setup < 0 || $hold < 0 || $antennas || [sta::max_slew
     -endpoint_path_count 1] $delayed]
   set delayed [expr {$delayed - $before_repair}]
   puts "ECO: $delayed delay cells on hold misses left by repair"
-  set kept 0
-  set reverted 0
-  foreach inst $frozen {
-    set original [dict get $::frozen_masters [$inst getName]]
-    set master [$inst getMaster]
-    if {[$master getName] == $original} {
-      continue
-    }
-    if {[$master getWidth] == [[[ord::get_db] findMaster $original] getWidth]} {
-      incr kept
-    } else {
-      replace_cell [$inst getName] $original
-      incr reverted
-    }
-  }
-  if {[llength $frozen] > 0} {
-    puts "ECO: $kept frozen cells sized in their width, $reverted sized back"
-  }
-  set statuses [lmap inst $frozen {$inst getPlacementStatus}]
-  foreach inst $frozen {
-    $inst setPlacementStatus LOCKED
-  }
-  detailed_placement
-  foreach inst $frozen status $statuses {
-    $inst setPlacementStatus $status
+
+  if {[dict size $frozen] > 0} {
+    size_back_frozen $frozen
+    place_around_frozen $frozen
+  } else {
+    detailed_placement
   }
 
   # Antenna repair must still reach the tree's nets.
