@@ -60,14 +60,16 @@ puts "scan_en tree: [llength $tree_nets] nets kept"
 source $::env(FLOW_DIR)/eco_procs.tcl
 
 # ECO
-# Only the cells that repair adds, resizes or moves change, and only their nets are routed
-# again. Antenna diodes go in after that routing, and their nets are routed once more.
+# Only the cells that repair adds, resizes or moves change, and the nets routed again are theirs
+# and every net whose pins changed. Antenna diodes go in after that routing, and their nets are
+# routed once more.
 if {$::env(FINAL_ECO) && ($setup < 0 || $hold < 0 || $antennas || [sta::max_slew_violation_count] > 0 \
       || [sta::max_capacitance_violation_count] > 0)} {
   set before [dict create]
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   }
+  set pins_before [net_pins]
   set_dont_use $::env(REPAIR_DONT_USE)
 
   # frozen mode of a functional ECO, whose procedures no release stage reads
@@ -132,7 +134,16 @@ if {$::env(FINAL_ECO) && ($setup < 0 || $hold < 0 || $antennas || [sta::max_slew
       }
     }
   }
-  puts "ECO: [dict size $touched] nets routed again"
+
+  # Pin swaps, cloned gates and removed buffers change the pins of a net whose cells all keep
+  # their master and place. Its old wire would still end on the pins that it lost.
+  set by_cells [dict size $touched]
+  dict for {name pins} [net_pins] {
+    if {![dict exists $touched $name] && (![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins)} {
+      dict set touched $name [$block findNet $name]
+    }
+  }
+  puts "ECO: [dict size $touched] nets routed again, [expr {[dict size $touched] - $by_cells}] of them for changed pins alone"
 
   dict for {name net} $touched {
     set wire [$net getWire]
