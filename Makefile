@@ -28,7 +28,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flo
 	WORK_HOME=$(BUILD_DIR)/orfs FLOW_VARIANT=base
 ORFS_NETLIST := $(BUILD_DIR)/orfs/results/$(PLATFORM)/$(DESIGN_NAME)/base/1_2_yosys.v
 
-.PHONY: synth floorplan place cts groute route final signoff release-signoff check-final sources place-modes ci-flow check model ci four-state tm2-spacing shift-sim hold-share ir-points check-cases check-case-lockup check-case-header picture reset-domains lockup-report gating-report
+.PHONY: synth floorplan place cts groute route final signoff release-signoff release-digest release-check check-final sources place-modes ci-flow check model ci four-state tm2-spacing shift-sim hold-share ir-points check-cases check-case-lockup check-case-header picture reset-domains lockup-report gating-report
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 place: $(BUILD)/3_place_timing.rpt
@@ -331,6 +331,18 @@ release-signoff: $(BUILD)/final.odb $(BUILD)/final.png $(BUILD)/final.gds views 
 	tail -n 3 $(BUILD)/logs/signoff_equiv_1_1.log; \
 	$(MAKE) -k check-final ir-points ir-summary || first=1; \
 	test $$first -eq 0 -a $$second -eq 0
+
+# digests of a release's final DEF and GDS, recorded once the release is signed off (RELEASE=2.0)
+# The file is committed with the release. An ECO that starts from a release's database holds the
+# DEF of that database and the release's GDS to it.
+export RELEASE_DIGESTS := $(CURDIR)/runs/release_digests.txt
+release-digest:
+	test -n "$(RELEASE)"
+	flow/release_digest.py record $(RELEASE_DIGESTS) $(RELEASE) $(VIEWS)/$(DESIGN_NAME).def $(HANDOFF)/final.gds
+
+release-check:
+	test -n "$(RELEASE)"
+	flow/release_digest.py check $(RELEASE_DIGESTS) $(RELEASE) $(VIEWS)/$(DESIGN_NAME).def $(HANDOFF)/final.gds
 
 # project checks of the final netlist and layout
 # Every check runs, and the target fails at the end if any of them failed.
