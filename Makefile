@@ -222,6 +222,8 @@ expect_failure = \
 	grep -m 1 -E -e '$(2)' $(BUILD)/cases/$(1).log | sed 's|^|$(1): |' \
 	  || { echo "$(1): the check failed without a line '$(2)', see $(BUILD)/cases/$(1).log"; exit 1; }
 ECO_COMPARE := tclsh flow/eco_compare.tcl tests/cases/eco_round_before.figures
+DIGEST_CASE = flow/release_digest.py check $(BUILD_DIR)/cases/release_digest_$(1)/release_digests.txt case \
+	$(BUILD_DIR)/cases/release_digest_$(1)/bad.def $(BUILD_DIR)/cases/release_digest_$(1)/bad.gds
 
 check-cases: $(BUILD)/2_floorplan.odb $(BUILD)/3_place.odb check-case-lockup check-case-header
 	mkdir -p $(BUILD)/cases
@@ -275,6 +277,11 @@ check-cases: $(BUILD)/2_floorplan.odb $(BUILD)/3_place.odb check-case-lockup che
 	CASE_DIR=$(BUILD_DIR)/cases/gds_vias tests/cases/gds_tech_elsewhere.sh
 	@$(call expect_failure,gds_tech_elsewhere,missing via Via1_XX,klayout -zz -rd in_def=$(BUILD_DIR)/cases/gds_vias/def/via.def \
 	  -rd gds=$(BUILD_DIR)/cases/gds_vias/via.gds -r flow/gds_vias.py)
+	for fault in def gds; do FAULT=$$fault CASE_DIR=$(BUILD_DIR)/cases/release_digest_$$fault tests/cases/release_digest_faults.sh; done
+	@$(call expect_failure,release_digest_def,release_digest: FAIL def .* release case is [0-9a-f]+,\
+	  $(call DIGEST_CASE,def))
+	@$(call expect_failure,release_digest_gds,release_digest: FAIL gds .* release case is [0-9a-f]+,\
+	  $(call DIGEST_CASE,gds))
 
 # The bench on a copy whose core side takes each card response one edge early: the response
 # header assertion must fire.

@@ -1,5 +1,19 @@
 # procedures that only a functional ECO reads, kept out of the release stages' inputs
 
+# The start must be the released layout, since make rebuilds the release's database whenever
+# one of its inputs changes. Its DEF is written as the hand-off writes it and held, with the
+# release's GDS, to the digests recorded with the release (flow/release_digest.py).
+proc check_start {release gds} {
+  set def $::env(BUILD_DIR)/start.def
+  write_def $def
+  if {[catch {exec python3 $::env(FLOW_DIR)/release_digest.py check $::env(RELEASE_DIGESTS) $release $def $gds \
+        2>@1} message]} {
+    error "ECO: the start is not the layout of release $release\n$message"
+  }
+  puts $message
+  file delete $def
+}
+
 # frozen mode of the rounds
 # The cells of the release keep their place: repair removes none of them, and one that it sizes
 # keeps its new size only where the width is the same. They are not made dont_touch, since

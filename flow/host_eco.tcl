@@ -4,9 +4,11 @@
 
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/eco_procs.tcl
+source $::env(FLOW_DIR)/functional_eco.tcl
 package require json
 set ::clock_tree_built 1
 load_design $::env(START_DB)
+check_start $::env(START_RELEASE) $::env(START_GDS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set block [ord::get_db_block]
