@@ -7,6 +7,9 @@ SHELL := /bin/bash
 BUILD ?= build/sukhothai
 THREADS ?= 8
 
+# yosys-abc hangs on a long TMPDIR, so every tool gets a short one.
+export TMPDIR := /tmp
+
 ifeq ($(FLOW_HOME),)
   $(error FLOW_HOME is not set)
 endif
@@ -282,6 +285,9 @@ check-cases: $(BUILD)/2_floorplan.odb $(BUILD)/3_place.odb check-case-lockup che
 	  $(call DIGEST_CASE,def))
 	@$(call expect_failure,release_digest_gds,release_digest: FAIL gds .* release case is [0-9a-f]+,\
 	  $(call DIGEST_CASE,gds))
+	@$(call expect_failure,eco_diff_timeout,eco_diff: FAIL yosys ran past its time-out of 0.5 s,\
+	  python3 flow/eco_diff.py $(BUILD)/1_synth.v $(BUILD)/1_synth.v $(BUILD_DIR)/cases/eco_diff_timeout.json \
+	  --liberty $(SLOW_LIB_FILES) --timeout 0.5)
 
 # The bench on a copy whose core side takes each card response one edge early: the response
 # header assertion must fire.

@@ -8,7 +8,7 @@ with buffers taken as wires and cells compared by their Liberty functions. A sin
 differs gets the new netlist's cone, built from the nets that the old netlist already has
 wherever a sub-cone is the same, so only the changed logic is new.
 
-usage: eco_diff.py OLD.v NEW.v PATCH.json --liberty LIB ... [--report REPORT.txt]
+usage: eco_diff.py OLD.v NEW.v PATCH.json --liberty LIB ... [--report REPORT.txt] [--timeout SECONDS]
 """
 
 import argparse
@@ -56,12 +56,26 @@ def group_body(text, brace):
     raise ValueError('unbalanced group in Liberty')
 
 
+# Every tool call has a time-out, which fails the difference, because yosys-abc has hung on a
+# long TMPDIR. In run r024 the longest call took 5.6 s.
+TIMEOUT = 600
+
+
+def run_tool(command, **options):
+    try:
+        subprocess.run(command, check=True, timeout=TIMEOUT, **options)
+    except subprocess.TimeoutExpired:
+        raise SystemExit(f'eco_diff: FAIL {command[0]} ran past its time-out of {TIMEOUT:g} s')
+    except subprocess.CalledProcessError as error:
+        raise SystemExit(f'eco_diff: FAIL {command[0]} ended with status {error.returncode}')
+
+
 # netlist through Yosys into JSON, kit cells as black boxes
 def netlist_json(path, liberty, workdir):
     out = os.path.join(workdir, os.path.basename(path) + '.json')
     script = ''.join(f'read_liberty -lib {lib}; ' for lib in liberty)
     script += f'read_verilog {path}; hierarchy -check -top sukhothai; write_json {out}'
-    subprocess.run(['yosys', '-q', '-p', script], check=True)
+    run_tool(['yosys', '-q', '-p', script])
     return json.load(open(out))
 
 
@@ -390,8 +404,8 @@ class Miter:
             stream.write('.names k0\n.names k1\n1\n')
             stream.write('\n'.join(lines) + '\n.end\n')
         result = os.path.join(workdir, f'{label}.out.blif')
-        subprocess.run(['yosys-abc', '-c', f'read_blif {path}; strash; &get -n; &fraig; &put; write_blif {result}'],
-                       check=True, stdout=subprocess.DEVNULL)
+        run_tool(['yosys-abc', '-c', f'read_blif {path}; strash; &get -n; &fraig; &put; write_blif {result}'],
+                 stdout=subprocess.DEVNULL)
         proved = set()
         text = open(result).read()
         for match in re.finditer(r'^\.names\s+(s\d+)\s*\n((?:[ \t]*[01]?[ \t]*\n)*)', text, re.M):
@@ -409,6 +423,7 @@ WORDS = 1024
 
 
 def main():
+    global TIMEOUT
     sys.setrecursionlimit(100000)
     parser = argparse.ArgumentParser()
     parser.add_argument('old')
@@ -416,7 +431,9 @@ def main():
     parser.add_argument('patch')
     parser.add_argument('--liberty', nargs='+', required=True)
     parser.add_argument('--report')
+    parser.add_argument('--timeout', type=float, default=TIMEOUT, help='seconds for each tool call')
     args = parser.parse_args()
+    TIMEOUT = args.timeout
 
     functions, stateful = read_liberty(args.liberty)
     with tempfile.TemporaryDirectory() as workdir:
