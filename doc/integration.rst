@@ -351,11 +351,15 @@ integration placed around the block moves:
   (``make views-readback HANDOFF=build/host``): the abstract, the nine timing
   models, the netlist with each mode's SDC and a SPEF, and the GDS. The
   netlist with supply pins and the DEF are not read back, as for release 1.0.
-* The ECO adds 493 cells (its logic, repair buffers and antenna diodes) and
-  removes 297 cells of release 1.0, all in free sites, with no release cell
-  moved. Its sign-off gives setup +0.047 ns at the slow corner and hold
-  +0.050 ns at the fast corner (release 1.0: +0.047 and +0.038 ns, run
-  r024).
+* The ECO adds 493 cells (435 of new logic, 48 repair buffers, 6 hold
+  buffers and 4 buffers at loaded drivers) and removes 297 cells of release
+  1.0, all in free sites, with no release cell moved. These are the
+  sign-off's counts, which leave out antenna diodes and fill. The ECO also
+  placed 35 antenna diodes: one beside the scan flop input that the stricter
+  antenna deck flagged, 27 from antenna repair after its first routing and 7
+  in its repair round. Its sign-off gives setup +0.047 ns at the slow corner
+  and hold +0.050 ns at the fast corner (release 1.0: +0.047 and +0.038 ns,
+  run r024).
 
 Open items
 ----------

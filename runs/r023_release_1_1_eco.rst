@@ -72,7 +72,7 @@ equivalence check found.
 =========================================== =========== ==========
 ECO size                                    Goal        First stage
 =========================================== =========== ==========
-cells added (435 logic, 1 antenna diode)    <= 700      435
+cells added (logic, diodes not counted)     <= 700      435
 cells removed (logic no register reads)     <= 500      297
 cells moved                                 0           0
 nets rerouted                               <= 2,000    1,568
@@ -84,6 +84,9 @@ are the sign-off's ``frozen`` check on the first ECO stage (``-D
 stage=7_1_logic``), which passed with the 297 removed cells listed as
 exceptions (``signoff/sukhothai_host_removed.toml``, written by ``make
 host-except``). ``equiv`` passed on that stage against the patched synthesis.
+The check counts no antenna diode, so the first stage's diode beside the
+flagged flop and the 27 that antenna repair added after its routing are not
+among the 435.
 
 The antenna finding of the release review
 -----------------------------------------

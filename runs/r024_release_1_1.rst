@@ -68,6 +68,9 @@ The ECO repeated run r023 too: 65 changed register inputs, 435 new cells with
 574 of 1,117 cone nets proved equal to old ones, 297 cells removed, 879 nets
 routed again in its first stage, then 48 repair buffers, 6 hold buffers and 4
 buffers at loaded drivers in the first round, and nothing to do in the second.
+The sign-off's 493 added cells are those 435 and 58. It counts no antenna
+diode or fill cell, and the ECO placed 35 diodes (one beside the flop input of
+R26, 27 after its first routing and 7 in the first round).
 
 ======================== ========= ========= ======== ===== ===== ====== ======== =======
 Database                 Setup WNS Setup TNS Hold WNS Hold  Slew  Fanout Antennas Markers
