@@ -6,9 +6,10 @@ were given only the requirements and the plan. They worked concrete cases
 through it and reported the faults they could show. A second review of the
 plan added R14 and R15, R16 to R20 are faults that the project's own runs
 found in the layout, and R21 to R24 come from a second reading of the plan.
-R25 to R31 come from the release review of release 1.0, and R32 to R36 from a
+R25 to R31 come from the release review of release 1.0, R32 to R36 from a
 review of the release 1.1 interface text by a reader who had no part in the
-change.
+change, and R37 to R42 from the release review of release 1.1 on the ECO
+scripts.
 Each row names the test or run that covers it. Runs are those of the testbench
 (``+test=NAME``) or of the flow.
 
@@ -350,4 +351,96 @@ Each row names the test or run that covers it. Runs are those of the testbench
      - The fields are read from CBW bytes 15 to 30 whatever cblen is, as in
        release 1.0.
      - ``luns``: cblen 1, 2 and 16 with the new commands
-
+   * - R37
+     - In the first stage of a functional ECO (``flow/host_eco.tcl``), a
+       changed register input whose new net already exists (another
+       register's output, an input port or a net that the difference reuses)
+       was connected to that net, but the net was not among those routed
+       again. Its wire would not reach the pin, which would be left open. In
+       release 1.1 all 65 changed inputs took new nets.
+     - moderate
+     - The new net of every changed register input is routed again.
+     - the next functional ECO, not yet run (its router markers and LVS)
+   * - R38
+     - A net that lost its last load in that stage kept its wire when its
+       driver holds state (a flop, latch, clock gate or SRAM). The wire still
+       ends on the pin that moved to the new logic, so it would short the old
+       net to the new one.
+     - moderate
+     - Such a net loses its wire, and any antenna diode on it is removed,
+       since no gate is left for the diode to protect. The stage prints how
+       many nets lost their wires this way (none for release 1.1's patch).
+     - the next functional ECO, not yet run
+   * - R39
+     - The ECO rounds (``flow/final.tcl``) routed again only the nets of cells
+       whose master or place changed, but ``repair_timing`` also swaps pins,
+       clones gates and, in the release's own rounds, removes buffers. Each
+       of these changes the pins of nets whose cells keep their master and
+       place, and such a net kept a wire to the pins it lost. In run r024 the
+       first two rounds of release 1.0 swapped pins on 2 and 1 cells and
+       removed 1 buffer. After the second round the cell that it swapped (a
+       ``nand2_2`` in slot 1) has its wires on the new pins, so the router
+       reconnected them unasked. LVS would not have shown a miss there,
+       since the swapped inputs are alike. The README named pin swaps only.
+     - moderate
+     - Each round notes the pins of every signal and clock net (instance and
+       terminal names, and ports) before its edits and again after
+       placement, and routes again every net whose pins changed as well as
+       the nets of changed cells. This covers every edit, removed buffers
+       and split loads included. Switching pin swaps and cloning off would
+       have left buffer removal uncovered and taken two moves from repair.
+     - release 2.0's first ``make final``, not yet run; each round's log
+       gives the nets routed again for changed pins alone. Release 1.0's
+       second round, run on r024's database and stopped before routing,
+       routes the two nets of its pin swap (1,033 nets, against 1,031 in
+       r024)
+   * - R40
+     - A functional ECO, and the ``[frozen] start`` of its sign-off, took
+       whatever make rebuilt as the release's final database, and nothing
+       held it to the released layout (there was no digest, and the
+       sign-off's record check allows 2%). The frozen mode also sat in
+       ``flow/final.tcl`` and ``flow/eco_procs.tcl``, inputs of the
+       release's own rounds, so editing it for an ECO rebuilt them.
+     - moderate
+     - ``make release-digest`` records the sha256 of each release's final
+       DEF and GDS in ``runs/release_digests.txt``, a generated file
+       committed with the release. The DEF is reproducible as written: the
+       release 1.0 databases of runs r023 and r024 write the same DEF, and
+       the two runs' release 1.1 DEFs are the same file. KLayout stamps each
+       GDS with the time of writing (2,682 bytes differ between two streams
+       of the same DEF), so the GDS is digested with its BGNLIB and BGNSTR
+       time stamps set to zero. The ECO's first stage writes the DEF
+       of the database it loads, holds it and the release's GDS to that
+       file, and stops on a mismatch before any edit. The frozen mode and
+       this check live in ``flow/functional_eco.tcl``, which no release
+       stage reads.
+     - ``make check-cases``: a small layout streamed twice passes, and a
+       moved wire in its DEF or in its GDS fails; ``make release-check`` on
+       run r024's build of both releases; the first stage on release 1.0's
+       database of r024 passes as release 1.0 and stops as release 1.1. The
+       check in a real ECO waits for the next functional ECO
+   * - R41
+     - TMPDIR was set short only in ``.ci/run``, and yosys-abc hangs on a
+       long one. ``flow/eco_diff.py`` called Yosys and yosys-abc with no
+       time-out, so ``make signoff`` could hang in the logic difference.
+     - moderate
+     - The Makefile exports TMPDIR=/tmp. Every tool call of the difference
+       has a time-out (600 s unless ``--timeout`` says otherwise), and a
+       call that runs past it fails the difference, which then writes no
+       patch.
+     - ``make check-cases``: a time-out of 0.5 s; release 1.1's difference
+       on r024's netlists repeats r024's patch and report, with 5.6 s for
+       the longest call
+   * - R42
+     - The integration notes gave the ECO's 493 added cells as its logic,
+       repair buffers and antenna diodes, and the run records' parts (435
+       logic cells, 1 diode, 48 repair, 6 hold and 4 load buffers) add to
+       494.
+     - minor
+     - The sign-off counts no antenna diode or fill cell, so its 493 are the
+       435 cells of new logic, 48 repair buffers, 6 hold buffers and 4
+       buffers at loaded drivers. The ECO also placed 35 diodes. The
+       integration notes and both run records say so.
+     - run r024: the sign-off's ``cells_added`` (493) and the components of
+       both releases' DEF (1,984 new, of which 1,456 are fill cells, 35
+       diodes and 493 others)

@@ -143,11 +143,21 @@ Open:
   in the first round would go in on global-route estimates, where
   `insert_buffer` crashed the placer; delay cells after the relief's
   `replace_cell` may stop on EST-0104; the relief judges loads at the slow and
-  fast corners only (`runs/r019_r020_extracted_loads.rst`); in frozen mode a
-  release cell that repair sized to another width is sized back with no timing
-  check after it; and a round routes again only the nets of cells whose master
-  or place changed, so a pin swap by `repair_timing` would leave its nets on
-  the old pins. The sign-off times and checks the result in every case.
+  fast corners only (`runs/r019_r020_extracted_loads.rst`); and in frozen mode
+  a release cell that repair sized to another width is sized back with no
+  timing check after it. The sign-off times and checks the result in every
+  case.
+* Fixed in the ECO scripts but not yet run (R37 to R40). The first stage of a
+  functional ECO routes again the existing net that a moved register input
+  takes, takes the wire off a net whose last load moved while its driver holds
+  state, and holds the DEF of its start database and the release's GDS to the
+  digests in `runs/release_digests.txt` before any edit. Every ECO round routes
+  again each net whose pins changed, so pin swaps, cloned gates and removed
+  buffers are covered as well as the nets of changed cells. The next
+  functional ECO runs the first stage, and release 2.0's first `make final`
+  the rounds. The next ECO's make targets must give the first stage
+  `START_RELEASE` and `START_GDS`, and count `flow/functional_eco.tcl`,
+  `flow/release_digest.py` and the digest file among their inputs.
 * `flow/eco_diff.py` takes an undecided proof as a change, which is safe but
   can make the ECO larger; its simulation only picks candidate pairs.
 
@@ -167,6 +177,8 @@ command, which is the project's sign-off.
 | `make synth floorplan place cts groute route final` | the flow stages into `build/sukhothai/`, each saving a database |
 | `make signoff` | everything from a clean checkout: the flow to GDS and the hand-off views, the whole sign-off with `-D power=func` and `-D power=shift`, and the project checks |
 | `signoff run signoff/sukhothai.toml --release -D power=func` (and `shift`) | the release bars on a build that `make signoff` finished, compared with `runs/signoff.csv` (give each its own `--out`) |
+| `make release-digest RELEASE=2.0` | once a release is signed off, the sha256 of its final DEF and GDS (GDS time stamps left out) into `runs/release_digests.txt`, which is committed with it |
+| `make release-check RELEASE=1.1 HANDOFF=build/host` | a build's final DEF and GDS held to a release's recorded digests |
 | `make views gds` | DEF, netlists, abstract LEF, SPEF per corner, Liberty per mode and corner, stand-alone mode SDCs, the chain map traced through the netlist, and the GDS |
 | `make views-readback` | every view read back: LEF, Liberty, netlist with each SDC and SPEF in OpenROAD, GDS in KLayout |
 | `make place-modes STAGE=...` | setup and hold of a stage's database in func, shift and capture |
