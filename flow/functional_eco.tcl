@@ -1,8 +1,9 @@
 # procedures that only a functional ECO reads, kept out of the release stages' inputs
 
 # The start must be the released layout, since make rebuilds the release's database whenever
-# one of its inputs changes. Its DEF is written as the hand-off writes it and held, with the
-# release's GDS, to the digests recorded with the release (flow/release_digest.py).
+# one of its inputs changes. Its DEF, written straight after loading, is byte for byte the
+# hand-off's (release 1.0's databases of runs r023 and r024), and it is held with the
+# release's GDS to the digests recorded with the release (flow/release_digest.py).
 proc check_start {release gds} {
   set def $::env(BUILD_DIR)/start.def
   write_def $def
