@@ -9,7 +9,10 @@ found in the layout, and R21 to R24 come from a second reading of the plan.
 R25 to R31 come from the release review of release 1.0, R32 to R36 from a
 review of the release 1.1 interface text by a reader who had no part in the
 change, and R37 to R42 from the release review of release 1.1 on the ECO
-scripts.
+scripts. R43 to R47 come from the review of the release 2.0 plan (power
+recovery, spare cells, new base) before it was written into the plan, and
+R48 to R55 from a second reading of that plan, as written, by a reader who
+had no part in it.
 Each row names the test or run that covers it. Runs are those of the testbench
 (``+test=NAME``) or of the flow.
 
@@ -444,3 +447,127 @@ Each row names the test or run that covers it. Runs are those of the testbench
      - run r024: the sign-off's ``cells_added`` (493) and the components of
        both releases' DEF (1,984 new, of which 1,456 are fill cells, 35
        diodes and 493 others)
+   * - R43
+     - A new gate on a group 3 landing register enabled by a group 0 valid:
+       in capture its enable changes about 3.9 ns in, while its latch closes
+       about 11 ns in, so the bank takes a value of this cycle (about 7 ns of
+       hold) and ``crossing_list`` flags the gate's enable. A lockup latch on
+       the enable costs half a cycle in func.
+     - serious
+     - Every gate's enable comes from registers of its own scan group, and
+       landing registers of hops keep their multiplexers (plan, Clock
+       gating). ``crossing_list`` fails on a gate enable from any other
+       group.
+     - ``make check-cases`` (``crossing_gate_enable``); capture-mode gating
+       checks of the sign-off at both corners and ``crossing_list`` on the
+       final netlist of release 2.0
+   * - R44
+     - Spares at 1 to 2% of cell area would put release 1.1's 52.90% at 53.13
+       to 53.36%, over the band's upper edge of 53.0%, and the die-area goal
+       leaves 60 um2, so the outline cannot grow.
+     - serious
+     - Spares take about 1% of the standard-cell area out of what the gating
+       gives back, and go in once that area is known (plan, Spare cells).
+     - ``check_floorplan`` on the placed and the final design of release 2.0
+   * - R45
+     - A plain spare flop fails the floorplan check's scan-flop rule, a scan
+       spare off the chains fails the chain count, and a tied clock stops the
+       flop-share trace.
+     - serious
+     - Spare flops are scan flops on their cluster's group clock, stitched
+       into that group's chains and counted in the shares.
+     - chain map, ``flop_share`` and the shift simulation on release 2.0's
+       final netlist
+   * - R46
+     - Folding release 1.1 into the sources left ``ci-host`` applying the
+       release 1.1 patches again, which ``patch`` refuses.
+     - moderate
+     - The commit that folds the patches removes the ECO's own configuration,
+       its removed-cell list, the patches and their make targets.
+     - ``.ci/run`` on a clean clone of that commit (395e1df, 1,156 s)
+   * - R47
+     - Rebuilding release 1.1 to measure it, a gated attempt and the closing
+       ``make signoff`` with its release runs add to about 10 hours. SRAM
+       clock gating can save at most about 0.8 mW, and an equivalence check
+       against release 2.0's own RTL cannot see a gate that drops a clear.
+     - minor
+     - The measurement runs on run r024's build (run r025). The SRAMs stay as
+       they are. ``make signoff`` also proves the final netlist against the
+       synthesis of release 1.1's RTL, and registers keep their names.
+     - run r025; ``signoff run --only equiv -D synth=build/release_1_1/1_synth.v``
+       in ``make signoff``
+   * - R48
+     - The slot event counters saturate at FFFF. With the planned enable
+       (register write or event) and the hold multiplexer removed, a counter
+       at FFFF with an event went to 0000 where release 1.1 holds (an Icarus
+       run of the two forms printed ``ref ffff plan 0000``), so the
+       equivalence with release 1.1 fails on all 384 counter flops.
+     - serious
+     - The counters keep their hold logic under the broader enable, so an
+       event at FFFF leaves them as they are.
+     - the equivalence with release 1.1's RTL on release 2.0's netlist
+   * - R49
+     - The tree stage builds each gated net as a tree of ``buf_16`` cells:
+       490 buffers and 22,183 um2 for release 1.1's 2,080 gated flops, 10.7
+       um2 a flop. At that rate the 2,411 new flops would cost more area than
+       the gating gives back, and the spare count would fall to 0. It also
+       puts two buffers between a gate and its bank.
+     - serious
+     - A step of the clock stage builds every gated net as ``buf_4`` leaves
+       of at most eight sinks driven by the gate, before the register trees,
+       and a gate serves at most 64 flops.
+     - release 2.0's first clock-tree database (area of the gated subtrees)
+   * - R50
+     - Spares placed at k-means centres per unit cannot meet a 250 um reach:
+       a tie in slot 0's P0/P1 channel is 300 um from anything outside the
+       column, 10,887 top-level cells belong to no unit, and on run r024's
+       placement 125 clusters still left 298 cells beyond 250 um. The count
+       had no bound.
+     - serious
+     - Clusters stand on a 300 um grid, one in every square that holds
+       standard cells, so every cell is within the square's diagonal (425 um)
+       of one. The count is bounded by area through the pitch. On r024's
+       final layout the grid gives 65 clusters and 224 um at worst.
+     - the spare check on release 2.0's placed and final design
+   * - R51
+     - The plan asked for about 7,300 um2 back from the gating, but with its
+       own 0.1-point margin 65 clusters need about 12,800 um2. The counters
+       have no separate multiplexer (7.9 um2 a flop back, not 18.14), and the
+       core is 5,623,216 um2.
+     - minor
+     - The threshold and the recovery are restated from these figures.
+     - release 2.0's first gated placement and clock-tree database
+   * - R52
+     - The lane pin register loads in every link cycle, so slot 0's 144
+       deskew entries hold with a toggling data pin three cycles in four once
+       their multiplexer goes, against the plan's own rule.
+     - minor
+     - The exception is stated with its cost, about 0.16 mW against 10,400
+       um2 given back.
+     - the sign-off's power check on release 2.0
+   * - R53
+     - The power estimate left out the subtrees while their gates are open,
+       the spare flops clocked in every cycle (about 0.3 mW) and the tree
+       above the gates, which keeps running. The goal 10% below 88.654 mW is
+       79.789 mW, not 79.8.
+     - minor
+     - Savings count each bank's own power and its leaf share only, and the
+       sign-off goal reads 79.78 mW.
+     - the sign-off's power check on the first gated build and on release
+       2.0
+   * - R54
+     - The ``bot_engine`` banks were not defined. Only 339 of the 406 flops
+       load inside the state machine, and some load outside it too: in
+       ST_CBW with ``rsp_valid_q`` set, release 1.1 loads ``rsp_word``,
+       which a gate on the state bits would miss.
+     - minor
+     - The banks are listed in the RTL with their states, and registers
+       that load outside the state machine are left out.
+     - the equivalence with release 1.1's RTL, and the bench
+   * - R55
+     - The requirements ask that every cell serve the function, and over
+       1,000 spare cells serve none with no reason written down.
+     - minor
+     - The reason is written in the plan, here and in the integration
+       notes: spares let the next change be made in metal only.
+     - the plan, section Spare cells, and the integration notes

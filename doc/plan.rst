@@ -331,11 +331,25 @@ A new gate follows the rules of the present ones and four more:
   whenever the enable is low, as in a stage that zeroes its word while its
   valid is low (enable: the valid, or any bit of the word set). Registers keep
   their names, and no register is added.
-* A gate serves a bank of 8 flops or more. The gate is 30.84 um2, and a flop's
-  hold multiplexer 18.14 um2.
+* A gate serves a bank of 8 flops or more, and at most 64: it drives up to
+  eight ``buf_4`` leaves of up to eight sinks, the kit's fanout limit, so a
+  larger bank takes several gates with the same enable. The gate is 30.84
+  um2, and a flop's hold multiplexer 18.14 um2.
+
+The subtree below a gate is built by a step of our own in the clock stage,
+before the register trees: the gate's sinks are grouped by place into leaves
+of at most eight within 100 um, each a ``buf_4`` driven by the gate, and the
+builder then takes the gate's clock pin as one of its sinks. Left to the
+builder, a gated net gets a tree of ``buf_16`` cells: in run r024 the 56 gates
+of release 1.1 drove 490 buffers (488 ``buf_16``), 22,183 um2 for 2,080 flops,
+10.7 um2 a flop against 2.0 um2 a sink on the ungated leaves. The step also
+rebuilds those 56 subtrees, which gives back about 22,183 - 260 x 14.52 =
+18,400 um2. A gated flop then sees one gate and one leaf where an ungated flop
+sees its leaf, so it is clocked about one gate delay later, which the repair
+after the trees and the port skew check see like any other skew.
 
 The enable must meet the gate's setup in every mode at every corner. The
-gate's clock pin sits ahead of the bank's leaf buffers, so an enable has about
+gate's clock pin sits one leaf ahead of its flops' clock pins, so an enable has
 one leaf delay less than a register's data input, and the deepest enable below
 is about five gate levels after its register.
 
@@ -344,21 +358,26 @@ quiet while the bank holds, the multiplexer goes, and its area pays for the
 spare cells. Where the data input keeps toggling, the multiplexer stays,
 because a closed flop whose data pin toggles still draws about 1.5 uW (slot
 0's held response words in run r025, whose data follows every payload word).
+The deskew entries are the one exception we take: the lane pin register loads
+in every link cycle, so slot 0's 144 entries hold with a toggling data pin
+three cycles in four, about 144 x 1.5 uW x 0.75 = 0.16 mW, against 10,400 um2
+given back over the four slots.
 
 The sites, with the line of the breakdown that each answers (run r025, flops
 at their share of the clock tree). The saving is estimated from the
 per-instance power and the net activity of release 1.1's sign-off, as the
-bank's power times the share of cycles in which it holds, less the gates:
+bank's power with its leaf share times the share of cycles in which it holds,
+less the gates:
 
 ============================ ===== ===== ===== ================================ =========== ===========
 Bank                         Group Flops Gates Enable                           Multiplexer Saving (mW)
 ============================ ===== ===== ===== ================================ =========== ===========
 ``usb_in_path`` FIFO entries 1     560   16    push to that entry               kept        3.1
 (``u_usb_port``, 10.6 mW)
-``bot_engine`` CBW, command  2     406   3     the one-hot state bits of the    kept        2.9
+``bot_engine`` CBW, command  2     339   6     the one-hot state bits of the    kept        2.4
 and outcome fields                             states that load them
 (``u_bot_engine``, 6.6 mW)
-``slot_buffer`` event        k     384   24    register write to that counter,  removed     2.6
+``slot_buffer`` event        k     384   24    register write to that counter,  kept        2.6
 counters (slot core sides)                     or its event
 ``xbar_slice`` response and  k     256   8     the word's valid, or any bit of  none        2.0
 read-back words (``u_xbar``,                   the word set
@@ -367,26 +386,42 @@ read-back words (``u_xbar``,                   the word set
 entries (``u_usb_port``)
 ``deskew`` entries           k     576   16    write pointer at that entry      removed     1.8
 (slot link sides)
-total                              2,478 75                                                 14.5
+total                              2,411 78                                                 13.9
 ============================ ===== ===== ===== ================================ =========== ===========
+
+Each ``bot_engine`` bank is listed in its RTL with the states in which its
+registers load, and a register that also loads outside the state machine
+(the response words, the IN push words, the memory read word) is left out
+of the banks. The counters saturate at FFFF, so an event at FFFF must leave
+a counter as it is. Their hold is merged into the increment logic and stays,
+which keeps them exact under the broader enable.
 
 The crossbar is the largest line of the breakdown, but most of its flops are
 landing registers of hops, which the second rule leaves clocked: about 8 mW of
 flops in the block cannot be gated for that reason, more than two thirds of
-them in the crossbar. With these sites, 4,558 flops (40%) sit behind a gate.
+them in the crossbar. With these sites, 4,491 flops (40%) sit behind a gate.
 The SRAM ports are already enabled only on access (``MEN`` follows the
 access), and what an idle macro draws from its clock, about 0.8 mW in all,
 could only be removed by driving its read and write enables differently,
 which the equivalence check compares at the macro inputs, so the SRAMs are
-left as they are. The estimate leaves out the buffers that the tree no
-longer needs above the gates, about 1.3 mW. Below a new gate the tree uses
-``buf_4`` leaves with eight sinks, as elsewhere. The existing gates' subtrees
-(``buf_16`` leaves with four flops) cost nothing while closed, but the deskew
-gates open in a quarter of the cycles.
+left as they are.
 
-Area: the removed multiplexers give back 1,256 x 18.14 = 22,800 um2, and the
-gates and the enable logic take about 3,100 um2, so about 19,700 um2 comes back
-before the spares.
+The estimate is the bank's own power and its leaf share, since the tree above
+the gates keeps running. It leaves out what pulls the other way: the subtrees
+while their gates are open (the deskew gates open in a quarter of the link
+cycles), the spare flops, which are clocked in every cycle (about 65 x 5 uW =
+0.3 mW), and the gates' enable logic. It also leaves out the buffers that the
+tree no longer needs above the gates. The margin over the 8.87 mW needed is
+5.0 mW, and the first gated build is measured with the sign-off's power check
+before the spare count is fixed. The goal is 10% below 88.654 mW, 79.789 mW,
+so the sign-off goal reads 79.78 mW.
+
+Area: the removed multiplexers give back 872 x 18.2 = 15,900 um2, the rebuilt
+subtrees of the existing gates about 18,400 um2, and the new gates and their
+enable logic take about 78 x 30.84 + 1,000 = 3,400 um2. The newly gated flops
+move from their ungated leaves to leaves under their gates at about the same
+area. About 30,900 um2 comes back before the spares, to be confirmed on the
+first gated clock-tree database.
 
 Test
 ----
@@ -511,11 +546,10 @@ Spare cells
 From release 2.0 the base carries spare cells, so that the next small
 functional change can be made in the metal layers alone. They are placed after
 global placement, in clusters spread over the standard-cell area in proportion
-to each unit's logic: the engine band beside E0 and E1 (``bot_engine`` and
+to each region's logic: the engine band beside E0 and E1 (``bot_engine`` and
 ``reg_port``), the USB paths in the west band (``usb_port``), the crossbar
-(``xbar`` with its hops) and each slot (its ``slot_buffer`` and link units,
-most of them in the slot's link strip). A cluster holds what a small logic fix
-needs:
+(``xbar`` with its hops), the channels and each slot's link strip. A cluster
+holds what a small logic fix needs:
 
 ============== ===== ============================ ==========
 Cell           Count Use                          Area (um2)
@@ -548,30 +582,35 @@ Spares take about 1% of the standard-cell area, and that area must come out of
 what the gating recovers. Release 1.1 fills 52.90% of the core (run r024),
 against the upper edge of ``check_floorplan``'s band at 53.0%, and the die
 cannot grow, because the die-area goal leaves 60 um2. The upper edge allows
-0.530 x 5,623,243 - 1,689,245 = 1,291,074 um2 of standard cells, 5,593 um2 more
-than release 1.1's 1,285,481 um2. Each register bank that a gate takes
-instead of its enable multiplexers gives back 18.14 um2 a flop and costs one
-gate of 30.84 um2. The count is set once the gated design's area is known:
-clusters = min(1% of its standard-cell area, the room left under 53.0% at the
-routed stage of the gated design without spares, less a margin of 0.1 points
-for the change that the spares themselves bring to repair) / 195.96 um2. At
-release 1.1's area, 1% is 12,855 um2, about 65 clusters, so the gating must
-give back at least about 7,300 um2 of the 53.0% edge for the full count. If it
-gives less, the plan takes the smaller count and says why.
+0.530 x 5,623,216 - 1,689,245 = 1,291,059 um2 of standard cells, 5,578 um2 more
+than release 1.1's 1,285,481 um2. We keep a margin of 0.1 points (5,623 um2)
+for the change that the spares themselves bring to repair, so 65 clusters
+(12,737 um2, 1% of release 1.1's standard-cell area) need about 12,800 um2
+back from the gating. The plan above expects about 30,900 um2. The count is
+fixed once the gated design's area is known: if the room under 53.0% less the
+margin cannot carry the clusters that the grid below gives, the pitch grows
+until it can, and the plan records the smaller count and why.
 
-Clusters are shared out among the regions by their standard-cell area at
-global placement, at least one a region. Within a region they are placed at
-the centres of a k-means partition of its cells' positions (fixed start and
-twenty passes, so the result repeats). About 3.9 mm2 of the core is open to
-standard cells, so 65 clusters in an even grid would each serve a square of
-60,000 um2, 245 um on a side, and leave every point within half its diagonal,
-173 um, of a cluster. The regions are not square,
-and the south strip is 330 um tall, so we allow half as much again: every
-standard cell must lie within 250 um of a cluster's centre. Where one does
-not, a cluster is added to that cell's region and the partition is run again,
-so the final count can exceed the proportional one. A project script checks
-the distance on the placed and the final design, and the spare map, a
-hand-off view, lists every cluster with its place, region, clock and cells.
+Clusters stand on a grid of 300 um over the core, one in every square that
+holds standard cells, at the cell nearest to the mean position of that
+square's cells. Every standard cell counts, whichever unit it belongs to,
+top-level buffers and channel cells too, so a square over an SRAM column
+whose only cells are a channel's gets its cluster in that channel. A cell and
+the cluster of its own square lie in one 300 um square, so no cell is farther
+than its diagonal, 425 um, from a cluster, and that is the reach that the
+project script checks on the placed and the final design. On release 1.1's
+final layout the grid gives 65 clusters (12,737 um2), and the farthest cell
+is 224 um from its nearest cluster (99% of cells within 185 um). Placement
+fills the standard-cell area at a nearly even density (target 0.62), so a
+cluster per square shares the spares out among the engine band, the west band,
+the crossbar, the channels and each slot's link strip in proportion to their
+logic. The spare map, a hand-off view, lists every cluster with its place,
+region, clock and cells.
+
+The spares are the one place where cells serve no function of the design as
+it stands. They serve the next one: a change that the base layers already
+carry costs a metal mask set instead of a full one, and that is the reason
+they are kept, in this plan, the design review and the integration notes.
 
 Power grid and IR
 -----------------
