@@ -97,27 +97,28 @@ scripts stay for the next functional change on release 2.0's database.
 ## What is closed and what is open
 
 Closed: the specification (`doc/interface.rst`, with release 1.1), the plan
-(`doc/plan.rst`), the review table (`doc/design_review.rst`, R1 to R36), the
-integration notes (`doc/integration.rst`), the protocol models (`make
-model`), the full RTL with all 14 SRAMs, the testbench (all twelve runs pass,
-also on the netlist), the reset-domain test, the three mode SDCs, the flow to
-GDS with the hand-off views, release 1.0 (run r022, repeated by r024), the
-release review's findings on it (R25 to R31), the release 1.1 change and its
-ECO, release 1.1's `make signoff` from a clean checkout (run r024), and the
-release runs of both configurations on r024's build, and the fold of release
-1.1 into the sources. At 1fec0ee, CI (`make ci`, then with the function
-checks of both configurations) took 883 s on the landing of 6549c64, and
-`.ci/run` took 948 s in a clean clone of 21e9d6f, both within the aim of 20
-minutes. `signoff/pending` is empty.
+(`doc/plan.rst`, with release 2.0's clock gating, spare cells and outline),
+the review table (`doc/design_review.rst`, R1 to R55), the integration notes
+(`doc/integration.rst`), the protocol models (`make model`), the full RTL with
+all 14 SRAMs, the testbench (all twelve runs pass, also on the netlist), the
+reset-domain test, the three mode SDCs, the flow to GDS with the hand-off
+views, release 1.0 (run r022, repeated by r024), the release review's findings
+on it (R25 to R31), the release 1.1 change and its ECO, release 1.1's `make
+signoff` from a clean checkout (run r024), the release runs of both
+configurations on r024's build, the fold of release 1.1 into the sources
+(395e1df), and the measurement of release 1.1's power by group, unit and clock
+(run r025). `.ci/run` took 1,156 s in a clean clone of 395e1df, the fold
+commit, within the aim of 20 minutes but with other jobs sharing the machine.
+`signoff/pending` is empty.
 
 Open:
 
 * The two sign-off runs that `make signoff` starts side by side peaked at
   45.4 GB of the machine's 47 GB in run r024 (sampled every 10 s), so no other
   large job may run beside them.
-* Mutant survivors 24, 26 and 103 of release 1.0, which no specified
-  behaviour shows at the ports (`runs/mutants.rst`). The patched copy's three
-  survivors are reset mutants in synchronizers outside `bot_engine`.
+* Mutant survivors 24, 26 and 103, reset and stuck mutants in synchronizers
+  that no specified behaviour shows at the ports (`runs/mutants.rst`), the
+  same on release 1.0's RTL and on the folded release 1.1 RTL.
 * The four-state simulation converts `packet_rx` and `packet_tx` with Yosys
   first, because Icarus does not parse them.
 * `usb_in_path` and `usb_out_path` each carry FIFO storage and pointer logic of
@@ -127,8 +128,11 @@ Open:
   cells.
 * Release 1.0's own layout keeps the input that the stricter antenna deck
   flags at 200.4 (R26); release 1.1 mends it.
-* Release 2.0: no layout yet. Clock gating, the spare cells and the closing
-  `make signoff` are to come.
+* Release 2.0 (`doc/plan.rst`, sections Clock gating and Spare cells): the
+  plan and its review (R43 to R55) are done, and the READ(10) power goal of
+  79.78 mW is in `signoff/power_func.toml`. No gated layout exists yet, so the
+  goal has not been judged, and the spare cells, the gated subtrees of the
+  clock stage and the closing `make signoff` are still to come.
 * The `luns` run of the release 1.1 bench puts a link reset alone and a core
   reset alone in every core cycle of a MODE SENSE(6) and a PREVENT ALLOW
   MEDIUM REMOVAL, but a link reset never meets the IN stall of PREVENT ALLOW
