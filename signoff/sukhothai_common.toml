@@ -79,7 +79,7 @@ reason = "asynchronous reset pins. Each is asserted at once and released through
 scheme = "other"
 from = ["rst_core_n", "rst_link_n"]
 modes = ["shift", "capture"]
-reason = "test_mode bypasses the reset synchronizers and the crossing-clear synchronizers, so the pins reach the registers directly, as asynchronous resets in their own domain and as synchronous clears in the other, and the tester times them against the scan clocks"
+reason = "test_mode bypasses the reset synchronizers, so the pins reach the registers of their own domain directly as asynchronous resets, and the tester times them against the scan clocks. The crossing-clear synchronizers (g_xing_clear) are scan flops with no bypass, so each pin also enters a two-flop synchronizer on the other domain's clock in each group, as in func"
 
 # The kit's extra DRC rules take over an hour on this die, and a release leaves them out at
 # this size too; the main rules run in full.
