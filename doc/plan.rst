@@ -374,7 +374,7 @@ Bank                         Group Flops Gates Enable                           
 ============================ ===== ===== ===== ================================ =========== ===========
 ``usb_in_path`` FIFO entries 1     560   16    push to that entry               kept        3.1
 (``u_usb_port``, 10.6 mW)
-``bot_engine`` CBW, command  2     339   6     the one-hot state bits of the    kept        2.4
+``bot_engine`` CBW, command  2     383   8     the one-hot state bits of the    kept        2.7
 and outcome fields                             states that load them
 (``u_bot_engine``, 6.6 mW)
 ``slot_buffer`` event        k     384   24    register write to that counter,  kept        2.6
@@ -386,20 +386,21 @@ read-back words (``u_xbar``,                   the word set
 entries (``u_usb_port``)
 ``deskew`` entries           k     576   16    write pointer at that entry      removed     1.8
 (slot link sides)
-total                              2,411 78                                                 13.9
+total                              2,455 80                                                 14.2
 ============================ ===== ===== ===== ================================ =========== ===========
 
 Each ``bot_engine`` bank is listed in its RTL with the states in which its
 registers load, and a register that also loads outside the state machine
 (the response words, the IN push words, the memory read word) is left out
-of the banks. The counters saturate at FFFF, so an event at FFFF must leave
+of the banks, as is ``taken_words``, which lands the abort counts from the
+USB paths' hops. The counters saturate at FFFF, so an event at FFFF must leave
 a counter as it is. Their hold is merged into the increment logic and stays,
 which keeps them exact under the broader enable.
 
 The crossbar is the largest line of the breakdown, but most of its flops are
 landing registers of hops, which the second rule leaves clocked: about 8 mW of
 flops in the block cannot be gated for that reason, more than two thirds of
-them in the crossbar. With these sites, 4,491 flops (40%) sit behind a gate.
+them in the crossbar. With these sites, 4,535 flops (39.9%) sit behind a gate.
 The SRAM ports are already enabled only on access (``MEN`` follows the
 access), and what an idle macro draws from its clock, about 0.8 mW in all,
 could only be removed by driving its read and write enables differently,
@@ -412,15 +413,15 @@ while their gates are open (the deskew gates open in a quarter of the link
 cycles), the spare flops, which are clocked in every cycle (about 65 x 5 uW =
 0.3 mW), and the gates' enable logic. It also leaves out the buffers that the
 tree no longer needs above the gates. The margin over the 8.87 mW needed is
-5.0 mW, and the first gated build is measured with the sign-off's power check
+5.3 mW, and the first gated build is measured with the sign-off's power check
 before the spare count is fixed. The goal is 10% below 88.654 mW, 79.789 mW,
 so the sign-off goal reads 79.78 mW.
 
 Area: the removed multiplexers give back 872 x 18.2 = 15,900 um2, the rebuilt
 subtrees of the existing gates about 18,400 um2, and the new gates and their
-enable logic take about 78 x 30.84 + 1,000 = 3,400 um2. The newly gated flops
+enable logic take about 80 x 30.84 + 1,000 = 3,500 um2. The newly gated flops
 move from their ungated leaves to leaves under their gates at about the same
-area. About 30,900 um2 comes back before the spares, to be confirmed on the
+area. About 30,800 um2 comes back before the spares, to be confirmed on the
 first gated clock-tree database.
 
 Test
@@ -586,7 +587,7 @@ cannot grow, because the die-area goal leaves 60 um2. The upper edge allows
 than release 1.1's 1,285,481 um2. We keep a margin of 0.1 points (5,623 um2)
 for the change that the spares themselves bring to repair, so 65 clusters
 (12,737 um2, 1% of release 1.1's standard-cell area) need about 12,800 um2
-back from the gating. The plan above expects about 30,900 um2. The count is
+back from the gating. The plan above expects about 30,800 um2. The count is
 fixed once the gated design's area is known: if the room under 53.0% less the
 margin cannot carry the clusters that the grid below gives, the pitch grows
 until it can, and the plan records the smaller count and why.
