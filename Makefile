@@ -42,7 +42,7 @@ ci-flow: place check
 # reuses a kept build folder and only a change of content redoes a stage.
 SYNTH_INPUTS := $(VERILOG_FILES) $(SDC_FILE) flow/config.mk flow/synth_count.tcl
 FLOORPLAN_INPUTS := flow/load.tcl flow/flow.sdc flow/floorplan.tcl flow/scan_replace.tcl flow/pdn.tcl
-PLACE_INPUTS := flow/load.tcl flow/flow.sdc flow/place.tcl flow/scan_stitch.tcl flow/clock_groups.tcl
+PLACE_INPUTS := flow/load.tcl flow/flow.sdc flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/clock_groups.tcl
 REPORT_INPUTS := flow/load.tcl flow/flow.sdc flow/place_report.tcl
 TREES_INPUTS := flow/cts.mk flow/load.tcl flow/flow.sdc flow/clock_groups.tcl flow/cts.tcl
 BALANCE_INPUTS := flow/cts.mk flow/load.tcl flow/flow.sdc flow/clock_groups.tcl flow/cts_balance.tcl
@@ -94,7 +94,7 @@ $(RELEASE_1_1)/1_synth.v: $(BUILD)/RELEASE_1_1.digest
 $(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v $(BUILD)/FLOORPLAN.digest
 	$(OPENROAD) -log $(BUILD)/logs/2_floorplan.log flow/floorplan.tcl
 
-# global placement, chain stitching, repair, detailed placement
+# global placement, spare cells, chain stitching, repair, detailed placement
 $(BUILD)/3_place.odb: $(BUILD)/2_floorplan.odb $(BUILD)/PLACE.digest
 	$(OPENROAD) -log $(BUILD)/logs/3_place.log flow/place.tcl
 

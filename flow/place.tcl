@@ -1,4 +1,4 @@
-# placement: global placement, scan stitching, repair, detailed placement
+# placement: global placement, spare cells, scan stitching, repair, detailed placement
 
 source $::env(FLOW_DIR)/load.tcl
 load_design $::env(BUILD_DIR)/2_floorplan.odb
@@ -218,6 +218,11 @@ dict for {key members} $shared {
   }
 }
 puts "shared ties: $kept kept, $removed removed"
+
+# spare cells
+# They go in after the tie steps, which would share out their ties with the logic's, and
+# before stitching, which takes their flops into the chains.
+source $::env(FLOW_DIR)/spares.tcl
 
 source $::env(FLOW_DIR)/scan_stitch.tcl
 

@@ -1,0 +1,507 @@
+# spare cells: clusters over the standard-cell area, inputs tied, flop on its group clock
+
+source $::env(FLOW_DIR)/clock_groups.tcl
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set reach [expr {$::env(SPARE_REACH) * $dbu}]
+
+foreach inst [$block getInsts] {
+  if {[regexp {^spare\d+_} [$inst getName]]} {
+    error "spares: [$inst getName] is already placed"
+  }
+}
+
+# regions by instance name
+set regions {
+  engine {u_bot_engine/* u_reg_port/*}
+  usb {u_usb_port/*}
+  crossbar {u_xbar/* u_hop_*}
+  slot0 {u_slot0/*}
+  slot1 {u_slot1/*}
+  slot2 {u_slot2/*}
+  slot3 {u_slot3/*}
+}
+
+proc region_of {name} {
+  foreach {region patterns} $::regions {
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        return $region
+      }
+    }
+  }
+  return ""
+}
+
+# Centres on a macro or in a gap between two backs move to the nearest point clear of them,
+# so that legalization keeps each cluster in one piece and close to its centre. The channels
+# take clusters of their own: a cell in the east column's channels can lie 700 um from the
+# column's side.
+set footprints {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend footprints [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [expr {$::env(MACRO_HALO) * $dbu}]]
+  }
+}
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    set box [$blockage getBBox]
+    lappend footprints [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] 0]
+  }
+}
+set clearance [expr {15 * $dbu}]
+set obstacles [lmap box $footprints {
+  lassign $box x0 y0 x1 y1 margin
+  list [expr {$x0 - $margin - $clearance}] [expr {$y0 - $margin - $clearance}] \
+    [expr {$x1 + $margin + $clearance}] [expr {$y1 + $margin + $clearance}]
+}]
+set core [$block getCoreArea]
+set open_area [list [expr {[$core xMin] + $clearance}] [expr {[$core yMin] + $clearance}] \
+  [expr {[$core xMax] - $clearance}] [expr {[$core yMax] - $clearance}]]
+
+proc obstructed {x y {boxes obstacles}} {
+  foreach box [set ::$boxes] {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc clear_of_macros {centre} {
+  lassign $centre x y
+  if {![obstructed $x $y]} {
+    return $centre
+  }
+  lassign $::open_area ox0 oy0 ox1 oy1
+  set best ""
+  set best_distance Inf
+  foreach box $::obstacles {
+    lassign $box x0 y0 x1 y1
+    set cx [expr {min(max($x, $x0), $x1)}]
+    set cy [expr {min(max($y, $y0), $y1)}]
+    foreach candidate [list [list $x0 $cy] [list $x1 $cy] [list $cx $y0] [list $cx $y1]] {
+      lassign $candidate px py
+      if {$px < $ox0 || $px > $ox1 || $py < $oy0 || $py > $oy1 || [obstructed $px $py]} {
+        continue
+      }
+      set distance [expr {hypot($px - $x, $py - $y)}]
+      if {$distance < $best_distance} {
+        set best $candidate
+        set best_distance $distance
+      }
+    }
+  }
+  if {$best == ""} {
+    error "spares: no free place near [format {%.1f %.1f} [expr {$x / $::dbu}] [expr {$y / $::dbu}]] um"
+  }
+  return $best
+}
+
+# standard cells by region
+# The few cells of no unit (reset synchronizers, clock muxes) count for the reach, and each
+# one that lies out of it joins the region of its nearest cluster. Global placement leaves some
+# cells on the macros (435 of release 1.1's), and they count where legalization will take
+# them, beside the macro. The ties of the scan_out ports go at stitching.
+set cells_x {}
+set cells_y {}
+set cells_region {}
+set cells_name {}
+set points [dict create]
+set areas [dict create]
+foreach {region patterns} $regions {
+  dict set points $region {}
+  dict set areas $region 0.0
+}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![string match CORE* [$master getType]] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+    continue
+  }
+  set output [$inst findITerm L_LO]
+  if {$output != "NULL" && [$output getNet] != "NULL" && [llength [[$output getNet] getBTerms]] > 0} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  if {[obstructed $x $y footprints]} {
+    lassign [clear_of_macros [list $x $y]] x y
+  }
+  set region [region_of [$inst getName]]
+  lappend cells_x $x
+  lappend cells_y $y
+  lappend cells_region $region
+  lappend cells_name [$inst getName]
+  if {$region != ""} {
+    dict lappend points $region [list $x $y]
+    dict set areas $region [expr {[dict get $areas $region] + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+}
+
+# Repair puts a buffer at every signal pin after stitching, so the pins count as cells too.
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND} || [llength [$bterm getBPins]] == 0} {
+    continue
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  lappend cells_x [expr {min(max(([$box xMin] + [$box xMax]) / 2.0, [$core xMin]), [$core xMax])}]
+  lappend cells_y [expr {min(max(([$box yMin] + [$box yMax]) / 2.0, [$core yMin]), [$core yMax])}]
+  lappend cells_region ""
+  lappend cells_name "pin [$bterm getName]"
+}
+
+# clusters shared by area, largest remainder, at least one a region
+set total_area [tcl::mathop::+ {*}[dict values $areas]]
+set counts [dict create]
+set remainders {}
+dict for {region area} $areas {
+  set quota [expr {$::env(SPARE_CLUSTERS) * $area / $total_area}]
+  dict set counts $region [expr {max(1, int($quota))}]
+  lappend remainders [list $region [expr {$quota - int($quota)}]]
+}
+set left [expr {$::env(SPARE_CLUSTERS) - [tcl::mathop::+ {*}[dict values $counts]]}]
+if {$left < 0} {
+  error "spares: $::env(SPARE_CLUSTERS) clusters cannot give each of [dict size $counts] regions one"
+}
+foreach entry [lrange [lsort -real -decreasing -index 1 $remainders] 0 [expr {$left - 1}]] {
+  dict incr counts [lindex $entry 0]
+}
+set proportional $counts
+
+# k-means of a region's cell positions from the given centres, at most twenty passes
+# Held centres take their cells but stay where they are.
+proc partition {points centres {held {}}} {
+  set assigned {}
+  set movable [llength $centres]
+  for {set pass 0} {$pass < 20} {incr pass} {
+    set sums [lrepeat $movable {0.0 0.0 0}]
+    set previous $assigned
+    set assigned {}
+    foreach point $points {
+      lassign $point x y
+      set best 0
+      set best_distance Inf
+      set index 0
+      foreach centre [concat $centres $held] {
+        lassign $centre cx cy
+        set distance [expr {($x - $cx) * ($x - $cx) + ($y - $cy) * ($y - $cy)}]
+        if {$distance < $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+        incr index
+      }
+      lappend assigned $best
+      if {$best < $movable} {
+        lassign [lindex $sums $best] sx sy n
+        lset sums $best [list [expr {$sx + $x}] [expr {$sy + $y}] [incr n]]
+      }
+    }
+    set moved {}
+    foreach centre $centres sum $sums {
+      lassign $sum sx sy n
+      lappend moved [expr {$n > 0 ? [list [expr {$sx / $n}] [expr {$sy / $n}]] : $centre}]
+    }
+    set centres $moved
+    if {$assigned == $previous} {
+      break
+    }
+  }
+  return $centres
+}
+
+# Seeds: the cell nearest the region's mean, then each time the cell farthest from the seeds
+# so far.
+proc seeds {points count} {
+  set mx [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+  set my [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+  set nearest [lmap point $points {
+    lassign $point x y
+    expr {($x - $mx) * ($x - $mx) + ($y - $my) * ($y - $my)}
+  }]
+  set first [lindex [lsort -real -indices $nearest] 0]
+  set seeds [list [lindex $points $first]]
+  set nearest [lrepeat [llength $points] Inf]
+  while {[llength $seeds] < $count} {
+    lassign [lindex $seeds end] sx sy
+    set farthest 0
+    set farthest_distance -1
+    set index 0
+    foreach point $points distance $nearest {
+      lassign $point x y
+      set distance [expr {min($distance, ($x - $sx) * ($x - $sx) + ($y - $sy) * ($y - $sy))}]
+      lset nearest $index $distance
+      if {$distance > $farthest_distance} {
+        set farthest $index
+        set farthest_distance $distance
+      }
+      incr index
+    }
+    lappend seeds [lindex $points $farthest]
+  }
+  return $seeds
+}
+
+set free [dict create]
+set held [dict create]
+dict for {region count} $counts {
+  set region_points [dict get $points $region]
+  dict set free $region [lmap centre [partition $region_points [seeds $region_points $count]] {clear_of_macros $centre}]
+  dict set held $region {}
+}
+
+# every centre as {x y region}
+proc all_centres {} {
+  set all {}
+  foreach kind {free held} {
+    dict for {region region_centres} [set ::$kind] {
+      foreach centre $region_centres {
+        lappend all [list {*}$centre $region]
+      }
+    }
+  }
+  return $all
+}
+
+# the cell farthest from every centre: {distance index}
+# Centres are binned by SPARE_REACH, so a centre within reach of a cell lies in one of the
+# nine bins around it, and only a cell out of reach is measured against every centre.
+proc farthest_cell {centres} {
+  global cells_x cells_y reach
+  set bins [dict create]
+  foreach centre $centres {
+    lassign $centre cx cy
+    dict lappend bins [list [expr {int($cx / $reach)}] [expr {int($cy / $reach)}]] $centre
+  }
+  set limit [expr {$reach * $reach}]
+  set worst 0.0
+  set worst_cell -1
+  set index 0
+  foreach x $cells_x y $cells_y {
+    set bx [expr {int($x / $reach)}]
+    set by [expr {int($y / $reach)}]
+    set near {}
+    foreach dx {-1 0 1} {
+      foreach dy {-1 0 1} {
+        set key [list [expr {$bx + $dx}] [expr {$by + $dy}]]
+        if {[dict exists $bins $key]} {
+          lappend near {*}[dict get $bins $key]
+        }
+      }
+    }
+    set nearest Inf
+    foreach centre $near {
+      lassign $centre cx cy
+      set nearest [expr {min($nearest, ($x - $cx) * ($x - $cx) + ($y - $cy) * ($y - $cy))}]
+    }
+    if {$nearest > $limit} {
+      foreach centre $centres {
+        lassign $centre cx cy
+        set nearest [expr {min($nearest, ($x - $cx) * ($x - $cx) + ($y - $cy) * ($y - $cy))}]
+      }
+    }
+    if {$nearest > $worst} {
+      set worst $nearest
+      set worst_cell $index
+    }
+    incr index
+  }
+  return [list [expr {sqrt($worst)}] $worst_cell]
+}
+
+# reach
+# The cell farthest from every centre gets a cluster of its own region, and that region is
+# partitioned again, until every cell is within SPARE_REACH. A free centre seeded at that cell
+# went back to the denser cells, and with release 1.1's placement one cell of slot 2 stayed
+# 289.8 um out however many clusters the slot got. The added centre is therefore held at the
+# mean of the region's cells within half the reach of the cell.
+while {1} {
+  lassign [farthest_cell [all_centres]] worst worst_cell
+  if {$worst <= $reach} {
+    break
+  }
+  set name [lindex $cells_name $worst_cell]
+  if {[llength [all_centres]] >= 2 * $::env(SPARE_CLUSTERS)} {
+    error [format "spares: %s still %.1f um from the nearest cluster" $name [expr {$worst / $dbu}]]
+  }
+
+  set x [lindex $cells_x $worst_cell]
+  set y [lindex $cells_y $worst_cell]
+  set region [lindex $cells_region $worst_cell]
+  if {$region == ""} {
+    set nearest Inf
+    foreach centre [all_centres] {
+      lassign $centre cx cy owner
+      if {hypot($x - $cx, $y - $cy) < $nearest} {
+        set nearest [expr {hypot($x - $cx, $y - $cy)}]
+        set region $owner
+      }
+    }
+    lset cells_region $worst_cell $region
+    dict lappend points $region [list $x $y]
+  }
+
+  set sx 0.0
+  set sy 0.0
+  set n 0
+  foreach point [dict get $points $region] {
+    lassign $point px py
+    if {hypot($px - $x, $py - $y) <= $reach / 2} {
+      set sx [expr {$sx + $px}]
+      set sy [expr {$sy + $py}]
+      incr n
+    }
+  }
+  set centre [clear_of_macros [list [expr {$sx / $n}] [expr {$sy / $n}]]]
+  if {hypot([lindex $centre 0] - $x, [lindex $centre 1] - $y) > $reach} {
+    error "spares: no place for a cluster within reach of $name"
+  }
+  dict lappend held $region $centre
+  dict incr counts $region
+  dict set free $region [lmap centre [partition [dict get $points $region] [dict get $free $region] [dict get $held $region]] \
+    {clear_of_macros $centre}]
+  puts [format "spares: %s at %.1f um, one more cluster for %s" $name [expr {$worst / $dbu}] $region]
+}
+
+# clock nets below the group muxes, before the trees
+set clock_nets [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^u_cmux_(core|link)(\d)\\?/} [$inst getName] -> domain group]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] != "NULL"} {
+      dict set clock_nets [list $group $domain] [$iterm getNet]
+    }
+  }
+}
+if {[dict size $clock_nets] != 2 * $::env(SCAN_GROUPS)} {
+  error "spares: found [dict size $clock_nets] clock mux outputs, expected [expr {2 * $::env(SCAN_GROUPS)}]"
+}
+
+set flops {}
+foreach inst [$block getInsts] {
+  if {[is_scan_flop $inst]} {
+    lassign [$inst getLocation] x y
+    lappend flops [list $x $y [clock_source [$inst findITerm CLK]]]
+  }
+}
+
+# group and domain of most flops near a centre; the circle doubles where it holds none
+proc nearby_clock {x y} {
+  set radius [expr {100 * $::dbu}]
+  while {1} {
+    set votes [dict create]
+    foreach flop $::flops {
+      lassign $flop fx fy source
+      if {hypot($fx - $x, $fy - $y) <= $radius} {
+        dict incr votes $source
+      }
+    }
+    if {[dict size $votes] > 0} {
+      set ranked [lsort -integer -decreasing -stride 2 -index 1 [lsort -stride 2 -index 0 $votes]]
+      return [lindex $ranked 0]
+    }
+    set radius [expr {2 * $radius}]
+  }
+}
+
+# clusters
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set scan_enable [[$block findBTerm scan_en] getNet]
+set cluster 0
+set record {}
+foreach region [dict keys $counts] {
+  foreach centre [lsort -real -index 0 [concat [dict get $free $region] [dict get $held $region]]] {
+    lassign $centre cx cy
+    set cells {}
+    foreach {master count} $::env(SPARE_CELLS) {
+      set stem [regsub {_\d+$} [regsub {^sg13g2_} $master {}] {}]
+      for {set index 0} {$index < $count} {incr index} {
+        set inst [odb::dbInst_create $block [$db findMaster $master] spare${cluster}_${stem}_$index]
+        dict lappend cells $stem $inst
+      }
+    }
+
+    # two rows side by side at the centre, legalized with the rest
+    set all [concat {*}[dict values $cells]]
+    set width 0
+    foreach inst $all {
+      incr width [[$inst getMaster] getWidth]
+    }
+    set x0 [expr {[$core xMin] + round(($cx - $width / 4.0 - [$core xMin]) / $site_width) * $site_width}]
+    set y [expr {[$core yMin] + round(($cy - [$core yMin]) / $row_height) * $row_height}]
+    set x [list $x0 $x0]
+    set index 0
+    foreach inst $all {
+      set row [expr {$index % 2}]
+      $inst setLocation [lindex $x $row] [expr {$y - $row * $row_height}]
+      $inst setPlacementStatus PLACED
+      lset x $row [expr {[lindex $x $row] + [[$inst getMaster] getWidth]}]
+      incr index
+    }
+
+    # inputs low, eight to a tie, the flop's reset high
+    set flop [lindex [dict get $cells sdfrbpq] 0]
+    set low {}
+    foreach inst $all {
+      if {$inst == $flop || [string match sg13g2_tie* [[$inst getMaster] getName]]} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend low $iterm
+        }
+      }
+    }
+    lappend low [$flop findITerm D]
+    set ties [dict get $cells tielo]
+    if {[llength $low] > $::env(TIE_FANOUT) * [llength $ties]} {
+      error "spares: [llength $low] inputs for [llength $ties] tie cells"
+    }
+    set index 0
+    foreach tie $ties {
+      set net [odb::dbNet_create $block spare${cluster}_low_$index]
+      [$tie findITerm L_LO] connect $net
+      foreach iterm [lrange $low 0 [expr {$::env(TIE_FANOUT) - 1}]] {
+        $iterm connect $net
+      }
+      set low [lrange $low $::env(TIE_FANOUT) end]
+      incr index
+    }
+    set tie [lindex [dict get $cells tiehi] 0]
+    set net [odb::dbNet_create $block spare${cluster}_high]
+    [$tie findITerm L_HI] connect $net
+    [$flop findITerm RESET_B] connect $net
+
+    # The flop stays free of dont_touch, which stops the tree builder (ODB-0370).
+    set source [nearby_clock $cx $cy]
+    [$flop findITerm CLK] connect [dict get $clock_nets $source]
+    [$flop findITerm SCE] connect $scan_enable
+    foreach inst $all {
+      if {$inst != $flop} {
+        $inst setDoNotTouch 1
+      }
+    }
+
+    lappend record $cluster $region
+    puts [format "spare%d: %s, centre %.1f %.1f um, scan group %d, clk_%s" $cluster $region \
+      [expr {$cx / $dbu}] [expr {$cy / $dbu}] {*}$source]
+    incr cluster
+  }
+}
+
+# The region of each cluster is kept in the database for the checks and the spare map.
+odb::dbStringProperty_create $block spare_regions $record
+
+puts "spares: region    clusters  by area"
+dict for {region count} $counts {
+  puts [format "spares: %-9s %8d  %7d" $region $count [dict get $proportional $region]]
+}
+puts [format "spares: %d clusters, worst distance %.1f um (%s), reach %s um" $cluster [expr {$worst / $dbu}] \
+  [lindex $cells_name $worst_cell] $::env(SPARE_REACH)]
