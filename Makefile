@@ -170,12 +170,14 @@ sources: $(BUILD)/2_floorplan.odb flow/power_sources.tcl
 	DESIGN=$(BUILD_DIR)/2_floorplan.odb SOURCES=signoff/power_sources.toml $(OPENROAD) flow/power_sources.tcl
 
 # project checks on the placed design
-check: $(BUILD)/3_place.odb flow/clock_groups.tcl scripts/check_floorplan.tcl scripts/flop_share.tcl scripts/crossing_list.tcl
+check: $(BUILD)/3_place.odb flow/clock_groups.tcl scripts/check_floorplan.tcl scripts/flop_share.tcl scripts/crossing_list.tcl \
+		scripts/spare_check.tcl
 	DESIGN=$(BUILD_DIR)/2_floorplan.odb SOURCES=$(BUILD_DIR)/power_sources.toml $(OPENROAD) flow/power_sources.tcl
 	cmp $(BUILD)/power_sources.toml signoff/power_sources.toml
 	DB=$(BUILD_DIR)/3_place.odb $(OPENROAD) scripts/check_floorplan.tcl
 	DESIGN=$(BUILD_DIR)/3_place.odb $(OPENROAD) scripts/flop_share.tcl
 	DESIGN=$(BUILD_DIR)/3_place.odb $(OPENROAD) scripts/crossing_list.tcl
+	DESIGN=$(BUILD_DIR)/3_place.odb $(OPENROAD) scripts/spare_check.tcl
 
 model:
 	$(MAKE) -C model
@@ -271,6 +273,12 @@ check-cases: $(BUILD)/2_floorplan.odb $(BUILD)/3_place.odb check-case-lockup che
 	@$(call expect_failure,floorplan_keepout,FAIL channel at y = .* is not covered by a soft keep-out,DB=$(BUILD_DIR)/cases/floorplan_keepout.odb $(OPENROAD) scripts/check_floorplan.tcl)
 	FAULT=obstruction DB=$(BUILD_DIR)/3_place.odb BAD_DB=$(BUILD_DIR)/cases/floorplan_obstruction.odb $(OPENROAD) tests/cases/floorplan_faults.tcl
 	@$(call expect_failure,floorplan_obstruction,FAIL .* has no Metal4 routing obstruction,DB=$(BUILD_DIR)/cases/floorplan_obstruction.odb $(OPENROAD) scripts/check_floorplan.tcl)
+	FAULT=far DB=$(BUILD_DIR)/3_place.odb BAD_DB=$(BUILD_DIR)/cases/spares_far.odb $(OPENROAD) tests/cases/spare_faults.tcl
+	@$(call expect_failure,spares_far,FAIL .* um from the nearest spare cluster .*[0-9]+ cells lie beyond,\
+	  DESIGN=$(BUILD_DIR)/cases/spares_far.odb $(OPENROAD) scripts/spare_check.tcl)
+	FAULT=part DB=$(BUILD_DIR)/3_place.odb BAD_DB=$(BUILD_DIR)/cases/spares_part.odb $(OPENROAD) tests/cases/spare_faults.tcl
+	@$(call expect_failure,spares_part,FAIL spare0 lacks spare0_nand2_1,\
+	  DESIGN=$(BUILD_DIR)/cases/spares_part.odb $(OPENROAD) scripts/spare_check.tcl)
 	@$(call expect_failure,flop_share_unbalanced,flop_share: [0-9]+ groups outside 22 to 28%,\
 	  DESIGN=$(CURDIR)/tests/cases/flop_share_unbalanced.v $(OPENROAD) scripts/flop_share.tcl)
 	@$(call expect_failure,crossing_gate_enable,enable_reg \(group 1\) reaches the clock gate enable .*u_gate.*/GATE \(group 0\),\
@@ -365,6 +373,7 @@ check-final: $(FINAL)
 	DESIGN=$(abspath $(FINAL)) $(OPENROAD) scripts/flop_share.tcl || failed=1; \
 	DESIGN=$(abspath $(FINAL)) $(OPENROAD) scripts/crossing_list.tcl || failed=1; \
 	DESIGN=$(abspath $(FINAL)) $(OPENROAD) scripts/tm2_spacing.tcl || failed=1; \
+	DESIGN=$(abspath $(FINAL)) $(OPENROAD) scripts/spare_check.tcl || failed=1; \
 	$(MAKE) -k shift-sim hold-share four-state lockup-report || failed=1; \
 	test $$failed -eq 0
 
