@@ -34,6 +34,8 @@ File                                 Contents                                   
                                      clock
 ``ir_summary.txt``                   IR drop, power and taps of both workloads,     its generator fails on a missing file or an
                                      from ``make ir-summary`` after the sign-off    unread line
+``spare_map.txt``                    spare clusters with their centres, regions,    OpenROAD, against the final database
+                                     clocks and placed cells (from release 2.0)
 ==================================== ============================================== ============================================
 
 The kit has one set of extraction rules. The typical SPEF holds them as they
@@ -324,6 +326,51 @@ workload power is 2% at 1.25 times that power. In run r022 the worst drop at
 drop up to the taps adds to the block's own, so the chip's static budget must
 leave the block its 2% at 1.25 times the power, and the chip grid can take the
 rest.
+
+Spare cells
+-----------
+
+From release 2.0 the block carries spare cells, so that a small functional
+change can be made in the metal layers alone. They sit in clusters over the
+standard-cell area, and every standard cell lies within 250 um of a cluster's
+centre. A cluster holds two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, one
+``sg13g2_xor2_1``, two ``sg13g2_inv_1``, one each of ``sg13g2_a21o_1``,
+``sg13g2_o21ai_1``, ``sg13g2_mux2_1`` and ``sg13g2_buf_2``, and one scan flop
+``sg13g2_sdfrbpq_1``. Every gate input and the flop's D are tied low by the
+cluster's own three ``sg13g2_tielo`` cells, the flop's RESET_B is tied high
+by its ``sg13g2_tiehi``, and the gate outputs are open. The flop is clocked by
+the functional clock of the scan group and domain that most flops around it
+have, and it sits on one of that group's chains like any other flop. Its cells
+are named after the cluster, so ``spare12_nand2_0`` is the first NAND gate of
+cluster ``spare12``.
+
+``spare_map.txt`` has one line a cluster:
+
+============ ==========================================================
+Column       Contents
+============ ==========================================================
+cluster      name, which its cells' names begin with
+x, y         centre, the mean of its cells' centres (um)
+region       the units it serves: ``engine`` (``bot_engine`` and
+             ``reg_port``), ``usb``, ``crossbar`` or ``slot0`` to
+             ``slot3``
+group, clock scan group and functional clock of its flop
+cells        each cell as instance=master@x,y,orientation, with the
+             cell's placed origin in um
+============ ==========================================================
+
+A metal-only change uses the map like this:
+
+1. Pick a cluster near the logic to change, and for a register one whose
+   flop has the register's group and clock.
+2. Disconnect the tie from the inputs that the change needs and connect them
+   to their new nets. Inputs that the change does not use stay tied.
+3. Connect the outputs that the change uses, and route only the changed nets.
+
+The flop is already clocked and on its chain. The chain order and the chain
+map therefore change only if the flop's scan path (SCD, SCE and the chain
+net on Q) is rewired, which a change should not do. Its D, and Q as a
+further load, are free for the change.
 
 Release 1.1
 -----------

@@ -23,7 +23,7 @@ TIMING_VIEWS := $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(mode).sdc \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN_NAME)_$(mode)_$(corner).lib))
 
 .PHONY: views gds views-readback ir-summary pin-table
-views: $(LAYOUT_VIEWS) $(TIMING_VIEWS) $(VIEWS)/scan_chains.txt
+views: $(LAYOUT_VIEWS) $(TIMING_VIEWS) $(VIEWS)/scan_chains.txt $(VIEWS)/spare_map.txt
 gds: $(HANDOFF)/final.gds
 
 # DEF, netlists, abstract and extracted parasitics
@@ -50,6 +50,12 @@ $(VIEWS)/scan_chains.txt: $(VIEWS)/$(DESIGN_NAME).v scripts/chain_map.tcl flow/c
 	DESIGN=$(HANDOFF_DIR)/views/$(DESIGN_NAME).v STITCHED=$(BUILD_DIR)/scan_chains.txt CHAIN_MAP=$(abspath $@) \
 	  $(OPENROAD) -log $(HANDOFF)/logs/6_chain_map.log scripts/chain_map.tcl
 
+# spare clusters with their places, clocks and cells, for metal-only changes
+$(VIEWS)/spare_map.txt: $(HANDOFF)/final.odb flow/spare_map.tcl flow/clock_groups.tcl
+	mkdir -p $(VIEWS) $(HANDOFF)/logs
+	DESIGN_DB=$(HANDOFF_DIR)/final.odb SPARE_MAP=$(abspath $@) \
+	  $(OPENROAD) -log $(HANDOFF)/logs/6_spare_map.log flow/spare_map.tcl
+
 # IR figures of both workloads for integration, after signoff -D power=func and -D power=shift
 SIGNOFF_OUT ?= build/signoff
 SIGNOFF_NAME ?= $(DESIGN_NAME)
@@ -61,15 +67,17 @@ ir-summary: scripts/ir_summary.py scripts/ir_points.py
 pin-table: $(VIEWS)/$(DESIGN_NAME).lef scripts/pin_table.py
 	scripts/pin_table.py $<
 
-# Every view read back by the tools that integration uses: the abstract and the models, then per
-# mode the netlist with its SDC and one corner's parasitics, then the GDS in KLayout. Every step
-# runs, and the target fails at the end if any of them failed.
+# Every view read back by the tools that integration uses: the abstract, the spare map against the
+# final database and the models, then per mode the netlist with its SDC and one corner's
+# parasitics, then the GDS in KLayout. Every step runs, and the target fails at the end if any
+# of them failed.
 READBACK = READBACK_DIR=$(HANDOFF_DIR)/readback VIEWS_DIR=$(HANDOFF_DIR)/views VIEW_MODES="$(VIEW_MODES)" \
 	$(OPENROAD) -log $(HANDOFF)/logs/6_readback_$(1).log flow/views_readback.tcl
 views-readback: views $(HANDOFF)/final.gds flow/views_readback.tcl flow/views_readback.py
 	mkdir -p $(HANDOFF)/readback
 	failed=0; \
 	READBACK=abstract $(call READBACK,abstract) || failed=1; \
+	READBACK=spares DESIGN_DB=$(HANDOFF_DIR)/final.odb $(call READBACK,spares) || failed=1; \
 	for mode in $(VIEW_MODES); do \
 	  READBACK=models VIEW_MODE=$$mode $(call READBACK,models_$$mode) || failed=1; \
 	  READBACK=netlist VIEW_MODE=$$mode $(call READBACK,netlist_$$mode) || failed=1; \

@@ -1,4 +1,4 @@
-# read-back of the hand-off views in VIEWS_DIR (READBACK = abstract, models or netlist, VIEW_MODE)
+# read-back of the hand-off views in VIEWS_DIR (READBACK = abstract, models, netlist with VIEW_MODE, or spares)
 
 set name $::env(DESIGN_NAME)
 set views $::env(VIEWS_DIR)
@@ -134,6 +134,55 @@ if {$step == "abstract"} {
       puts "readback: $library.lib has the abstract's [llength $bits] signal pins"
     }
   }
+} elseif {$step == "spares"} {
+  # spare map against the final database
+  read_db $::env(DESIGN_DB)
+  set block [ord::get_db_block]
+  set stream [open $views/spare_map.txt]
+  set text [read $stream]
+  close $stream
+  set listed [dict create]
+  set clusters 0
+  foreach line [split [string trimright $text \n] \n] {
+    if {[string match #* $line] || [regexp {^cluster\s+x\s+y\s+region\s+group\s+clock\s+cells$} $line]} {
+      continue
+    }
+    if {![regexp {^(spare\d+)\s+[0-9.]+\s+[0-9.]+\s+(engine|usb|crossbar|slot\d)\s+\d+\s+clk_(core|link)\s+(.*)$} $line -> cluster region domain cells]} {
+      fail "spare_map.txt: unread line '$line'"
+      continue
+    }
+    incr clusters
+    foreach entry $cells {
+      if {![regexp {^([^=]+)=([^@]+)@([0-9.]+),([0-9.]+),(\w+)$} $entry -> name master x y orient]} {
+        fail "spare_map.txt: unread cell '$entry' of $cluster"
+        continue
+      }
+      dict set listed $name 1
+      set inst [$block findInst $name]
+      if {$inst == "NULL"} {
+        fail "spare_map.txt lists $name, which is not in the database"
+        continue
+      }
+      lassign [$inst getLocation] px py
+      set place [format "%.3f,%.3f,%s" [microns $px] [microns $py] [$inst getOrient]]
+      if {[[$inst getMaster] getName] != $master || $place != "$x,$y,$orient"} {
+        fail "$name is [[$inst getMaster] getName] at $place, listed as $master at $x,$y,$orient"
+      }
+    }
+  }
+  set spares 0
+  foreach inst [$block getInsts] {
+    if {[regexp {^spare\d+_} [$inst getName]]} {
+      incr spares
+      if {![dict exists $listed [$inst getName]]} {
+        fail "spare [$inst getName] is not in spare_map.txt"
+      }
+    }
+  }
+  if {$spares == 0} {
+    fail "the database holds no spare cells"
+  }
+  puts "readback: spare_map.txt lists $clusters clusters and [dict size $listed] cells, the database $spares spare cells"
 } else {
   # netlist
   # Each mode's session reads the parasitics of another corner, so that all three get read.
@@ -222,7 +271,7 @@ if {$step == "abstract"} {
   }
 }
 
-if {$step != "abstract"} {
+if {$step in {models netlist}} {
   append step " $mode"
 }
 if {$failures > 0} {
