@@ -183,10 +183,10 @@ command, which is the project's sign-off.
 | `signoff run signoff/sukhothai.toml --release -D power=func` (and `shift`) | the release bars on a build that `make signoff` finished, compared with `runs/signoff.csv` (give each its own `--out`) |
 | `make release-digest RELEASE=2.0` | once a release is signed off, the sha256 of its final DEF and GDS (GDS time stamps left out) into `runs/release_digests.txt`, which is committed with it |
 | `make release-check RELEASE=1.1 HANDOFF=build/host` | a build's final DEF and GDS held to a release's recorded digests |
-| `make views gds` | DEF, netlists, abstract LEF, SPEF per corner, Liberty per mode and corner, stand-alone mode SDCs, the chain map traced through the netlist, and the GDS |
-| `make views-readback` | every view read back: LEF, Liberty, netlist with each SDC and SPEF in OpenROAD, GDS in KLayout |
+| `make views gds` | DEF, netlists, abstract LEF, SPEF per corner, Liberty per mode and corner, stand-alone mode SDCs, the chain map traced through the netlist, the spare map, and the GDS |
+| `make views-readback` | every view read back: LEF, Liberty, netlist with each SDC and SPEF in OpenROAD, the spare map against the final database, GDS in KLayout |
 | `make place-modes STAGE=...` | setup and hold of a stage's database in func, shift and capture |
-| `make check`, `make check-final` | floorplan and scan targets, flop share per shift clock, crossings by scan group (and, on the final design, TopMetal2 spacing, shift simulation, hold share, the lockup-latch report, and the four-state simulation, which runs on the RTL) |
+| `make check`, `make check-final` | floorplan and scan targets, flop share per shift clock, crossings by scan group, spare clusters whole and within reach of every cell (and, on the final design, TopMetal2 spacing, shift simulation, hold share, the lockup-latch report, and the four-state simulation, which runs on the RTL) |
 | `make reset-domains` | the bench's reset run with every flip-flop of the RTL watched: no register of the running domain may change off its clock edge while the other domain's reset is asserted |
 | `make lockup-report` | hold slack of the worst lockup-latch hop per pair of scan groups, with the scan clocks at their 9 ns minimum high time, failing on a slack below 0 ns or on latches that open before the capturing clock rises |
 | `make sources` | the IR taps of the sign-off (`signoff/power_sources.toml`) from the floorplan's supply pins |
