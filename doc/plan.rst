@@ -613,30 +613,15 @@ it stands. They serve the next one: a change that the base layers already
 carry costs a metal mask set instead of a full one, and that is the reason
 they are kept, in this plan, the design review and the integration notes.
 
-The seeds are the cell nearest the region's mean and then, one at a time, the
-cell farthest from the seeds so far. The placement script had to depart from
-the rule above in four places:
-
-* An added cluster is held at the mean of its region's cells within half the
-  reach of the uncovered cell, and only the region's other clusters move in
-  the new partition. A free centre seeded at the cell went back to the denser
-  cells, and one cell of slot 2 stayed 289.8 um out however many clusters the
-  slot got.
-* A centre on a macro or in the gap between two backs moves to the nearest
-  free point, but a centre may lie in a channel. A cell in one of the east
-  column's channels lies up to 700 um from the column's side, where no other
-  cluster reaches it.
-* The signal pins count as cells, because the port buffers that repair puts
-  at them come after the spares and must be covered on the placed design.
-* The few cells outside every unit (clock muxes, reset synchronizers and the
-  inverters of the crossing clears) join the region of their nearest cluster
-  when they lie out of reach.
-
-With release 1.1's RTL the reach adds 12 clusters to the 65, for SRAM ties,
-pins and the north band between the columns. The 77 clusters take
-15,089 um2, 1.31% of the placed logic, and at placement the worst cell lies
-244.6 um from a cluster's centre. For that count the gating must give back
-about 9,500 um2 of the 53.0% edge, not 7,300.
+The placement script counts the signal pins as cells, because the port buffers
+that repair puts at them come after the spares, and it moves a centre that
+falls on a macro or in the gap between two backs to the nearest free point. A
+square takes the region of most of its cells, and a square of pins and cells
+of no unit (clock muxes, reset synchronizers) counts as top level. On the
+gated design's placement (run r026) the grid gives 65 clusters: 6 in the
+engine band, 4 in the west band's USB paths, 4 in the crossbar, 7, 12, 10 and
+17 in slots 0 to 3 (slots 1 and 3 reach into the east column's channels), and
+5 at top level, with the farthest cell 242.3 um from its nearest cluster.
 
 Power grid and IR
 -----------------

@@ -64,10 +64,10 @@ export TIE_SPAN = 50
 export TIE_FANOUT = 8
 
 # spare cells
-# 65 clusters are 1% of release 1.1's standard-cell area. The count is set again from the
-# gated design's area, and the reach can add clusters to it.
-export SPARE_CLUSTERS = 65
-export SPARE_REACH = 250
+# One cluster in every 300 um square that holds cells: 65 on release 1.1's layout, 1% of its
+# standard-cell area. The reach is the square's diagonal.
+export SPARE_PITCH = 300
+export SPARE_REACH = 425
 export SPARE_CELLS = sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_xor2_1 1 sg13g2_inv_1 2 sg13g2_a21o_1 1 \
 	sg13g2_o21ai_1 1 sg13g2_mux2_1 1 sg13g2_buf_2 1 sg13g2_sdfrbpq_1 1 sg13g2_tielo 3 sg13g2_tiehi 1
 

@@ -6,6 +6,12 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set reach [expr {$::env(SPARE_REACH) * $dbu}]
 
+# SPARE_PITCH=0 leaves the spares out, as for the first gated build, whose area sets their count.
+if {$::env(SPARE_PITCH) == 0} {
+  puts "spares: none"
+  return
+}
+
 foreach inst [$block getInsts] {
   if {[regexp {^spare\d+_} [$inst getName]]} {
     error "spares: [$inst getName] is already placed"
@@ -154,104 +160,47 @@ foreach bterm [$block getBTerms] {
   lappend cells_name "pin [$bterm getName]"
 }
 
-# clusters shared by area, largest remainder, at least one a region
-set total_area [tcl::mathop::+ {*}[dict values $areas]]
+# clusters on a grid
+# One cluster in every SPARE_PITCH square that holds standard cells or signal pins, at the one
+# nearest the mean position of the square's cells. A cell and the cluster of its own square lie
+# in one square, so no cell is farther than the square's diagonal from a cluster. Placement fills
+# the rows at a nearly even density, so the regions get clusters in proportion to their logic.
+set pitch [expr {$::env(SPARE_PITCH) * $dbu}]
+set squares [dict create]
+foreach x $cells_x y $cells_y region $cells_region {
+  set key [list [expr {int(($x - [$core xMin]) / $pitch)}] [expr {int(($y - [$core yMin]) / $pitch)}]]
+  dict lappend squares $key [list $x $y $region]
+}
 set counts [dict create]
-set remainders {}
-dict for {region area} $areas {
-  set quota [expr {$::env(SPARE_CLUSTERS) * $area / $total_area}]
-  dict set counts $region [expr {max(1, int($quota))}]
-  lappend remainders [list $region [expr {$quota - int($quota)}]]
-}
-set left [expr {$::env(SPARE_CLUSTERS) - [tcl::mathop::+ {*}[dict values $counts]]}]
-if {$left < 0} {
-  error "spares: $::env(SPARE_CLUSTERS) clusters cannot give each of [dict size $counts] regions one"
-}
-foreach entry [lrange [lsort -real -decreasing -index 1 $remainders] 0 [expr {$left - 1}]] {
-  dict incr counts [lindex $entry 0]
-}
-set proportional $counts
-
-# k-means of a region's cell positions from the given centres, at most twenty passes
-# Held centres take their cells but stay where they are.
-proc partition {points centres {held {}}} {
-  set assigned {}
-  set movable [llength $centres]
-  for {set pass 0} {$pass < 20} {incr pass} {
-    set sums [lrepeat $movable {0.0 0.0 0}]
-    set previous $assigned
-    set assigned {}
-    foreach point $points {
-      lassign $point x y
-      set best 0
-      set best_distance Inf
-      set index 0
-      foreach centre [concat $centres $held] {
-        lassign $centre cx cy
-        set distance [expr {($x - $cx) * ($x - $cx) + ($y - $cy) * ($y - $cy)}]
-        if {$distance < $best_distance} {
-          set best $index
-          set best_distance $distance
-        }
-        incr index
-      }
-      lappend assigned $best
-      if {$best < $movable} {
-        lassign [lindex $sums $best] sx sy n
-        lset sums $best [list [expr {$sx + $x}] [expr {$sy + $y}] [incr n]]
-      }
-    }
-    set moved {}
-    foreach centre $centres sum $sums {
-      lassign $sum sx sy n
-      lappend moved [expr {$n > 0 ? [list [expr {$sx / $n}] [expr {$sy / $n}]] : $centre}]
-    }
-    set centres $moved
-    if {$assigned == $previous} {
-      break
-    }
-  }
-  return $centres
-}
-
-# Seeds: the cell nearest the region's mean, then each time the cell farthest from the seeds
-# so far.
-proc seeds {points count} {
-  set mx [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
-  set my [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
-  set nearest [lmap point $points {
-    lassign $point x y
-    expr {($x - $mx) * ($x - $mx) + ($y - $my) * ($y - $my)}
-  }]
-  set first [lindex [lsort -real -indices $nearest] 0]
-  set seeds [list [lindex $points $first]]
-  set nearest [lrepeat [llength $points] Inf]
-  while {[llength $seeds] < $count} {
-    lassign [lindex $seeds end] sx sy
-    set farthest 0
-    set farthest_distance -1
-    set index 0
-    foreach point $points distance $nearest {
-      lassign $point x y
-      set distance [expr {min($distance, ($x - $sx) * ($x - $sx) + ($y - $sy) * ($y - $sy))}]
-      lset nearest $index $distance
-      if {$distance > $farthest_distance} {
-        set farthest $index
-        set farthest_distance $distance
-      }
-      incr index
-    }
-    lappend seeds [lindex $points $farthest]
-  }
-  return $seeds
-}
-
 set free [dict create]
 set held [dict create]
-dict for {region count} $counts {
-  set region_points [dict get $points $region]
-  dict set free $region [lmap centre [partition $region_points [seeds $region_points $count]] {clear_of_macros $centre}]
+foreach key [lsort -dictionary [dict keys $squares]] {
+  set members [dict get $squares $key]
+  set mx [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 0}]] / [llength $members]}]
+  set my [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members]}]
+  set best ""
+  set best_distance Inf
+  set votes [dict create]
+  foreach member $members {
+    lassign $member x y region
+    set distance [expr {hypot($x - $mx, $y - $my)}]
+    if {$distance < $best_distance} {
+      set best [list $x $y]
+      set best_distance $distance
+    }
+    if {$region != ""} {
+      dict incr votes $region
+    }
+  }
+
+  # a square of pins and unit-less cells only counts as top level
+  set region top
+  if {[dict size $votes] > 0} {
+    set region [lindex [lsort -integer -decreasing -stride 2 -index 1 [lsort -stride 2 -index 0 $votes]] 0]
+  }
+  dict lappend free $region [clear_of_macros $best]
   dict set held $region {}
+  dict incr counts $region
 }
 
 # every centre as {x y region}
@@ -313,58 +262,10 @@ proc farthest_cell {centres} {
   return [list [expr {sqrt($worst)}] $worst_cell]
 }
 
-# reach
-# The cell farthest from every centre gets a cluster of its own region, and that region is
-# partitioned again, until every cell is within SPARE_REACH. A free centre seeded at that cell
-# went back to the denser cells, and with release 1.1's placement one cell of slot 2 stayed
-# 289.8 um out however many clusters the slot got. The added centre is therefore held at the
-# mean of the region's cells within half the reach of the cell.
-while {1} {
-  lassign [farthest_cell [all_centres]] worst worst_cell
-  if {$worst <= $reach} {
-    break
-  }
-  set name [lindex $cells_name $worst_cell]
-  if {[llength [all_centres]] >= 2 * $::env(SPARE_CLUSTERS)} {
-    error [format "spares: %s still %.1f um from the nearest cluster" $name [expr {$worst / $dbu}]]
-  }
-
-  set x [lindex $cells_x $worst_cell]
-  set y [lindex $cells_y $worst_cell]
-  set region [lindex $cells_region $worst_cell]
-  if {$region == ""} {
-    set nearest Inf
-    foreach centre [all_centres] {
-      lassign $centre cx cy owner
-      if {hypot($x - $cx, $y - $cy) < $nearest} {
-        set nearest [expr {hypot($x - $cx, $y - $cy)}]
-        set region $owner
-      }
-    }
-    lset cells_region $worst_cell $region
-    dict lappend points $region [list $x $y]
-  }
-
-  set sx 0.0
-  set sy 0.0
-  set n 0
-  foreach point [dict get $points $region] {
-    lassign $point px py
-    if {hypot($px - $x, $py - $y) <= $reach / 2} {
-      set sx [expr {$sx + $px}]
-      set sy [expr {$sy + $py}]
-      incr n
-    }
-  }
-  set centre [clear_of_macros [list [expr {$sx / $n}] [expr {$sy / $n}]]]
-  if {hypot([lindex $centre 0] - $x, [lindex $centre 1] - $y) > $reach} {
-    error "spares: no place for a cluster within reach of $name"
-  }
-  dict lappend held $region $centre
-  dict incr counts $region
-  dict set free $region [lmap centre [partition [dict get $points $region] [dict get $free $region] [dict get $held $region]] \
-    {clear_of_macros $centre}]
-  puts [format "spares: %s at %.1f um, one more cluster for %s" $name [expr {$worst / $dbu}] $region]
+lassign [farthest_cell [all_centres]] worst worst_cell
+if {$worst > $reach} {
+  error [format "spares: %s is %.1f um from the nearest cluster, beyond the reach of %s um" \
+    [lindex $cells_name $worst_cell] [expr {$worst / $dbu}] $::env(SPARE_REACH)]
 }
 
 # clock nets below the group muxes, before the trees
@@ -499,9 +400,9 @@ foreach region [dict keys $counts] {
 # The region of each cluster is kept in the database for the checks and the spare map.
 odb::dbStringProperty_create $block spare_regions $record
 
-puts "spares: region    clusters  by area"
+puts "spares: region    clusters"
 dict for {region count} $counts {
-  puts [format "spares: %-9s %8d  %7d" $region $count [dict get $proportional $region]]
+  puts [format "spares: %-9s %8d" $region $count]
 }
 puts [format "spares: %d clusters, worst distance %.1f um (%s), reach %s um" $cluster [expr {$worst / $dbu}] \
   [lindex $cells_name $worst_cell] $::env(SPARE_REACH)]
