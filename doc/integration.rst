@@ -331,9 +331,12 @@ Spare cells
 -----------
 
 From release 2.0 the block carries spare cells, so that a small functional
-change can be made in the metal layers alone. They sit in clusters over the
-standard-cell area, and every standard cell lies within 250 um of a cluster's
-centre. A cluster holds two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, one
+change can be made in the metal layers alone. They serve no function of the
+design as it stands, and are kept because such a change then costs a set of
+metal masks instead of a full one. They sit in clusters over the
+standard-cell area, one in every 300 um square that holds cells, and every
+standard cell lies within 425 um of a cluster's centre (the square's
+diagonal). A cluster holds two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, one
 ``sg13g2_xor2_1``, two ``sg13g2_inv_1``, one each of ``sg13g2_a21o_1``,
 ``sg13g2_o21ai_1``, ``sg13g2_mux2_1`` and ``sg13g2_buf_2``, and one scan flop
 ``sg13g2_sdfrbpq_1``. Every gate input and the flop's D are tied low by the
@@ -351,9 +354,10 @@ Column       Contents
 ============ ==========================================================
 cluster      name, which its cells' names begin with
 x, y         centre, the mean of its cells' centres (um)
-region       the units it serves: ``engine`` (``bot_engine`` and
-             ``reg_port``), ``usb``, ``crossbar`` or ``slot0`` to
-             ``slot3``
+region       the units that most of its square's cells belong to:
+             ``engine`` (``bot_engine`` and ``reg_port``), ``usb``,
+             ``crossbar``, ``slot0`` to ``slot3``, or ``top`` for a
+             square of pins and top-level cells
 group, clock scan group and functional clock of its flop
 cells        each cell as instance=master@x,y,orientation, with the
              cell's placed origin in um
