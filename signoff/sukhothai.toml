@@ -17,3 +17,12 @@ stage = "final"
 synth = "$synth"
 odb = "build/sukhothai/$stage.odb"
 gds = "build/sukhothai/final.gds"
+
+# The bench's write run again, with a host that holds usb_in_ready low through each READ(10) of
+# up to eight blocks until the card has sent its response, so that every block and the response
+# have reached the slot before the first data word is taken
+[[extra_bench]]
+top = "sukhothai_tb"
+files = ["$sources/model/sukhothai_ref.sv", "$sources/tb/card_model.sv", "$sources/tb/link_monitor.sv",
+  "$sources/tb/sukhothai_tb.sv", "$sources/tb/read_hold.sv"]
+plusargs = ["+test=write"]
