@@ -194,3 +194,85 @@ reset-domains``), whose run calls the changed ``reset_in_traffic``, passes at
 27 and 103, and a copy of the link monitor that prints its count, were built
 in a scratch folder and are not kept. Gate-level simulation and coverage were
 not run again for this change.
+
+Early READ responses
+--------------------
+
+On release 2.0's gated RTL the mutant check left two survivors in the
+engine's READ stage::
+
+  note: survivor 2 (all): rtl/bot_engine.sv:1440: u_bot_engine.stage_failed stuck at 1 as the condition of 'end else if (stage_failed) begin', in the logic of u_bot_engine.status
+  note: survivor 91 (control): rtl/bot_engine.sv:682: '(op == OP_WRITE) | (rsp_status != RSP_GOOD)' stuck at 1 in 'rsp_done & ((op == OP_WRITE) | (rsp_status != RSP_GOOD))', in the logic of u_bot_engine.stage_failed
+
+Both act only while a good READ response is in the engine and its data stage
+has not ended. Survivor 2 then sets status 1, and survivor 91 fails the stage,
+stalls the IN pipe and drops the data. No run let a card finish a READ(10)
+before the host took any of its data, so an extra bench was added
+(``tb/read_hold.sv``, registered in ``signoff/sukhothai.toml``). It is bound
+into the bench's top and runs the ``write`` run again, which keeps the host,
+the cards, the monitors and the reference model as they are. It overrides only
+usb_in_ready, which the host may drive freely.
+
+For every READ(10) of one to eight blocks with dH >= dD, the extra bench holds
+usb_in_ready low from the CBW until a RES for READ has arrived on the slot's
+receive lanes, and then 200 core cycles more. After that the run's own ready
+pattern takes over, and the bench's checks judge every data byte against the
+card and the CSW's status, residue, tag and keep pattern against the reference
+model. The run holds 11 READ(10)s, six on LUN 0 and five on LUN 2, of 1, 2, 7
+and 8 blocks, one of them with dH = 600 and residue 88. An IN word must be on
+offer when each hold ends. The run fails if a response does not come within
+20,000 cycles, or if no READ(10) was held. It takes 1.5 s.
+
+The run passes, and both mutants survive it, because no stimulus at the ports
+can reach them. The slot buffer holds a good READ response until its last data
+word has left for the IN path (``rsp_start`` waits for ``read_pending`` and
+``read_block_ready`` to fall), and the response then follows that word
+through the crossbar two cycles behind. Holding usb_in_ready low delays both,
+since the slot sends words only against the IN FIFO's credits. A probe bound
+to the engine in a scratch copy showed rsp_done rising one cycle after the IN
+path's stage_done for all 30 responses of the held run, never earlier.
+
+In a scratch copy whose slot sends a good READ response at once
+(``rsp_start = rsp_hold && !xing_clear_core``), 16 of those 30 responses reach
+the engine before the stage ends, and the held run still passes. With
+survivor 2 added to that copy, every READ(10) of the run ends with status 1::
+
+  BENCH ERROR 13989.0 ns tag c0de0003 lun 0 op 28 dH 512  in: CSW status 1 residue 0, expected status 0 residue 0 (status 0 residue 0 moved 512 stall in 0 out 0 sense 000000 card 11)
+
+With survivor 91 added instead, each one stalls the IN pipe and moves no data::
+
+  BENCH ERROR 12909.0 ns tag c0de0003 lun 0 op 28 dH 512  in: 0 data-in bytes, expected 512 (status 0 residue 0 moved 512 stall in 0 out 0 sense 000000 card 11)
+  BENCH ERROR 12909.0 ns tag c0de0003 lun 0 op 28 dH 512  in: CSW status 1 residue 512, expected status 0 residue 0 (status 0 residue 0 moved 512 stall in 0 out 0 sense 000000 card 11)
+
+On the RTL as it is, each of the two mutants, written into a copy by hand,
+passes the twelve bench runs and the held run. The held run therefore checks
+the engine's branch as soon as a slot can deliver a response early, and until
+then the two mutants stay survivors. The sign-off's function checks at
+1c2ac70 give::
+
+  PASS  mutants      2 of 2 items passed, 587 s
+    all:     90 % (at least 85), 27 of 30 caught (2 others proved equivalent)
+    control: 90 % (at least 70), 18 of 20 caught (1 others proved equivalent)
+    note: survivor 2 (all): rtl/bot_engine.sv:1440: ...
+    note: survivor 24 (all): rtl/sync_2ff.sv:15: g_xing_clear[2].u_core_reset_sync.stage2 is never reset
+    note: survivor 26 (all): rtl/pulse_crossing.sv:21: u_slot3.u_buffer.u_event_crossing.source_toggle is never reset
+    note: survivor 91 (control): rtl/bot_engine.sv:682: ...
+    note: survivor 107 (control): rtl/reset_sync.sv:12: u_rsync_link3.stage1 stuck at 1
+
+Survivor 107 is the mutation drawn as 103 on release 1.1's RTL.
+
+================================ ============= ============= ==============
+Figure                           Release 1.1   twelve runs   with the held
+                                                             run
+================================ ============= ============= ==============
+Mutants caught, all modules      28 of 30      27 of 30      27 of 30
+Mutants caught, control logic    19 of 20      18 of 20      18 of 20
+Line coverage                    98.1%         98.1%         98.1%
+Branch coverage                  96.4%         96.6%         96.6%
+================================ ============= ============= ==============
+
+The middle column is the sign-off's figure for the design's own bench alone,
+from the same run. The held run reaches no line or branch that the twelve
+runs miss. An extra bench does not count at a release, and the twelve runs
+alone meet the bars of 26 and 14. The probe and the scratch copies are not kept, and
+gate-level simulation was not run for this change.

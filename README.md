@@ -118,7 +118,13 @@ Open:
   large job may run beside them.
 * Mutant survivors 24, 26 and 103, reset and stuck mutants in synchronizers
   that no specified behaviour shows at the ports (`runs/mutants.rst`), the
-  same on release 1.0's RTL and on the folded release 1.1 RTL.
+  same on release 1.0's RTL and on the folded release 1.1 RTL. On release
+  2.0's gated RTL 103 is drawn as 107.
+* Mutant survivors 2 and 91 of release 2.0's RTL, in the engine's handling of
+  a good READ response that comes before its data stage ends. The slot holds
+  every such response until its last data word has left, so no port reaches
+  them, and the held `write` run of `tb/read_hold.sv` checks the case should
+  that change (`runs/mutants.rst`).
 * The four-state simulation converts `packet_rx` and `packet_tx` with Yosys
   first, because Icarus does not parse them.
 * `usb_in_path` and `usb_out_path` each carry FIFO storage and pointer logic of
