@@ -279,6 +279,9 @@ check-cases: $(BUILD)/2_floorplan.odb $(BUILD)/3_place.odb check-case-lockup che
 	FAULT=part DB=$(BUILD_DIR)/3_place.odb BAD_DB=$(BUILD_DIR)/cases/spares_part.odb $(OPENROAD) tests/cases/spare_faults.tcl
 	@$(call expect_failure,spares_part,FAIL spare0 lacks spare0_nand2_1,\
 	  DESIGN=$(BUILD_DIR)/cases/spares_part.odb $(OPENROAD) scripts/spare_check.tcl)
+	FAULT=supply DB=$(BUILD_DIR)/3_place.odb BAD_DB=$(BUILD_DIR)/cases/spares_supply.odb $(OPENROAD) tests/cases/spare_faults.tcl
+	@$(call expect_failure,spares_supply,FAIL spare0_nor2_0/VDD is not on VDD,\
+	  DESIGN=$(BUILD_DIR)/cases/spares_supply.odb $(OPENROAD) scripts/spare_check.tcl)
 	@$(call expect_failure,flop_share_unbalanced,flop_share: [0-9]+ groups outside 22 to 28%,\
 	  DESIGN=$(CURDIR)/tests/cases/flop_share_unbalanced.v $(OPENROAD) scripts/flop_share.tcl)
 	@$(call expect_failure,crossing_gate_enable,enable_reg \(group 1\) reaches the clock gate enable .*u_gate.*/GATE \(group 0\),\

@@ -315,6 +315,12 @@ proc nearby_clock {x y} {
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set scan_enable [[$block findBTerm scan_en] getNet]
+set supplies [dict create POWER [$block findNet VDD] GROUND [$block findNet VSS]]
+dict for {type net} $supplies {
+  if {$net == "NULL"} {
+    error "spares: no $type net"
+  }
+}
 set cluster 0
 set record {}
 foreach region [dict keys $counts] {
@@ -384,7 +390,17 @@ foreach region [dict keys $counts] {
     set source [nearby_clock $cx $cy]
     [$flop findITerm CLK] connect [dict get $clock_nets $source]
     [$flop findITerm SCE] connect $scan_enable
+
+    # supplies before dont_touch
+    # global_connect skips a dont_touch cell (ODB-0383), so every later stage would leave a
+    # spare gate's VDD and VSS pins open.
     foreach inst $all {
+      foreach iterm [$inst getITerms] {
+        set type [[$iterm getMTerm] getSigType]
+        if {$type in {POWER GROUND}} {
+          $iterm connect [dict get $supplies $type]
+        }
+      }
       if {$inst != $flop} {
         $inst setDoNotTouch 1
       }

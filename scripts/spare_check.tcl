@@ -122,6 +122,13 @@ dict for {cluster cells} $clusters {
     if {![$inst isPlaced]} {
       fail "[$inst getName] is not placed"
     }
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      set supply [expr {$type == "POWER" ? "VDD" : "VSS"}]
+      if {$type in {POWER GROUND} && ([$iterm getNet] == "NULL" || [[$iterm getNet] getName] != $supply)} {
+        fail "[$inst getName]/[[$iterm getMTerm] getName] is not on $supply"
+      }
+    }
   }
 
   # centre, spread and area, also of a cluster that lacks cells

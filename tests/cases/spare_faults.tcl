@@ -60,6 +60,11 @@ switch $::env(FAULT) {
     remove_cell [$block findInst spare0_nand2_1]
   }
 
+  supply {
+    # one NOR gate of the first cluster off VDD, as global_connect leaves a dont_touch cell
+    [[$block findInst spare0_nor2_0] findITerm VDD] disconnect
+  }
+
   default {
     error "no spare fault '$::env(FAULT)'"
   }
