@@ -1,4 +1,4 @@
-# clock tree: mux placement, trees, SRAM clocks on the register tree
+# clock tree: mux placement, gated leaves, trees, SRAM clocks on the register tree
 
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/clock_groups.tcl
@@ -105,11 +105,192 @@ foreach mux $muxes {
   puts [format "%s: %d loads, placed at %.1f %.1f um" [$mux getName] [llength $leaves] \
     [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
+
+# gated subtrees
+# Left to the builder, every gate output gets a tree of its own, a buf_16 driving eight more
+# (490 buffers and 22,183 um2 for 2,080 flops in run r024). Each gate drives leaves of ours
+# instead, and the builder sees the gate's clock pin as one more register sink.
+
+# pins split across the longer side of their box into count groups of at most eight
+proc split_pins {pins count} {
+  if {$count == 1} {
+    return [list $pins]
+  }
+  set xs [lmap pin $pins {lindex $pin 0}]
+  set ys [lmap pin $pins {lindex $pin 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set pins [lsort -integer -index $axis $pins]
+  set first [expr {($count + 1) / 2}]
+  set size [expr {round(double([llength $pins]) * $first / $count)}]
+  return [concat [split_pins [lrange $pins 0 $size-1] $first] \
+    [split_pins [lrange $pins $size end] [expr {$count - $first}]]]
+}
+
+proc group_centre {pins} {
+  set x 0
+  set y 0
+  foreach pin $pins {
+    incr x [lindex $pin 0]
+    incr y [lindex $pin 1]
+  }
+  return [list [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]]
+}
+
+# largest distance between two pins of a group
+proc group_diameter {pins} {
+  set widest 0
+  foreach a $pins {
+    foreach b $pins {
+      set widest [expr {max($widest, abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1]))}]
+    }
+  }
+  return $widest
+}
+
+# Groups of at most size pins around count centres, refined from the split above. The banks
+# interleave, and a split alone leaves long groups. Each round gives every pin to the nearest
+# centre with room, closest pairs first, and then moves the centres.
+proc cluster_pins {pins count size} {
+  set groups [split_pins $pins $count]
+  for {set round 0} {$round < 20} {incr round} {
+    set pairs {}
+    set centre 0
+    foreach group $groups {
+      lassign [group_centre $group] cx cy
+      set index 0
+      foreach pin $pins {
+        lappend pairs [list [expr {abs([lindex $pin 0] - $cx) + abs([lindex $pin 1] - $cy)}] $index $centre]
+        incr index
+      }
+      incr centre
+    }
+    set placed [dict create]
+    set regrouped [lrepeat [llength $groups] {}]
+    foreach pair [lsort -integer -index 0 $pairs] {
+      lassign $pair distance index centre
+      if {[dict exists $placed $index] || [llength [lindex $regrouped $centre]] >= $size} {
+        continue
+      }
+      dict set placed $index 1
+      lset regrouped $centre end+1 [lindex $pins $index]
+    }
+    set regrouped [lsearch -all -inline -not -exact $regrouped {}]
+    if {$regrouped eq $groups} {
+      break
+    }
+    set groups $regrouped
+  }
+  return $groups
+}
+
+# A gate always drives buf_4 leaves, never its flops. From the typical Liberty, the GCLK
+# output of sg13g2_slgcp_1 reaches the 150 ps clock slew limit at 35 fF, and eight flop clock
+# pins already take 23.5 fF, which leaves 80 um of wire (0.145 fF/um) for a leaf of 100 um.
+# A gated net with register sinks would also get a tree from the builder again.
+set leaf_master [[ord::get_db] findMaster $::env(CTS_LEAF_BUF)]
+set cluster_size $::env(CTS_CLUSTER_SIZE)
+set cluster_diameter [expr {int($::env(CTS_CLUSTER_DIAMETER) * $dbu)}]
+set gated_nets [dict create]
+set leaf_nets [dict create]
+set gated_sinks 0
+set wide_gates 0
+foreach gate [$block getInsts] {
+  set output [$gate findITerm GCLK]
+  if {$output == "NULL" || [$output getNet] == "NULL"} {
+    continue
+  }
+  set net [$output getNet]
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {$iterm == $output} {
+      continue
+    }
+    set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    if {[lsearch -exact {CLK GATE GATE_N A_CLK B_CLK} [[$iterm getMTerm] getName]] < 0} {
+      error "[$gate getName] drives $pin, which is not a clock pin"
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      set box [[$iterm getInst] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    lappend pins [list $x $y $iterm]
+  }
+  if {[llength $pins] == 0} {
+    continue
+  }
+  if {[llength $pins] > $cluster_size * $cluster_size} {
+    error "[$gate getName] clocks [llength $pins] pins, more than eight leaves of $cluster_size:\
+      its bank must be split over several gates"
+  }
+
+  # fewest leaves within the diameter, or else the narrowest of up to eight
+  set count [expr {([llength $pins] + $cluster_size - 1) / $cluster_size}]
+  set widest ""
+  while {$count <= min($cluster_size, [llength $pins])} {
+    set trial [cluster_pins $pins $count $cluster_size]
+    set trial_widest [tcl::mathfunc::max {*}[lmap group $trial {group_diameter $group}]]
+    if {$widest == "" || $trial_widest < $widest} {
+      set groups $trial
+      set widest $trial_widest
+    }
+    if {$widest <= $cluster_diameter} {
+      break
+    }
+    incr count
+  }
+
+  # one leaf at the middle of each group
+  set gx 0
+  set gy 0
+  foreach group $groups {
+    lassign [group_centre $group] x y
+    set index [dict size $leaf_nets]
+    set leaf [odb::dbInst_create $block $leaf_master clkbuf_gated_$index]
+    set leaf_net [odb::dbNet_create $block clknet_gated_$index]
+    $leaf_net setSigType CLOCK
+    foreach pin $group {
+      set iterm [lindex $pin 2]
+      $iterm disconnect
+      $iterm connect $leaf_net
+    }
+    [$leaf findITerm A] connect $net
+    [$leaf findITerm X] connect $leaf_net
+    $leaf setLocation [beside_columns $x $y [$leaf_master getWidth]] $y
+    $leaf setPlacementStatus PLACED
+    # The builder leaves a net alone when its driver is one of its own buffers.
+    $leaf setSourceType TIMING
+    dict set leaf_nets [$leaf_net getName] [llength $group]
+    incr gx $x
+    incr gy $y
+  }
+  if {$widest > $cluster_diameter} {
+    incr wide_gates
+  }
+
+  # gate to the middle of its leaves
+  lassign [$gate getLocation] old_x old_y
+  set gx [expr {$gx / [llength $groups]}]
+  set gy [expr {$gy / [llength $groups]}]
+  $gate setLocation [beside_columns $gx $gy [[$gate getMaster] getWidth]] $gy
+  dict set gated_nets [$net getName] [llength $groups]
+  incr gated_sinks [llength $pins]
+  puts [format "%s: %d pins on %d leaves, widest %.0f um, gate moved %.0f um" [$gate getName] \
+    [llength $pins] [llength $groups] [expr {double($widest) / $dbu}] \
+    [expr {double(abs($gx - $old_x) + abs($gy - $old_y)) / $dbu}]]
+}
+puts [format "gated subtrees: %d gates, %d leaves, %.1f um2 for %d pins, %d gates with a leaf over %s um" \
+  [dict size $gated_nets] [dict size $leaf_nets] \
+  [expr {[dict size $leaf_nets] * [$leaf_master getWidth] * [$leaf_master getHeight] / double($dbu * $dbu)}] \
+  $gated_sinks $wide_gates $::env(CTS_CLUSTER_DIAMETER)]
 detailed_placement
 
 # SRAM clock pins off the tree builder
 # Left on the clock nets, the SRAMs get a macro tree of their own with an insertion delay
 # unlike the registers'. Their pins are taken off now and hung on the register tree below.
+# A pin behind a gate is already on a leaf of ours and stays there.
 set sram_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -117,7 +298,7 @@ foreach inst [$block getInsts] {
   }
   foreach name {A_CLK B_CLK} {
     set iterm [$inst findITerm $name]
-    if {$iterm != "NULL" && [$iterm getNet] != "NULL"} {
+    if {$iterm != "NULL" && [$iterm getNet] != "NULL" && ![dict exists $leaf_nets [[$iterm getNet] getName]]} {
       lappend sram_clocks [list $iterm [$iterm getNet]]
       $iterm disconnect
     }
@@ -127,13 +308,31 @@ puts "SRAM clock pins set aside: [llength $sram_clocks]"
 
 # trees
 # IHP's Liberty allows a fanout of 8, clock nets included, so leaves take 8 sinks at most.
+# With insertion delay on, the builder puts gate clock pins on a macro tree beside the
+# registers' and pads it with delay buffers (71 in run r024). Without it, a gate is one more
+# sink of its group's register tree.
 set_dont_use $::env(REPAIR_DONT_USE)
 repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) -buf_list $::env(CTS_BUF_LIST) \
   -root_buf $::env(CTS_ROOT_BUF) -sink_clustering_buffer $::env(CTS_LEAF_BUF) \
-  -balance_levels -repair_clock_nets -apply_ndr none
+  -balance_levels -repair_clock_nets -apply_ndr none -no_insertion_delay
+
+# gated nets and their leaves as built above
+foreach {name loads} [concat $gated_nets $leaf_nets] {
+  set net [$block findNet $name]
+  if {$net == "NULL" || [llength [$net getITerms]] != $loads + 1} {
+    error "the tree builder changed clock net $name"
+  }
+}
+foreach name [dict keys $gated_nets] {
+  foreach iterm [[$block findNet $name] getITerms] {
+    if {![$iterm isOutputSignal] && ![string match clkbuf_gated_* [[$iterm getInst] getName]]} {
+      error "the tree builder put [[$iterm getInst] getName] on gated net $name"
+    }
+  }
+}
 
 # Leaf buffers of a clock net's tree: those whose output drives no other clock buffer
 proc leaf_buffers {net} {
