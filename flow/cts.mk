@@ -25,3 +25,6 @@ export HOLD_BUFFER_PERCENT = 20
 # Register clock pins farther than this from their tree cell get a buffer of their own.
 export CLOCK_SPLIT_DISTANCE = 200
 export CLOCK_SPLIT_BUF = sg13g2_buf_8
+# A gated leaf moves from the middle of its pins toward its gate while its farthest pin stays
+# this close, inside the split distance so that no pin is split off again.
+export GATED_LEAF_REACH = 190

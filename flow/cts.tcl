@@ -191,6 +191,7 @@ proc cluster_pins {pins count size} {
 set leaf_master [[ord::get_db] findMaster $::env(CTS_LEAF_BUF)]
 set cluster_size $::env(CTS_CLUSTER_SIZE)
 set cluster_diameter [expr {int($::env(CTS_CLUSTER_DIAMETER) * $dbu)}]
+set leaf_reach [expr {int($::env(GATED_LEAF_REACH) * $dbu)}]
 set gated_nets [dict create]
 set leaf_nets [dict create]
 set gated_sinks 0
@@ -242,11 +243,41 @@ foreach gate [$block getInsts] {
     incr count
   }
 
-  # one leaf at the middle of each group
+  # gate to the middle of its groups
   set gx 0
   set gy 0
   foreach group $groups {
     lassign [group_centre $group] x y
+    incr gx $x
+    incr gy $y
+  }
+  set gx [expr {$gx / [llength $groups]}]
+  set gy [expr {$gy / [llength $groups]}]
+  lassign [$gate getLocation] old_x old_y
+  $gate setLocation [beside_columns $gx $gy [[$gate getMaster] getWidth]] $gy
+  if {$widest > $cluster_diameter} {
+    incr wide_gates
+  }
+
+  # one leaf for each group, from its middle toward the gate
+  # The GCLK output of sg13g2_slgcp_1 is four times weaker than a buf_4, so every micron of
+  # wire that moves from the gate's net onto a leaf's net is clocked faster. A leaf moves in
+  # steps of a tenth of the way for as long as its farthest pin stays within reach.
+  foreach group $groups {
+    lassign [group_centre $group] cx cy
+    set x $cx
+    set y $cy
+    for {set step 1} {$step <= 10} {incr step} {
+      set tx [expr {int($cx + $step * ($gx - $cx) / 10.0)}]
+      set ty [expr {int($cy + $step * ($gy - $cy) / 10.0)}]
+      set farthest [tcl::mathfunc::max {*}[lmap pin $group {
+        expr {abs([lindex $pin 0] - $tx) + abs([lindex $pin 1] - $ty)}}]]
+      if {$farthest > $leaf_reach} {
+        break
+      }
+      set x $tx
+      set y $ty
+    }
     set index [dict size $leaf_nets]
     set leaf [odb::dbInst_create $block $leaf_master clkbuf_gated_$index]
     set leaf_net [odb::dbNet_create $block clknet_gated_$index]
@@ -263,18 +294,7 @@ foreach gate [$block getInsts] {
     # The builder leaves a net alone when its driver is one of its own buffers.
     $leaf setSourceType TIMING
     dict set leaf_nets [$leaf_net getName] [llength $group]
-    incr gx $x
-    incr gy $y
   }
-  if {$widest > $cluster_diameter} {
-    incr wide_gates
-  }
-
-  # gate to the middle of its leaves
-  lassign [$gate getLocation] old_x old_y
-  set gx [expr {$gx / [llength $groups]}]
-  set gy [expr {$gy / [llength $groups]}]
-  $gate setLocation [beside_columns $gx $gy [[$gate getMaster] getWidth]] $gy
   dict set gated_nets [$net getName] [llength $groups]
   incr gated_sinks [llength $pins]
   puts [format "%s: %d pins on %d leaves, widest %.0f um, gate moved %.0f um" [$gate getName] \
@@ -485,6 +505,139 @@ foreach net [$block getNets] {
   }
 }
 puts "buffers for far clock pins: $split"
+
+# gate clock taps
+# A gated flop is clocked through its gate and a leaf, where an ungated one sees a tree leaf
+# only, and sg13g2_slgcp_1 is slow on a net of several leaves. With the gates on tree leaves
+# the gated flops came 0.9 to 1.4 ns after their groups at the slow corner, and hold repair
+# added 2,649 buffers against 357. Each gate therefore takes its clock from a buf_4 tap beside
+# it, fed from the buffer up its branch whose output, one leaf delay later, comes closest to
+# the gate's present arrival less that lateness. A branch buffer keeps its fanout of eight.
+proc pin_arrival {iterm} {
+  get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise
+}
+
+proc mean {values} {
+  expr {[tcl::mathop::+ {*}$values] / [llength $values]}
+}
+
+# mean arrival at the ungated scan flops of each group
+# The nets have changed since the last trace, so the cache of clock sources starts afresh.
+proc ungated_means {} {
+  set ::clock_source_cache [dict create]
+  set arrivals [dict create]
+  foreach inst [$::block getInsts] {
+    if {![is_scan_flop $inst] || [dict exists $::leaf_nets [[[$inst findITerm CLK] getNet] getName]]} {
+      continue
+    }
+    dict lappend arrivals [clock_source [$inst findITerm CLK]] [pin_arrival [$inst findITerm CLK]]
+  }
+  return [dict map {source values} $arrivals {mean $values}]
+}
+
+# mean arrival at the pins below a gate's leaves
+proc gated_mean {gate} {
+  set arrivals {}
+  foreach leaf_input [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$leaf_input isOutputSignal]} {
+      continue
+    }
+    foreach iterm [[[[$leaf_input getInst] findITerm X] getNet] getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend arrivals [pin_arrival $iterm]
+      }
+    }
+  }
+  return [mean $arrivals]
+}
+
+# arrivals in functional mode
+set_case_analysis 0 [get_ports test_mode]
+estimate_parasitics -placement
+set means [ungated_means]
+set tap_master [[ord::get_db] findMaster $::env(CTS_LEAF_BUF)]
+set taps 0
+set lateness [dict create]
+foreach name [dict keys $gated_nets] {
+  set gate [[[$block findNet $name] getFirstOutput] getInst]
+  set clock [$gate findITerm CLK]
+  set late [expr {[gated_mean $gate] - [dict get $means [clock_source $clock]]}]
+  dict set lateness [$gate getName] $late
+
+  # buffers up the branch, the gate's own driver first
+  set branch {}
+  set net [$clock getNet]
+  while {[$net getFirstOutput] != "NULL"} {
+    set driver [[$net getFirstOutput] getInst]
+    if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      break
+    }
+    lappend branch $driver
+    set net [[$driver findITerm A] getNet]
+  }
+  if {[llength $branch] < 2} {
+    continue
+  }
+  set arrival [pin_arrival $clock]
+  set leaf_delay [expr {$arrival - [pin_arrival [[lindex $branch 0] findITerm A]]}]
+  set target [expr {$arrival - $late}]
+  set best ""
+  set best_error [expr {abs($late)}]
+  foreach driver [lrange $branch 1 end] {
+    set output [[$driver findITerm X] getNet]
+    set error [expr {abs([pin_arrival [$driver findITerm X]] + $leaf_delay - $target)}]
+    if {[llength [$output getITerms]] <= 8 && $error < $best_error - 0.05} {
+      set best $driver
+      set best_error $error
+    }
+  }
+  if {$best == ""} {
+    continue
+  }
+
+  set old_net [$clock getNet]
+  set tap [odb::dbInst_create $block $tap_master clkbuf_tap_$taps]
+  set tap_net [odb::dbNet_create $block clknet_tap_$taps]
+  $tap_net setSigType CLOCK
+  $clock disconnect
+  $clock connect $tap_net
+  [$tap findITerm A] connect [[$best findITerm X] getNet]
+  [$tap findITerm X] connect $tap_net
+  lassign [$gate getLocation] x y
+  $tap setLocation [beside_columns $x $y [$tap_master getWidth]] $y
+  $tap setPlacementStatus PLACED
+
+  # buffers left without a load go
+  set net $old_net
+  while {[llength [$net getITerms]] == 1 && [$net getFirstOutput] != "NULL"} {
+    set driver [[$net getFirstOutput] getInst]
+    if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      break
+    }
+    set parent [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $parent
+  }
+  incr taps
+}
+
+# lateness left
+estimate_parasitics -placement
+set means [ungated_means]
+set before {}
+set after {}
+foreach name [dict keys $gated_nets] {
+  set gate [[[$block findNet $name] getFirstOutput] getInst]
+  set late [expr {[gated_mean $gate] - [dict get $means [clock_source [$gate findITerm CLK]]]}]
+  lappend before [dict get $lateness [$gate getName]]
+  lappend after $late
+  puts [format "%s: flops %.3f ns late, %.3f ns before the taps" [$gate getName] $late \
+    [dict get $lateness [$gate getName]]]
+}
+puts [format "gate clock taps: %d of %d gates, gated flops late by %.3f ns on average, %.3f ns before" \
+  $taps [dict size $gated_nets] [mean $after] [mean $before]]
+unset_case_analysis [get_ports test_mode]
 
 detailed_placement
 global_connect
