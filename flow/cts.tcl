@@ -111,7 +111,7 @@ foreach mux $muxes {
 # (490 buffers and 22,183 um2 for 2,080 flops in run r024). Each gate drives leaves of ours
 # instead, and the builder sees the gate's clock pin as one more register sink.
 
-# pins split across the longer side of their box into count groups of at most eight
+# pins split across the longer side of their box into count groups of nearly equal size
 proc split_pins {pins count} {
   if {$count == 1} {
     return [list $pins]
@@ -223,8 +223,8 @@ foreach gate [$block getInsts] {
     continue
   }
   if {[llength $pins] > $cluster_size * $cluster_size} {
-    error "[$gate getName] clocks [llength $pins] pins, more than eight leaves of $cluster_size:\
-      its bank must be split over several gates"
+    error "[$gate getName] clocks [llength $pins] pins, more than [expr {$cluster_size * $cluster_size}]\
+      on $cluster_size leaves of $cluster_size, so its bank must be split over several gates"
   }
 
   # fewest leaves within the diameter, or else the narrowest of up to eight
