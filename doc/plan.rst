@@ -345,8 +345,15 @@ of release 1.1 drove 490 buffers (488 ``buf_16``), 22,183 um2 for 2,080 flops,
 10.7 um2 a flop against 2.0 um2 a sink on the ungated leaves. The step also
 rebuilds those 56 subtrees, which gives back about 22,183 - 260 x 14.52 =
 18,400 um2. A gated flop then sees one gate and one leaf where an ungated flop
-sees its leaf, so it is clocked about one gate delay later, which the repair
-after the trees and the port skew check see like any other skew.
+sees its leaf, so it would be clocked later. The gate's output is four times
+weaker than a ``buf_4``, so each leaf moves from the middle of its pins toward
+the gate for as long as its farthest pin stays within 190 um, and a gate that
+is still late takes its clock from a ``buf_4`` tap beside it, fed from the
+buffer up its branch whose arrival best makes up the lateness. In run r026
+132 of the 136 gates took a tap, and gated flops were late by 0.18 ns on
+average, against 0.65 ns before the taps. The builder is told that these
+leaves are its own, so it leaves the gated nets alone, and the stage fails if
+it changes one.
 
 The enable must meet the gate's setup in every mode at every corner. The
 gate's clock pin sits one leaf ahead of its flops' clock pins, so an enable has
