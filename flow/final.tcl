@@ -85,9 +85,12 @@ if {$::env(FINAL_ECO) && ($setup < 0 || $hold < 0 || $antennas || [sta::max_slew
   # r015 repair closed slot 2's B_DIN[25] on its estimates in two rounds, and each time the
   # extraction put it back at -0.12 ns: the SRAM's hold time grows as the slew at its pin
   # falls, and a repair buffer beside the pin gave it a sharp edge.
+  # In the first round the cells would go in on global-route estimates, where insert_buffer
+  # crashed the placer (SIGFPE in pointOffMacro, runs r019 and r026), so they wait for the
+  # rounds on placement estimates.
   set delayed 0
   set misses [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 1000 -endpoint_path_count 1]
-  if {[llength $misses] <= $::env(ECO_DELAY_LIMIT)} {
+  if {$::env(ECO_PARASITICS) == "placement" && [llength $misses] <= $::env(ECO_DELAY_LIMIT)} {
     set delayed [delay_hold_misses $misses $delayed]
   }
   puts "ECO: $delayed delay cells on routed hold misses"
@@ -103,10 +106,13 @@ if {$::env(FINAL_ECO) && ($setup < 0 || $hold < 0 || $antennas || [sta::max_slew
   repair_timing -setup -setup_margin 0.0 {*}$timing_options
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0.0 {*}$timing_options
 
-  # Hold repair can leave a few endpoints (RSZ-0064), which get delay cells too.
+  # Hold repair can leave a few endpoints (RSZ-0064), which get delay cells too, from the
+  # second round on.
   set before_repair $delayed
-  set delayed [delay_hold_misses [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 1000 \
-    -endpoint_path_count 1] $delayed]
+  if {$::env(ECO_PARASITICS) == "placement"} {
+    set delayed [delay_hold_misses [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 1000 \
+      -endpoint_path_count 1] $delayed]
+  }
   set delayed [expr {$delayed - $before_repair}]
   puts "ECO: $delayed delay cells on hold misses left by repair"
 
