@@ -31,11 +31,18 @@ and card swaps before them on LUNs 1 and 3 (5d22239 and 21e9d6f); the design
 did not change.
 
 Main now moves to release 2.0, a new spin of the base layers that recovers
-power by clock gating and carries spare cells for metal-only changes. Its
-first step folds release 1.1 into the sources: `rtl/`, `tb/` and `model/` hold
-release 1.1's RTL, bench and reference model, and the patches, the ECO's own
-sign-off configuration and its make targets are gone. No layout of release 2.0
-has been built yet, so every figure below is release 1.1's or 1.0's.
+power by clock gating and carries spare cells for metal-only changes. The
+sources hold release 1.1's RTL, bench and reference model (folded at
+395e1df), with 80 more clock gates over 2,455 flops (plan, section Clock
+gating), proved equal to release 1.1's RTL register by register. The first
+gated layout, run r026 (`runs/r026_first_gated_build.rst`), draws 74.04 mW on
+the READ(10) workload at the sign-off's power check on its routed database,
+16.5% below release 1.1's 88.65 mW and under the goal of 79.78 mW, with
+4,535 of 11,432 flops behind a gate (18.3% in release 1.1) and 65 spare
+clusters on a 300 um grid. Run r026 is a measurement run, not a sign-off:
+its spare gates kept their supply pins open (fixed in the scripts since), and
+no complete sign-off, views or LVS ran on it. Release 2.0 is not signed off,
+and every figure in the table below is release 1.1's or 1.0's.
 
 ## Targets and results
 
@@ -107,9 +114,11 @@ on it (R25 to R31), the release 1.1 change and its ECO, release 1.1's `make
 signoff` from a clean checkout (run r024), the release runs of both
 configurations on r024's build, the fold of release 1.1 into the sources
 (395e1df), and the measurement of release 1.1's power by group, unit and clock
-(run r025). `.ci/run` took 1,156 s in a clean clone of 395e1df, the fold
-commit, within the aim of 20 minutes but with other jobs sharing the machine.
-`signoff/pending` is empty.
+(run r025), the release review's findings on the ECO scripts (R37 to R42),
+and release 2.0's gated RTL with its extra bench `tb/read_hold.sv`. `.ci/run`
+took 1,156 s in a clean clone of 395e1df, the fold commit, and 1,093 s in one
+of b58ee99 with the gated RTL and the spares, both within the aim of 20
+minutes but with other jobs sharing the machine. `signoff/pending` is empty.
 
 Open:
 
@@ -135,10 +144,19 @@ Open:
 * Release 1.0's own layout keeps the input that the stricter antenna deck
   flags at 200.4 (R26); release 1.1 mends it.
 * Release 2.0 (`doc/plan.rst`, sections Clock gating and Spare cells): the
-  plan and its review (R43 to R55) are done, and the READ(10) power goal of
-  79.78 mW is in `signoff/power_func.toml`. No gated layout exists yet, so the
-  goal has not been judged, and the spare cells, the gated subtrees of the
-  clock stage and the closing `make signoff` are still to come.
+  plan and its review (R43 to R55), the gated RTL, the spare cells, the gated
+  subtrees of the clock stage and a first layout (run r026) are done. The
+  closing `make signoff` from a clean clone, its release runs, the release
+  digests, the views with the spare map and their readback, and the before
+  and after table of the release record are still to come. The READ(10)
+  goal of 79.78 mW (`signoff/power_func.toml`) has been met only on run
+  r026's routed database, by the sign-off's power check alone.
+* Release 2.0's mutant figures are 27 of 30 and 18 of 20 (release 1.1: 28 and
+  19), because of survivors 2 and 91 below. Both bars (26 and 14) hold.
+* Hold buffers on run r026's routed design take 4.25% of the standard-cell
+  area (3,319 buffers), against 2.52% in release 1.1: gated flops are clocked
+  0.18 ns later on average than the ungated ones beside them. The limit is
+  10%.
 * The `luns` run of the release 1.1 bench puts a link reset alone and a core
   reset alone in every core cycle of a MODE SENSE(6) and a PREVENT ALLOW
   MEDIUM REMOVAL, but a link reset never meets the IN stall of PREVENT ALLOW
@@ -149,9 +167,10 @@ Open:
   the 06h/29h/00h that it gives for a reset that counts (interface, section
   Resets). Such a window is too short for the outcome to be fixed, so a bench
   case there could not tell the design right from wrong.
-* Weaknesses of the ECO rounds that no run has met yet: delay cells for hold
-  in the first round would go in on global-route estimates, where
-  `insert_buffer` crashed the placer; delay cells after the relief's
+* The first ECO round puts no delay cell at a routed hold miss: on
+  global-route estimates `insert_buffer` crashed the placer in runs r019 and
+  r026, so those cells wait for the later rounds.
+* Weaknesses of the ECO rounds that no run has met yet: delay cells after the relief's
   `replace_cell` may stop on EST-0104; the relief judges loads at the slow and
   fast corners only (`runs/r019_r020_extracted_loads.rst`); and in frozen mode
   a release cell that repair sized to another width is sized back with no
