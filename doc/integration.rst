@@ -412,6 +412,27 @@ integration placed around the block moves:
   and hold +0.050 ns at the fast corner (release 1.0: +0.047 and +0.038 ns,
   run r024).
 
+Release 2.0
+-----------
+
+Release 2.0 is a new spin of the base layers with release 1.1's function. It
+is not signed off yet, and the figures here are those of its first gated
+layout (run r026), which is a measurement run:
+
+* The outline, the pins and their order, the macros, the power grid and its
+  taps do not change. The ports, registers, clocks, resets, modes and port
+  budgets do not change either, and the netlist is proved equal to release
+  1.1's RTL register by register.
+* 136 clock gates (56 in release 1.1) hold 4,535 of the 11,432 flops. Every
+  gate is open in shift and follows its enable in capture, as before, so the
+  test protocol does not change. The shift workload's power is not yet
+  measured on a release 2.0 layout.
+* The READ(10) workload draws 74.04 mW at the sign-off's power check on run
+  r026's routed database, against 88.65 mW for release 1.1 (run r024). The
+  IR summary is written again from release 2.0's sign-off.
+* The block carries 65 spare clusters (section Spare cells), and the spare
+  map is a new view.
+
 Open items
 ----------
 

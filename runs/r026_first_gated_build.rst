@@ -138,6 +138,37 @@ ns later on average than the ungated ones beside them, so paths into them
 need more hold delay. The limit is 10%, so this holds, but it takes about
 22,000 um2 of what the gating gave back.
 
+ECO rounds and the final database
+---------------------------------
+
+The three rounds at the flow's own extraction (ns, slow corner for setup and
+fast for hold, and pin counts), against release 1.1's rounds of run r024:
+
+============ ========= ========= ======== ============== ===== ===== ====== ======== =======
+Database     Setup WNS Setup TNS Hold WNS Hold endpoints Slew  Cap   Fanout Antennas Markers
+============ ========= ========= ======== ============== ===== ===== ====== ======== =======
+routed       -1.071    -11.233   -0.193   11             38    104   8      89       0
+round 1      -0.440    -0.741    -0.005   2              2     26    16     0        0
+round 2      -0.028    -0.028    -0.004   1              0     0     6      0        0
+final        -0.021    -0.021    +0.021   0              0     0     4      0        0
+r024 final   +0.047              +0.038                  0     0     5      0        0
+============ ========= ========= ======== ============== ===== ===== ====== ======== =======
+
+The final database misses setup by 21 ps on one endpoint at the flow's
+extraction, the IN path's ``usb_in_data[27]``, and the flow's combined report
+also shows E0's ``A_DIN[7]`` (-0.079 ns) and ``A_WEN`` (-0.069 ns) from the
+engine. The engine's field registers now launch from gated clocks, which
+arrive later than the SRAM's, so these are the paths that the gating made
+tighter. It fills 52.8% of the core with its spares, and its hold buffers
+take 4.34% (3,405 buffers):
+
+::
+
+   utilization 52.8%, die 2931.36 x 1954.26 um
+   standard cells 1281572.4 um2, hold buffers 3405, 55566.0 um2, 4.34%
+
+The layout is in ``runs/r026_route.png``.
+
 Not run
 -------
 

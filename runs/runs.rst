@@ -274,6 +274,16 @@ and routing exist. Area is standard-cell area after the stage, without the
      - --
      - --
      - 1,285,481, 52.90% (release 1.1)
+   * - r026
+     - 7fe7cc6 (RTL f722b8b, spares 560f6b5, clock stage 25f599c)
+     - release 2.0's first gated build, stage by stage in one build folder: placement with 65 spare clusters, gated subtrees, routing, the first ECO round crashed (SIGFPE in pointOffMacro) and ran again after 7fe7cc6, three rounds to the final database; power check on the routed database 74.037 mW
+     - 48,209 in synthesis; 11,432 flops with the spares
+     - -0.021 (flow's extraction, slow; clk_core, usb_in_data)
+     - -0.021
+     - +0.021 (flow's extraction, fast)
+     - 0
+     - 0 router markers; 0 antenna nets
+     - 1,281,572, 52.8% (spares included; hold buffers 4.34%)
 
 Records: ``r001_r003_size.rst`` (cell count and DESKEW_DEPTH),
 ``r002_first_placement.rst``, ``r004_placement_modes.rst``,
@@ -283,5 +293,5 @@ Records: ``r001_r003_size.rst`` (cell count and DESKEW_DEPTH),
 ``r015_r016_ties_clock_pins_eco.rst`` (r015 to r018),
 ``r019_r020_extracted_loads.rst`` (r019 to r021),
 ``r022_signoff.rst`` (the release run of 1.0), ``r023_release_1_1_eco.rst`` (release 1.0
-rebuilt and the release 1.1 ECO), ``r024_release_1_1.rst`` (the release run of 1.1), ``r025_power_breakdown.rst`` (release 1.1's power by group), ``bench_speed.rst`` for the testbench run
+rebuilt and the release 1.1 ECO), ``r024_release_1_1.rst`` (the release run of 1.1), ``r025_power_breakdown.rst`` (release 1.1's power by group), ``r026_first_gated_build.rst`` (release 2.0's first gated layout), ``bench_speed.rst`` for the testbench run
 time and ``mutants.rst`` for the mutant check.
