@@ -169,9 +169,29 @@ take 4.34% (3,405 buffers):
 
 The layout is in ``runs/r026_route.png``.
 
+The sign-off's power and slack checks then ran on the final database
+(``signoff run --only power,slack``, 326 and 451 s):
+
+::
+
+   FAIL  slack        62 of 63 items passed, 326 s
+           fail setup/func/slow_1p08V_125C: -0.021146 ns (at least 0), u_bot_engine/init_index[2]$_DFFE_PN0P_/Q to u_bot_engine/u_e0/u_mem/A_DIN[7]; 1 of 24411 endpoints miss, by 0.02115 ns in all
+   PASS  power        4 of 4 items passed, 451 s
+   figures: power_mw=74.041 period_ns=8 setup_slack_ns=-0.021146 hold_slack_ns=0.020535
+
+Every other mode and corner meets setup and hold, capture and shift included.
+The missing path starts at a register behind the engine's outcome gate, which
+is clocked at 4.467 ns through a tap, the gate and its leaf, and it carries
+two hold delay cells (1.26 ns together) that hold repair put in for the later
+gated clock. Its last gate, an ``o21ai_1`` with no stronger twin, drives
+134 fF towards E0 with a 2.0 ns edge (1.71 ns of delay). The ECO's relief
+left it, and it is the one path that release 2.0's closing run must mend.
+The power at the final database is the routed database's to within 4 uW.
+
 Not run
 -------
 
-No complete sign-off, no views, GDS, DRC or LVS, and no project check on the
-final design. The power figure is from the routed database before the ECO
-rounds, which add buffers.
+No complete sign-off (only its power and slack checks ran), no views, GDS,
+DRC, LVS or IR, no shift-workload power, and no project check on the final
+design beyond ``check_floorplan``, ``hold_share`` and ``spare_check``, which
+fails there on the open supply pins of the spare gates, as it should.

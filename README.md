@@ -36,12 +36,14 @@ sources hold release 1.1's RTL, bench and reference model (folded at
 395e1df), with 80 more clock gates over 2,455 flops (plan, section Clock
 gating), proved equal to release 1.1's RTL register by register. The first
 gated layout, run r026 (`runs/r026_first_gated_build.rst`), draws 74.04 mW on
-the READ(10) workload at the sign-off's power check on its routed database,
+the READ(10) workload at the sign-off's power check on its final database,
 16.5% below release 1.1's 88.65 mW and under the goal of 79.78 mW, with
 4,535 of 11,432 flops behind a gate (18.3% in release 1.1) and 65 spare
-clusters on a 300 um grid. Run r026 is a measurement run, not a sign-off:
-its spare gates kept their supply pins open (fixed in the scripts since), and
-no complete sign-off, views or LVS ran on it. Release 2.0 is not signed off,
+clusters on a 300 um grid. The sign-off's slack check passes 62 of its 63
+items there and misses setup in func at the slow corner by 0.021 ns on one
+endpoint (an engine register to E0's `A_DIN[7]`). Run r026 is a measurement
+run, not a sign-off: its spare gates kept their supply pins open (fixed in the
+scripts since), and only the sign-off's power and slack checks ran on it. Release 2.0 is not signed off,
 and every figure in the table below is release 1.1's or 1.0's.
 
 ## Targets and results
@@ -150,7 +152,9 @@ Open:
   digests, the views with the spare map and their readback, and the before
   and after table of the release record are still to come. The READ(10)
   goal of 79.78 mW (`signoff/power_func.toml`) has been met only on run
-  r026's routed database, by the sign-off's power check alone.
+  r026's final database, by the sign-off's power check alone, where one
+  func setup path misses by 0.021 ns: a gated engine register, two hold delay
+  cells and an `o21ai_1` driving 134 fF towards E0.
 * Release 2.0's mutant figures are 27 of 30 and 18 of 20 (release 1.1: 28 and
   19), because of survivors 2 and 91 below. Both bars (26 and 14) hold.
 * Hold buffers on run r026's routed design take 4.25% of the standard-cell
