@@ -187,11 +187,14 @@ gated clock. Its last gate, an ``o21ai_1`` with no stronger twin, drives
 134 fF towards E0 with a 2.0 ns edge (1.71 ns of delay). The ECO's relief
 left it, and it is the one path that release 2.0's closing run must mend.
 The power at the final database is the routed database's to within 4 uW.
+The shift workload (``-D power=shift --only power``) gives 80.804 mW, against
+release 1.1's 83.838 mW: every gate is open in shift, so that comes from the
+smaller subtrees below the gates.
 
 Not run
 -------
 
 No complete sign-off (only its power and slack checks ran), no views, GDS,
-DRC, LVS or IR, no shift-workload power, and no project check on the final
+DRC, LVS or IR, and no project check on the final
 design beyond ``check_floorplan``, ``hold_share`` and ``spare_check``, which
 fails there on the open supply pins of the spare gates, as it should.

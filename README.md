@@ -39,7 +39,8 @@ gated layout, run r026 (`runs/r026_first_gated_build.rst`), draws 74.04 mW on
 the READ(10) workload at the sign-off's power check on its final database,
 16.5% below release 1.1's 88.65 mW and under the goal of 79.78 mW, with
 4,535 of 11,432 flops behind a gate (18.3% in release 1.1) and 65 spare
-clusters on a 300 um grid. The sign-off's slack check passes 62 of its 63
+clusters on a 300 um grid. The shift workload draws 80.80 mW (release 1.1:
+83.84 mW). The sign-off's slack check passes 62 of its 63
 items there and misses setup in func at the slow corner by 0.021 ns on one
 endpoint (an engine register to E0's `A_DIN[7]`). Run r026 is a measurement
 run, not a sign-off: its spare gates kept their supply pins open (fixed in the
