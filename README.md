@@ -119,9 +119,11 @@ configurations on r024's build, the fold of release 1.1 into the sources
 (395e1df), and the measurement of release 1.1's power by group, unit and clock
 (run r025), the release review's findings on the ECO scripts (R37 to R42),
 and release 2.0's gated RTL with its extra bench `tb/read_hold.sv`. `.ci/run`
-took 1,156 s in a clean clone of 395e1df, the fold commit, and 1,093 s in one
-of b58ee99 with the gated RTL and the spares, both within the aim of 20
-minutes but with other jobs sharing the machine. `signoff/pending` is empty.
+took 1,156 s in a clean clone of 395e1df, the fold commit, 1,093 s in one of
+b58ee99 with the gated RTL and the spares, and 1,355 s in one of 924adf5,
+over the aim of 20 minutes, with the sign-off's power and slack checks of run
+r026 sharing the machine (the mutant check alone took 652 s there). None of
+these ran on an idle machine. `signoff/pending` is empty.
 
 Open:
 
