@@ -62,7 +62,10 @@ switch $::env(FAULT) {
 
   supply {
     # one NOR gate of the first cluster off VDD, as global_connect leaves a dont_touch cell
-    [[$block findInst spare0_nor2_0] findITerm VDD] disconnect
+    set inst [$block findInst spare0_nor2_0]
+    $inst setDoNotTouch 0
+    [$inst findITerm VDD] disconnect
+    $inst setDoNotTouch 1
   }
 
   default {
