@@ -4,7 +4,6 @@ source $::env(FLOW_DIR)/clock_groups.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
-set reach [expr {$::env(SPARE_REACH) * $dbu}]
 
 # SPARE_PITCH=0 leaves the spares out, as for the first gated build, whose area sets their count.
 if {$::env(SPARE_PITCH) == 0} {
@@ -108,20 +107,11 @@ proc clear_of_macros {centre} {
 }
 
 # standard cells by region
-# The few cells of no unit (reset synchronizers, clock muxes) count for the reach, and each
-# one that lies out of it joins the region of its nearest cluster. Global placement leaves some
-# cells on the macros (435 of release 1.1's), and they count where legalization will take
-# them, beside the macro. The ties of the scan_out ports go at stitching.
+# Global placement leaves some cells on the macros (435 of release 1.1's), and they count where
+# legalization will take them, beside the macro. The ties of the scan_out ports go at stitching.
 set cells_x {}
 set cells_y {}
 set cells_region {}
-set cells_name {}
-set points [dict create]
-set areas [dict create]
-foreach {region patterns} $regions {
-  dict set points $region {}
-  dict set areas $region 0.0
-}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || ![string match CORE* [$master getType]] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} {
@@ -141,11 +131,6 @@ foreach inst [$block getInsts] {
   lappend cells_x $x
   lappend cells_y $y
   lappend cells_region $region
-  lappend cells_name [$inst getName]
-  if {$region != ""} {
-    dict lappend points $region [list $x $y]
-    dict set areas $region [expr {[dict get $areas $region] + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-  }
 }
 
 # Repair puts a buffer at every signal pin after stitching, so the pins count as cells too.
@@ -157,7 +142,6 @@ foreach bterm [$block getBTerms] {
   lappend cells_x [expr {min(max(([$box xMin] + [$box xMax]) / 2.0, [$core xMin]), [$core xMax])}]
   lappend cells_y [expr {min(max(([$box yMin] + [$box yMax]) / 2.0, [$core yMin]), [$core yMax])}]
   lappend cells_region ""
-  lappend cells_name "pin [$bterm getName]"
 }
 
 # clusters on a grid
@@ -172,8 +156,7 @@ foreach x $cells_x y $cells_y region $cells_region {
   dict lappend squares $key [list $x $y $region]
 }
 set counts [dict create]
-set free [dict create]
-set held [dict create]
+set centres [dict create]
 foreach key [lsort -dictionary [dict keys $squares]] {
   set members [dict get $squares $key]
   set mx [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 0}]] / [llength $members]}]
@@ -198,74 +181,8 @@ foreach key [lsort -dictionary [dict keys $squares]] {
   if {[dict size $votes] > 0} {
     set region [lindex [lsort -integer -decreasing -stride 2 -index 1 [lsort -stride 2 -index 0 $votes]] 0]
   }
-  dict lappend free $region [clear_of_macros $best]
-  dict set held $region {}
+  dict lappend centres $region [clear_of_macros $best]
   dict incr counts $region
-}
-
-# every centre as {x y region}
-proc all_centres {} {
-  set all {}
-  foreach kind {free held} {
-    dict for {region region_centres} [set ::$kind] {
-      foreach centre $region_centres {
-        lappend all [list {*}$centre $region]
-      }
-    }
-  }
-  return $all
-}
-
-# the cell farthest from every centre: {distance index}
-# Centres are binned by SPARE_REACH, so a centre within reach of a cell lies in one of the
-# nine bins around it, and only a cell out of reach is measured against every centre.
-proc farthest_cell {centres} {
-  global cells_x cells_y reach
-  set bins [dict create]
-  foreach centre $centres {
-    lassign $centre cx cy
-    dict lappend bins [list [expr {int($cx / $reach)}] [expr {int($cy / $reach)}]] $centre
-  }
-  set limit [expr {$reach * $reach}]
-  set worst 0.0
-  set worst_cell -1
-  set index 0
-  foreach x $cells_x y $cells_y {
-    set bx [expr {int($x / $reach)}]
-    set by [expr {int($y / $reach)}]
-    set near {}
-    foreach dx {-1 0 1} {
-      foreach dy {-1 0 1} {
-        set key [list [expr {$bx + $dx}] [expr {$by + $dy}]]
-        if {[dict exists $bins $key]} {
-          lappend near {*}[dict get $bins $key]
-        }
-      }
-    }
-    set nearest Inf
-    foreach centre $near {
-      lassign $centre cx cy
-      set nearest [expr {min($nearest, ($x - $cx) * ($x - $cx) + ($y - $cy) * ($y - $cy))}]
-    }
-    if {$nearest > $limit} {
-      foreach centre $centres {
-        lassign $centre cx cy
-        set nearest [expr {min($nearest, ($x - $cx) * ($x - $cx) + ($y - $cy) * ($y - $cy))}]
-      }
-    }
-    if {$nearest > $worst} {
-      set worst $nearest
-      set worst_cell $index
-    }
-    incr index
-  }
-  return [list [expr {sqrt($worst)}] $worst_cell]
-}
-
-lassign [farthest_cell [all_centres]] worst worst_cell
-if {$worst > $reach} {
-  error [format "spares: %s is %.1f um from the nearest cluster, beyond the reach of %s um" \
-    [lindex $cells_name $worst_cell] [expr {$worst / $dbu}] $::env(SPARE_REACH)]
 }
 
 # clock nets below the group muxes, before the trees
@@ -324,7 +241,7 @@ dict for {type net} $supplies {
 set cluster 0
 set record {}
 foreach region [dict keys $counts] {
-  foreach centre [lsort -real -index 0 [concat [dict get $free $region] [dict get $held $region]]] {
+  foreach centre [lsort -real -index 0 [dict get $centres $region]] {
     lassign $centre cx cy
     set cells {}
     foreach {master count} $::env(SPARE_CELLS) {
@@ -420,5 +337,4 @@ puts "spares: region    clusters"
 dict for {region count} $counts {
   puts [format "spares: %-9s %8d" $region $count]
 }
-puts [format "spares: %d clusters, worst distance %.1f um (%s), reach %s um" $cluster [expr {$worst / $dbu}] \
-  [lindex $cells_name $worst_cell] $::env(SPARE_REACH)]
+puts "spares: $cluster clusters on a $::env(SPARE_PITCH) um grid"

@@ -238,13 +238,6 @@ puts "spare_check: flops by group and clock: $groups"
 puts [format "spare_check: a cell lies at most %.1f um from its cluster's centre" [um $spread]]
 
 # reach
-# Centres are binned by SPARE_REACH, so a centre within reach of a cell lies in one of the
-# nine bins around it, and only a cell out of reach is measured against every centre.
-set bins [dict create]
-foreach centre $centres {
-  lassign $centre cx cy
-  dict lappend bins [list [expr {int($cx / $reach)}] [expr {int($cy / $reach)}]] $centre
-}
 set worst -1.0
 set worst_cell ""
 set worst_cluster ""
@@ -256,34 +249,14 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
   set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
-  set bx [expr {int($x / $reach)}]
-  set by [expr {int($y / $reach)}]
-  set near {}
-  foreach dx {-1 0 1} {
-    foreach dy {-1 0 1} {
-      if {[dict exists $bins [list [expr {$bx + $dx}] [expr {$by + $dy}]]]} {
-        lappend near {*}[dict get $bins [list [expr {$bx + $dx}] [expr {$by + $dy}]]]
-      }
-    }
-  }
   set nearest Inf
   set nearest_cluster ""
-  foreach centre $near {
+  foreach centre $centres {
     lassign $centre cx cy cluster
     set distance [expr {hypot($x - $cx, $y - $cy)}]
     if {$distance < $nearest} {
       set nearest $distance
       set nearest_cluster $cluster
-    }
-  }
-  if {$nearest > $reach} {
-    foreach centre $centres {
-      lassign $centre cx cy cluster
-      set distance [expr {hypot($x - $cx, $y - $cy)}]
-      if {$distance < $nearest} {
-        set nearest $distance
-        set nearest_cluster $cluster
-      }
     }
   }
   if {$nearest > $reach} {
