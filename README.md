@@ -123,7 +123,8 @@ took 1,156 s in a clean clone of 395e1df, the fold commit, 1,093 s in one of
 b58ee99 with the gated RTL and the spares, and 1,355 s in one of 924adf5,
 over the aim of 20 minutes, with the sign-off's power and slack checks of run
 r026 sharing the machine (the mutant check alone took 652 s there). None of
-these ran on an idle machine. `signoff/pending` is empty.
+these ran on an idle machine. `signoff/pending` holds one row, the func setup
+miss of run r026.
 
 Open:
 
