@@ -120,10 +120,12 @@ configurations on r024's build, the fold of release 1.1 into the sources
 (run r025), the release review's findings on the ECO scripts (R37 to R42),
 and release 2.0's gated RTL with its extra bench `tb/read_hold.sv`. `.ci/run`
 took 1,156 s in a clean clone of 395e1df, the fold commit, 1,093 s in one of
-b58ee99 with the gated RTL and the spares, and 1,355 s in one of 924adf5,
-over the aim of 20 minutes, with the sign-off's power and slack checks of run
-r026 sharing the machine (the mutant check alone took 652 s there). None of
-these ran on an idle machine. `signoff/pending` holds one row, the func setup
+b58ee99 with the gated RTL and the spares, 1,355 s in one of 924adf5 with
+run r026's sign-off checks sharing the machine, and 1,489 s in one of 0126fe2
+with nothing beside it. CI is therefore over its aim of 20 minutes on release
+2.0's sources: the mutant check took 692 s and coverage 359 s there, against
+337 s and 119 s on the folded release 1.1 sources, because the gated RTL and
+the extra bench make every mutant and coverage run longer. `signoff/pending` holds one row, the func setup
 miss of run r026.
 
 Open:
