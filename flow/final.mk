@@ -11,6 +11,11 @@ export ECO_DELAY_SETUP = 1.0
 # hold margin of ECO repair: 0.03 ns left a new miss of -0.002 ns in round 2 of run r015
 export ECO_HOLD_MARGIN = 0.05
 
+# setup margin of ECO repair, for setup and for the delay that hold repair adds
+# With none, run r026's last round left an engine path to E0 at +0 ns on placement
+# estimates, and the extraction of its new wires put it at -0.021 ns.
+export ECO_SETUP_MARGIN = 0.05
+
 # Routed hold misses get delay cells before repair when there are at most this many.
 export ECO_DELAY_LIMIT = 20
 

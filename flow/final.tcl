@@ -103,8 +103,8 @@ if {$::env(FINAL_ECO) && ($setup < 0 || $hold < 0 || $antennas || [sta::max_slew
     set_dont_use $::env(ECO_DONT_USE)
   }
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-  repair_timing -setup -setup_margin 0.0 {*}$timing_options
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0.0 {*}$timing_options
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) {*}$timing_options
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) {*}$timing_options
 
   # Hold repair can leave a few endpoints (RSZ-0064), which get delay cells too, from the
   # second round on.
