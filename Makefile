@@ -331,11 +331,21 @@ check-case-lockup: $(FINAL) flow/lockup_report.tcl tests/cases/lockup_high_time.
 picture: $(BUILD)/final.png
 	magick $(BUILD)/final.png -resize 800x doc/layout.png
 
-# landing checks: function, then the flow through placement with the early sign-off
+# landing checks: function, and beside it the flow through placement with the early sign-off
+# The two share no files, and side by side they take the time of the longer one.
 SIGNOFF := signoff run signoff/sukhothai.toml -j $(THREADS)
 
 ci:
-	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff_ci/function
+	mkdir -p build/signoff_ci
+	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff_ci/function \
+	  > build/signoff_ci/function.log 2>&1 & \
+	function=$$!; \
+	flow=0; $(MAKE) ci-flow || flow=$$?; \
+	checks=0; wait $$function || checks=$$?; \
+	cat build/signoff_ci/function.log; \
+	test $$checks -eq 0 -a $$flow -eq 0
+
+ci-flow:
 	$(MAKE) place
 	$(SIGNOFF) --early $(BUILD)/3_place.odb --out build/signoff_ci/early
 	$(MAKE) check four-state tm2-spacing reset-domains
