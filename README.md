@@ -119,14 +119,13 @@ configurations on r024's build, the fold of release 1.1 into the sources
 (395e1df), and the measurement of release 1.1's power by group, unit and clock
 (run r025), the release review's findings on the ECO scripts (R37 to R42),
 and release 2.0's gated RTL with its extra bench `tb/read_hold.sv`. `.ci/run`
-took 1,156 s in a clean clone of 395e1df, the fold commit, 1,093 s in one of
-b58ee99 with the gated RTL and the spares, 1,355 s in one of 924adf5 with
-run r026's sign-off checks sharing the machine, and 1,489 s in one of 0126fe2
-with nothing beside it. CI is therefore over its aim of 20 minutes on release
-2.0's sources: the mutant check took 692 s and coverage 359 s there, against
-337 s and 119 s on the folded release 1.1 sources, because the gated RTL and
-the extra bench make every mutant and coverage run longer. `signoff/pending` holds one row, the func setup
-miss of run r026.
+took 1,156 s in a clean clone of 395e1df, the fold commit, and 1,489 s in
+one of 0126fe2 with release 2.0's gated RTL and its extra bench, where the
+mutant check alone took 692 s. Since e28c4ec the function checks (bench,
+coverage, mutants) run beside the flow through placement, as the two share
+no files, and `.ci/run` took 678 s in a clean clone of e28c4ec, with the
+first stages of run r027 on the same machine. `signoff/pending` is empty
+since e290b8c, the commit of the closing run r027.
 
 Open:
 
@@ -212,7 +211,7 @@ command, which is the project's sign-off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the sign-off's lock, design, bench, mutant and coverage checks, synthesis through placement, `signoff run --early` on the placed database, the placed-design checks, the four-state simulation of the RTL, the TopMetal2 spacing check and the reset-domain test |
+| `make ci` | the test command: the sign-off's lock, design, bench, mutant and coverage checks, and beside them synthesis through placement, `signoff run --early` on the placed database, the placed-design checks, the four-state simulation of the RTL, the TopMetal2 spacing check and the reset-domain test |
 | `make synth floorplan place cts groute route final` | the flow stages into `build/sukhothai/`, each saving a database |
 | `make signoff` | everything from a clean checkout: the flow to GDS and the hand-off views, the whole sign-off with `-D power=func` and `-D power=shift`, and the project checks |
 | `signoff run signoff/sukhothai.toml --release -D power=func` (and `shift`) | the release bars on a build that `make signoff` finished, compared with `runs/signoff.csv` (give each its own `--out`) |
