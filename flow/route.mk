@@ -22,7 +22,11 @@ export CAP_MARGIN = 20
 # antennas
 export ANTENNA_DIODE = sg13g2_antennanp
 export ANTENNA_MARGIN = 30
-export ANTENNA_ROUNDS = 3
+
+# Each round of repair and routing leaves about a tenth of the nets before it. Run r026's first
+# ECO round went 114, 8, 2 and 0 in three rounds, and run r027's 115, 9, 1 and still 1 after
+# the third, which stopped that run.
+export ANTENNA_ROUNDS = 6
 
 # fill, without decap cells
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
