@@ -284,6 +284,16 @@ and routing exist. Area is standard-cell area after the stage, without the
      - 0
      - 0 router markers; 0 antenna nets
      - 1,281,572, 52.8% (spares included; hold buffers 4.34%)
+   * - r027
+     - e290b8c
+     - first closing attempt of release 2.0, ``make signoff`` in a fresh clone: routed as r026, then the first ECO round stopped with one antenna net left after its three rounds of antenna repair (115, 9, 1, 1); limit raised to six in 86c52ce
+     - 48,209 in synthesis
+     - -1.071 (routed, flow's extraction, slow)
+     - -11.251
+     - -0.193 (routed, fast)
+     - 0
+     - 0 router markers; 1 antenna net in round 1
+     - --
 
 Records: ``r001_r003_size.rst`` (cell count and DESKEW_DEPTH),
 ``r002_first_placement.rst``, ``r004_placement_modes.rst``,
@@ -293,5 +303,5 @@ Records: ``r001_r003_size.rst`` (cell count and DESKEW_DEPTH),
 ``r015_r016_ties_clock_pins_eco.rst`` (r015 to r018),
 ``r019_r020_extracted_loads.rst`` (r019 to r021),
 ``r022_signoff.rst`` (the release run of 1.0), ``r023_release_1_1_eco.rst`` (release 1.0
-rebuilt and the release 1.1 ECO), ``r024_release_1_1.rst`` (the release run of 1.1), ``r025_power_breakdown.rst`` (release 1.1's power by group), ``r026_first_gated_build.rst`` (release 2.0's first gated layout), ``bench_speed.rst`` for the testbench run
+rebuilt and the release 1.1 ECO), ``r024_release_1_1.rst`` (the release run of 1.1), ``r025_power_breakdown.rst`` (release 1.1's power by group), ``r026_first_gated_build.rst`` (release 2.0's first gated layout), ``r027_closing_attempt.rst`` (the first closing attempt, stopped on an antenna), ``bench_speed.rst`` for the testbench run
 time and ``mutants.rst`` for the mutant check.

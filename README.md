@@ -125,7 +125,10 @@ mutant check alone took 692 s. Since e28c4ec the function checks (bench,
 coverage, mutants) run beside the flow through placement, as the two share
 no files, and `.ci/run` took 678 s in a clean clone of e28c4ec, with the
 first stages of run r027 on the same machine. `signoff/pending` is empty
-since e290b8c, the commit of the closing run r027.
+since e290b8c, for the closing run. Its first attempt, run r027 at e290b8c
+(`runs/r027_closing_attempt.rst`), stopped in the first ECO round with one
+antenna net left after three rounds of antenna repair, and run r028 at
+86c52ce allows six.
 
 Open:
 
