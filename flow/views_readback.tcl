@@ -147,7 +147,7 @@ if {$step == "abstract"} {
     if {[string match #* $line] || [regexp {^cluster\s+x\s+y\s+region\s+group\s+clock\s+cells$} $line]} {
       continue
     }
-    if {![regexp {^(spare\d+)\s+[0-9.]+\s+[0-9.]+\s+(engine|usb|crossbar|slot\d)\s+\d+\s+clk_(core|link)\s+(.*)$} $line -> cluster region domain cells]} {
+    if {![regexp {^(spare\d+)\s+[0-9.]+\s+[0-9.]+\s+(engine|usb|crossbar|slot\d|top)\s+\d+\s+clk_(core|link)\s+(.*)$} $line -> cluster region domain cells]} {
       fail "spare_map.txt: unread line '$line'"
       continue
     }
