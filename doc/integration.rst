@@ -5,8 +5,10 @@ Sukhothai is handed to chip integration as one hard block of 2931.36 x 1954.26 u
 in IHP SG13G2. ``make views`` writes the views below into
 ``build/sukhothai/views/`` from the final database, ``make gds`` writes
 ``build/sukhothai/final.gds``, and ``make views-readback`` reads every one of
-them back. Figures marked run r022 come from the release run, ``make signoff``
-at commit 6522a4e, which ended ``SIGNOFF PASS`` in both power workloads.
+them back. Figures marked run r028 are release 2.0's, from its release run,
+``make signoff`` at commit 86c52ce. Figures marked run r022 come from release
+1.0's release run at 6522a4e and hold for release 2.0 where the text says so
+(the pins and the port budgets, which did not change).
 
 Views
 -----
@@ -20,7 +22,7 @@ File                                 Contents                                   
                                      taps
 ``sukhothai.def``                    placed and routed design                       the GDS is written from it
 ``sukhothai.v``                      netlist without fill and decap cells, with the OpenROAD, linked against the kit's views
-                                     717 antenna diodes (run r022)
+                                     587 antenna diodes (release 2.0, run r028)
 ``sukhothai_pg.v``                   netlist with supply connections and every      not read back
                                      instance
 ``sukhothai_<corner>.spef``          extracted parasitics at the slow, typical and  OpenROAD, against the netlist
@@ -71,7 +73,8 @@ edge has no pins. Positions are pin centres, as x on the north and south edges
 and as y on the west edge. Bit 0 of a bus comes first along the edge, and the
 step between bits varies by one routing track, so the LEF gives the position of
 each bit. The table is generated from the abstract by ``scripts/pin_table.py``
-(``make pin-table``, run r022).
+(``make pin-table``, run r022). Release 2.0's abstract gives the same table
+line for line (run r028).
 
 ============= ===== ====== ===== ====== ============== ============= ==============
 Port          Width Dir    Edge  Layer  First bit (um) Last bit (um) Pitch (um)
@@ -134,18 +137,21 @@ Clocks
 ============ ========== ================ ========== =======================================
 Clock        Period     Rising edge      High time  Insertion delay, slow / typical / fast
 ============ ========== ================ ========== =======================================
-clk_core     8.000 ns   0                4.000 ns   3.25 to 4.29 / 2.01 to 2.72 / 1.32 to 1.83 ns
-clk_link     12.820 ns  0                6.410 ns   4.01 to 4.88 / 2.51 to 3.10 / 1.70 to 2.06 ns
-scan_clk0    20.000 ns  0                9 to 11 ns 2.56 to 3.35 / 1.61 to 2.12 / 1.09 to 1.41 ns
-scan_clk1    20.000 ns  2.5 ns           9 to 11 ns 2.88 to 3.65 / 1.75 to 2.29 / 1.14 to 1.53 ns
-scan_clk2    20.000 ns  5.0 ns           9 to 11 ns 2.54 to 3.34 / 1.57 to 2.11 / 1.03 to 1.40 ns
-scan_clk3    20.000 ns  7.5 ns           9 to 11 ns 2.78 to 3.67 / 1.72 to 2.37 / 1.13 to 1.60 ns
+clk_core     8.000 ns   0                4.000 ns   3.73 to 4.83 / 2.32 to 3.05 / 1.56 to 2.05 ns
+clk_link     12.820 ns  0                6.410 ns   2.29 to 4.00 / 1.43 to 2.45 / 0.95 to 1.57 ns
+scan_clk0    20.000 ns  0                9 to 11 ns 2.50 to 4.10 / 1.55 to 2.51 / 1.03 to 1.62 ns
+scan_clk1    20.000 ns  2.5 ns           9 to 11 ns 2.50 to 3.51 / 1.55 to 2.19 / 1.02 to 1.45 ns
+scan_clk2    20.000 ns  5.0 ns           9 to 11 ns 2.27 to 3.64 / 1.39 to 2.23 / 0.92 to 1.45 ns
+scan_clk3    20.000 ns  7.5 ns           9 to 11 ns 2.40 to 3.50 / 1.50 to 2.18 / 1.00 to 1.43 ns
 ============ ========== ================ ========== =======================================
 
 clk_core and clk_link are asynchronous to each other, and every crossing
 between them is inside the block. The scan clocks have one period and fixed
 offsets and are timed together. The insertion delays are the minimum and
-maximum clock tree paths of the func and shift timing models (run r022). clk_core enters on the
+maximum clock tree paths of the func and shift timing models (release 2.0,
+run r028). The minimum is lower than in release 1.0 (4.01 ns for clk_link
+at the slow corner), which we put down to the clock gates that take their
+clock from taps higher up the tree. It was not traced path by path. clk_core enters on the
 north edge and clk_link on the south edge between the ports of slots 1 and 2.
 Each passes four clock muxes, one per scan group, before its trees, and in the
 test modes scan_clk<k> drives both muxes of group k.
@@ -243,7 +249,7 @@ for hops that carry only wire.
 A test runs like this:
 
 1. With test_mode high and scan_en high, shift for as many cycles as the
-   longest chain has flops (864 in run r022). scan_in[c] changes between 0 and
+   longest chain has flops (874 in release 2.0, run r028). scan_in[c] changes between 0 and
    8 ns after the rising edge of its group's clock, and scan_out[c] is strobed
    in the last 8 ns before the next one. These times count from the clock edge at
    the registers, which is the edge at the pin plus the insertion delay.
@@ -258,31 +264,31 @@ A test runs like this:
    clk_core and clk_link, and assert rst_core_n and rst_link_n for at least
    100 ns. The block returns to functional mode only through this reset.
 
-The chains, traced through the final netlist (run r022, ``scan_chains.txt``):
+The chains, traced through the final netlist (release 2.0, run r028, ``scan_chains.txt``):
 
 ====== ============= ============== ===== ========== ========== ======
 Chain  Scan in       Scan out       Group Scan clock Clock      Length
 ====== ============= ============== ===== ========== ========== ======
-0      scan_in[0]    scan_out[0]    0     scan_clk0  clk_core   636
-1      scan_in[1]    scan_out[1]    0     scan_clk0  clk_core   635
-2      scan_in[2]    scan_out[2]    0     scan_clk0  clk_link   652
-3      scan_in[3]    scan_out[3]    0     scan_clk0  clk_link   652
-4      scan_in[4]    scan_out[4]    1     scan_clk1  clk_core   793
-5      scan_in[5]    scan_out[5]    1     scan_clk1  clk_core   792
-6      scan_in[6]    scan_out[6]    1     scan_clk1  clk_link   652
-7      scan_in[7]    scan_out[7]    1     scan_clk1  clk_link   652
-8      scan_in[8]    scan_out[8]    2     scan_clk2  clk_core   784
-9      scan_in[9]    scan_out[9]    2     scan_clk2  clk_core   783
-10     scan_in[10]   scan_out[10]   2     scan_clk2  clk_link   653
-11     scan_in[11]   scan_out[11]   2     scan_clk2  clk_link   652
-12     scan_in[12]   scan_out[12]   3     scan_clk3  clk_core   864
-13     scan_in[13]   scan_out[13]   3     scan_clk3  clk_core   863
-14     scan_in[14]   scan_out[14]   3     scan_clk3  clk_link   652
-15     scan_in[15]   scan_out[15]   3     scan_clk3  clk_link   652
+0      scan_in[0]    scan_out[0]    0     scan_clk0  clk_core   639
+1      scan_in[1]    scan_out[1]    0     scan_clk0  clk_core   638
+2      scan_in[2]    scan_out[2]    0     scan_clk0  clk_link   654
+3      scan_in[3]    scan_out[3]    0     scan_clk0  clk_link   654
+4      scan_in[4]    scan_out[4]    1     scan_clk1  clk_core   798
+5      scan_in[5]    scan_out[5]    1     scan_clk1  clk_core   797
+6      scan_in[6]    scan_out[6]    1     scan_clk1  clk_link   654
+7      scan_in[7]    scan_out[7]    1     scan_clk1  clk_link   654
+8      scan_in[8]    scan_out[8]    2     scan_clk2  clk_core   789
+9      scan_in[9]    scan_out[9]    2     scan_clk2  clk_core   789
+10     scan_in[10]   scan_out[10]   2     scan_clk2  clk_link   654
+11     scan_in[11]   scan_out[11]   2     scan_clk2  clk_link   653
+12     scan_in[12]   scan_out[12]   3     scan_clk3  clk_core   874
+13     scan_in[13]   scan_out[13]   3     scan_clk3  clk_core   873
+14     scan_in[14]   scan_out[14]   3     scan_clk3  clk_link   656
+15     scan_in[15]   scan_out[15]   3     scan_clk3  clk_link   656
 ====== ============= ============== ===== ========== ========== ======
 
-The four scan clocks drive 22.7, 25.4, 25.3 and 26.7% of the 11,367 flops
-(run r022).
+The four scan clocks drive 22.6, 25.4, 25.2 and 26.8% of the 11,432 flops,
+the 65 spare flops included (release 2.0, run r028).
 
 Power
 -----
@@ -314,15 +320,16 @@ with the other links idle on tokens, and random-fill shift at 20 ns. The
 farthest grid points lie at mid-height on x = 0, W/3, 2W/3 and W.
 
 ======================= ========= ================== ================== ==============================
-Workload (run r022)     Power     Worst drop, VDD    Worst drop, VSS    Worst at the farthest points
+Workload (run r028)     Power     Worst drop, VDD    Worst drop, VSS    Worst at the farthest points
 ======================= ========= ================== ================== ==============================
-READ(10)                88.6 mW   5.18 mV (0.432%)   5.64 mV (0.470%)   3.74 mV (0.312%), VSS at x = 0
-random-fill shift       83.7 mW   4.43 mV (0.369%)   4.63 mV (0.386%)   3.40 mV (0.283%), VSS at x = 0
+READ(10)                74.1 mW   4.38 mV (0.365%)   4.77 mV (0.398%)   2.95 mV (0.246%), VSS at x = W/3
+random-fill shift       80.8 mW   4.14 mV (0.345%)   4.56 mV (0.380%)   3.38 mV (0.282%), VSS at x = 0
 ======================= ========= ================== ================== ==============================
 
 Static drop scales with current, so the block's limit of 1.6% per rail at the
-workload power is 2% at 1.25 times that power. In run r022 the worst drop at
-1.25 times the power is 0.588%, about 29% of that allotment. The chip grid's
+workload power is 2% at 1.25 times that power. In run r028 the worst drop at
+1.25 times the power is 0.497%, about 25% of that allotment (0.588% in
+release 1.0, run r022). The chip grid's
 drop up to the taps adds to the block's own, so the chip's static budget must
 leave the block its 2% at 1.25 times the power, and the chip grid can take the
 rest.
@@ -415,29 +422,41 @@ integration placed around the block moves:
 Release 2.0
 -----------
 
-Release 2.0 is a new spin of the base layers with release 1.1's function. It
-is not signed off yet, and the figures here are those of its first gated
-layout (run r026), which is a measurement run:
+Release 2.0 is a new spin of the base layers with release 1.1's function,
+built by run r028 (``make signoff`` at 86c52ce). It is not signed off yet:
+the port skew of the scan clocks in shift and capture mode is 1.208 ns
+against 0.6 ns, on the flops behind three slot buffers' ``link_cmd`` clock
+gates (README, open items). Every other sign-off check passed. What changes
+for chip integration:
 
 * The outline, the pins and their order, the macros, the power grid and its
   taps do not change. The ports, registers, clocks, resets, modes and port
-  budgets do not change either, and the netlist is proved equal to release
-  1.1's RTL register by register.
+  budgets do not change either. The final netlist is proved equal to the
+  synthesis of release 1.1's RTL as well as to its own.
 * 136 clock gates (56 in release 1.1) hold 4,535 of the 11,432 flops. Every
   gate is open in shift and follows its enable in capture, as before, so the
-  test protocol does not change. The shift workload draws 80.80 mW on run
-  r026's final database, against 83.84 mW for release 1.1.
-* The READ(10) workload draws 74.04 mW at the sign-off's power check on run
-  r026's final database, against 88.65 mW for release 1.1 (run r024). The
-  IR summary is written again from release 2.0's sign-off.
-* The block carries 65 spare clusters (section Spare cells), and the spare
-  map is a new view.
+  test protocol does not change. The clock insertion delays above are release
+  2.0's.
+* The READ(10) workload draws 74.05 mW, against 88.65 mW for release 1.1,
+  and random-fill shift 80.81 mW, against 83.84 mW. The IR table above and
+  ``ir_summary.txt`` are release 2.0's: 0.398% and 0.380% at the
+  workload power, within the 1.6% that leaves the block its 2% at 1.25 times
+  the power.
+* The block carries 65 spare clusters (section Spare cells), and
+  ``spare_map.txt`` is a new view.
+* The scan chains keep their count and scan ports. The 65 spare flops join
+  their groups' chains, so the chains are longer, and ``scan_chains.txt``
+  gives their lengths.
+* Every view was read back once from run r028's database (``make
+  views-readback``), the spare map among them. The DEF and GDS digests are
+  recorded once release 2.0 is signed off.
 
 Open items
 ----------
 
 Release 1.0 is signed off in run r022 and release 1.1 in run r024, with no
-pending item. The kit's extra DRC
+pending item. Release 2.0 (run r028) is not signed off, with one pending
+item, the port skew of the scan clocks. The kit's extra DRC
 rules and its density deck were not run on the block, so density is left to
 the chip's fill and its own check. The SRAMs are black boxes to DRC and LVS.
 The README lists the remaining open items, none of which changes a view.

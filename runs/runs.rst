@@ -294,6 +294,16 @@ and routing exist. Area is standard-cell area after the stage, without the
      - 0
      - 0 router markers; 1 antenna net in round 1
      - --
+   * - r028
+     - 86c52ce
+     - release 2.0's closing run, ``make signoff`` in a fresh clone, 3 h 9 min: three ECO rounds (the third with nothing to repair), views, GDS, sign-off FAIL in both workloads on the clock check alone (scan clocks' port skew 1.208 ns against 0.6, on three slot buffers' link_cmd gates); power 74.050 mW READ(10), 80.807 mW shift; project checks pass
+     - 48,209 in synthesis; 1,040 spare cells
+     - +0.064 (sign-off, slow)
+     - 0
+     - +0.013 (sign-off, fast)
+     - 0
+     - 0 router markers; DRC and LVS clean
+     - 1,281,324, 52.83% (spares included; hold buffers 4.32%)
 
 Records: ``r001_r003_size.rst`` (cell count and DESKEW_DEPTH),
 ``r002_first_placement.rst``, ``r004_placement_modes.rst``,
@@ -303,5 +313,5 @@ Records: ``r001_r003_size.rst`` (cell count and DESKEW_DEPTH),
 ``r015_r016_ties_clock_pins_eco.rst`` (r015 to r018),
 ``r019_r020_extracted_loads.rst`` (r019 to r021),
 ``r022_signoff.rst`` (the release run of 1.0), ``r023_release_1_1_eco.rst`` (release 1.0
-rebuilt and the release 1.1 ECO), ``r024_release_1_1.rst`` (the release run of 1.1), ``r025_power_breakdown.rst`` (release 1.1's power by group), ``r026_first_gated_build.rst`` (release 2.0's first gated layout), ``r027_closing_attempt.rst`` (the first closing attempt, stopped on an antenna), ``bench_speed.rst`` for the testbench run
+rebuilt and the release 1.1 ECO), ``r024_release_1_1.rst`` (the release run of 1.1), ``r025_power_breakdown.rst`` (release 1.1's power by group), ``r026_first_gated_build.rst`` (release 2.0's first gated layout), ``r027_closing_attempt.rst`` (the first closing attempt, stopped on an antenna), ``r028_release_2_0.rst`` (release 2.0's closing run), ``bench_speed.rst`` for the testbench run
 time and ``mutants.rst`` for the mutant check.

@@ -6,84 +6,84 @@ from a USB controller at 125 MHz, runs SCSI READ(10), WRITE(10), INQUIRY,
 REQUEST SENSE, READ CAPACITY(10), TEST UNIT READY, MODE SENSE(6) and PREVENT
 ALLOW MEDIUM REMOVAL on one of four logical units, and turns them into command
 packets and 512-byte data bursts on four two-lane UHS-II links at 78 MHz, with
-CRC-16, flow-control tokens and ACK/NAK go-back-N retry. It has about 49,100
+CRC-16, flow-control tokens and ACK/NAK go-back-N retry. It has about 48,200
 cells and 14 SRAMs, full scan with clock gating in 16 chains on four staggered
-50 MHz shift clocks.
+50 MHz shift clocks, and 65 clusters of spare cells for metal-only changes.
 
 ![layout](doc/layout.png)
 
-The picture is release 1.1's routed design from run r024. The two SRAM
+The picture is release 2.0's routed design from run r028. The two SRAM
 columns each hold two slots' payload buffers P0/P1, which face each other
 across one channel per slot, and the two slots' retransmit buffers R at the
 bottom; E0 and E1 sit in the west band by the USB pins, and each slot's link
 logic sits in the south strip under its own UHS-II ports.
 
-**Status: release 2.0 in progress; release 1.1 is the signed-off release.**
-Release 1.1 stands at commit 1fec0ee, where `make signoff` from a clean
-checkout rebuilds its layout and hand-off views. Run r024
-(`runs/r024_release_1_1.rst`) is its release run: `make signoff` in a fresh
-clone of 680afee with an empty build folder, one uninterrupted run of 4 h 59
-min, which rebuilt release 1.0, built the release 1.1 ECO on that database and
-signed both off with `SIGNOFF PASS` in both power workloads. The release runs
-(`--release`) of both configurations then passed on the same build. The
-release 1.1 bench later gained link and core resets in the two new commands
-and card swaps before them on LUNs 1 and 3 (5d22239 and 21e9d6f); the design
-did not change.
+**Status: release 2.0 is built but not signed off; release 1.1 is the
+signed-off release.** Release 1.1 stands at commit 1fec0ee, where `make
+signoff` from a clean checkout rebuilds its layout and hand-off views. Run
+r024 (`runs/r024_release_1_1.rst`) is its release run, one uninterrupted
+`make signoff` from a fresh clone of 680afee that ended `SIGNOFF PASS` in
+both power workloads, and the release runs (`--release`) of both
+configurations passed on the same build.
 
-Main now moves to release 2.0, a new spin of the base layers that recovers
-power by clock gating and carries spare cells for metal-only changes. The
-sources hold release 1.1's RTL, bench and reference model (folded at
-395e1df), with 80 more clock gates over 2,455 flops (plan, section Clock
-gating), proved equal to release 1.1's RTL register by register. The first
-gated layout, run r026 (`runs/r026_first_gated_build.rst`), draws 74.04 mW on
-the READ(10) workload at the sign-off's power check on its final database,
-16.5% below release 1.1's 88.65 mW and under the goal of 79.78 mW, with
-4,535 of 11,432 flops behind a gate (18.3% in release 1.1) and 65 spare
-clusters on a 300 um grid. The shift workload draws 80.80 mW (release 1.1:
-83.84 mW). The sign-off's slack check passes 62 of its 63
-items there and misses setup in func at the slow corner by 0.021 ns on one
-endpoint (an engine register to E0's `A_DIN[7]`). Run r026 is a measurement
-run, not a sign-off: its spare gates kept their supply pins open (fixed in the
-scripts since), and only the sign-off's power and slack checks ran on it. Release 2.0 is not signed off,
-and every figure in the table below is release 1.1's or 1.0's.
+Release 2.0 is a new spin of the base layers with release 1.1's function. It
+recovers power by clock gating (80 more gates over 2,455 flops, plan, section
+Clock gating) and carries spare cells for metal-only changes (plan, section
+Spare cells). Run r028 (`runs/r028_release_2_0.rst`) is its closing run, one
+uninterrupted `make signoff` in a fresh clone of 86c52ce with an empty build
+folder (3 h 9 min). It draws 74.05 mW on the READ(10) workload, 16.5% below
+release 1.1's 88.65 mW and within the goal of 79.78 mW, and 80.81 mW in
+shift (release 1.1: 83.84 mW). The final netlist is proved equal to release
+1.1's RTL as well as its own. The sign-off passed 27 of its 28 checks in each
+workload and failed the clock check on one target: the port skew of the scan
+clocks in shift and capture mode is 1.208 ns against 0.6 ns, on the 56 flops
+behind the `link_cmd` clock gate of slots 0, 2 and 3, whose gated subtrees
+arrive late. That miss stands in `signoff/pending`, so release 2.0 is not
+signed off, and its release runs (`--release`) and its DEF and GDS digests
+are not recorded. Its first attempt, run r027
+(`runs/r027_closing_attempt.rst`), stopped on an antenna net in the first ECO
+round.
 
 ## Targets and results
 
-Both releases are from run r024 at 680afee. Release 1.0's figures are those
+Release 2.0's figures are from run r028 at 86c52ce, its sign-off and the
+project checks on its final design. Releases 1.1 and 1.0 are from run r024 at
+680afee. Release 1.0's figures are those
 of its release run r022 (`runs/r022_signoff.rst`), which r024 repeated to the
 last digit. Run r022 was not one clean run: `make signoff` started in a fresh
 clone of 5e98f75 with an empty build folder, stopped in the hand-off views,
 and went on in the same folder at 6522a4e once the ECO's net names were
 fixed. Run r024 is one clean run of both releases.
 
-| Target | Limit | Release 1.1 | Release 1.0 |
-|---|---|---|---|
-| func setup, slow corner (clk_core 8.000 ns, clk_link 12.820 ns) | >= 0 | +0.047 ns (+0.046943) | +0.047 ns |
-| func hold, slow / typical / fast | >= 0 | +0.130 / +0.092 / +0.051 ns | +0.116 / +0.077 / +0.038 ns |
-| shift and capture, every corner | met | met; capture setup on scan_en +0.494 ns (slow); hold +0.050 ns (fast) | met; capture setup on scan_en +0.512 ns (slow); hold +0.046 ns (fast) |
-| Port skew, every corner | 0.5 ns (clk_core, clk_link), 0.6 ns (scan clocks) | met, worst 0.518 ns | met, worst 0.519 ns (scan_clk0, capture, slow) |
-| Clock-pin slew, typical corner | 150 ps | 93.6 ps worst | 93.6 ps worst |
-| Slew, capacitance, fanout, every corner | Liberty limits | met | met |
-| Router markers, DRC (kit's main rules), LVS | clean | clean | clean |
-| Antennas | ratio 200 | 0 nets over | 0 nets over |
-| Cells | about 30,000 (ceiling 60,000) | 49,075 in synthesis (53,430 with buffers and ties) | 49,317 in synthesis (53,756) |
-| Outline | 1.5:1 at 52%, die at most 5,728,700 um2 | 2931.36 x 1954.26 um die, 52.90% routed | 2931.36 x 1954.26 um die (5,728,640 um2), 52.87% routed |
-| Flops per shift clock, final netlist | 22 to 28% | 22.7 / 25.4 / 25.3 / 26.7% | 22.7 / 25.4 / 25.3 / 26.7% |
-| Shift simulation, final netlist, staggered clocks | every chain carries its patterns | 16 of 16 pass, 2,608 shift cycles | 16 of 16 pass, 2,608 shift cycles |
-| Crossings by scan group, final netlist | earlier to later only through a lockup latch | pass | pass |
-| Lockup-latch hold at the 9 ns minimum high time | >= 0 | +1.086 ns worst (scan_clk0 to scan_clk3, slow) | +1.088 ns worst (scan_clk0 to scan_clk3, slow) |
-| Hold buffers | < 10% of cell area | 2.52% (1,987 buffers) | 2.52% (1,981 buffers) |
-| TopMetal2 wide-line spacing | 5 um over 50 um of run | pass | pass |
-| Four-state simulation of the RTL | no unknown control output after reset | pass (patched RTL) | pass |
-| Static IR drop, READ(10) workload | <= 1.6% per rail | 0.470% (88.7 mW); at most 0.312% at the farthest grid points | 0.470% (88.6 mW); at most 0.312% at the farthest grid points |
-| Static IR drop, random-fill shift | <= 1.6% per rail | 0.386% (83.8 mW) | 0.386% (83.7 mW) |
-| 64 KB READ(10), core cycles first to last IN word | <= 32,768 | 27,517 | 27,517 |
-| NAK last symbol to resent start word | <= 12 link cycles | 6 | 6 |
-| Last free payload word to usb_out_ready low | <= 4 core cycles | 1 | 1 |
-| Coverage, lines and branches | 90% | 98.1% and 96.4% | 98.0% and 96.3% |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 |
-| ECO: cells moved / added / removed, nets rerouted | 0 / <= 700 / <= 500 / <= 2,000 | 0 / 493 / 297 / 1,744 | |
-| ECO: frozen pins, pin order, outline, placement, clock tree | kept | pass, with the 297 removed cells as listed exceptions | |
+| Target | Limit | Release 2.0 (run r028) | Release 1.1 | Release 1.0 |
+|---|---|---|---|---|
+| func setup, slow corner (clk_core 8.000 ns, clk_link 12.820 ns) | >= 0 | +0.064 ns (+0.064187) | +0.047 ns (+0.046943) | +0.047 ns |
+| func hold, slow / typical / fast | >= 0 | +0.057 / +0.034 / +0.013 ns | +0.130 / +0.092 / +0.051 ns | +0.116 / +0.077 / +0.038 ns |
+| shift and capture, every corner | met | met; capture setup +0.412 ns (slow); hold +0.024 ns (fast) | met; capture setup on scan_en +0.494 ns (slow); hold +0.050 ns (fast) | met; capture setup on scan_en +0.512 ns (slow); hold +0.046 ns (fast) |
+| Port skew, every corner | 0.5 ns (clk_core, clk_link), 0.6 ns (scan clocks) | **missed**: 1.208 ns (scan_clk0, shift and capture, slow); clk_core and clk_link met | met, worst 0.518 ns | met, worst 0.519 ns (scan_clk0, capture, slow) |
+| Clock-pin slew, typical corner | 150 ps | 138.3 ps worst | 93.6 ps worst | 93.6 ps worst |
+| Slew, capacitance, fanout, every corner | Liberty limits | met | met | met |
+| Router markers, DRC (kit's main rules), LVS | clean | clean | clean | clean |
+| Antennas | ratio 200 | 0 nets over | 0 nets over | 0 nets over |
+| Cells | about 30,000 (ceiling 60,000) | 48,209 in synthesis (52,368 with buffers and ties), and 1,040 spare cells | 49,075 in synthesis (53,430 with buffers and ties) | 49,317 in synthesis (53,756) |
+| Outline | 1.5:1 at 52%, die at most 5,728,700 um2 | 2931.36 x 1954.26 um die, 52.83% routed, spares included | 2931.36 x 1954.26 um die, 52.90% routed | 2931.36 x 1954.26 um die (5,728,640 um2), 52.87% routed |
+| Flops per shift clock, final netlist | 22 to 28% | 22.6 / 25.4 / 25.2 / 26.8% (11,432 with the spare flops) | 22.7 / 25.4 / 25.3 / 26.7% | 22.7 / 25.4 / 25.3 / 26.7% |
+| Shift simulation, final netlist, staggered clocks | every chain carries its patterns | 16 of 16 pass, 2,638 shift cycles | 16 of 16 pass, 2,608 shift cycles | 16 of 16 pass, 2,608 shift cycles |
+| Crossings by scan group, final netlist | earlier to later only through a lockup latch | pass | pass | pass |
+| Lockup-latch hold at the 9 ns minimum high time | >= 0 | +1.282 ns worst (scan_clk0 to scan_clk3, slow) | +1.086 ns worst (scan_clk0 to scan_clk3, slow) | +1.088 ns worst (scan_clk0 to scan_clk3, slow) |
+| Hold buffers | < 10% of cell area | 4.32% (3,396 buffers) | 2.52% (1,987 buffers) | 2.52% (1,981 buffers) |
+| TopMetal2 wide-line spacing | 5 um over 50 um of run | pass | pass | pass |
+| Four-state simulation of the RTL | no unknown control output after reset | pass | pass (patched RTL) | pass |
+| Static IR drop, READ(10) workload | <= 1.6% per rail | 0.398% (74.1 mW); at most 0.246% at the farthest grid points | 0.470% (88.7 mW); at most 0.312% at the farthest grid points | 0.470% (88.6 mW); at most 0.312% at the farthest grid points |
+| Static IR drop, random-fill shift | <= 1.6% per rail | 0.380% (80.8 mW) | 0.386% (83.8 mW) | 0.386% (83.7 mW) |
+| READ(10) workload power | <= 79.78 mW (10% below release 1.1) | 74.05 mW | 88.65 mW | 88.62 mW |
+| 64 KB READ(10), core cycles first to last IN word | <= 32,768 | 27,517 | 27,517 | 27,517 |
+| NAK last symbol to resent start word | <= 12 link cycles | 6 | 6 | 6 |
+| Last free payload word to usb_out_ready low | <= 4 core cycles | 1 | 1 | 1 |
+| Coverage, lines and branches | 90% | 98.1% and 96.6% | 98.1% and 96.4% | 98.0% and 96.3% |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 |
+| ECO: cells moved / added / removed, nets rerouted | 0 / <= 700 / <= 500 / <= 2,000 | not an ECO | 0 / 493 / 297 / 1,744 | |
+| ECO: frozen pins, pin order, outline, placement, clock tree | kept | not an ECO | pass, with the 297 removed cells as listed exceptions | |
 
 Release 1.1's figures are from its own sign-off at 1fec0ee (configuration
 `sukhothai_host`, on the ECO's netlist and layout) and from the project checks
@@ -118,17 +118,18 @@ signoff` from a clean checkout (run r024), the release runs of both
 configurations on r024's build, the fold of release 1.1 into the sources
 (395e1df), and the measurement of release 1.1's power by group, unit and clock
 (run r025), the release review's findings on the ECO scripts (R37 to R42),
-and release 2.0's gated RTL with its extra bench `tb/read_hold.sv`. `.ci/run`
+release 2.0's gated RTL with its extra bench `tb/read_hold.sv`, and release
+2.0's layout, hand-off views and sign-off from a clean checkout (run r028),
+every check but the clock check passing, with every view read back once
+(the spare map's reader first had to accept the region `top`, fixed after
+the run). `.ci/run`
 took 1,156 s in a clean clone of 395e1df, the fold commit, and 1,489 s in
 one of 0126fe2 with release 2.0's gated RTL and its extra bench, where the
 mutant check alone took 692 s. Since e28c4ec the function checks (bench,
 coverage, mutants) run beside the flow through placement, as the two share
 no files, and `.ci/run` took 678 s in a clean clone of e28c4ec, with the
-first stages of run r027 on the same machine. `signoff/pending` is empty
-since e290b8c, for the closing run. Its first attempt, run r027 at e290b8c
-(`runs/r027_closing_attempt.rst`), stopped in the first ECO round with one
-antenna net left after three rounds of antenna repair, and run r028 at
-86c52ce allows six.
+first stages of run r027 on the same machine. `signoff/pending` holds one
+row, the port skew miss of run r028.
 
 Open:
 
@@ -153,20 +154,21 @@ Open:
   cells.
 * Release 1.0's own layout keeps the input that the stricter antenna deck
   flags at 200.4 (R26); release 1.1 mends it.
-* Release 2.0 (`doc/plan.rst`, sections Clock gating and Spare cells): the
-  plan and its review (R43 to R55), the gated RTL, the spare cells, the gated
-  subtrees of the clock stage and a first layout (run r026) are done. The
-  closing `make signoff` from a clean clone, its release runs, the release
-  digests, the views with the spare map and their readback, and the before
-  and after table of the release record are still to come. The READ(10)
-  goal of 79.78 mW (`signoff/power_func.toml`) has been met only on run
-  r026's final database, by the sign-off's power check alone, where one
-  func setup path misses by 0.021 ns: a gated engine register, two hold delay
-  cells and an `o21ai_1` driving 134 fF towards E0.
+* Release 2.0 is not signed off. In run r028 the port skew of the scan
+  clocks in shift and capture mode is 1.208 ns against 0.6 ns (scan_clk0,
+  slow corner; scan_clk2 0.885 and scan_clk3 0.725 ns, and scan_clk0 0.708 ns
+  at the typical corner). The late registers are the 56 flops behind each
+  slot buffer's `link_cmd` clock gate. The clock stage measured those
+  subtrees 0.57 to 1.33 ns later than the flops beside them, and their taps
+  did not bring them forward as they did for the other 132 gates. The fix
+  belongs in the clock stage and needs a new closing run. The release runs and
+  the release 2.0 digests wait for it. This is the first attempt at this target.
+* The clock-pin slew at the typical corner rose from 93.6 to 138.3 ps with the
+  gated subtrees, within the 150 ps limit.
 * Release 2.0's mutant figures are 27 of 30 and 18 of 20 (release 1.1: 28 and
   19), because of survivors 2 and 91 below. Both bars (26 and 14) hold.
-* Hold buffers on run r026's routed design take 4.25% of the standard-cell
-  area (3,319 buffers), against 2.52% in release 1.1: gated flops are clocked
+* Hold buffers in release 2.0 take 4.32% of the standard-cell area (3,396
+  buffers, run r028), against 2.52% in release 1.1: gated flops are clocked
   0.18 ns later on average than the ungated ones beside them. The limit is
   10%.
 * The `luns` run of the release 1.1 bench puts a link reset alone and a core
@@ -195,8 +197,9 @@ Open:
   digests in `runs/release_digests.txt` before any edit. Every ECO round routes
   again each net whose pins changed, so pin swaps, cloned gates and removed
   buffers are covered as well as the nets of changed cells. The next
-  functional ECO runs the first stage, and release 2.0's first `make final`
-  the rounds. The next ECO's make targets must give the first stage
+  functional ECO runs the first stage. The rounds' part has run in run r028,
+  whose first and second rounds routed 12 and 2 nets again for changed pins
+  alone. The next ECO's make targets must give the first stage
   `START_RELEASE` and `START_GDS`, and count `flow/functional_eco.tcl`,
   `flow/release_digest.py` and the digest file among their inputs.
 * `flow/eco_diff.py` takes an undecided proof as a change, which is safe but
