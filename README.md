@@ -128,7 +128,8 @@ one of 0126fe2 with release 2.0's gated RTL and its extra bench, where the
 mutant check alone took 692 s. Since e28c4ec the function checks (bench,
 coverage, mutants) run beside the flow through placement, as the two share
 no files, and `.ci/run` took 678 s in a clean clone of e28c4ec, with the
-first stages of run r027 on the same machine. `signoff/pending` holds one
+first stages of run r027 on the same machine, and 894 s in one of 97cf4b3
+with nothing beside it (the mutant check, 734 s, is the longest part). `signoff/pending` holds one
 row, the port skew miss of run r028.
 
 Open:
