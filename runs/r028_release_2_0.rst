@@ -39,7 +39,8 @@ in run r026::
 ECO rounds
 ----------
 
-The routed database is run r027's, and r026's to within 18 ps of TNS. The
+The routed database has run r027's figures exactly, and r026's to within
+18 ps of TNS. The
 rounds, at the flow's own extraction (ns, slow corner for setup and fast for
 hold, and pin counts), against run r026's, which repaired setup with no
 margin:
@@ -84,9 +85,9 @@ other (27 of 28 checks that applied, in each workload)::
 
 The 56 flops in each failing group are those behind the link_cmd clock gate
 of a slot buffer (``lk_cmd_lba`` and the other link-side command words). In
-shift and capture mode every scan flop is a port register, since scan_en
-reaches it, so the port skew of the scan clocks judges them. In func mode
-they are not port registers, and clk_link's port skew passes. The clock
+shift and capture mode they count among the port registers (2,136 of
+scan_clk0's 2,585 flops do in shift). In func mode clk_link's port skew
+passes; whether they are port registers there was not looked up. The clock
 stage had already measured these subtrees as the latest of all::
 
    u_slot0/u_buffer/u_link_cmd_gate/u_cell: flops 1.329 ns late, 1.319 ns before the taps
@@ -94,9 +95,11 @@ stage had already measured these subtrees as the latest of all::
    u_slot3/u_buffer/u_link_cmd_gate/u_cell: flops 0.769 ns late, 0.863 ns before the taps
    u_slot1/u_buffer/u_link_cmd_gate/u_cell: flops 0.572 ns late, 0.900 ns before the taps
 
-For every other gate the tap took the gated flops to within 0.6 ns of the
-flops beside them, but for these four it gained little or nothing. Run r026
-had the same subtrees. Only its slack and power checks were run, so the
+The first three are the latest of all 136 gates after the taps, which moved
+them by -0.010, +0.111 and +0.094 ns. The next latest, slot 0's
+link_settings gate at 0.688 ns by the clock stage's measure, did not show in
+the check. Run r026's clock stage printed the same summary lines, so it
+had these subtrees too. Only its slack and power checks were run, so the
 clock check did not see them. The miss stands in ``signoff/pending`` as
 ``sukhothai:clocks``. This is the first attempt at the target. A fix
 belongs in the clock stage, where these gates' subtrees need a tap that

@@ -24,7 +24,9 @@ signoff` from a clean checkout rebuilds its layout and hand-off views. Run
 r024 (`runs/r024_release_1_1.rst`) is its release run, one uninterrupted
 `make signoff` from a fresh clone of 680afee that ended `SIGNOFF PASS` in
 both power workloads, and the release runs (`--release`) of both
-configurations passed on the same build.
+configurations passed on the same build. The release 1.1 bench later gained
+link and core resets in the two new commands and card swaps before them on
+LUNs 1 and 3 (5d22239 and 21e9d6f); the design did not change.
 
 Release 2.0 is a new spin of the base layers with release 1.1's function. It
 recovers power by clock gating (80 more gates over 2,455 flops, plan, section
@@ -158,10 +160,10 @@ Open:
 * Release 2.0 is not signed off. In run r028 the port skew of the scan
   clocks in shift and capture mode is 1.208 ns against 0.6 ns (scan_clk0,
   slow corner; scan_clk2 0.885 and scan_clk3 0.725 ns, and scan_clk0 0.708 ns
-  at the typical corner). The late registers are the 56 flops behind each
-  slot buffer's `link_cmd` clock gate. The clock stage measured those
-  subtrees 0.57 to 1.33 ns later than the flops beside them, and their taps
-  did not bring them forward as they did for the other 132 gates. The fix
+  at the typical corner). The late registers are the 56 flops behind the
+  `link_cmd` clock gate of slots 0, 2 and 3. The clock stage measured those
+  subtrees 1.33, 1.02 and 0.77 ns later than the flops beside them, the
+  latest of its 136 gates, and their taps moved them by 0.11 ns at most. The fix
   belongs in the clock stage and needs a new closing run. The release runs and
   the release 2.0 digests wait for it. This is the first attempt at this target.
 * The clock-pin slew at the typical corner rose from 93.6 to 138.3 ps with the
