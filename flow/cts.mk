@@ -28,3 +28,11 @@ export CLOCK_SPLIT_BUF = sg13g2_buf_8
 # A gated leaf moves from the middle of its pins toward its gate while its farthest pin stays
 # this close, inside the split distance so that no pin is split off again.
 export GATED_LEAF_REACH = 190
+
+# A gate whose estimated load passes this (fF, leaf pins and half-perimeter wire at the
+# platform's 0.145 fF/um for clock wires) drives its leaves through a buffer beside it.
+export GATE_DRIVER_LOAD = 35
+export GATE_DRIVER_BUF = sg13g2_buf_8
+export CLOCK_WIRE_CAP = 0.145
+# A gate's tap may come from any buffer of its group's tree this close to the gate.
+export GATE_TAP_REACH = 400

@@ -194,8 +194,17 @@ set cluster_diameter [expr {int($::env(CTS_CLUSTER_DIAMETER) * $dbu)}]
 set leaf_reach [expr {int($::env(GATED_LEAF_REACH) * $dbu)}]
 set gated_nets [dict create]
 set leaf_nets [dict create]
+set driver_nets [dict create]
 set gated_sinks 0
 set wide_gates 0
+
+# A gate whose leaves load it beyond GATE_DRIVER_LOAD drives them through a buf_8 beside it.
+# From the slow Liberty, sg13g2_slgcp_1 adds 4.7 ns/pF against 0.6 for buf_8, so past about
+# 35 fF the extra stage is the faster path. In run r028 the link_cmd gates of the slot buffers
+# drove 8 leaves over up to 561 um, and their output slew of 0.94 ns put 56 scan flops a slot
+# up to 1.4 ns behind their group.
+set driver_master [[ord::get_db] findMaster $::env(GATE_DRIVER_BUF)]
+set leaf_pin_load [expr {1000 * [get_property [lindex [get_lib_pins */$::env(CTS_LEAF_BUF)/A] 0] capacitance]}]
 foreach gate [$block getInsts] {
   set output [$gate findITerm GCLK]
   if {$output == "NULL" || [$output getNet] == "NULL"} {
@@ -263,6 +272,7 @@ foreach gate [$block getInsts] {
   # The GCLK output of sg13g2_slgcp_1 is four times weaker than a buf_4, so every micron of
   # wire that moves from the gate's net onto a leaf's net is clocked faster. A leaf moves in
   # steps of a tenth of the way for as long as its farthest pin stays within reach.
+  set leaf_places {}
   foreach group $groups {
     lassign [group_centre $group] cx cy
     set x $cx
@@ -278,6 +288,7 @@ foreach gate [$block getInsts] {
       set x $tx
       set y $ty
     }
+    lappend leaf_places [list $x $y]
     set index [dict size $leaf_nets]
     set leaf [odb::dbInst_create $block $leaf_master clkbuf_gated_$index]
     set leaf_net [odb::dbNet_create $block clknet_gated_$index]
@@ -295,16 +306,51 @@ foreach gate [$block getInsts] {
     $leaf setSourceType TIMING
     dict set leaf_nets [$leaf_net getName] [llength $group]
   }
-  dict set gated_nets [$net getName] [llength $groups]
+
+  # gate load from its leaves' pins and the half perimeter of their wire
+  set xs [list $gx]
+  set ys [list $gy]
+  foreach place $leaf_places {
+    lappend xs [lindex $place 0]
+    lappend ys [lindex $place 1]
+  }
+  set span [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+  set load [expr {[llength $groups] * $leaf_pin_load + $::env(CLOCK_WIRE_CAP) * $span}]
+  set driven ""
+  if {$load > $::env(GATE_DRIVER_LOAD)} {
+    set index [dict size $driver_nets]
+    set driver [odb::dbInst_create $block $driver_master clkbuf_gated_driver_$index]
+    set driver_net [odb::dbNet_create $block clknet_gated_driver_$index]
+    $driver_net setSigType CLOCK
+    foreach iterm [$net getITerms] {
+      if {$iterm != $output} {
+        $iterm disconnect
+        $iterm connect $driver_net
+      }
+    }
+    [$driver findITerm A] connect $net
+    [$driver findITerm X] connect $driver_net
+    $driver setLocation [beside_columns $gx $gy [$driver_master getWidth]] $gy
+    $driver setPlacementStatus PLACED
+    $driver setSourceType TIMING
+    dict set driver_nets [$driver_net getName] [llength $groups]
+    dict set gated_nets [$net getName] 1
+    set driven ", through a driver"
+  } else {
+    dict set gated_nets [$net getName] [llength $groups]
+  }
   incr gated_sinks [llength $pins]
-  puts [format "%s: %d pins on %d leaves, widest %.0f um, gate moved %.0f um" [$gate getName] \
+  puts [format "%s: %d pins on %d leaves, widest %.0f um, gate moved %.0f um, load %.1f fF%s" [$gate getName] \
     [llength $pins] [llength $groups] [expr {double($widest) / $dbu}] \
-    [expr {double(abs($gx - $old_x) + abs($gy - $old_y)) / $dbu}]]
+    [expr {double(abs($gx - $old_x) + abs($gy - $old_y)) / $dbu}] $load $driven]
 }
 puts [format "gated subtrees: %d gates, %d leaves, %.1f um2 for %d pins, %d gates with a leaf over %s um" \
   [dict size $gated_nets] [dict size $leaf_nets] \
   [expr {[dict size $leaf_nets] * [$leaf_master getWidth] * [$leaf_master getHeight] / double($dbu * $dbu)}] \
   $gated_sinks $wide_gates $::env(CTS_CLUSTER_DIAMETER)]
+puts [format "gate drivers: %d, %.1f um2" [dict size $driver_nets] \
+  [expr {[dict size $driver_nets] * [$driver_master getWidth] * [$driver_master getHeight] / double($dbu * $dbu)}]]
 detailed_placement
 
 # SRAM clock pins off the tree builder
@@ -340,13 +386,13 @@ clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $::env(CTS_CL
   -balance_levels -repair_clock_nets -apply_ndr none -no_insertion_delay
 
 # gated nets and their leaves as built above
-foreach {name loads} [concat $gated_nets $leaf_nets] {
+foreach {name loads} [concat $gated_nets $driver_nets $leaf_nets] {
   set net [$block findNet $name]
   if {$net == "NULL" || [llength [$net getITerms]] != $loads + 1} {
     error "the tree builder changed clock net $name"
   }
 }
-foreach name [dict keys $gated_nets] {
+foreach name [concat [dict keys $gated_nets] [dict keys $driver_nets]] {
   foreach iterm [[$block findNet $name] getITerms] {
     if {![$iterm isOutputSignal] && ![string match clkbuf_gated_* [[$iterm getInst] getName]]} {
       error "the tree builder put [[$iterm getInst] getName] on gated net $name"
@@ -535,15 +581,20 @@ proc ungated_means {} {
   return [dict map {source values} $arrivals {mean $values}]
 }
 
-# mean arrival at the pins below a gate's leaves
+# mean arrival at the pins below a gate's leaves, through its driver if it has one
 proc gated_mean {gate} {
   set arrivals {}
-  foreach leaf_input [[[$gate findITerm GCLK] getNet] getITerms] {
-    if {[$leaf_input isOutputSignal]} {
-      continue
-    }
-    foreach iterm [[[[$leaf_input getInst] findITerm X] getNet] getITerms] {
-      if {![$iterm isOutputSignal]} {
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match clkbuf_gated_* [$inst getName]]} {
+        lappend nets [[$inst findITerm X] getNet]
+      } else {
         lappend arrivals [pin_arrival $iterm]
       }
     }
@@ -557,6 +608,37 @@ estimate_parasitics -placement
 set means [ungated_means]
 set tap_master [[ord::get_db] findMaster $::env(CTS_LEAF_BUF)]
 set taps 0
+
+# tree buffers of each group clock above its gates
+# In run r028 the gates whose branch buffers all had eight loads got no tap, so a tap may
+# also come from another branch of the same tree within GATE_TAP_REACH of the gate.
+proc above_gates {inst} {
+  while {1} {
+    set driver [net_driver [[$inst findITerm A] getNet]]
+    if {$driver == ""} {
+      return 0
+    }
+    set inst [$driver getInst]
+    if {[regexp {^u_cmux_(core|link)\d\\?/} [$inst getName]]} {
+      return 1
+    }
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      return 0
+    }
+  }
+}
+set tap_reach [expr {int($::env(GATE_TAP_REACH) * $dbu)}]
+set tree_buffers [dict create]
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]] \
+      || [regexp {^clkbuf_(gated|tap|sram)_} [$inst getName]] \
+      || [[$inst findITerm A] getNet] == "NULL" || [[[$inst findITerm A] getNet] getSigType] != "CLOCK" \
+      || [[$inst findITerm X] getNet] == "NULL" \
+      || ![above_gates $inst]} {
+    continue
+  }
+  dict lappend tree_buffers [clock_source [$inst findITerm A]] [$inst getName]
+}
 set lateness [dict create]
 foreach name [dict keys $gated_nets] {
   set gate [[[$block findNet $name] getFirstOutput] getInst]
@@ -575,7 +657,7 @@ foreach name [dict keys $gated_nets] {
     lappend branch $driver
     set net [[$driver findITerm A] getNet]
   }
-  if {[llength $branch] < 2} {
+  if {[llength $branch] < 1} {
     continue
   }
   set arrival [pin_arrival $clock]
@@ -583,7 +665,22 @@ foreach name [dict keys $gated_nets] {
   set target [expr {$arrival - $late}]
   set best ""
   set best_error [expr {abs($late)}]
-  foreach driver [lrange $branch 1 end] {
+  lassign [$gate getLocation] gate_x gate_y
+  set candidates [lrange $branch 1 end]
+  set source [clock_source $clock]
+  set names [expr {[dict exists $tree_buffers $source] ? [dict get $tree_buffers $source] : {}}]
+  foreach buffer_name $names {
+    # a buffer that lost its last load to an earlier tap is gone
+    set driver [$block findInst $buffer_name]
+    if {$driver == "NULL"} {
+      continue
+    }
+    lassign [$driver getLocation] x y
+    if {abs($x - $gate_x) + abs($y - $gate_y) <= $tap_reach && [lsearch -exact $branch $driver] < 0} {
+      lappend candidates $driver
+    }
+  }
+  foreach driver $candidates {
     set output [[$driver findITerm X] getNet]
     set error [expr {abs([pin_arrival [$driver findITerm X]] + $leaf_delay - $target)}]
     if {[llength [$output getITerms]] <= 8 && $error < $best_error - 0.05} {
