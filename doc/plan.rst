@@ -349,9 +349,17 @@ sees its leaf, so it would be clocked later. The gate's output is four times
 weaker than a ``buf_4``, so each leaf moves from the middle of its pins toward
 the gate for as long as its farthest pin stays within 190 um, and a gate that
 is still late takes its clock from a ``buf_4`` tap beside it, fed from the
-buffer up its branch whose arrival best makes up the lateness. In run r026
-132 of the 136 gates took a tap, and gated flops were late by 0.18 ns on
-average, against 0.65 ns before the taps. The builder is told that these
+buffer of its group's tree whose arrival best makes up the lateness: one up
+its own branch, or any other within 400 um of the gate. A gate whose leaves
+spread wide is slow on its own. Its load is estimated from the leaves' pins
+and the half perimeter of their wire, and past 35 fF a ``buf_8`` beside the
+gate drives the leaves. From the slow Liberty the gate adds 4.7 ns/pF and
+``buf_8`` 0.6, so the extra stage is the faster path there. In run r029 41
+gates took such a driver and 135 of the 136 a tap, and gated flops were late
+by 0.15 ns on average and 0.57 ns at most, against 0.57 and 1.33 ns before
+the taps. Without the drivers (run r028) the ``link_cmd`` gates of the slot
+buffers drove eight leaves over up to 561 um with a 0.94 ns output slew, and
+their flops missed the scan clocks' port skew. The builder is told that these
 leaves are its own, so it leaves the gated nets alone, and the stage fails if
 it changes one.
 

@@ -304,6 +304,26 @@ and routing exist. Area is standard-cell area after the stage, without the
      - 0
      - 0 router markers; DRC and LVS clean
      - 1,281,324, 52.83% (spares included; hold buffers 4.32%)
+   * - r029
+     - 5a94fd0
+     - clock stage only, on r028's placement: gates past 35 fF drive their leaves through a ``buf_8`` (41 gates) and taps may come from any buffer of the group's tree within 400 um; the slot buffers' ``link_cmd`` flops 0.23 to 0.46 ns late (r028: 0.57 to 1.33), +0.41 ns at most against their group in shift at the slow corner (r028: +1.28)
+     - 48,209 in synthesis; 1,040 spare cells
+     - +0.12 (after the tree, placement parasitics, shift SDC)
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - r030
+     - 5a94fd0
+     - ``make signoff`` in a fresh clone, stopped unfinished in routing when the session's work was landed; synthesis, placement and trees as r029
+     - 48,209 in synthesis
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
 
 Records: ``r001_r003_size.rst`` (cell count and DESKEW_DEPTH),
 ``r002_first_placement.rst``, ``r004_placement_modes.rst``,
@@ -313,5 +333,5 @@ Records: ``r001_r003_size.rst`` (cell count and DESKEW_DEPTH),
 ``r015_r016_ties_clock_pins_eco.rst`` (r015 to r018),
 ``r019_r020_extracted_loads.rst`` (r019 to r021),
 ``r022_signoff.rst`` (the release run of 1.0), ``r023_release_1_1_eco.rst`` (release 1.0
-rebuilt and the release 1.1 ECO), ``r024_release_1_1.rst`` (the release run of 1.1), ``r025_power_breakdown.rst`` (release 1.1's power by group), ``r026_first_gated_build.rst`` (release 2.0's first gated layout), ``r027_closing_attempt.rst`` (the first closing attempt, stopped on an antenna), ``r028_release_2_0.rst`` (release 2.0's closing run), ``bench_speed.rst`` for the testbench run
+rebuilt and the release 1.1 ECO), ``r024_release_1_1.rst`` (the release run of 1.1), ``r025_power_breakdown.rst`` (release 1.1's power by group), ``r026_first_gated_build.rst`` (release 2.0's first gated layout), ``r027_closing_attempt.rst`` (the first closing attempt, stopped on an antenna), ``r028_release_2_0.rst`` (release 2.0's closing run), ``r029_gate_drivers.rst`` (the second attempt at the scan clocks' port skew, r029 and r030), ``bench_speed.rst`` for the testbench run
 time and ``mutants.rst`` for the mutant check.

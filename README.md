@@ -44,7 +44,10 @@ arrive late. That miss stands in `signoff/pending`, so release 2.0 is not
 signed off, and its release runs (`--release`) and its DEF and GDS digests
 are not recorded. Its first attempt, run r027
 (`runs/r027_closing_attempt.rst`), stopped on an antenna net in the first ECO
-round.
+round. The clock stage at 5a94fd0 is the second attempt at the port skew
+(`runs/r029_gate_drivers.rst`): run r029 judged it at the clock stage only,
+and its closing run r030 was stopped unfinished, so r028's figures still
+stand for release 2.0.
 
 ## Targets and results
 
@@ -132,7 +135,8 @@ coverage, mutants) run beside the flow through placement, as the two share
 no files, and `.ci/run` took 678 s in a clean clone of e28c4ec, with the
 first stages of run r027 on the same machine, and 894 s in one of 97cf4b3
 with nothing beside it (the mutant check, 734 s, is the longest part). `signoff/pending` holds one
-row, the port skew miss of run r028.
+row, the port skew miss of run r028. `.ci/run` took 624 s in a clean
+clone of 5a94fd0, with the first stages of run r030 beside it.
 
 Open:
 
@@ -163,9 +167,15 @@ Open:
   at the typical corner). The late registers are the 56 flops behind the
   `link_cmd` clock gate of slots 0, 2 and 3. The clock stage measured those
   subtrees 1.33, 1.02 and 0.77 ns later than the flops beside them, the
-  latest of its 136 gates, and their taps moved them by 0.11 ns at most. The fix
-  belongs in the clock stage and needs a new closing run. The release runs and
-  the release 2.0 digests wait for it. This is the first attempt at this target.
+  latest of its 136 gates, and their taps moved them by 0.11 ns at most. Each
+  of those gates drove eight leaves over up to 561 um, and its output slew
+  reached 0.94 ns. The second attempt, at 5a94fd0, gives a gate whose leaves
+  load it past 35 fF a `buf_8` driver, and lets a tap come from any buffer of
+  the group's tree within 400 um. At the clock stage (run r029, placement
+  parasitics) those flops then come at most 0.41 ns after their group in shift
+  at the slow corner, against 1.28 ns in r028. No routed run or sign-off has
+  checked it yet: the closing run r030 was stopped unfinished, so the
+  release runs and the release 2.0 digests still wait for a closing run.
 * The clock-pin slew at the typical corner rose from 93.6 to 138.3 ps with the
   gated subtrees, within the 150 ps limit.
 * Release 2.0's mutant figures are 27 of 30 and 18 of 20 (release 1.1: 28 and
