@@ -87,9 +87,23 @@ Run r030
 --------
 
 ``make signoff`` started at 14:22 in a fresh clone of 5a94fd0 with an empty
-build folder. Its synthesis, placement and clock trees matched r029, and it
-was still routing when the working session's work was landed. It was stopped
-there, so it gives no sign-off figures. A closing run takes about 3 h 10 min,
+build folder. Its synthesis, placement and clock trees matched r029. Global
+routing and its repair went a little better than r028's, on the flow's
+global-route parasitics at the slow and fast corners:
+
+=========================== ============ ============
+Global route                r028         r030
+=========================== ============ ============
+overflow                    0            0
+wire length                 6,654,045 um 6,635,275 um
+setup before repair         -0.823 ns    -0.635 ns
+setup after repair          +0.003 ns    +0.001 ns
+hold after repair           -0.165 ns    +0.033 ns
+cells                       65,666       64,878
+=========================== ============ ============
+
+It was in detailed routing when the working session's work was landed, and
+was stopped there, so it gives no routed or sign-off figures. A closing run takes about 3 h 10 min,
 and the release runs another 45 min, so the next one gets a session of its
 own, started first.
 

@@ -316,12 +316,12 @@ and routing exist. Area is standard-cell area after the stage, without the
      - --
    * - r030
      - 5a94fd0
-     - ``make signoff`` in a fresh clone, stopped unfinished in routing when the session's work was landed; synthesis, placement and trees as r029
+     - ``make signoff`` in a fresh clone, stopped unfinished in detailed routing when the session's work was landed; synthesis, placement and trees as r029
      - 48,209 in synthesis
-     - --
-     - --
-     - --
-     - --
+     - +0.001 (global route after repair, flow's estimate, slow)
+     - 0
+     - +0.033 (global route, fast)
+     - 0
      - --
      - --
 
