@@ -102,8 +102,16 @@ hold after repair           -0.165 ns    +0.033 ns
 cells                       65,666       64,878
 =========================== ============ ============
 
-It was in detailed routing when the working session's work was landed, and
-was stopped there, so it gives no routed or sign-off figures. A closing run takes about 3 h 10 min,
+Detailed routing ended with no router markers, and the flow's extraction of
+the routed design (``5_route.figures``, before any ECO round) read as r028's
+did::
+
+  r030: setup_wns -0.984  hold_wns -0.170  hold_endpoints 14  antenna_nets 92  router_markers 0
+  r028: setup_wns -1.071  hold_wns -0.193  hold_endpoints 11  antenna_nets 89  router_markers 0
+
+In r028 the ECO rounds took such a start to +0.064 ns of setup and no
+antenna net. Run r030 was stopped in its first ECO round when the working
+session's work was landed, so it gives no sign-off figures. A closing run takes about 3 h 10 min,
 and the release runs another 45 min, so the next one gets a session of its
 own, started first.
 

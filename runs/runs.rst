@@ -316,13 +316,13 @@ and routing exist. Area is standard-cell area after the stage, without the
      - --
    * - r030
      - 5a94fd0
-     - ``make signoff`` in a fresh clone, stopped unfinished in detailed routing when the session's work was landed; synthesis, placement and trees as r029
+     - ``make signoff`` in a fresh clone, routed, then stopped unfinished in the first ECO round when the session's work was landed; synthesis, placement and trees as r029; global route after repair setup +0.001 and hold +0.033 ns
      - 48,209 in synthesis
-     - +0.001 (global route after repair, flow's estimate, slow)
+     - -0.984 (routed before the ECO rounds, flow's extraction, slow)
+     - -11.567
+     - -0.170 (routed, fast)
      - 0
-     - +0.033 (global route, fast)
-     - 0
-     - --
+     - 0 router markers; 92 antenna nets before the ECO rounds
      - --
 
 Records: ``r001_r003_size.rst`` (cell count and DESKEW_DEPTH),

@@ -174,7 +174,7 @@ Open:
   the group's tree within 400 um. At the clock stage (run r029, placement
   parasitics) those flops then come at most 0.41 ns after their group in shift
   at the slow corner, against 1.28 ns in r028. No routed run or sign-off has
-  checked it yet: the closing run r030 was stopped unfinished, so the
+  checked it yet: the closing run r030 was stopped unfinished after routing, so the
   release runs and the release 2.0 digests still wait for a closing run.
 * The clock-pin slew at the typical corner rose from 93.6 to 138.3 ps with the
   gated subtrees, within the 150 ps limit.
