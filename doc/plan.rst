@@ -356,8 +356,8 @@ and the half perimeter of their wire, and past 35 fF a ``buf_8`` beside the
 gate drives the leaves. From the slow Liberty the gate adds 4.7 ns/pF and
 ``buf_8`` 0.6, so the extra stage is the faster path there. In run r029 41
 gates took such a driver and 135 of the 136 a tap, and gated flops were late
-by 0.15 ns on average and 0.57 ns at most, against 0.57 and 1.33 ns before
-the taps. Without the drivers (run r028) the ``link_cmd`` gates of the slot
+by 0.15 ns on average and 0.57 ns at most, against 0.18 and 1.33 ns in run
+r028. Without the drivers (run r028) the ``link_cmd`` gates of the slot
 buffers drove eight leaves over up to 561 um with a 0.94 ns output slew, and
 their flops missed the scan clocks' port skew. The builder is told that these
 leaves are its own, so it leaves the gated nets alone, and the stage fails if

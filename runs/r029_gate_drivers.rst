@@ -44,7 +44,7 @@ Results at the clock stage
 --------------------------
 
 Both runs are from the same placement, so these figures are from r029. Run
-r030's trees log matches them line for line. Lateness is the mean clock
+r030's trees log gives the same lateness for every gate. Lateness is the mean clock
 arrival of a gate's flops less that of the ungated scan flops of its group,
 in func mode on placement parasitics, as the trees log gives it.
 
@@ -74,6 +74,12 @@ Slot   r028: link_cmd max / link flop mean  r029: link_cmd max / link flop mean
 3      11.490 / 10.780 (+0.71)              11.010 / 10.740 (+0.27)
 ====== ==================================== ====================================
 
+A tap from another branch adds up to 400 um of wire to that buffer's net, which
+could raise the clock-pin slew. On the same ``4_cts.odb`` with the typical
+Liberty, the func SDC and placement parasitics, the worst register clock-pin
+slew is 112.3 ps, against 114.4 ps for r028 (routed, r028 read 138.3 ps
+against 150). Nothing routed has measured it for r029's tree yet.
+
 Every ``link_cmd`` bank is now within 0.41 ns of its group, against 0.6 ns
 allowed. The port skew target is still not met by any run: r029 stopped at
 the clock stage, and routing, extraction and sign-off are left to r030's
@@ -87,7 +93,7 @@ Run r030
 --------
 
 ``make signoff`` started at 14:22 in a fresh clone of 5a94fd0 with an empty
-build folder. Its synthesis, placement and clock trees matched r029. Global
+build folder. Its clock stage gave the same lateness for every gate as r029. Global
 routing and its repair went a little better than r028's, on the flow's
 global-route parasitics at the slow and fast corners:
 

@@ -316,7 +316,7 @@ and routing exist. Area is standard-cell area after the stage, without the
      - --
    * - r030
      - 5a94fd0
-     - ``make signoff`` in a fresh clone, routed, then stopped unfinished in the first ECO round when the session's work was landed; synthesis, placement and trees as r029; global route after repair setup +0.001 and hold +0.033 ns
+     - ``make signoff`` in a fresh clone, routed, then stopped unfinished in the first ECO round when the session's work was landed; clock-stage lateness as r029; global route after repair setup +0.001 and hold +0.033 ns
      - 48,209 in synthesis
      - -0.984 (routed before the ECO rounds, flow's extraction, slow)
      - -11.567
