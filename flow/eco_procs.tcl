@@ -183,6 +183,57 @@ proc relieve_loaded_drivers {fixed} {
   }
 }
 
+# drivers of the nets of register and latch clock pins over CLOCK_PIN_SLEW, each with its worst
+# slew (SRAM clock pins aside)
+proc clock_slew_drivers {} {
+  set worst [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew == "" || $slew <= $::env(CLOCK_PIN_SLEW)} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    set net [$iterm getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        if {![dict exists $worst $driver] || [dict get $worst $driver] < $slew} {
+          dict set worst $driver $slew
+        }
+      }
+    }
+  }
+  set drivers {}
+  dict for {driver slew} $worst {
+    lappend drivers [list $driver $slew]
+  }
+  return $drivers
+}
+
+# one buffer size up for each driver, except fixed cells and the largest buffer
+proc size_clock_drivers {drivers fixed} {
+  set sized 0
+  foreach entry $drivers {
+    lassign $entry inst worst
+    set master [[$inst getMaster] getName]
+    set next ""
+    if {[regexp {^sg13g2_buf_(\d+)$} $master -> size] && $size < 16} {
+      set next sg13g2_buf_[expr {$size * 2}]
+    }
+    if {$next == "" || [dict exists $fixed [$inst getName]]} {
+      puts [format "ECO: clock driver %s (%s) left as it is, %.3f ns at a load pin" [$inst getName] $master $worst]
+      continue
+    }
+    replace_cell [$inst getName] $next
+    puts [format "ECO: clock driver %s from %s to %s, %.3f ns at a load pin" [$inst getName] $master $next $worst]
+    incr sized
+  }
+  puts "ECO: $sized clock drivers sized up for clock-pin slew"
+}
+
 # the smallest cell of MASTER's family with a higher limit that covers LOAD at RATIO, or ""
 proc stronger_twin {limits master load ratio} {
   set base [regsub {_\d+$} $master ""]

@@ -24,3 +24,9 @@ export ECO_LOAD_BUFFER = sg13g2_buf_2
 
 # kept out of repair in the rounds on placement estimates
 export ECO_DONT_USE = sg13g2_buf_1
+
+# slew at a register or latch clock pin, slow corner, above which its clock driver goes up one size
+# The sign-off holds clock pins to 150 ps at the typical corner, which the rounds do not time.
+# On run r031's final database the slow slew at a register clock pin was 1.55 to 1.86 times the typical
+# one, so 0.215 ns at the slow corner keeps a pin under 139 ps at the typical corner.
+export CLOCK_PIN_SLEW = 0.215

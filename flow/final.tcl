@@ -63,8 +63,9 @@ source $::env(FLOW_DIR)/eco_procs.tcl
 # Only the cells that repair adds, resizes or moves change, and the nets routed again are theirs
 # and every net whose pins changed. Antenna diodes go in after that routing, and their nets are
 # routed once more.
+set clock_drivers [clock_slew_drivers]
 if {$::env(FINAL_ECO) && ($setup < 0 || $hold < 0 || $antennas || [sta::max_slew_violation_count] > 0 \
-      || [sta::max_capacitance_violation_count] > 0)} {
+      || [sta::max_capacitance_violation_count] > 0 || [llength $clock_drivers] > 0)} {
   set before [dict create]
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
@@ -101,6 +102,14 @@ if {$::env(FINAL_ECO) && ($setup < 0 || $hold < 0 || $antennas || [sta::max_slew
   if {$::env(ECO_PARASITICS) == "placement"} {
     relieve_loaded_drivers $frozen
     set_dont_use $::env(ECO_DONT_USE)
+  }
+
+  # Clock drivers go up one size where a clock pin's slew is over the limit. In run r031 a
+  # buf_8 drove 0.28 pF of wire to an SRAM clock buffer 750 um away, and two pins beside it
+  # reached 152 ps at the typical corner. On global-route estimates replace_cell upset
+  # repair_design (EST-0104, run r019), so this waits for the later rounds as well.
+  if {$::env(ECO_PARASITICS) == "placement"} {
+    size_clock_drivers $clock_drivers $frozen
   }
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) {*}$timing_options
