@@ -105,7 +105,7 @@ if {$::env(FINAL_ECO) && ($setup < 0 || $hold < 0 || $antennas || [sta::max_slew
   }
 
   # Clock drivers go up one size where a clock pin's slew is over the limit. In run r031 a
-  # buf_8 drove 0.28 pF of wire to an SRAM clock buffer 750 um away, and two pins beside it
+  # buf_8 drove 0.28 pF of wire to an SRAM clock buffer 750 um away, and a flop beside it
   # reached 152 ps at the typical corner. On global-route estimates replace_cell upset
   # repair_design (EST-0104, run r019), so this waits for the later rounds as well.
   if {$::env(ECO_PARASITICS) == "placement"} {
