@@ -5,8 +5,8 @@ Sukhothai is handed to chip integration as one hard block of 2931.36 x 1954.26 u
 in IHP SG13G2. ``make views`` writes the views below into
 ``build/sukhothai/views/`` from the final database, ``make gds`` writes
 ``build/sukhothai/final.gds``, and ``make views-readback`` reads every one of
-them back. Figures marked run r028 are release 2.0's, from its release run,
-``make signoff`` at commit 86c52ce. Figures marked run r022 come from release
+them back. Figures marked run r032 are release 2.0's, from its release run,
+``make signoff`` at commit 2dac03a. Figures marked run r022 come from release
 1.0's release run at 6522a4e and hold for release 2.0 where the text says so
 (the pins and the port budgets, which did not change).
 
@@ -22,7 +22,7 @@ File                                 Contents                                   
                                      taps
 ``sukhothai.def``                    placed and routed design                       the GDS is written from it
 ``sukhothai.v``                      netlist without fill and decap cells, with the OpenROAD, linked against the kit's views
-                                     587 antenna diodes (release 2.0, run r028)
+                                     576 antenna diodes (release 2.0, run r032)
 ``sukhothai_pg.v``                   netlist with supply connections and every      not read back
                                      instance
 ``sukhothai_<corner>.spef``          extracted parasitics at the slow, typical and  OpenROAD, against the netlist
@@ -137,21 +137,24 @@ Clocks
 ============ ========== ================ ========== =======================================
 Clock        Period     Rising edge      High time  Insertion delay, slow / typical / fast
 ============ ========== ================ ========== =======================================
-clk_core     8.000 ns   0                4.000 ns   3.73 to 4.83 / 2.32 to 3.05 / 1.56 to 2.05 ns
-clk_link     12.820 ns  0                6.410 ns   2.29 to 4.00 / 1.43 to 2.45 / 0.95 to 1.57 ns
-scan_clk0    20.000 ns  0                9 to 11 ns 2.50 to 4.10 / 1.55 to 2.51 / 1.03 to 1.62 ns
-scan_clk1    20.000 ns  2.5 ns           9 to 11 ns 2.50 to 3.51 / 1.55 to 2.19 / 1.02 to 1.45 ns
-scan_clk2    20.000 ns  5.0 ns           9 to 11 ns 2.27 to 3.64 / 1.39 to 2.23 / 0.92 to 1.45 ns
-scan_clk3    20.000 ns  7.5 ns           9 to 11 ns 2.40 to 3.50 / 1.50 to 2.18 / 1.00 to 1.43 ns
+clk_core     8.000 ns   0                4.000 ns   3.66 to 4.70 / 2.28 to 3.03 / 1.53 to 2.06 ns
+clk_link     12.820 ns  0                6.410 ns   2.32 to 3.38 / 1.45 to 2.19 / 0.97 to 1.50 ns
+scan_clk0    20.000 ns  0                9 to 11 ns 2.36 to 3.32 / 1.48 to 2.09 / 1.00 to 1.40 ns
+scan_clk1    20.000 ns  2.5 ns           9 to 11 ns 2.29 to 3.33 / 1.44 to 2.17 / 0.94 to 1.49 ns
+scan_clk2    20.000 ns  5.0 ns           9 to 11 ns 2.17 to 3.02 / 1.34 to 1.88 / 0.88 to 1.26 ns
+scan_clk3    20.000 ns  7.5 ns           9 to 11 ns 2.33 to 3.15 / 1.46 to 2.04 / 0.97 to 1.40 ns
 ============ ========== ================ ========== =======================================
 
 clk_core and clk_link are asynchronous to each other, and every crossing
 between them is inside the block. The scan clocks have one period and fixed
 offsets and are timed together. The insertion delays are the minimum and
 maximum clock tree paths of the func and shift timing models (release 2.0,
-run r028). The minimum is lower than in release 1.0 (4.01 ns for clk_link
+run r032). The minimum is lower than in release 1.0 (4.01 ns for clk_link
 at the slow corner), which we put down to the clock gates that take their
-clock from taps higher up the tree. It was not traced path by path. clk_core enters on the
+clock from taps higher up the tree. It was not traced path by path. The
+maximum is lower than in run r028 (4.10 ns for scan_clk0 at the slow corner),
+because the gates with long leaf wires now drive them through a buffer (plan,
+section Clock gating). clk_core enters on the
 north edge and clk_link on the south edge between the ports of slots 1 and 2.
 Each passes four clock muxes, one per scan group, before its trees, and in the
 test modes scan_clk<k> drives both muxes of group k.
@@ -249,7 +252,7 @@ for hops that carry only wire.
 A test runs like this:
 
 1. With test_mode high and scan_en high, shift for as many cycles as the
-   longest chain has flops (874 in release 2.0, run r028). scan_in[c] changes between 0 and
+   longest chain has flops (874 in release 2.0, run r032). scan_in[c] changes between 0 and
    8 ns after the rising edge of its group's clock, and scan_out[c] is strobed
    in the last 8 ns before the next one. These times count from the clock edge at
    the registers, which is the edge at the pin plus the insertion delay.
@@ -264,7 +267,7 @@ A test runs like this:
    clk_core and clk_link, and assert rst_core_n and rst_link_n for at least
    100 ns. The block returns to functional mode only through this reset.
 
-The chains, traced through the final netlist (release 2.0, run r028, ``scan_chains.txt``):
+The chains, traced through the final netlist (release 2.0, run r032, ``scan_chains.txt``):
 
 ====== ============= ============== ===== ========== ========== ======
 Chain  Scan in       Scan out       Group Scan clock Clock      Length
@@ -288,7 +291,7 @@ Chain  Scan in       Scan out       Group Scan clock Clock      Length
 ====== ============= ============== ===== ========== ========== ======
 
 The four scan clocks drive 22.6, 25.4, 25.2 and 26.8% of the 11,432 flops,
-the 65 spare flops included (release 2.0, run r028).
+the 65 spare flops included (release 2.0, run r032).
 
 Power
 -----
@@ -320,15 +323,15 @@ with the other links idle on tokens, and random-fill shift at 20 ns. The
 farthest grid points lie at mid-height on x = 0, W/3, 2W/3 and W.
 
 ======================= ========= ================== ================== ==============================
-Workload (run r028)     Power     Worst drop, VDD    Worst drop, VSS    Worst at the farthest points
+Workload (run r032)     Power     Worst drop, VDD    Worst drop, VSS    Worst at the farthest points
 ======================= ========= ================== ================== ==============================
-READ(10)                74.1 mW   4.38 mV (0.365%)   4.77 mV (0.398%)   2.95 mV (0.246%), VSS at x = W/3
-random-fill shift       80.8 mW   4.14 mV (0.345%)   4.56 mV (0.380%)   3.38 mV (0.282%), VSS at x = 0
+READ(10)                74.1 mW   4.05 mV (0.337%)   4.82 mV (0.402%)   2.94 mV (0.245%), VSS at x = W/3
+random-fill shift       80.7 mW   4.09 mV (0.341%)   4.52 mV (0.377%)   3.37 mV (0.281%), VSS at x = 0
 ======================= ========= ================== ================== ==============================
 
 Static drop scales with current, so the block's limit of 1.6% per rail at the
-workload power is 2% at 1.25 times that power. In run r028 the worst drop at
-1.25 times the power is 0.497%, about 25% of that allotment (0.588% in
+workload power is 2% at 1.25 times that power. In run r032 the worst drop at
+1.25 times the power is 0.502%, about 25% of that allotment (0.588% in
 release 1.0, run r022). The chip grid's
 drop up to the taps adds to the block's own, so the chip's static budget must
 leave the block its 2% at 1.25 times the power, and the chip grid can take the
@@ -423,11 +426,8 @@ Release 2.0
 -----------
 
 Release 2.0 is a new spin of the base layers with release 1.1's function,
-built by run r028 (``make signoff`` at 86c52ce). It is not signed off yet:
-the port skew of the scan clocks in shift and capture mode is 1.208 ns
-against 0.6 ns, on the flops behind three slot buffers' ``link_cmd`` clock
-gates (README, open items). Every other sign-off check passed. What changes
-for chip integration:
+signed off in run r032 (``make signoff`` at 2dac03a). What changes for chip
+integration:
 
 * The outline, the pins and their order, the macros, the power grid and its
   taps do not change. The ports, registers, clocks, resets, modes and port
@@ -437,9 +437,9 @@ for chip integration:
   gate is open in shift and follows its enable in capture, as before, so the
   test protocol does not change. The clock insertion delays above are release
   2.0's.
-* The READ(10) workload draws 74.05 mW, against 88.65 mW for release 1.1,
-  and random-fill shift 80.81 mW, against 83.84 mW. The IR table above and
-  ``ir_summary.txt`` are release 2.0's: 0.398% and 0.380% at the
+* The READ(10) workload draws 74.06 mW, against 88.65 mW for release 1.1,
+  and random-fill shift 80.67 mW, against 83.84 mW. The IR table above and
+  ``ir_summary.txt`` are release 2.0's: 0.402% and 0.377% at the
   workload power, within the 1.6% that leaves the block its 2% at 1.25 times
   the power.
 * The block carries 65 spare clusters (section Spare cells), and
@@ -447,16 +447,16 @@ for chip integration:
 * The scan chains keep their count and scan ports. The 65 spare flops join
   their groups' chains, so the chains are longer, and ``scan_chains.txt``
   gives their lengths.
-* Every view was read back once from run r028's database (``make
-  views-readback``), the spare map among them. The DEF and GDS digests are
-  recorded once release 2.0 is signed off.
+* Every view of run r032's build was read back (``make views-readback``),
+  the spare map among them. The digests of the final DEF and GDS are in
+  ``runs/release_digests.txt`` under 2.0, and a functional ECO on release
+  2.0 starts only from a database that matches them.
 
 Open items
 ----------
 
-Release 1.0 is signed off in run r022 and release 1.1 in run r024, with no
-pending item. Release 2.0 (run r028) is not signed off, with one pending
-item, the port skew of the scan clocks. The kit's extra DRC
+Release 1.0 is signed off in run r022, release 1.1 in run r024 and release
+2.0 in run r032, each with no pending item. The kit's extra DRC
 rules and its density deck were not run on the block, so density is left to
 the chip's fill and its own check. The SRAMs are black boxes to DRC and LVS.
 The README lists the remaining open items, none of which changes a view.

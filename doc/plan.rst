@@ -290,6 +290,14 @@ driver is taken off the net, and each group of up to eight such pins gets a
 buffer of its own at the group's centre, which may be in a channel. Leaves are
 ``buf_4``, since a leaf drives at most eight pins within 100 um.
 
+The clock stage judges slew on placement parasitics, and a routed clock net
+can carry more wire than that. In run r031 a fourth-level clk_link buffer
+drove a flop beside it and an SRAM clock buffer 750 um away over 0.28 pF of
+wire, and the flop's clock pin read 152.3 ps at typical. The ECO rounds
+therefore give the driver of any register or latch clock pin over 0.215 ns at
+the slow corner one buffer size more. Slow slews run 1.55 to 1.86 times the
+typical ones there, so this keeps a pin under 139 ps at typical (run r032).
+
 The four group trees of one functional clock are built separately, so their
 insertion delays differ too. After the link trees are balanced under the scan
 clocks, buffers go ahead of the functional input of each earlier group's mux

@@ -6,8 +6,8 @@ ns against 0.6 ns on scan_clk0 at the slow corner), on the 56 flops behind the
 ``link_cmd`` clock gate of slots 0, 2 and 3. This is the second attempt at
 that target. Run r029 rebuilt the clock stage of 5a94fd0 on r028's placement
 and judged it there. Run r030 is the closing ``make signoff`` of 5a94fd0 in a
-fresh clone with an empty build folder. It started too late in the working
-session to finish and was stopped unfinished (see the end).
+fresh clone with an empty build folder. It was stopped unfinished in its first
+ECO round (see the end).
 
 Cause
 -----
@@ -116,14 +116,12 @@ did::
   r028: setup_wns -1.071  hold_wns -0.193  hold_endpoints 11  antenna_nets 89  router_markers 0
 
 In r028 the ECO rounds took such a start to +0.064 ns of setup and no
-antenna net. Run r030 was stopped in its first ECO round when the working
-session's work was landed, so it gives no sign-off figures. A closing run takes about 3 h 10 min,
-and the release runs another 45 min, so the next one gets a session of its
-own, started first.
+antenna net. Run r030 was stopped in its first ECO round, so it gives no
+sign-off figures. Runs r031 and r032 (``runs/r032_release_2_0.rst``) took the
+same inputs to sign-off.
 
 Not done
 --------
 
-The sign-off, the release runs, the release 2.0 digests and the views'
-readback all wait for that closing run. ``signoff/pending`` keeps r028's port
-skew row until a sign-off passes the clock check.
+Neither run reached the sign-off. Runs r031 and r032 give the routed and
+signed-off figures of this clock stage.

@@ -245,7 +245,7 @@ and routing exist. Area is standard-cell area after the stage, without the
      - 0 router markers; DRC 0; LVS clean; 0 capacitance, slew or fanout pins
      - 1,283,603, 52.87%
    * - r023
-     - 685dce0 to this session's last commit (a development run, scripts changed between stages)
+     - 685dce0 and the commits after it (a development run, scripts changed between stages)
      - release 1.0 rebuilt to its final database; release 1.1 ECO to its final database, views and a partial sign-off
      - 49,317 in synthesis (1.0), 49,075 (1.1 copy); ECO +435 logic cells, +58 repair buffers, +1 diode, -297 cells
      - +0.047 (flow's extraction, slow) for 1.0 and for the ECO
@@ -316,7 +316,7 @@ and routing exist. Area is standard-cell area after the stage, without the
      - --
    * - r030
      - 5a94fd0
-     - ``make signoff`` in a fresh clone, routed, then stopped unfinished in the first ECO round when the session's work was landed; clock-stage lateness as r029; global route after repair setup +0.001 and hold +0.033 ns
+     - ``make signoff`` in a fresh clone, routed, then stopped unfinished in the first ECO round; clock-stage lateness as r029; global route after repair setup +0.001 and hold +0.033 ns
      - 48,209 in synthesis
      - -0.984 (routed before the ECO rounds, flow's extraction, slow)
      - -11.567
@@ -324,6 +324,26 @@ and routing exist. Area is standard-cell area after the stage, without the
      - 0
      - 0 router markers; 92 antenna nets before the ECO rounds
      - --
+   * - r031
+     - 9f5f18a, a53aeba from detailed routing on
+     - ``make signoff`` in a fresh clone: stages through routing as r030, three ECO rounds, views, GDS; sign-off stopped in its last checks after the clock check failed on the clock-pin slew at the typical corner (152.3 ps against 150 on one flop, a ``buf_8`` clock driver with 0.28 pF of wire); port skew passed; power 74.05 mW READ(10), 80.64 mW shift
+     - 48,209 in synthesis; 1,040 spare cells
+     - +0.089 (flow's extraction, slow)
+     - 0
+     - +0.039 (flow's extraction, fast)
+     - 0
+     - 0 router markers; DRC and LVS clean
+     - --
+   * - r032
+     - 2dac03a
+     - release 2.0's release run: ``make signoff`` in r031's clone and build, ECO rounds onward rebuilt, one clock driver sized to ``buf_16`` in the second round; SIGNOFF PASS in both workloads, project checks pass, release runs pass; power 74.062 mW READ(10), 80.672 mW shift; port skew 0.548 ns worst (scan_clk0), clock-pin slew 105.1 ps
+     - 48,209 in synthesis (52,368 with buffers and ties); 1,040 spare cells
+     - +0.090 (sign-off, slow)
+     - 0
+     - +0.041 (sign-off, fast)
+     - 0
+     - 0 router markers; DRC and LVS clean
+     - 1,270,131, 52.63% (spares included; hold buffers 3.36%)
 
 Records: ``r001_r003_size.rst`` (cell count and DESKEW_DEPTH),
 ``r002_first_placement.rst``, ``r004_placement_modes.rst``,
@@ -333,5 +353,5 @@ Records: ``r001_r003_size.rst`` (cell count and DESKEW_DEPTH),
 ``r015_r016_ties_clock_pins_eco.rst`` (r015 to r018),
 ``r019_r020_extracted_loads.rst`` (r019 to r021),
 ``r022_signoff.rst`` (the release run of 1.0), ``r023_release_1_1_eco.rst`` (release 1.0
-rebuilt and the release 1.1 ECO), ``r024_release_1_1.rst`` (the release run of 1.1), ``r025_power_breakdown.rst`` (release 1.1's power by group), ``r026_first_gated_build.rst`` (release 2.0's first gated layout), ``r027_closing_attempt.rst`` (the first closing attempt, stopped on an antenna), ``r028_release_2_0.rst`` (release 2.0's closing run), ``r029_gate_drivers.rst`` (the second attempt at the scan clocks' port skew, r029 and r030), ``bench_speed.rst`` for the testbench run
+rebuilt and the release 1.1 ECO), ``r024_release_1_1.rst`` (the release run of 1.1), ``r025_power_breakdown.rst`` (release 1.1's power by group), ``r026_first_gated_build.rst`` (release 2.0's first gated layout), ``r027_closing_attempt.rst`` (the first closing attempt, stopped on an antenna), ``r028_release_2_0.rst`` (release 2.0's closing run), ``r029_gate_drivers.rst`` (the second attempt at the scan clocks' port skew, r029 and r030), ``r032_release_2_0.rst`` (release 2.0's release run, r031 and r032), ``bench_speed.rst`` for the testbench run
 time and ``mutants.rst`` for the mutant check.

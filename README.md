@@ -12,46 +12,41 @@ cells and 14 SRAMs, full scan with clock gating in 16 chains on four staggered
 
 ![layout](doc/layout.png)
 
-The picture is release 2.0's routed design from run r028. The two SRAM
+The picture is release 2.0's routed design from run r032. The two SRAM
 columns each hold two slots' payload buffers P0/P1, which face each other
 across one channel per slot, and the two slots' retransmit buffers R at the
 bottom; E0 and E1 sit in the west band by the USB pins, and each slot's link
 logic sits in the south strip under its own UHS-II ports.
 
-**Status: release 2.0 is built but not signed off; release 1.1 is the
-signed-off release.** Release 1.1 stands at commit 1fec0ee, where `make
-signoff` from a clean checkout rebuilds its layout and hand-off views. Run
-r024 (`runs/r024_release_1_1.rst`) is its release run, one uninterrupted
-`make signoff` from a fresh clone of 680afee that ended `SIGNOFF PASS` in
-both power workloads, and the release runs (`--release`) of both
-configurations passed on the same build. The release 1.1 bench later gained
-link and core resets in the two new commands and card swaps before them on
-LUNs 1 and 3 (5d22239 and 21e9d6f); the design did not change.
+**Status: release 2.0 is signed off.** It is a new spin of the base layers
+with release 1.1's function. It recovers power by clock gating (80 more gates
+over 2,455 flops, plan, section Clock gating) and carries spare cells for
+metal-only changes (plan, section Spare cells). Run r032
+(`runs/r032_release_2_0.rst`) is its release run: `make signoff` at 2dac03a
+ended `SIGNOFF PASS` in both power workloads with every project check
+passing, and the release runs (`--release`) of both workloads passed on the
+same build. Its stages through routing are those of run r031, one `make
+signoff` from a fresh clone of 9f5f18a with an empty build folder, whose
+inputs r032 did not change. Run r031 passed the port skew that r028 had
+missed, and missed the clock-pin slew by 2.3 ps on one flop, which the ECO
+rounds of 2dac03a mend. Release 2.0 draws 74.06 mW on the READ(10)
+workload, 16.5% below release 1.1's 88.65 mW and within the goal of
+79.78 mW, and 80.67 mW in shift (release 1.1: 83.84 mW). The final netlist is
+proved equal to release 1.1's RTL as well as its own. The digests of its
+final DEF and GDS are in `runs/release_digests.txt`.
 
-Release 2.0 is a new spin of the base layers with release 1.1's function. It
-recovers power by clock gating (80 more gates over 2,455 flops, plan, section
-Clock gating) and carries spare cells for metal-only changes (plan, section
-Spare cells). Run r028 (`runs/r028_release_2_0.rst`) is its closing run, one
-uninterrupted `make signoff` in a fresh clone of 86c52ce with an empty build
-folder (3 h 9 min). It draws 74.05 mW on the READ(10) workload, 16.5% below
-release 1.1's 88.65 mW and within the goal of 79.78 mW, and 80.81 mW in
-shift (release 1.1: 83.84 mW). The final netlist is proved equal to release
-1.1's RTL as well as its own. The sign-off passed 27 of its 28 checks in each
-workload and failed the clock check on one target: the port skew of the scan
-clocks in shift and capture mode is 1.208 ns against 0.6 ns, on the 56 flops
-behind the `link_cmd` clock gate of slots 0, 2 and 3, whose gated subtrees
-arrive late. That miss stands in `signoff/pending`, so release 2.0 is not
-signed off, and its release runs (`--release`) and its DEF and GDS digests
-are not recorded. Its first attempt, run r027
-(`runs/r027_closing_attempt.rst`), stopped on an antenna net in the first ECO
-round. The clock stage at 5a94fd0 is the second attempt at the port skew
-(`runs/r029_gate_drivers.rst`): run r029 judged it at the clock stage only,
-and its closing run r030 was stopped unfinished, so r028's figures still
-stand for release 2.0.
+Release 1.1 stands at commit 1fec0ee, where `make signoff` from a clean
+checkout rebuilds its layout and hand-off views. Run r024
+(`runs/r024_release_1_1.rst`) is its release run, one uninterrupted `make
+signoff` from a fresh clone of 680afee that ended `SIGNOFF PASS` in both
+power workloads, and the release runs of both configurations passed on the
+same build. The release 1.1 bench later gained link and core resets in the
+two new commands and card swaps before them on LUNs 1 and 3 (5d22239 and
+21e9d6f); the design did not change.
 
 ## Targets and results
 
-Release 2.0's figures are from run r028 at 86c52ce, its sign-off and the
+Release 2.0's figures are from run r032 at 2dac03a, its sign-off and the
 project checks on its final design. Releases 1.1 and 1.0 are from run r024 at
 680afee. Release 1.0's figures are those
 of its release run r022 (`runs/r022_signoff.rst`), which r024 repeated to the
@@ -60,28 +55,28 @@ clone of 5e98f75 with an empty build folder, stopped in the hand-off views,
 and went on in the same folder at 6522a4e once the ECO's net names were
 fixed. Run r024 is one clean run of both releases.
 
-| Target | Limit | Release 2.0 (run r028) | Release 1.1 | Release 1.0 |
+| Target | Limit | Release 2.0 (run r032) | Release 1.1 | Release 1.0 |
 |---|---|---|---|---|
-| func setup, slow corner (clk_core 8.000 ns, clk_link 12.820 ns) | >= 0 | +0.064 ns (+0.064187) | +0.047 ns (+0.046943) | +0.047 ns |
-| func hold, slow / typical / fast | >= 0 | +0.057 / +0.034 / +0.013 ns | +0.130 / +0.092 / +0.051 ns | +0.116 / +0.077 / +0.038 ns |
-| shift and capture, every corner | met | met; capture setup +0.412 ns (slow); hold +0.024 ns (fast) | met; capture setup on scan_en +0.494 ns (slow); hold +0.050 ns (fast) | met; capture setup on scan_en +0.512 ns (slow); hold +0.046 ns (fast) |
-| Port skew, every corner | 0.5 ns (clk_core, clk_link), 0.6 ns (scan clocks) | **missed**: 1.208 ns (scan_clk0, shift and capture, slow); clk_core and clk_link met | met, worst 0.518 ns | met, worst 0.519 ns (scan_clk0, capture, slow) |
-| Clock-pin slew, typical corner | 150 ps | 138.3 ps worst | 93.6 ps worst | 93.6 ps worst |
+| func setup, slow corner (clk_core 8.000 ns, clk_link 12.820 ns) | >= 0 | +0.090 ns (+0.090191) | +0.047 ns (+0.046943) | +0.047 ns |
+| func hold, slow / typical / fast | >= 0 | +0.069 / +0.058 / +0.041 ns | +0.130 / +0.092 / +0.051 ns | +0.116 / +0.077 / +0.038 ns |
+| shift and capture, every corner | met | met; capture setup on scan_en +0.161 ns (slow); hold +0.050 ns (fast) | met; capture setup on scan_en +0.494 ns (slow); hold +0.050 ns (fast) | met; capture setup on scan_en +0.512 ns (slow); hold +0.046 ns (fast) |
+| Port skew, every corner | 0.5 ns (clk_core, clk_link), 0.6 ns (scan clocks) | met, worst 0.548 ns (scan_clk0, shift and capture, slow); clk_core 0.368, clk_link 0.278 ns | met, worst 0.518 ns | met, worst 0.519 ns (scan_clk0, capture, slow) |
+| Clock-pin slew, typical corner | 150 ps | 105.1 ps worst | 93.6 ps worst | 93.6 ps worst |
 | Slew, capacitance, fanout, every corner | Liberty limits | met | met | met |
 | Router markers, DRC (kit's main rules), LVS | clean | clean | clean | clean |
 | Antennas | ratio 200 | 0 nets over | 0 nets over | 0 nets over |
 | Cells | about 30,000 (ceiling 60,000) | 48,209 in synthesis (52,368 with buffers and ties), and 1,040 spare cells | 49,075 in synthesis (53,430 with buffers and ties) | 49,317 in synthesis (53,756) |
-| Outline | 1.5:1 at 52%, die at most 5,728,700 um2 | 2931.36 x 1954.26 um die, 52.83% routed, spares included | 2931.36 x 1954.26 um die, 52.90% routed | 2931.36 x 1954.26 um die (5,728,640 um2), 52.87% routed |
+| Outline | 1.5:1 at 52%, die at most 5,728,700 um2 | 2931.36 x 1954.26 um die, 52.63% routed, spares included | 2931.36 x 1954.26 um die, 52.90% routed | 2931.36 x 1954.26 um die (5,728,640 um2), 52.87% routed |
 | Flops per shift clock, final netlist | 22 to 28% | 22.6 / 25.4 / 25.2 / 26.8% (11,432 with the spare flops) | 22.7 / 25.4 / 25.3 / 26.7% | 22.7 / 25.4 / 25.3 / 26.7% |
 | Shift simulation, final netlist, staggered clocks | every chain carries its patterns | 16 of 16 pass, 2,638 shift cycles | 16 of 16 pass, 2,608 shift cycles | 16 of 16 pass, 2,608 shift cycles |
 | Crossings by scan group, final netlist | earlier to later only through a lockup latch | pass | pass | pass |
-| Lockup-latch hold at the 9 ns minimum high time | >= 0 | +1.282 ns worst (scan_clk0 to scan_clk3, slow) | +1.086 ns worst (scan_clk0 to scan_clk3, slow) | +1.088 ns worst (scan_clk0 to scan_clk3, slow) |
-| Hold buffers | < 10% of cell area | 4.32% (3,396 buffers) | 2.52% (1,987 buffers) | 2.52% (1,981 buffers) |
+| Lockup-latch hold at the 9 ns minimum high time | >= 0 | +1.177 ns worst (scan_clk0 to scan_clk3, slow) | +1.086 ns worst (scan_clk0 to scan_clk3, slow) | +1.088 ns worst (scan_clk0 to scan_clk3, slow) |
+| Hold buffers | < 10% of cell area | 3.36% (2,616 buffers) | 2.52% (1,987 buffers) | 2.52% (1,981 buffers) |
 | TopMetal2 wide-line spacing | 5 um over 50 um of run | pass | pass | pass |
 | Four-state simulation of the RTL | no unknown control output after reset | pass | pass (patched RTL) | pass |
-| Static IR drop, READ(10) workload | <= 1.6% per rail | 0.398% (74.1 mW); at most 0.246% at the farthest grid points | 0.470% (88.7 mW); at most 0.312% at the farthest grid points | 0.470% (88.6 mW); at most 0.312% at the farthest grid points |
-| Static IR drop, random-fill shift | <= 1.6% per rail | 0.380% (80.8 mW) | 0.386% (83.8 mW) | 0.386% (83.7 mW) |
-| READ(10) workload power | <= 79.78 mW (10% below release 1.1) | 74.05 mW | 88.65 mW | 88.62 mW |
+| Static IR drop, READ(10) workload | <= 1.6% per rail | 0.402% (74.1 mW); at most 0.245% at the farthest grid points | 0.470% (88.7 mW); at most 0.312% at the farthest grid points | 0.470% (88.6 mW); at most 0.312% at the farthest grid points |
+| Static IR drop, random-fill shift | <= 1.6% per rail | 0.377% (80.7 mW) | 0.386% (83.8 mW) | 0.386% (83.7 mW) |
+| READ(10) workload power | <= 79.78 mW (10% below release 1.1) | 74.06 mW | 88.65 mW | 88.62 mW |
 | 64 KB READ(10), core cycles first to last IN word | <= 32,768 | 27,517 | 27,517 | 27,517 |
 | NAK last symbol to resent start word | <= 12 link cycles | 6 | 6 | 6 |
 | Last free payload word to usb_out_ready low | <= 4 core cycles | 1 | 1 | 1 |
@@ -123,20 +118,18 @@ signoff` from a clean checkout (run r024), the release runs of both
 configurations on r024's build, the fold of release 1.1 into the sources
 (395e1df), and the measurement of release 1.1's power by group, unit and clock
 (run r025), the release review's findings on the ECO scripts (R37 to R42),
-release 2.0's gated RTL with its extra bench `tb/read_hold.sv`, and release
-2.0's layout, hand-off views and sign-off from a clean checkout (run r028),
-every check but the clock check passing, with every view read back once
-(the spare map's reader first had to accept the region `top`, fixed after
-the run). `.ci/run`
+release 2.0's gated RTL with its extra bench `tb/read_hold.sv`, the port skew that
+run r028 missed (gate drivers and wider taps at the clock stage, run r029)
+and the clock-pin slew that run r031 missed (clock drivers sized in the ECO
+rounds), and release 2.0's sign-off and release runs (run r032), with its
+DEF and GDS digests. `signoff/pending` is empty. `.ci/run`
 took 1,156 s in a clean clone of 395e1df, the fold commit, and 1,489 s in
 one of 0126fe2 with release 2.0's gated RTL and its extra bench, where the
 mutant check alone took 692 s. Since e28c4ec the function checks (bench,
 coverage, mutants) run beside the flow through placement, as the two share
-no files, and `.ci/run` took 678 s in a clean clone of e28c4ec, with the
-first stages of run r027 on the same machine, and 894 s in one of 97cf4b3
-with nothing beside it (the mutant check, 734 s, is the longest part). `signoff/pending` holds one
-row, the port skew miss of run r028. `.ci/run` took 624 s in a clean
-clone of 5a94fd0, with the first stages of run r030 beside it.
+no files, and `.ci/run` took 894 s in a clean clone of 97cf4b3 with nothing
+beside it (the mutant check, 734 s, is the longest part), and 797 s in one of
+2dac03a at the lowest priority, with run r032's ECO rounds beside it.
 
 Open:
 
@@ -161,29 +154,25 @@ Open:
   cells.
 * Release 1.0's own layout keeps the input that the stricter antenna deck
   flags at 200.4 (R26); release 1.1 mends it.
-* Release 2.0 is not signed off. In run r028 the port skew of the scan
-  clocks in shift and capture mode is 1.208 ns against 0.6 ns (scan_clk0,
-  slow corner; scan_clk2 0.885 and scan_clk3 0.725 ns, and scan_clk0 0.708 ns
-  at the typical corner). The late registers are the 56 flops behind the
-  `link_cmd` clock gate of slots 0, 2 and 3. The clock stage measured those
-  subtrees 1.33, 1.02 and 0.77 ns later than the flops beside them, the
-  latest of its 136 gates, and their taps moved them by 0.11 ns at most. Each
-  of those gates drove eight leaves over up to 561 um, and its output slew
-  reached 0.94 ns. The second attempt, at 5a94fd0, gives a gate whose leaves
-  load it past 35 fF a `buf_8` driver, and lets a tap come from any buffer of
-  the group's tree within 400 um. At the clock stage (run r029, placement
-  parasitics) those flops then come at most 0.41 ns after their group in shift
-  at the slow corner, against 1.28 ns in r028. No routed run or sign-off has
-  checked it yet: the closing run r030 was stopped unfinished after routing, so the
-  release runs and the release 2.0 digests still wait for a closing run.
-* The clock-pin slew at the typical corner rose from 93.6 to 138.3 ps with the
-  gated subtrees, within the 150 ps limit.
+* The port skew of scan_clk0 in shift and capture mode is 0.548 ns against
+  0.6 ns in run r032, at a gated counter of slot 0's buffer, so its margin is
+  small. The gated subtrees come 0.147 ns after the flops beside them on
+  average at the clock stage, and the latest bank 0.57 ns.
+* Clock-pin slew is judged at the clock stage on placement parasitics and in
+  the ECO rounds at the slow corner only, against a bound (0.215 ns) taken
+  from the slow-to-typical ratio on run r031's database (1.55 to 1.86). A
+  net whose ratio falls below 1.55 could pass the rounds and still fail the
+  sign-off at the typical corner, and a driver that is already a `buf_16` is
+  only reported.
 * Release 2.0's mutant figures are 27 of 30 and 18 of 20 (release 1.1: 28 and
   19), because of survivors 2 and 91 below. Both bars (26 and 14) hold.
-* Hold buffers in release 2.0 take 4.32% of the standard-cell area (3,396
-  buffers, run r028), against 2.52% in release 1.1: gated flops are clocked
-  0.18 ns later on average than the ungated ones beside them. The limit is
-  10%.
+* Hold buffers in release 2.0 take 3.36% of the standard-cell area (2,616
+  buffers, run r032), against 2.52% in release 1.1: gated flops are clocked
+  later on average than the ungated ones beside them. The limit is 10%.
+* `flow/cts.tcl` builds its leaf, driver, tap and split buffers in steps of
+  the same shape that one procedure could serve, and `bot_engine` repeats
+  some of its state machine's branch conditions. Both were left as they are
+  in release 2.0, since a change there rebuilds the layout.
 * The `luns` run of the release 1.1 bench puts a link reset alone and a core
   reset alone in every core cycle of a MODE SENSE(6) and a PREVENT ALLOW
   MEDIUM REMOVAL, but a link reset never meets the IN stall of PREVENT ALLOW
@@ -210,8 +199,8 @@ Open:
   digests in `runs/release_digests.txt` before any edit. Every ECO round routes
   again each net whose pins changed, so pin swaps, cloned gates and removed
   buffers are covered as well as the nets of changed cells. The next
-  functional ECO runs the first stage. The rounds' part has run in run r028,
-  whose first and second rounds routed 12 and 2 nets again for changed pins
+  functional ECO runs the first stage. The rounds' part has run in runs r028
+  and r032, whose first rounds routed 12 and 7 nets again for changed pins
   alone. The next ECO's make targets must give the first stage
   `START_RELEASE` and `START_GDS`, and count `flow/functional_eco.tcl`,
   `flow/release_digest.py` and the digest file among their inputs.
