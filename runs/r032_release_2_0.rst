@@ -255,11 +255,21 @@ RELEASE=2.0`` held the build to them::
     ... (shift and capture the same)
     readback gds: pass
 
+``make check-cases`` passed on the same build at 3010cc8, whose changes
+since 2dac03a are records and documents: every project check failed on each
+of its 36 bad inputs with the line of the rule that the input plants, among
+them the two lockup cases on r032's final database::
+
+    lockup_no_margin: FAIL scan_clk0 to scan_clk3: slow hold -0.323 ns
+    lockup_short_pulse: FAIL scan_clk0 to scan_clk3: latches open at 7.00 ns, before scan_clk3 rises at 7.50 ns
+    release_digest_def: release_digest: FAIL def .../bad.def is af7bd536..., release case ...
+    eco_diff_timeout: eco_diff: FAIL yosys ran past its time-out of 0.5 s
+
 Not run
 -------
 
 The kit's extra DRC rules and the density checks, as for the earlier
-releases. ``make check-cases`` was not run on this build. Run r031's sign-off
+releases. Run r031's sign-off
 was stopped before its last checks, so it has no verdict line and no
 recorded figures. Our port-skew and clock-slew readings above use OpenSTA on
 the flow's own extraction and are not the sign-off's measure.

@@ -128,8 +128,10 @@ one of 0126fe2 with release 2.0's gated RTL and its extra bench, where the
 mutant check alone took 692 s. Since e28c4ec the function checks (bench,
 coverage, mutants) run beside the flow through placement, as the two share
 no files, and `.ci/run` took 894 s in a clean clone of 97cf4b3 with nothing
-beside it (the mutant check, 734 s, is the longest part), and 797 s in one of
-2dac03a at the lowest priority, with run r032's ECO rounds beside it.
+beside it (the mutant check, 734 s, is the longest part), 797 s in one of
+2dac03a at the lowest priority, with run r032's ECO rounds beside it, and 641
+s in one of 3010cc8 with `make check-cases` on r032's build beside it, which
+also passed on its 36 bad inputs.
 
 Open:
 
