@@ -167,7 +167,9 @@ Open:
   sign-off at the typical corner, and a driver that is already a `buf_16` is
   only reported.
 * Release 2.0's mutant figures are 27 of 30 and 18 of 20 (release 1.1: 28 and
-  19), because of survivors 2 and 91 below. Both bars (26 and 14) hold.
+  19), because of survivors 2 and 91 above. Both sign-off bars (26 and 14)
+  hold, but the release's aim of staying at or above release 1.1's figures is
+  not met, since no test at the ports can reach those two mutants.
 * Hold buffers in release 2.0 take 3.36% of the standard-cell area (2,616
   buffers, run r032), against 2.52% in release 1.1: gated flops are clocked
   later on average than the ungated ones beside them. The limit is 10%.
