@@ -449,8 +449,9 @@ integration:
   gives their lengths.
 * Every view of run r032's build was read back (``make views-readback``),
   the spare map among them. The digests of the final DEF and GDS are in
-  ``runs/release_digests.txt`` under 2.0, and a functional ECO on release
-  2.0 starts only from a database that matches them.
+  ``runs/release_digests.txt`` under 2.0. The first stage of a functional
+  ECO holds its start database to them, once its make targets pass it the
+  release (README, open items).
 
 Open items
 ----------

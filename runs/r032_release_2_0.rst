@@ -218,8 +218,9 @@ The gating report gives the same shares as r028::
     clk_link: 2256 of 5235 flops behind a clock gate (43.1%)
     gated share: 4535 of 11432 flops behind a clock gate (39.7%)
 
-With the gated subtrees' lateness down from 0.180 to 0.147 ns on average,
-hold repair needed 780 fewer buffers than in r028.
+Hold repair placed 780 fewer buffers than in r028. The gated subtrees'
+lateness fell from 0.180 to 0.147 ns on average at the clock stage, which we
+take to be the main cause; it was not traced path by path.
 
 After the run
 -------------

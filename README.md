@@ -165,7 +165,11 @@ Open:
   from the slow-to-typical ratio on run r031's database (1.55 to 1.86). A
   net whose ratio falls below 1.55 could pass the rounds and still fail the
   sign-off at the typical corner, and a driver that is already a `buf_16` is
-  only reported.
+  only reported. Such a driver also makes every later round run its repair
+  again, with nothing that it can mend. The cause in run r031 sits in the
+  clock stage, which feeds an SRAM clock buffer from a tree buffer 750 um
+  away. That net is still there in release 2.0; the ECO rounds only made its
+  driver a `buf_16`.
 * Release 2.0's mutant figures are 27 of 30 and 18 of 20 (release 1.1: 28 and
   19), because of survivors 2 and 91 above. Both sign-off bars (26 and 14)
   hold, but the release's aim of staying at or above release 1.1's figures is
