@@ -69,27 +69,6 @@ $(BUILD)/1_synth.v: $(BUILD)/SYNTH.digest
 	NETLIST=$@.tmp $(OPENROAD) -log $(BUILD)/logs/1_synth_count.log flow/synth_count.tcl
 	mv $@.tmp $@
 
-# Release 1.1's RTL, synthesized with the same settings, for the sign-off's equivalence check
-# against the final netlist (-D synth=build/release_1_1/1_synth.v). The RTL is taken from the
-# commit that folded release 1.1 into the sources.
-RELEASE_1_1_COMMIT := 395e1df
-RELEASE_1_1 := build/release_1_1
-RELEASE_1_1_NETLIST := $(abspath $(RELEASE_1_1))/orfs/results/$(PLATFORM)/$(DESIGN_NAME)/base/1_2_yosys.v
-.PHONY: release-1-1-synth
-release-1-1-synth: $(RELEASE_1_1)/1_synth.v
-RELEASE_1_1_INPUTS := $(SDC_FILE) flow/config.mk flow/synth_count.tcl
-$(RELEASE_1_1)/1_synth.v: $(BUILD)/RELEASE_1_1.digest
-	rm -rf $(RELEASE_1_1)
-	mkdir -p $(RELEASE_1_1)/src $(RELEASE_1_1)/logs
-	git archive $(RELEASE_1_1_COMMIT) rtl | tar -x -C $(RELEASE_1_1)/src
-	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) \
-	  WORK_HOME=$(abspath $(RELEASE_1_1))/orfs FLOW_VARIANT=base \
-	  VERILOG_FILES="$(abspath $(RELEASE_1_1))/src/rtl/sukhothai_pkg.sv $$(ls $(abspath $(RELEASE_1_1))/src/rtl/*.sv | grep -v /sukhothai_pkg.sv | tr "\n" " ")" \
-	  $(RELEASE_1_1_NETLIST)
-	cp $(RELEASE_1_1_NETLIST) $@.tmp
-	NETLIST=$@.tmp $(OPENROAD) -log $(RELEASE_1_1)/logs/1_synth_count.log flow/synth_count.tcl
-	mv $@.tmp $@
-
 # outline, macros, pins, scan replace and grid
 $(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v $(BUILD)/FLOORPLAN.digest
 	$(OPENROAD) -log $(BUILD)/logs/2_floorplan.log flow/floorplan.tcl
@@ -353,16 +332,11 @@ ci-flow:
 # sign-off of the final design with both power workloads, and the project checks on it
 signoff: release-signoff
 
-# The final netlist is also proved against release 1.1's RTL, so that a gate that drops a clear
-# or an enable term is found. That run follows the pair, which peaks near the machine's memory.
-release-signoff: $(BUILD)/final.odb $(BUILD)/final.png $(BUILD)/final.gds views $(RELEASE_1_1)/1_synth.v
+release-signoff: $(BUILD)/final.odb $(BUILD)/final.png $(BUILD)/final.gds views
 	$(SIGNOFF) --record -D power=func > $(BUILD)/logs/signoff_func.log 2>&1 & \
 	$(SIGNOFF) --record -D power=shift > $(BUILD)/logs/signoff_shift.log 2>&1 & \
 	first=0; second=0; wait -n || first=$$?; wait -n || second=$$?; \
 	tail -n 3 $(BUILD)/logs/signoff_func.log $(BUILD)/logs/signoff_shift.log; \
-	$(SIGNOFF) --only equiv -D synth=$(RELEASE_1_1)/1_synth.v --out build/signoff_equiv_1_1 \
-	  > $(BUILD)/logs/signoff_equiv_1_1.log 2>&1 || first=1; \
-	tail -n 3 $(BUILD)/logs/signoff_equiv_1_1.log; \
 	$(MAKE) -k check-final ir-points ir-summary || first=1; \
 	test $$first -eq 0 -a $$second -eq 0
 

@@ -5,8 +5,8 @@ design = "$sources/design.json"
 
 # -D power=shift gives the shift workload, -D sources=DIR a copy of the sources with its own
 # design.json (a bad input of make check-cases), -D synth=FILE another synthesis for the
-# equivalence check (release 1.1's RTL: build/release_1_1/1_synth.v), and -D stage=NAME an
-# earlier database (2_floorplan, for an early equivalence check)
+# equivalence check, and -D stage=NAME an earlier database (2_floorplan, for an early
+# equivalence check)
 [vars]
 power = "func"
 sources = "."
