@@ -125,7 +125,7 @@ Bytes  Field Meaning
 4-7    tag   copied into the CSW
 8-11   dH    data transfer length in bytes that the host expects
 12     flags bit 7: 1 for data-in, 0 for data-out
-13     lun   bits 3:0, 0 to 3 valid
+13     lun   0 to 3, bits 7:4 reserved (21h is invalid, not LUN 1)
 14     cblen command block length, 1 to 16
 15-30  cb    SCSI command block, byte 15 is the operation code
 ====== ===== =================================================================
@@ -133,7 +133,7 @@ Bytes  Field Meaning
 Multi-byte fields are little-endian, as USB sends them. SCSI fields inside the
 command block are big-endian.
 
-A CBW is invalid if its signature is wrong, the LUN is above 3, cblen is 0 or
+A CBW is invalid if its signature is wrong, byte 13 is above 3, cblen is 0 or
 above 16, or its words do not have the keep and last pattern above (last in an
 earlier word, or word 7 without last). For an invalid CBW the block stalls both
 pipes, drops the words it holds, runs no command and sends no CSW. After both
@@ -175,7 +175,9 @@ For INQUIRY, REQUEST SENSE, READ CAPACITY(10) and MODE SENSE(6), dD is the
 smaller of the allocation length and the natural length of the data, and if dH
 is smaller still, dD is cut to dH (the host gets the first dH bytes). The cut
 applies to dH = 0 too, so such a command with dH = 0 has dD = 0 and runs as a
-command without data. Only READ(10) and WRITE(10) can meet the row dH = 0,
+command without data. These commands still run in full when dD = 0 (their card
+command, the filling of the E1 cache, and REQUEST SENSE clearing the stored
+sense) and move no data. Only READ(10) and WRITE(10) can meet the row dH = 0,
 dD > 0. A command with dD = 0 has no direction, so the direction row applies
 only when dD > 0, and the direction flag of a CBW with dH = 0 is not read.
 
@@ -185,16 +187,20 @@ cblen is.
 A command that fails before its data stage (link down, an unsupported opcode,
 an invalid field, a card error) moves no data. If dH > 0 the pipe of the CBW
 direction stalls and the CSW has status 1 and residue dH. A data stage that
-fails part way (card removed, link reset, retry limit, response timeout) stops
-at once. The pipe of the stage stalls, data still buffered for the stage is
-dropped, and the CSW has status 1 and a residue of dH minus the bytes that
-moved at the USB port before the stall. On OUT, bytes moved are the bytes
-taken, and on IN the bytes the host took.
+fails part way (card removed, link reset, retry limit, response timeout, a card
+error response) stops at once. The pipe of the stage stalls, data still
+buffered for the stage is dropped, and the CSW has status 1 and a residue of dH
+minus the bytes that moved at the USB port before the stall. On OUT, bytes
+moved are the bytes taken, and on IN the bytes the host took. A WRITE whose
+card RES arrives before the block has taken all of its data fails in the same
+way, with sense 0Bh/4Bh/00h if the RES is good.
 
 The CSW follows the data stage, and for READ(10) and WRITE(10) it waits for the
 card's response. A command is complete once its CSW has been taken. The next
 OUT word after the CSW is offered is the first word of the next CBW, and the
-block may take it before the CSW has been taken.
+block may take it before the CSW has been taken. A stall that this next
+command raises on the IN pipe, including the stall of both pipes for an
+invalid CBW, comes only after the previous CSW has been wholly taken.
 
 Commands
 ~~~~~~~~
@@ -347,18 +353,18 @@ Sense
 A failed command (status 1) stores sense for its LUN, replacing any stored
 before. A phase error stores none.
 
-============================================== ==== ==== =====
-Cause                                          Key  ASC  ASCQ
-============================================== ==== ==== =====
-link down, card removed                        02h  3Ah  00h
-link reset during the command                  06h  29h  00h
-medium may have changed (flag set)             06h  28h  00h
-retry limit or card response timeout           0Bh  4Bh  00h
-unsupported opcode                             05h  20h  00h
-invalid field in the command block             05h  24h  00h
-saved mode values asked for (release 1.1)      05h  39h  00h
-card error (READ, WRITE, STATUS response)      as the card reports
-============================================== ==== ==== =====
+============================================== ===================
+Cause                                          Key/ASC/ASCQ
+============================================== ===================
+link down, card removed                        02h/3Ah/00h
+link reset during the command                  06h/29h/00h
+medium may have changed (flag set)             06h/28h/00h
+retry limit, response timeout, early WRITE RES 0Bh/4Bh/00h
+unsupported opcode                             05h/20h/00h
+invalid field in the command block             05h/24h/00h
+saved mode values asked for (release 1.1)      05h/39h/00h
+card error in the RES of any card command      as the card reports
+============================================== ===================
 
 REQUEST SENSE data (18 bytes): byte 0 = 70h, byte 2 = key, byte 7 = 0Ah,
 byte 12 = ASC, byte 13 = ASCQ, all other bytes 0.
@@ -416,9 +422,10 @@ SYN
 Each sender sends a SYN word in every 256th link cycle of its own counter, on
 both lanes in the same cycle, whatever else is in progress. The SYN word is
 inserted, not substituted, so a packet or token in progress resumes in the
-next cycle. Every receiver drops SYN symbols before it reads packets or tokens. Our
-slot sends its first SYN within 260 clk_link cycles of rst_link_n rising,
-which allows for the cycles that the link side takes to leave reset through
+next cycle. Every receiver drops SYN symbols before it reads packets or tokens.
+A core reset restarts the SYN counter of every slot too. Our slot sends its
+first SYN within 260 clk_link cycles of rst_link_n or rst_core_n rising, which
+allows for the cycles that the release takes to reach the link side through
 its synchronizer.
 
 Deskew
@@ -428,8 +435,9 @@ The two lanes of a card may arrive with a skew of whole lane cycles. Each
 slot buffers each lane in a FIFO of DESKEW_DEPTH entries (4 in this design) and
 aligns them on SYN. A skew of up to DESKEW_DEPTH - 1 lane cycles is
 tolerated. A larger skew, or a SYN on one lane without one on the other
-within that window, is a deskew error: the slot counts it and holds the link
-down until the lanes are aligned again.
+within that window, is a deskew error. The slot counts one deskew error for
+each SYN word that fails to align, and holds the link down until the lanes are
+aligned again.
 
 Link up and restart
 ~~~~~~~~~~~~~~~~~~~
@@ -440,16 +448,18 @@ is down the slot sends idle and SYN words only and ignores what it receives.
 
 Each time the link comes up, and before the first card command after a core
 reset, a failed data stage, a card error on READ or WRITE, or a response
-timeout, the slot restarts the link.
-It numbers each restart (a 2-bit restart number, incremented for every restart)
-and sends a RESTART token carrying that number every 64 link cycles until it
-receives a RESTART_ACK with the same number. A SYN cycle may delay one of
-them by a cycle. A card that receives RESTART drops
-any packet in progress, sets its sequence numbers and credit limit to 0,
-forgets any NAK it has sent, answers RESTART_ACK with the number copied from the
-RESTART, and sends an FC token right after it. Once the matching RESTART_ACK
-has arrived both ends start from burst sequence 0 with no credit, and the slot
-sends its first FC token. A card command waits while a restart is in progress.
+timeout, the slot restarts the link. It numbers each restart with a 2-bit
+restart number, which a link reset sets to 0 and which is incremented for every
+restart, and sends a RESTART token carrying that number every 64 link cycles
+until it receives a RESTART_ACK with the same number. A SYN cycle may delay one
+of them by a cycle. A restart that a link loss or a core reset abandons after
+its RESTART token has gone out uses up its number, so the next restart sends
+the next number. A card that receives RESTART drops any packet in progress,
+sets its sequence numbers and credit limit to 0, forgets any NAK it has sent,
+answers RESTART_ACK with the number copied from the RESTART, and sends an FC
+token right after it. Once the matching RESTART_ACK has arrived both ends start
+from burst sequence 0 with no credit, and the slot sends its first FC token. A
+card command waits while a restart is in progress.
 
 While restarting, the slot drops ACK, NAK and FC tokens and any RESTART_ACK
 with another number. Once the link is running it drops every RESTART_ACK,
@@ -501,18 +511,20 @@ The CRC-16 uses x^16 + x^12 + x^5 + 1, starts at FFFFh, takes each byte most
 significant bit first and is not inverted (the check value for the ASCII
 string "123456789" is 29B1h). It covers the header and payload bytes in order.
 
-======= ==== =============== ===================== ========= ===================
-Type    Byte0 Byte 1         Byte 2                Byte 3    Payload
-======= ==== =============== ===================== ========= ===================
-CMD     01h  card command    payload words         00h       arguments
-RES     02h  card command    payload words         status    results
-DATA    03h  sequence (1:0)  80h                   00h       128 words (512 B)
-======= ==== =============== ===================== ========= ===================
+======= ====== =============== ===================== ========= ===================
+Type    Byte 0 Byte 1          Byte 2                Byte 3    Payload
+======= ====== =============== ===================== ========= ===================
+CMD     01h    card command    payload words         00h       arguments
+RES     02h    card command    payload words         status    results
+DATA    03h    sequence (1:0)  80h                   00h       128 words (512 B)
+======= ====== =============== ===================== ========= ===================
 
 A packet in progress may be ended by an abort word in place of its next word,
 and the receiver drops it without a NAK. A word with a K symbol where data is
-expected, or an unknown type, ends the packet as an error; the receiver drops
-it and counts a CRC error.
+expected, a type other than RES or DATA (a CMD packet from the card, for
+example), a DATA header whose byte 2 is not 80h, or a RES header with more than
+8 payload words ends the packet as an error. The receiver drops it and counts one
+CRC error.
 
 Card commands
 ~~~~~~~~~~~~~
@@ -545,16 +557,19 @@ DATA packet:
 
 * good CRC and sequence E: store it, increment E, send ACK(sequence);
 * good CRC and sequence E - 1 or E - 2: drop it, send ACK(E - 1);
-* bad CRC or any other sequence: drop it, and send NAK(E) if this is the first
-  such burst since the last one stored; drop later ones silently.
+* bad CRC, a framing error after the header, or any other sequence: drop it,
+  and send NAK(E) if this is the first such burst since the last one stored;
+  drop later ones silently.
 
-ACK(n) acknowledges burst n and every burst before it. NAK(n) acknowledges
+ACK(n) acknowledges burst n and every burst before it, and a good RES of a
+WRITE acknowledges every burst of that command. NAK(n) acknowledges
 every burst before n and asks for a resend from n. A sender drops an ACK of the
 burst just before its oldest unacknowledged one, which answers a duplicate. A
 NAK(n) for a burst whose first send is still in progress only acknowledges the
 bursts before n: that send goes on, and no retry is counted. An ACK or NAK that
 covers a burst being resent lets the resend run to its end word, and the
-receiver drops it as a duplicate.
+receiver drops it as a duplicate. An ACK that covers a burst after its NAK and
+before its resend has started may cancel the resend or let it run.
 
 Tokens are taken in the order they are detected. Lane skew can swap two tokens
 sent on different lanes within DESKEW_DEPTH - 1 lane cycles, which only happens
@@ -588,50 +603,65 @@ after the resent ones, from the payload buffer. The start word of the resent
 burst goes out at most 12 link cycles after the cycle in which the last symbol
 of the NAK was at the receive port (the figure ``nak_retx_link_cycles``), and
 this holds with the card's credit at zero. Each NAK or timeout for the same
-oldest burst counts a retry. When a burst would be resent for the
+oldest burst counts a retry. The count restarts when the oldest unacknowledged
+burst moves on, so a burst resent in go-backs for an older one starts its own
+count once it is the oldest. When a burst would be resent for the
 (RETRY_LIMIT + 1)-th time, the data stage fails instead (retry limit). The
 slot acts on an ACK within 12 link cycles of its last symbol.
 
-The response timer runs while a card command is waiting: it restarts at the
-command's end word and at every data burst end, ACK or NAK, and stops at the
-RES. If it reaches RSP_TIMEOUT link cycles, the command fails (response
-timeout) and the link restarts before the next command, so that a late RES is
-never taken for the next command's.
+The response timer of a card command runs from the cycle the command reaches
+the slot, so a restart that is never answered ends the command with a response
+timeout. The timer restarts at the command's end word and at every data burst
+end, ACK or NAK, and stops at the RES. Once the command has gone out, the timer
+is held at zero while the slot holds the card back for the host and blocks of
+the command are still to come. For a READ that is while no payload block is
+free, and for a WRITE while no whole block is ready in the payload buffer. The
+timer counts from the end of that hold, so a card that stops answering after
+the host has resumed still times out. If the timer reaches RSP_TIMEOUT link
+cycles, the command fails (response timeout) and the link restarts before the
+next command, so that a late RES is never taken for the next command's.
 
 Register port
 -------------
 
 A transfer starts in a cycle in which reg_req is high and the port is idle.
-reg_we, reg_addr and reg_wdata must be held with reg_req until reg_ack. The port
-answers with reg_ack high for exactly one cycle, 2 to 64 cycles after the
-request, with reg_rdata valid in that cycle for a read. reg_req may stay high
-in the cycle after reg_ack to start the next transfer. Addresses not listed
-read 0 and ignore writes, and every request is acknowledged. The port does not
-acknowledge while the core is in reset.
+reg_we, reg_addr and reg_wdata must be held with reg_req until reg_ack. The
+port answers with reg_ack high for exactly one cycle, 2 to 64 cycles after the
+request, with reg_rdata valid in that cycle for a read. The one exception is an
+E_DATA access made during the memory initialization after a core reset, which
+waits until the initialization is done and is acknowledged within 64 cycles
+after that. reg_req may stay high in the cycle after reg_ack to start the next
+transfer. Addresses not listed read 0 and ignore writes, and every request is
+acknowledged. The port does not acknowledge while the core is in reset.
 
-====== ============ ==== ==================================================
-Addr   Name         Type Content
-====== ============ ==== ==================================================
-00h    ID           RO   5355_4B48h
-01h    CONTROL      WO   bit 0: clear OUT stall, bit 1: clear IN stall
-02h    STATUS       RO   bit 0: OUT stall, bit 1: IN stall, bit 2: command
-                         running, bit 3: memory initialization done,
-                         bits 7:4: link up of slots 0 to 3
-03h    E_ADDR       RW   bits 8:0: address into E0 (bit 8 = 0) or E1 (1)
-04h    E_DATA       RW   word at E_ADDR; each access then increments E_ADDR
-05h    COMMANDS     RO   bits 15:0: CSWs sent since the core reset
-40h-7Fh slot s      --   slot registers, s = address bits 5:4,
-                         register = address bits 3:0
-====== ============ ==== ==================================================
+======= ============ ==== ==================================================
+Addr    Name         Type Content
+======= ============ ==== ==================================================
+00h     ID           RO   5355_4B48h
+01h     CONTROL      WO   bit 0: clear OUT stall, bit 1: clear IN stall,
+                          reads 0
+02h     STATUS       RO   bit 0: OUT stall, bit 1: IN stall, bit 2: command
+                          running, bit 3: memory initialization done,
+                          bits 7:4: link up of slots 0 to 3
+03h     E_ADDR       RW   bits 8:0: address into E0 (bit 8 = 0) or E1 (1)
+04h     E_DATA       RW   word at E_ADDR; each access then increments E_ADDR
+05h     COMMANDS     RO   bits 15:0: CSWs sent since the core reset
+40h-7Fh slot s       --   slot registers, s = address bits 5:4,
+                          register = address bits 3:0
+======= ============ ==== ==================================================
 
 ============ ============== ==== =================================================
 Register     Name           Type Content
 ============ ============== ==== =================================================
 0h           RETRY_LIMIT    RW   bits 7:0, reset value 3
-1h           ACK_TIMEOUT    RW   bits 15:0 link cycles, reset value 512
-2h           RSP_TIMEOUT    RW   bits 19:0 link cycles, reset value 4096
+1h           ACK_TIMEOUT    RW   bits 15:0 link cycles, reset value 512, must
+                                 not be 0
+2h           RSP_TIMEOUT    RW   bits 19:0 link cycles, reset value 4096, must
+                                 not be 0
 3h           LINK_STATUS    RW   bit 0 link up, bits 2:1 lock of lanes 0 and 1,
-                                 bit 3 aligned, bit 4 link reset seen (sticky,
+                                 bit 3 aligned (0 while either lock bit is 0,
+                                 apart from the first link cycle after a lock
+                                 bit falls), bit 4 link reset seen (sticky,
                                  write 1 to clear)
 4h           CRC_ERRORS     RW   bits 15:0, packets and tokens with a CRC or
                                  framing error
@@ -654,25 +684,29 @@ E0 words         Content
 ================ ===========================================================
 00h-07h          last CBW received
 08h-0Bh          last CSW sent
-10h-17h          last card response (first word: status, code, length)
+10h-17h          last card response, first word with the status in bits
+                 31:24, the code in bits 23:16 and the payload words in bits
+                 15:0. Status 00h is good and 01h a card error. The slot
+                 writes 80h (link down), 81h (link reset), 82h (retry limit)
+                 or 83h (response timeout) for a command that it ends itself.
 20h-28h          reader inquiry data
 ================ ===========================================================
 
-========================= =====================================================
+========================== =====================================================
 E1 words, LUN k at 10h x k Content
-========================= =====================================================
-+0h                       stored sense {00h, key, ASC, ASCQ}, 0 if none
-+1h                       capacity valid (bit 0)
-+2h, +3h                  last LBA, block length
-+4h                       identity valid (bit 0)
-+5h-+9h                   product (4 words), revision (1 word)
-========================= =====================================================
+========================== =====================================================
++0h                        stored sense {00h, key, ASC, ASCQ}, 0 if none
++1h                        capacity valid (bit 0)
++2h, +3h                   last LBA, block length
++4h                        identity valid (bit 0)
++5h-+9h                    product (4 words), revision (1 word)
+========================== =====================================================
 
-The engine and the register port share E0 and E1. The engine never waits: a
-register access to E_DATA waits for a cycle in which the engine leaves that
-memory free, and within 64 cycles one always comes. When both write the same
-word while a command runs, the order is free and the later write stays. The
-testbench must not rely on E0 and E1 contents during a command.
+The engine and the register port share E0 and E1, and the engine never waits.
+A register access to E_DATA waits for a cycle in which the engine leaves that
+memory free, within the limit given for the register port. When both write the
+same word while a command runs, the order is free and the later write stays.
+The testbench must not rely on E0 and E1 contents during a command.
 
 Resets
 ------
@@ -700,14 +734,14 @@ alone          slot reset. usb_out_ready, usb_in_valid, both stalls and
                reads 0 until it is done, and the two change within 8 cycles
                of each other.
                Every slot's link side drops its data stage and buffered data,
-               clears its transmit state and restarts the link before the next
-               card command. It does so from the second or third clk_link edge
-               after the pin falls, so up to three more words may leave
-               uhs<s>_tx before that. A token or packet in progress is then cut
-               off and followed by at least eight idle words, which the card
-               takes as a framing error. A burst is never continued from a
-               reset buffer. The first link-up after the release sets no
-               medium-changed flag.
+               clears its transmit state, keeps its restart number and restarts
+               the link before the next card command. It does so from the
+               second or third clk_link edge after the pin falls, so up to
+               three more words may leave uhs<s>_tx before that. A token or
+               packet in progress is then cut off and followed by at least
+               eight idle words, which the card takes as a framing error. A
+               burst is never continued from a reset buffer. The first link-up
+               after the release sets no medium-changed flag.
 rst_link_n     The link side of every slot resets: uhs<s>_tx sends idle words
 alone          and the links go down. They come up again once the card's lanes
                are locked and aligned, and then restart. A command in
@@ -715,7 +749,7 @@ alone          and the links go down. They come up again once the card's lanes
                data stage if it had one. LINK_STATUS bit 4 is set in every
                slot. The core side keeps its settings and counters. Each LUN
                whose link comes up again has its medium-changed flag set.
-both           as rst_core_n alone.
+both           as rst_core_n alone, except that the restart number returns to 0.
 ============== ================================================================
 
 A command is in progress from the cycle in which the last word of its CBW is

@@ -135,7 +135,9 @@ The models were written with these rules and hold with them.
 1. RESTART carries a restart number in bits 1:0 of its argument, which the slot
    increments for every restart. The card copies it into its RESTART_ACK, and
    the slot starts only on a RESTART_ACK with its own number. Without the
-   number the exchange fails (counterexample 2).
+   number the exchange fails (counterexample 2). A restart that a link loss or
+   a core reset abandons once its RESTART has gone out uses up its number too,
+   since the card may still answer it.
 2. While restarting, the slot drops ACK, NAK and FC tokens and any RESTART_ACK
    with another number. Once running it drops every RESTART_ACK, because a
    repeated RESTART is answered again. While the link is down it drops
