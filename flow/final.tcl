@@ -104,6 +104,13 @@ if {$::env(FINAL_ECO) && ($setup < 0 || $hold < 0 || $antennas || [sta::max_slew
     set_dont_use $::env(ECO_DONT_USE)
   }
 
+  # Nor does repair remove buffers in those rounds. Removing one merges the global routes of
+  # two nets, and where the relief above has just buffered or resized a driver, the merged
+  # route no longer reaches its pins: repair_timing stopped on GRT-0703 in run r033.
+  if {$::env(ECO_PARASITICS) == "placement" && "-skip_buffer_removal" ni $timing_options} {
+    lappend timing_options -skip_buffer_removal
+  }
+
   # Clock drivers go up one size where a clock pin's slew is over the limit. In run r031 a
   # buf_8 drove 0.28 pF of wire to an SRAM clock buffer 750 um away, and a flop beside it
   # reached 152 ps at the typical corner. On global-route estimates replace_cell upset
