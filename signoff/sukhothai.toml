@@ -26,3 +26,11 @@ top = "sukhothai_tb"
 files = ["$sources/model/sukhothai_ref.sv", "$sources/tb/card_model.sv", "$sources/tb/link_monitor.sv",
   "$sources/tb/sukhothai_tb.sv", "$sources/tb/read_hold.sv"]
 plusargs = ["+test=write"]
+
+# A host pause of two response timeouts in READ(10) and WRITE(10), the whole CSW ahead of the next
+# command's stall, and a new restart number after a restart that a lock loss abandoned
+[[extra_bench]]
+top = "port_cases_tb"
+files = ["$sources/model/sukhothai_ref.sv", "$sources/tb/card_model.sv", "$sources/tb/link_monitor.sv",
+  "$sources/tb/port_cases_tb.sv"]
+plusargs = ["+test=host_pause +seed=1", "+test=csw_before_stall +seed=2", "+test=restart_number +seed=3"]
