@@ -331,8 +331,9 @@ A new gate follows the rules of the present ones and four more:
   enable multiplexer and gets no gate. ``crossing_list`` fails on any path
   from another group into a gate's enable, not only on an early-to-late one.
 * Function stays release 1.1's in every state, not only in the reachable
-  ones, because the sign-off proves the final netlist register by register
-  against the synthesis of release 1.1's RTL as well as against its own. A
+  ones. Release 2.0's sign-off proved its final netlist register by register
+  against the synthesis of release 1.1's RTL as well as against its own (run
+  r032). Release 2.1 changes the function, so that proof is not run for it. A
   bank that loads under a condition of its own takes that condition as its
   enable, or a broader one that keeps its multiplexer. A pipeline stage with no
   load condition can be gated only where its next value equals its present one

@@ -345,6 +345,17 @@ and routing exist. Area is standard-cell area after the stage, without the
      - 0 router markers; DRC and LVS clean
      - 1,270,131, 52.63% (spares included; hold buffers 3.36%)
 
+   * - r033
+     - df2317c, e318882, 225e13e
+     - release 2.1's run, mended RTL: ``make signoff`` in a fresh clone, placement repair 47 min, second ECO round stopped on GRT-0703 and repeated after e318882 with round 1 kept; SIGNOFF FAIL in both workloads on port skew only (scan_clk3 0.794 ns against 0.6, clk_core 0.511 against 0.5, slow corner), project checks pass; power 74.137 mW READ(10), 81.211 mW shift
+     - 48,102 in synthesis (52,316 with buffers and ties); 1,040 spare cells
+     - +0.018 (sign-off, slow)
+     - 0
+     - +0.016 (sign-off, fast)
+     - 0
+     - 0 router markers; DRC and LVS clean
+     - 1,280,373, 52.81% (spares included; hold buffers 3.98%)
+
 Records: ``r001_r003_size.rst`` (cell count and DESKEW_DEPTH),
 ``r002_first_placement.rst``, ``r004_placement_modes.rst``,
 ``r005_test_modes_and_strip.rst``, ``r006_first_tree_and_global_route.rst``
@@ -353,5 +364,5 @@ Records: ``r001_r003_size.rst`` (cell count and DESKEW_DEPTH),
 ``r015_r016_ties_clock_pins_eco.rst`` (r015 to r018),
 ``r019_r020_extracted_loads.rst`` (r019 to r021),
 ``r022_signoff.rst`` (the release run of 1.0), ``r023_release_1_1_eco.rst`` (release 1.0
-rebuilt and the release 1.1 ECO), ``r024_release_1_1.rst`` (the release run of 1.1), ``r025_power_breakdown.rst`` (release 1.1's power by group), ``r026_first_gated_build.rst`` (release 2.0's first gated layout), ``r027_closing_attempt.rst`` (the first closing attempt, stopped on an antenna), ``r028_release_2_0.rst`` (release 2.0's closing run), ``r029_gate_drivers.rst`` (the second attempt at the scan clocks' port skew, r029 and r030), ``r032_release_2_0.rst`` (release 2.0's release run, r031 and r032), ``bench_speed.rst`` for the testbench run
+rebuilt and the release 1.1 ECO), ``r024_release_1_1.rst`` (the release run of 1.1), ``r025_power_breakdown.rst`` (release 1.1's power by group), ``r026_first_gated_build.rst`` (release 2.0's first gated layout), ``r027_closing_attempt.rst`` (the first closing attempt, stopped on an antenna), ``r028_release_2_0.rst`` (release 2.0's closing run), ``r029_gate_drivers.rst`` (the second attempt at the scan clocks' port skew, r029 and r030), ``r032_release_2_0.rst`` (release 2.0's release run, r031 and r032), ``r033_release_2_1.rst`` (release 2.1's first layout, not signed off), ``bench_speed.rst`` for the testbench run
 time and ``mutants.rst`` for the mutant check.

@@ -6,7 +6,7 @@ from a USB controller at 125 MHz, runs SCSI READ(10), WRITE(10), INQUIRY,
 REQUEST SENSE, READ CAPACITY(10), TEST UNIT READY, MODE SENSE(6) and PREVENT
 ALLOW MEDIUM REMOVAL on one of four logical units, and turns them into command
 packets and 512-byte data bursts on four two-lane UHS-II links at 78 MHz, with
-CRC-16, flow-control tokens and ACK/NAK go-back-N retry. It has about 48,200
+CRC-16, flow-control tokens and ACK/NAK go-back-N retry. It has about 48,100
 cells and 14 SRAMs, full scan with clock gating in 16 chains on four staggered
 50 MHz shift clocks, and 65 clusters of spare cells for metal-only changes.
 
@@ -18,22 +18,37 @@ across one channel per slot, and the two slots' retransmit buffers R at the
 bottom; E0 and E1 sit in the west band by the USB pins, and each slot's link
 logic sits in the south strip under its own UHS-II ports.
 
-**Status: release 2.0 is signed off.** It is a new spin of the base layers
-with release 1.1's function. It recovers power by clock gating (80 more gates
-over 2,455 flops, plan, section Clock gating) and carries spare cells for
-metal-only changes (plan, section Spare cells). Run r032
-(`runs/r032_release_2_0.rst`) is its release run: `make signoff` at 2dac03a
-ended `SIGNOFF PASS` in both power workloads with every project check
-passing, and the release runs (`--release`) of both workloads passed on the
-same build. Its stages through routing are those of run r031, one `make
-signoff` from a fresh clone of 9f5f18a with an empty build folder, whose
-inputs r032 did not change. Run r031 passed the port skew that r028 had
-missed, and missed the clock-pin slew by 2.3 ps on one flop, which the ECO
-rounds of 2dac03a mend. Release 2.0 draws 74.06 mW on the READ(10)
-workload, 16.5% below release 1.1's 88.65 mW and within the goal of
-79.78 mW, and 80.67 mW in shift (release 1.1: 83.84 mW). The final netlist is
-proved equal to release 1.1's RTL as well as its own. The digests of its
-final DEF and GDS are in `runs/release_digests.txt`.
+**Status: release 2.0 is signed off; release 2.1, which the sources now
+hold, is laid out but not signed off.** Release 2.1 mends three faults of
+release 2.0's function seen at the ports (interface, sections Retransmission,
+Data stage and Link up and restart): the response timer is held at zero while
+the slot holds the card back for a host that pauses, so such a pause no longer
+fails a READ(10) or WRITE(10); a stall of the IN pipe that the next command
+raises comes only after the whole previous CSW; and a restart abandoned by a
+link loss or a core reset uses up its number. The bench `tb/port_cases_tb.sv`
+(an extra bench) has a run for each, which fails on release 2.0's RTL and
+passes on release 2.1's. Release 2.1 is a new layout, not an ECO. Its first
+layout, run r033 (`runs/r033_release_2_1.rst`, `make signoff` at df2317c,
+e318882 and 225e13e in one clone), passed every check but one in both power
+workloads, and every project check: the port skew at the slow corner misses
+on scan_clk3 (0.794 ns against 0.6, the xbar's group 3 landing registers) and
+on clk_core (0.511 ns against 0.5). `signoff/pending` lists it, and it is the
+next work. Its release runs, views' readback and digests were not run.
+
+Release 2.0 stands at commit 3010cc8 (RTL as at 778cc77), where `make
+signoff` rebuilds it. Run r032 (`runs/r032_release_2_0.rst`) is its release
+run: `make signoff` at 2dac03a ended `SIGNOFF PASS` in both power workloads
+with every project check passing, and the release runs (`--release`) of both
+workloads passed on the same build. Its stages through routing are those of
+run r031, one `make signoff` from a fresh clone of 9f5f18a. Release 2.0 is a
+new spin of the base layers with release 1.1's function, with clock gating
+(80 more gates over 2,455 flops, plan, section Clock gating) and spare cells
+for metal-only changes (plan, section Spare cells). It draws 74.06 mW on the
+READ(10) workload, 16.5% below release 1.1's 88.65 mW and within the goal of
+79.78 mW, and 80.67 mW in shift. Its final netlist was proved equal to release
+1.1's RTL as well as its own, a proof that `make signoff` no longer runs, since
+release 2.1 changes the function on purpose. The digests of its final DEF and
+GDS are in `runs/release_digests.txt`, and the integration notes describe it.
 
 Release 1.1 stands at commit 1fec0ee, where `make signoff` from a clean
 checkout rebuilds its layout and hand-off views. Run r024
@@ -46,44 +61,41 @@ two new commands and card swaps before them on LUNs 1 and 3 (5d22239 and
 
 ## Targets and results
 
-Release 2.0's figures are from run r032 at 2dac03a, its sign-off and the
-project checks on its final design. Releases 1.1 and 1.0 are from run r024 at
-680afee. Release 1.0's figures are those
-of its release run r022 (`runs/r022_signoff.rst`), which r024 repeated to the
-last digit. Run r022 was not one clean run: `make signoff` started in a fresh
-clone of 5e98f75 with an empty build folder, stopped in the hand-off views,
-and went on in the same folder at 6522a4e once the ECO's net names were
-fixed. Run r024 is one clean run of both releases.
+Release 2.1's figures are from run r033 (df2317c to 225e13e), its sign-off
+and the project checks on its final design, which missed the port skew.
+Release 2.0's are from run r032 at 2dac03a, and release 1.1's from run r024
+at 680afee. Release 1.0's figures are in its release run record,
+`runs/r022_signoff.rst`.
 
-| Target | Limit | Release 2.0 (run r032) | Release 1.1 | Release 1.0 |
+| Target | Limit | Release 2.1 (run r033, not signed off) | Release 2.0 (run r032) | Release 1.1 |
 |---|---|---|---|---|
-| func setup, slow corner (clk_core 8.000 ns, clk_link 12.820 ns) | >= 0 | +0.090 ns (+0.090191) | +0.047 ns (+0.046943) | +0.047 ns |
-| func hold, slow / typical / fast | >= 0 | +0.069 / +0.058 / +0.041 ns | +0.130 / +0.092 / +0.051 ns | +0.116 / +0.077 / +0.038 ns |
-| shift and capture, every corner | met | met; capture setup on scan_en +0.161 ns (slow); hold +0.050 ns (fast) | met; capture setup on scan_en +0.494 ns (slow); hold +0.050 ns (fast) | met; capture setup on scan_en +0.512 ns (slow); hold +0.046 ns (fast) |
-| Port skew, every corner | 0.5 ns (clk_core, clk_link), 0.6 ns (scan clocks) | met, worst 0.548 ns (scan_clk0, shift and capture, slow); clk_core 0.368, clk_link 0.278 ns | met, worst 0.518 ns | met, worst 0.519 ns (scan_clk0, capture, slow) |
-| Clock-pin slew, typical corner | 150 ps | 105.1 ps worst | 93.6 ps worst | 93.6 ps worst |
+| func setup, slow corner (clk_core 8.000 ns, clk_link 12.820 ns) | >= 0 | +0.018 ns (+0.018432) | +0.090 ns (+0.090191) | +0.047 ns (+0.046943) |
+| func hold, slow / typical / fast | >= 0 | +0.018 / +0.018 / +0.016 ns | +0.069 / +0.058 / +0.041 ns | +0.130 / +0.092 / +0.051 ns |
+| shift and capture, every corner | met | met; capture setup on scan_en +0.648 ns (slow); hold +0.047 ns (fast) | met; capture setup on scan_en +0.161 ns (slow); hold +0.050 ns (fast) | met; capture setup on scan_en +0.494 ns (slow); hold +0.050 ns (fast) |
+| Port skew, every corner | 0.5 ns (clk_core, clk_link), 0.6 ns (scan clocks) | **missed**: scan_clk3 0.794 ns (shift and capture, slow), clk_core 0.511 ns (func, slow); clk_link 0.420 ns | met, worst 0.548 ns (scan_clk0, shift and capture, slow); clk_core 0.368, clk_link 0.278 ns | met, worst 0.518 ns |
+| Clock-pin slew, typical corner | 150 ps | 124.6 ps worst | 105.1 ps worst | 93.6 ps worst |
 | Slew, capacitance, fanout, every corner | Liberty limits | met | met | met |
 | Router markers, DRC (kit's main rules), LVS | clean | clean | clean | clean |
 | Antennas | ratio 200 | 0 nets over | 0 nets over | 0 nets over |
-| Cells | about 30,000 (ceiling 60,000) | 48,209 in synthesis (52,368 with buffers and ties), and 1,040 spare cells | 49,075 in synthesis (53,430 with buffers and ties) | 49,317 in synthesis (53,756) |
-| Outline | 1.5:1 at 52%, die at most 5,728,700 um2 | 2931.36 x 1954.26 um die, 52.63% routed, spares included | 2931.36 x 1954.26 um die, 52.90% routed | 2931.36 x 1954.26 um die (5,728,640 um2), 52.87% routed |
-| Flops per shift clock, final netlist | 22 to 28% | 22.6 / 25.4 / 25.2 / 26.8% (11,432 with the spare flops) | 22.7 / 25.4 / 25.3 / 26.7% | 22.7 / 25.4 / 25.3 / 26.7% |
-| Shift simulation, final netlist, staggered clocks | every chain carries its patterns | 16 of 16 pass, 2,638 shift cycles | 16 of 16 pass, 2,608 shift cycles | 16 of 16 pass, 2,608 shift cycles |
+| Cells | about 30,000 (ceiling 60,000) | 48,102 in synthesis (52,316 with buffers and ties), and 1,040 spare cells | 48,209 in synthesis (52,368 with buffers and ties), and 1,040 spare cells | 49,075 in synthesis (53,430 with buffers and ties) |
+| Outline | 1.5:1 at 52%, die at most 5,728,700 um2 | 2931.36 x 1954.26 um die, 52.81% routed, spares included | 2931.36 x 1954.26 um die, 52.63% routed, spares included | 2931.36 x 1954.26 um die, 52.90% routed |
+| Flops per shift clock, final netlist | 22 to 28% | 22.6 / 25.4 / 25.2 / 26.7% (11,432 with the spare flops) | 22.6 / 25.4 / 25.2 / 26.8% (11,432 with the spare flops) | 22.7 / 25.4 / 25.3 / 26.7% |
+| Shift simulation, final netlist, staggered clocks | every chain carries its patterns | 16 of 16 pass, 2,635 shift cycles | 16 of 16 pass, 2,638 shift cycles | 16 of 16 pass, 2,608 shift cycles |
 | Crossings by scan group, final netlist | earlier to later only through a lockup latch | pass | pass | pass |
-| Lockup-latch hold at the 9 ns minimum high time | >= 0 | +1.177 ns worst (scan_clk0 to scan_clk3, slow) | +1.086 ns worst (scan_clk0 to scan_clk3, slow) | +1.088 ns worst (scan_clk0 to scan_clk3, slow) |
-| Hold buffers | < 10% of cell area | 3.36% (2,616 buffers) | 2.52% (1,987 buffers) | 2.52% (1,981 buffers) |
+| Lockup-latch hold at the 9 ns minimum high time | >= 0 | +0.977 ns worst (scan_clk0 to scan_clk3, slow) | +1.177 ns worst (scan_clk0 to scan_clk3, slow) | +1.086 ns worst (scan_clk0 to scan_clk3, slow) |
+| Hold buffers | < 10% of cell area | 3.98% (3,123 buffers) | 3.36% (2,616 buffers) | 2.52% (1,987 buffers) |
 | TopMetal2 wide-line spacing | 5 um over 50 um of run | pass | pass | pass |
-| Four-state simulation of the RTL | no unknown control output after reset | pass | pass (patched RTL) | pass |
-| Static IR drop, READ(10) workload | <= 1.6% per rail | 0.402% (74.1 mW); at most 0.245% at the farthest grid points | 0.470% (88.7 mW); at most 0.312% at the farthest grid points | 0.470% (88.6 mW); at most 0.312% at the farthest grid points |
-| Static IR drop, random-fill shift | <= 1.6% per rail | 0.377% (80.7 mW) | 0.386% (83.8 mW) | 0.386% (83.7 mW) |
-| READ(10) workload power | <= 79.78 mW (10% below release 1.1) | 74.06 mW | 88.65 mW | 88.62 mW |
+| Four-state simulation of the RTL | no unknown control output after reset | pass | pass | pass (patched RTL) |
+| Static IR drop, READ(10) workload | <= 1.6% per rail | 0.455% (74.1 mW); at most 0.239% at the farthest grid points | 0.402% (74.1 mW); at most 0.245% at the farthest grid points | 0.470% (88.7 mW); at most 0.312% at the farthest grid points |
+| Static IR drop, random-fill shift | <= 1.6% per rail | 0.386% (81.2 mW) | 0.377% (80.7 mW) | 0.386% (83.8 mW) |
+| READ(10) workload power | <= 79.78 mW (10% below release 1.1) | 74.14 mW | 74.06 mW | 88.65 mW |
 | 64 KB READ(10), core cycles first to last IN word | <= 32,768 | 27,517 | 27,517 | 27,517 |
 | NAK last symbol to resent start word | <= 12 link cycles | 6 | 6 | 6 |
 | Last free payload word to usb_out_ready low | <= 4 core cycles | 1 | 1 | 1 |
-| Coverage, lines and branches | 90% | 98.1% and 96.6% | 98.1% and 96.4% | 98.0% and 96.3% |
-| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 |
-| ECO: cells moved / added / removed, nets rerouted | 0 / <= 700 / <= 500 / <= 2,000 | not an ECO | 0 / 493 / 297 / 1,744 | |
-| ECO: frozen pins, pin order, outline, placement, clock tree | kept | not an ECO | pass, with the 297 removed cells as listed exceptions | |
+| Coverage, lines and branches | 90% | 98.1% and 96.6% | 98.1% and 96.6% | 98.1% and 96.4% |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | 28 of 30, 19 of 20 |
+| ECO: cells moved / added / removed, nets rerouted | 0 / <= 700 / <= 500 / <= 2,000 | not an ECO | not an ECO | 0 / 493 / 297 / 1,744 |
+| ECO: frozen pins, pin order, outline, placement, clock tree | kept | not an ECO | not an ECO | pass, with the 297 removed cells as listed exceptions |
 
 Release 1.1's figures are from its own sign-off at 1fec0ee (configuration
 `sukhothai_host`, on the ECO's netlist and layout) and from the project checks
@@ -102,11 +114,20 @@ database with no release cell moved (`flow/host_eco.tcl`), two repair rounds
 `[frozen]` table of its own. `runs/r023_release_1_1_eco.rst` tells how that
 flow was built, and `doc/integration.rst` (section Release 1.1) what changed
 for chip integration. The patches are now part of the sources. The ECO
-scripts stay for the next functional change on release 2.0's database.
+scripts (`flow/host_eco.tcl`, `flow/functional_eco.tcl`, `flow/eco_diff.py`)
+stay in the tree for a functional change on a release's database, outside
+`make signoff` and CI. They ran in full at 1fec0ee; the fixes made to them
+since (open items) have not run, and release 2.1, a new layout, did not use
+them.
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/interface.rst`, with release 1.1), the plan
+Closed: the specification (`doc/interface.rst`, brought to release 2.1 and
+completed where a reader had to guess: the register port's wait during memory
+initialization, the LUN byte, SYN after a core reset, deskew errors, burst
+acknowledgement, framing errors, the E0 response word, the retry count, the
+timeout settings, LINK_STATUS and the slot's own status codes), release
+2.1's RTL mends and the bench runs that show them (`tb/port_cases_tb.sv`), the plan
 (`doc/plan.rst`, with release 2.0's clock gating, spare cells and outline),
 the review table (`doc/design_review.rst`, R1 to R55), the integration notes
 (`doc/integration.rst`), the protocol models (`make model`), the full RTL with
@@ -122,7 +143,7 @@ release 2.0's gated RTL with its extra bench `tb/read_hold.sv`, the port skew th
 run r028 missed (gate drivers and wider taps at the clock stage, run r029)
 and the clock-pin slew that run r031 missed (clock drivers sized in the ECO
 rounds), and release 2.0's sign-off and release runs (run r032), with its
-DEF and GDS digests. `signoff/pending` is empty. `.ci/run`
+DEF and GDS digests. `signoff/pending` holds release 2.1's port skew. `.ci/run`
 took 1,156 s in a clean clone of 395e1df, the fold commit, and 1,489 s in
 one of 0126fe2 with release 2.0's gated RTL and its extra bench, where the
 mutant check alone took 692 s. Since e28c4ec the function checks (bench,
@@ -135,6 +156,28 @@ also passed on its 36 bad inputs.
 
 Open:
 
+* Release 2.1's port skew at the slow corner (run r033): scan_clk3 0.794 ns
+  against 0.6 ns in shift and capture, at the xbar's group 3 landing
+  registers, and clk_core 0.511 ns against 0.5 ns in func, at the USB IN
+  pin registers. Every other check of both workloads and every project check
+  passed, so release 2.1 is not signed off, and its release runs, views'
+  readback and digests wait for a layout that passes. The cause is not yet
+  traced in the clock stage. Run r033's setup margin is also thin (+0.018 ns
+  against +0.090 in release 2.0).
+* Run r033 is not one clean run: its second ECO round stopped on GRT-0703,
+  was repeated after the fix (e318882) with the first round's database kept,
+  and the clone moved twice while it ran.
+* Placement of release 2.1's netlist takes about 47 minutes, against about
+  five for release 2.0's, all of it in `repair_timing`, so `.ci/run`, which
+  places the design, takes about as much longer. The cause was not found
+  (`runs/r033_release_2_1.rst`).
+* The three new bench runs are an extra bench, since the sign-off allows
+  twelve runs in the design's own bench, which has them. Extra benches count
+  for mutants and coverage but not at a release, and gate simulation does not
+  run them. Two of them rest on behaviour that the specification allows but
+  does not require (the block taking the next CBW during a CSW) or on the card
+  model's internals (its RESTART repeat check is silenced during a lock
+  loss), and no run covers a core reset that abandons a restart.
 * The two sign-off runs that `make signoff` starts side by side peaked at
   45.4 GB of the machine's 47 GB in run r024 (sampled every 10 s), so no other
   large job may run beside them.
