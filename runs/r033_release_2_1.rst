@@ -120,8 +120,21 @@ At the typical corner the same registers read 0.305 ns (clk_core) and 0.547 ns
 (scan_clk3), and every other clock passes at every corner. In release 2.0 the
 worst was 0.548 ns on scan_clk0. The late scan_clk3 registers are the xbar's
 group 3 landing registers, which the plan places with the xbar root in the west
-band. We have not yet traced their branch in the clock stage, and that is the
-next work. The row in ``signoff/pending`` holds the figures.
+band. After the sign-off we timed one of them in shift mode at the slow corner
+on the final database and its slow extraction (our own reading with OpenSTA).
+Its clock passes ten buffers of group 3's core tree after the clock mux, which
+has six levels where group 0's has five, with a second buffer at level 1
+(``clkbuf_1_0_1_clk_core_g[3]``) and a 0.47 pF net at level 2::
+
+   u_cmux_core3/u_cell/X (sg13g2_mux2_2)          28.454
+   clkbuf_1_0_0_clk_core_g[3]/X (sg13g2_buf_8)   28.773
+   clkbuf_1_0_1_clk_core_g[3]/X (sg13g2_buf_8)   29.051
+   clkbuf_2_0_0_clk_core_g[3]/X (sg13g2_buf_8)   29.305   (0.471 pF)
+   clkbuf_6_8__f_clk_core_g[3]/X (sg13g2_buf_16) 30.446
+   u_xbar/land_cfg_rdata[27]$_DFF_PN0_/CLK       30.779   (3.28 ns after the edge at 27.5)
+
+We have not yet found why the clock stage left this branch deeper than the
+others, and that is the next work. The row in ``signoff/pending`` holds the figures.
 
 ================================ ====================== ======================
 Figure                           Release 2.1, run r033  Release 2.0, run r032
