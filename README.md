@@ -161,8 +161,10 @@ Open:
   registers, and clk_core 0.511 ns against 0.5 ns in func, at the USB IN
   pin registers. Every other check of both workloads and every project check
   passed, so release 2.1 is not signed off, and its release runs, views'
-  readback and digests wait for a layout that passes. The cause is not yet
-  traced in the clock stage. Run r033's setup margin is also thin (+0.018 ns
+  readback and digests wait for a layout that passes. The late scan_clk3
+  registers' clock passes ten buffers of group 3's core tree, a level more
+  than group 0's tree has, and why the clock stage built that branch so is not
+  yet found. Run r033's setup margin is also thin (+0.018 ns
   against +0.090 in release 2.0).
 * Run r033 is not one clean run: its second ECO round stopped on GRT-0703,
   was repeated after the fix (e318882) with the first round's database kept,
