@@ -171,7 +171,8 @@ Open:
   and the clone moved twice while it ran.
 * Placement of release 2.1's netlist takes about 47 minutes, against about
   five for release 2.0's, all of it in `repair_timing`, so `.ci/run`, which
-  places the design, takes about as much longer. The cause was not found
+  places the design, takes about as much longer: it passed in 3,164 s in a
+  clean clone of 06af9d8, with nothing beside it. The cause was not found
   (`runs/r033_release_2_1.rst`).
 * The three new bench runs are an extra bench, since the sign-off allows
   twelve runs in the design's own bench, which has them. Extra benches count
