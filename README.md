@@ -181,6 +181,10 @@ Open:
   does not require (the block taking the next CBW during a CSW) or on the card
   model's internals (its RESTART repeat check is silenced during a lock
   loss), and no run covers a core reset that abandons a restart.
+* `tb/port_cases_tb.sv` repeats the locked bench's harness (the DUT and card
+  model instances, clocks, the USB host and register tasks) and types in the
+  symbol, token and register codes it needs rather than importing them, since
+  the locked bench cannot be changed to share them.
 * The two sign-off runs that `make signoff` starts side by side peaked at
   45.4 GB of the machine's 47 GB in run r024 (sampled every 10 s), so no other
   large job may run beside them.
