@@ -279,7 +279,14 @@ its channels, therefore reaches its loads later than estimated. In run r009
 the tree builder put 213 clock cells and one mux there, and after routing the
 four clk_core group trees reached their registers between 3.15 and 4.00 ns,
 against 3.52 to 3.57 ns estimated. The clock stage now moves every mux and
-tree cell that lies in a column beside it before legalization.
+tree cell that lies in a column out of it before legalization. A mux goes to
+the nearer side. A tree cell goes to the side or end of the column that is
+nearest to the pins on its nets, counting the way round the column for a wire
+that would cross it, and the cells are placed in turn until none moves. Moved
+to the nearer side alone, as in run r033, a branch whose branch points the
+builder had set between its loads crossed a column again at each level: a
+group 3 branch to the xbar landing registers crossed column 1 five times and
+reached them 0.83 ns after the group's mean at the slow corner.
 
 The builder clusters sinks without seeing the columns either, and the move
 can leave a cell on one side of a column with its registers on the other. In

@@ -462,20 +462,113 @@ foreach entry $sram_clocks {
   incr index
 }
 
-# Tree cells that the builder put in a channel move beside the column.
-set moved 0
+# Tree cells that the builder put in a column move out of it, to the side that is nearest
+# to the pins that they drive and are driven from. The nearest side alone made branches
+# zigzag across a column, because the builder sets a branch point between its loads: in run
+# r033 a group 3 branch to the xbar crossed column 1 five times and came 0.83 ns after its
+# group's mean at the slow corner. Cells are placed in turn until none changes side, since
+# each one's pins are the next one's neighbours.
+
+# Manhattan length between two points, with the detour round a column that lies across it
+proc column_distance {ax ay bx by} {
+  set length [expr {abs($ax - $bx) + abs($ay - $by)}]
+  foreach column $::columns {
+    lassign $column x0 y0 x1 y1
+    if {min($ax, $bx) <= $x0 || max($ax, $bx) >= $x1 || min($ay, $by) >= $y0 || max($ay, $by) <= $y1} {
+      continue
+    }
+    incr length [expr {2 * min(min($ax, $bx) - $x0, $x1 - max($ax, $bx))}]
+  }
+  return $length
+}
+
+# places beside the column on each side that lies in the core
+proc column_exits {column inst} {
+  lassign $column x0 y0 x1 y1
+  lassign [$inst getLocation] x y
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set core [[ord::get_db_block] getCoreArea]
+  set exits {}
+  if {$x0 - $width >= [$core xMin]} {
+    lappend exits [list [expr {$x0 - $width}] $y]
+  }
+  if {$x1 + $width <= [$core xMax]} {
+    lappend exits [list $x1 $y]
+  }
+  if {$y0 - $height >= [$core yMin]} {
+    lappend exits [list $x [expr {$y0 - $height}]]
+  }
+  if {$y1 + $height <= [$core yMax]} {
+    lappend exits [list $x $y1]
+  }
+  return $exits
+}
+
+# pins on the nets of a cell, other than its own
+proc net_neighbours {inst} {
+  set points {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net == "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if {[$other getInst] != $inst} {
+        lappend points [lrange [[$other getInst] getLocation] 0 1]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      lassign [$bterm getFirstPinLocation] found bx by
+      if {$found} {
+        lappend points [list $bx $by]
+      }
+    }
+  }
+  return $points
+}
+
+set inside {}
 foreach inst [$block getInsts] {
   if {![regexp {^(clkbuf_|delaybuf_|clkload)} [lindex [split [$inst getName] /] end]]} {
     continue
   }
   lassign [$inst getLocation] x y
-  set beside [beside_columns $x $y [[$inst getMaster] getWidth]]
-  if {$beside != $x} {
-    $inst setLocation $beside $y
-    incr moved
+  set width [[$inst getMaster] getWidth]
+  foreach column $columns {
+    lassign $column x0 y0 x1 y1
+    if {$x + $width > $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+      lappend inside [list $inst [column_exits $column $inst]]
+    }
   }
 }
-puts "clock cells moved out of the columns: $moved"
+set passes 0
+set changed 1
+while {$changed > 0 && $passes < 10} {
+  incr passes
+  set changed 0
+  foreach entry $inside {
+    lassign $entry inst exits
+    set neighbours [net_neighbours $inst]
+    set best ""
+    foreach exit $exits {
+      lassign $exit ex ey
+      set cost 0
+      foreach point $neighbours {
+        incr cost [column_distance $ex $ey {*}$point]
+      }
+      if {$best == "" || $cost < $best_cost} {
+        set best $exit
+        set best_cost $cost
+      }
+    }
+    if {$best != "" && $best != [lrange [$inst getLocation] 0 1]} {
+      $inst setLocation {*}$best
+      incr changed
+    }
+  }
+}
+puts "clock cells moved out of the columns: [llength $inside], $passes passes, $changed moved in the last"
 
 # far clock pins
 # The builder clusters sinks without seeing the columns, and the move above can put a
