@@ -75,11 +75,9 @@ if {$::env(FINAL_ECO) && ($setup < 0 || $hold < 0 || $antennas || [sta::max_slew
 
   # frozen mode of a functional ECO, whose procedures no release stage reads
   set frozen [dict create]
-  set timing_options {}
   if {[info exists ::env(ECO_FROZEN)]} {
     source $::env(FLOW_DIR)/functional_eco.tcl
     set frozen [read_frozen $::env(ECO_FROZEN)]
-    lappend timing_options -skip_buffer_removal
   }
 
   # A few hold misses on routed wires get a delay cell at the endpoint before repair. In run
@@ -104,12 +102,11 @@ if {$::env(FINAL_ECO) && ($setup < 0 || $hold < 0 || $antennas || [sta::max_slew
     set_dont_use $::env(ECO_DONT_USE)
   }
 
-  # Nor does repair remove buffers in those rounds. Removing one merges the global routes of
-  # two nets, and where the relief above has just buffered or resized a driver, the merged
-  # route no longer reaches its pins: repair_timing stopped on GRT-0703 in run r033.
-  if {$::env(ECO_PARASITICS) == "placement" && "-skip_buffer_removal" ni $timing_options} {
-    lappend timing_options -skip_buffer_removal
-  }
+  # Repair removes no buffers in any round. Removing one merges the global routes of two nets,
+  # and where repair_design or the relief above has just buffered or resized a driver, the
+  # merged route no longer matches its pins: repair_timing stopped on GRT-0703 in the second
+  # round of run r033 and on GRT-0228 (an edge usage of 65535) in the first round of run r034.
+  set timing_options {-skip_buffer_removal}
 
   # Clock drivers go up one size where a clock pin's slew is over the limit. In run r031 a
   # buf_8 drove 0.28 pF of wire to an SRAM clock buffer 750 um away, and a flop beside it
