@@ -462,15 +462,19 @@ foreach entry $sram_clocks {
   incr index
 }
 
-# Tree cells that the builder put in a column move out of it, to the side that is nearest
-# to the pins that they drive and are driven from. The nearest side alone made branches
-# zigzag across a column, because the builder sets a branch point between its loads: in run
-# r033 a group 3 branch to the xbar crossed column 1 five times and came 0.83 ns after its
-# group's mean at the slow corner. Cells are placed in turn until none changes side, since
-# each one's pins are the next one's neighbours.
+# Tree cells that the builder put in a column move out of it, to the side or end that is
+# nearest to the pin that drives them and the pins that they drive. The nearest side alone
+# made branches zigzag across a column, because the builder sets a branch point between its
+# loads: in run r033 a group 3 branch to the xbar crossed column 1 five times and came
+# 0.83 ns after its group's mean at the slow corner. Cells are placed in turn until none
+# changes side, since each one's pins are the next one's neighbours. A pin in a channel is
+# reached from the side of its column, never across the macros: counted straight, an SRAM
+# clock buffer went to the foot of its column in run r034, 1,235 um below its pin, and the
+# pin's slew reached 1.19 ns.
 
-# Manhattan length between two points, with the detour round a column that lies across it
-proc column_distance {ax ay bx by} {
+# Manhattan length between two points outside the columns, with the detour round a column
+# that lies across it
+proc open_distance {ax ay bx by} {
   set length [expr {abs($ax - $bx) + abs($ay - $by)}]
   foreach column $::columns {
     lassign $column x0 y0 x1 y1
@@ -480,6 +484,18 @@ proc column_distance {ax ay bx by} {
     incr length [expr {2 * min(min($ax, $bx) - $x0, $x1 - max($ax, $bx))}]
   }
   return $length
+}
+
+# length from a point outside the columns to a pin, which may lie in a channel and is then
+# reached along the channel from one side of its column
+proc column_distance {ax ay bx by} {
+  foreach column $::columns {
+    lassign $column x0 y0 x1 y1
+    if {$bx > $x0 && $bx < $x1 && $by > $y0 && $by < $y1} {
+      return [expr {min([open_distance $ax $ay $x0 $by] + $bx - $x0, [open_distance $ax $ay $x1 $by] + $x1 - $bx)}]
+    }
+  }
+  return [open_distance $ax $ay $bx $by]
 }
 
 # places beside the column on each side that lies in the core
@@ -505,7 +521,15 @@ proc column_exits {column inst} {
   return $exits
 }
 
-# pins on the nets of a cell, other than its own
+# driver of a cell's input and the loads of its output, where their wires run
+proc pin_point {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  return [list $x $y]
+}
+
 proc net_neighbours {inst} {
   set points {}
   foreach iterm [$inst getITerms] {
@@ -513,9 +537,10 @@ proc net_neighbours {inst} {
     if {$net == "NULL" || [$net getSigType] in {POWER GROUND}} {
       continue
     }
+    set output [$iterm isOutputSignal]
     foreach other [$net getITerms] {
-      if {[$other getInst] != $inst} {
-        lappend points [lrange [[$other getInst] getLocation] 0 1]
+      if {[$other getInst] != $inst && [$other isOutputSignal] != $output} {
+        lappend points [pin_point $other]
       }
     }
     foreach bterm [$net getBTerms] {
