@@ -281,8 +281,12 @@ four clk_core group trees reached their registers between 3.15 and 4.00 ns,
 against 3.52 to 3.57 ns estimated. The clock stage now moves every mux and
 tree cell that lies in a column out of it before legalization. A mux goes to
 the nearer side. A tree cell goes to the side or end of the column that is
-nearest to the pins on its nets, counting the way round the column for a wire
-that would cross it, and the cells are placed in turn until none moves. Moved
+nearest to the pin that drives it and the pins that it drives, counting the
+way round the column for a wire that would cross it and reaching a pin in a
+channel from the side of its column, and the cells are placed in turn until
+none moves. Counted straight through the macros, a channel pin drew two SRAM
+clock buffers to the foot of their column in run r034, 1,236 um below their
+pins. Moved
 to the nearer side alone, as in run r033, a branch whose branch points the
 builder had set between its loads crossed a column again at each level: a
 group 3 branch to the xbar landing registers crossed column 1 five times and

@@ -28,12 +28,18 @@ raises comes only after the whole previous CSW; and a restart abandoned by a
 link loss or a core reset uses up its number. The bench `tb/port_cases_tb.sv`
 (an extra bench) has a run for each, which fails on release 2.0's RTL and
 passes on release 2.1's. Release 2.1 is a new layout, not an ECO. Its first
-layout, run r033 (`runs/r033_release_2_1.rst`, `make signoff` at df2317c,
-e318882 and 225e13e in one clone), passed every check but one in both power
-workloads, and every project check: the port skew at the slow corner misses
-on scan_clk3 (0.794 ns against 0.6, the xbar's group 3 landing registers) and
-on clk_core (0.511 ns against 0.5). `signoff/pending` lists it, and it is the
-next work. Its release runs, views' readback and digests were not run.
+layout, run r033 (`runs/r033_release_2_1.rst`), missed only the port skew at
+the slow corner, because the clock stage moved tree cells out of the SRAM
+columns to the nearer side and so made branches cross a column at every
+level. Its second, run r034 (`runs/r034_release_2_1.rst`, `make signoff` at
+f0148ed on run r033's placement), moves them by their pins, and the port
+skew now passes in every mode and corner (worst 0.549 ns against 0.6). It
+misses three items in both power workloads: the slew at slot 1's P0 and P1
+A_CLK (1.194 ns against 0.595 at the slow corner), caused by that same move,
+one setup endpoint (-0.052 ns, E0's A_DIN[8]) and one hold endpoint (-0.009
+ns, reg_addr[0]). Every project check passed. `signoff/pending` lists the
+three, and the slew's mend (7b83e24) has run through the clock stage only.
+Its release runs, views' readback and digests were not run.
 
 Release 2.0 stands at commit 3010cc8 (RTL as at 778cc77), where `make
 signoff` rebuilds it. Run r032 (`runs/r032_release_2_0.rst`) is its release
@@ -61,34 +67,34 @@ two new commands and card swaps before them on LUNs 1 and 3 (5d22239 and
 
 ## Targets and results
 
-Release 2.1's figures are from run r033 (df2317c to 225e13e), its sign-off
-and the project checks on its final design, which missed the port skew.
+Release 2.1's figures are from run r034 (db56cee and f0148ed, on run r033's
+placement), its sign-off and the project checks on its final design.
 Release 2.0's are from run r032 at 2dac03a, and release 1.1's from run r024
 at 680afee. Release 1.0's figures are in its release run record,
 `runs/r022_signoff.rst`.
 
-| Target | Limit | Release 2.1 (run r033, not signed off) | Release 2.0 (run r032) | Release 1.1 |
+| Target | Limit | Release 2.1 (run r034, not signed off) | Release 2.0 (run r032) | Release 1.1 |
 |---|---|---|---|---|
-| func setup, slow corner (clk_core 8.000 ns, clk_link 12.820 ns) | >= 0 | +0.018 ns (+0.018432) | +0.090 ns (+0.090191) | +0.047 ns (+0.046943) |
-| func hold, slow / typical / fast | >= 0 | +0.018 / +0.018 / +0.016 ns | +0.069 / +0.058 / +0.041 ns | +0.130 / +0.092 / +0.051 ns |
-| shift and capture, every corner | met | met; capture setup on scan_en +0.648 ns (slow); hold +0.047 ns (fast) | met; capture setup on scan_en +0.161 ns (slow); hold +0.050 ns (fast) | met; capture setup on scan_en +0.494 ns (slow); hold +0.050 ns (fast) |
-| Port skew, every corner | 0.5 ns (clk_core, clk_link), 0.6 ns (scan clocks) | **missed**: scan_clk3 0.794 ns (shift and capture, slow), clk_core 0.511 ns (func, slow); clk_link 0.420 ns | met, worst 0.548 ns (scan_clk0, shift and capture, slow); clk_core 0.368, clk_link 0.278 ns | met, worst 0.518 ns |
-| Clock-pin slew, typical corner | 150 ps | 124.6 ps worst | 105.1 ps worst | 93.6 ps worst |
-| Slew, capacitance, fanout, every corner | Liberty limits | met | met | met |
+| func setup, slow corner (clk_core 8.000 ns, clk_link 12.820 ns) | >= 0 | **missed**: -0.052 ns (-0.051575), one endpoint | +0.090 ns (+0.090191) | +0.047 ns (+0.046943) |
+| func hold, slow / typical / fast | >= 0 | +0.116 / +0.074 / **-0.009** ns (one endpoint) | +0.069 / +0.058 / +0.041 ns | +0.130 / +0.092 / +0.051 ns |
+| shift and capture, every corner | met | met; capture setup on scan_en +0.918 ns (slow); hold +0.043 ns (fast) | met; capture setup on scan_en +0.161 ns (slow); hold +0.050 ns (fast) | met; capture setup on scan_en +0.494 ns (slow); hold +0.050 ns (fast) |
+| Port skew, every corner | 0.5 ns (clk_core, clk_link), 0.6 ns (scan clocks) | met, worst 0.549 ns (scan_clk1, shift and capture, slow); clk_core 0.194, clk_link 0.358 ns | met, worst 0.548 ns (scan_clk0, shift and capture, slow); clk_core 0.368, clk_link 0.278 ns | met, worst 0.518 ns |
+| Clock-pin slew, typical corner | 150 ps | 113.4 ps worst | 105.1 ps worst | 93.6 ps worst |
+| Slew, capacitance, fanout, every corner | Liberty limits | **missed**: slew at 3 pins, slot 1's P0 and P1 A_CLK 1.194 and 1.154 ns (slow, limit 0.595) | met | met |
 | Router markers, DRC (kit's main rules), LVS | clean | clean | clean | clean |
 | Antennas | ratio 200 | 0 nets over | 0 nets over | 0 nets over |
 | Cells | about 30,000 (ceiling 60,000) | 48,102 in synthesis (52,316 with buffers and ties), and 1,040 spare cells | 48,209 in synthesis (52,368 with buffers and ties), and 1,040 spare cells | 49,075 in synthesis (53,430 with buffers and ties) |
-| Outline | 1.5:1 at 52%, die at most 5,728,700 um2 | 2931.36 x 1954.26 um die, 52.81% routed, spares included | 2931.36 x 1954.26 um die, 52.63% routed, spares included | 2931.36 x 1954.26 um die, 52.90% routed |
+| Outline | 1.5:1 at 52%, die at most 5,728,700 um2 | 2931.36 x 1954.26 um die, 52.76% routed, spares included | 2931.36 x 1954.26 um die, 52.63% routed, spares included | 2931.36 x 1954.26 um die, 52.90% routed |
 | Flops per shift clock, final netlist | 22 to 28% | 22.6 / 25.4 / 25.2 / 26.7% (11,432 with the spare flops) | 22.6 / 25.4 / 25.2 / 26.8% (11,432 with the spare flops) | 22.7 / 25.4 / 25.3 / 26.7% |
 | Shift simulation, final netlist, staggered clocks | every chain carries its patterns | 16 of 16 pass, 2,635 shift cycles | 16 of 16 pass, 2,638 shift cycles | 16 of 16 pass, 2,608 shift cycles |
 | Crossings by scan group, final netlist | earlier to later only through a lockup latch | pass | pass | pass |
-| Lockup-latch hold at the 9 ns minimum high time | >= 0 | +0.977 ns worst (scan_clk0 to scan_clk3, slow) | +1.177 ns worst (scan_clk0 to scan_clk3, slow) | +1.086 ns worst (scan_clk0 to scan_clk3, slow) |
-| Hold buffers | < 10% of cell area | 3.98% (3,123 buffers) | 3.36% (2,616 buffers) | 2.52% (1,987 buffers) |
+| Lockup-latch hold at the 9 ns minimum high time | >= 0 | +1.291 ns worst (scan_clk0 to scan_clk3, slow) | +1.177 ns worst (scan_clk0 to scan_clk3, slow) | +1.086 ns worst (scan_clk0 to scan_clk3, slow) |
+| Hold buffers | < 10% of cell area | 3.16% (2,476 buffers) | 3.36% (2,616 buffers) | 2.52% (1,987 buffers) |
 | TopMetal2 wide-line spacing | 5 um over 50 um of run | pass | pass | pass |
 | Four-state simulation of the RTL | no unknown control output after reset | pass | pass | pass (patched RTL) |
-| Static IR drop, READ(10) workload | <= 1.6% per rail | 0.455% (74.1 mW); at most 0.239% at the farthest grid points | 0.402% (74.1 mW); at most 0.245% at the farthest grid points | 0.470% (88.7 mW); at most 0.312% at the farthest grid points |
-| Static IR drop, random-fill shift | <= 1.6% per rail | 0.386% (81.2 mW) | 0.377% (80.7 mW) | 0.386% (83.8 mW) |
-| READ(10) workload power | <= 79.78 mW (10% below release 1.1) | 74.14 mW | 74.06 mW | 88.65 mW |
+| Static IR drop, READ(10) workload | <= 1.6% per rail | 0.420% (73.9 mW); at most 0.238% at the farthest grid points | 0.402% (74.1 mW); at most 0.245% at the farthest grid points | 0.470% (88.7 mW); at most 0.312% at the farthest grid points |
+| Static IR drop, random-fill shift | <= 1.6% per rail | 0.398% (80.8 mW) | 0.377% (80.7 mW) | 0.386% (83.8 mW) |
+| READ(10) workload power | <= 79.78 mW (10% below release 1.1) | 73.87 mW | 74.06 mW | 88.65 mW |
 | 64 KB READ(10), core cycles first to last IN word | <= 32,768 | 27,517 | 27,517 | 27,517 |
 | NAK last symbol to resent start word | <= 12 link cycles | 6 | 6 | 6 |
 | Last free payload word to usb_out_ready low | <= 4 core cycles | 1 | 1 | 1 |
@@ -143,7 +149,9 @@ release 2.0's gated RTL with its extra bench `tb/read_hold.sv`, the port skew th
 run r028 missed (gate drivers and wider taps at the clock stage, run r029)
 and the clock-pin slew that run r031 missed (clock drivers sized in the ECO
 rounds), and release 2.0's sign-off and release runs (run r032), with its
-DEF and GDS digests. `signoff/pending` holds release 2.1's port skew. `.ci/run`
+DEF and GDS digests, and release 2.1's port skew, which run r033 missed and
+run r034 met (clock-stage move by pins, db56cee). `signoff/pending` holds
+release 2.1's slew, setup and hold misses of run r034. `.ci/run`
 took 1,156 s in a clean clone of 395e1df, the fold commit, and 1,489 s in
 one of 0126fe2 with release 2.0's gated RTL and its extra bench, where the
 mutant check alone took 692 s. Since e28c4ec the function checks (bench,
@@ -156,19 +164,30 @@ also passed on its 36 bad inputs.
 
 Open:
 
-* Release 2.1's port skew at the slow corner (run r033): scan_clk3 0.794 ns
-  against 0.6 ns in shift and capture, at the xbar's group 3 landing
-  registers, and clk_core 0.511 ns against 0.5 ns in func, at the USB IN
-  pin registers. Every other check of both workloads and every project check
-  passed, so release 2.1 is not signed off, and its release runs, views'
-  readback and digests wait for a layout that passes. The late scan_clk3
-  registers' clock passes ten buffers of group 3's core tree, a level more
-  than group 0's tree has, and why the clock stage built that branch so is not
-  yet found. Run r033's setup margin is also thin (+0.018 ns
-  against +0.090 in release 2.0).
-* Run r033 is not one clean run: its second ECO round stopped on GRT-0703,
-  was repeated after the fix (e318882) with the first round's database kept,
-  and the clone moved twice while it ran.
+* Release 2.1's misses in run r034, in both power workloads: slew at the
+  A_CLK pins of slot 1's P0 and P1 (1.194 and 1.154 ns against 0.595 at the
+  slow corner, three pins over), a setup endpoint at -0.052 ns (E0's
+  A_DIN[8]) and a hold endpoint at -0.009 ns at the fast corner
+  (reg_addr[0]). The slew comes from the clock stage's new move, which took
+  two SRAM clock buffers to the foot of column 1, 1,236 um below their pins.
+  Its mend (7b83e24) has run through the clock stage only, where every SRAM
+  clock buffer lies within 394 um of its pin. Release 2.1 is therefore not
+  signed off, and its release runs, views' readback and digests wait for a
+  layout that passes.
+* The USB IN pin registers' load enable from `usb_in_ready` reaches 37
+  registers through 1.77 ns of logic, with four `buf_16` in series that
+  repair built, against about 1.7 ns of budget once the 5.2 ns input delay,
+  uncertainty, setup and OCV are taken off. Run r034's global-route repair
+  stopped there at -0.358 ns, and the ECO rounds closed it only to the
+  sign-off's limit. Run r033 met it because those registers were clocked
+  0.36 to 0.54 ns late, the same lateness that failed its port skew.
+* Runs r033 and r034 are not clean runs. Run r033's second ECO round was
+  repeated after a fix (e318882) with the first round's database kept, and
+  its clone moved twice while it ran. Run r034 began from run r033's
+  placement, its first ECO round stopped on GRT-0228 and was repeated after
+  f0148ed, and its views stopped once on a file that the copied build lacked.
+  Repair now removes no buffers in any ECO round, since both stops came from
+  a removal after the same round had buffered.
 * Placement of release 2.1's netlist takes about 47 minutes, against about
   five for release 2.0's, all of it in `repair_timing`, so `.ci/run`, which
   places the design, takes about as much longer: it passed in 3,164 s in a
