@@ -167,8 +167,17 @@ The mend (7b83e24) weighs only the pin that drives a cell and the pins that
 it drives, and reaches a pin in a channel from the side of its column. On run
 r033's placement it puts every SRAM clock buffer within 394 um of its pin
 (1,157 and 1,236 um before), and each group's core flops within -0.46 and
-+0.41 ns of the group's mean at the trees (-0.52 and +0.48 ns before). It has
-not yet been routed.
++0.41 ns of the group's mean at the trees (-0.52 and +0.48 ns before).
+
+Run r035 took 7b83e24 from run r033's placement through global routing
+(``make groute`` in a clone of 7b83e24, with its build folder seeded as run
+r034's), beside the end of run r034. Global routing's repair ended much nearer
+closure than run r034's, with no overflow::
+
+   r035, 7b83e24:  final | ... | -0.074 | -0.1 | -0.5 | 21 | u_usb_port/u_in/usb_in_keep[3]$_DFFE_PN0P_/D   (hold +0.051)
+   r034, db56cee:  final | ... | -0.358 | -1.1 | -84.7 | 986 | u_usb_port/u_in/usb_in_data[21]$_DFFE_PN0P_/D
+
+Run r035 stopped there, and was not routed in detail or signed off.
 
 The setup miss is one endpoint of 24,412, and the hold miss one of 24,252.
 The rounds' own extraction read -0.057 ns setup at the end and no hold miss. Global routing's repair stopped
@@ -217,4 +226,4 @@ What was not run or not met
   stopped twice, on GRT-0228 in the first ECO round (fixed in f0148ed and
   repeated) and on the missing stitching list (copied and repeated).
 * The mend of the SRAM clock buffers (7b83e24) was checked at the clock stage
-  only.
+  and through global routing (run r035) only.

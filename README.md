@@ -38,7 +38,8 @@ misses three items in both power workloads: the slew at slot 1's P0 and P1
 A_CLK (1.194 ns against 0.595 at the slow corner), caused by that same move,
 one setup endpoint (-0.052 ns, E0's A_DIN[8]) and one hold endpoint (-0.009
 ns, reg_addr[0]). Every project check passed. `signoff/pending` lists the
-three, and the slew's mend (7b83e24) has run through the clock stage only.
+three, and the slew's mend (7b83e24) has run only through global routing
+(run r035).
 Its release runs, views' readback and digests were not run.
 
 Release 2.0 stands at commit 3010cc8 (RTL as at 778cc77), where `make
@@ -170,8 +171,9 @@ Open:
   A_DIN[8]) and a hold endpoint at -0.009 ns at the fast corner
   (reg_addr[0]). The slew comes from the clock stage's new move, which took
   two SRAM clock buffers to the foot of column 1, 1,236 um below their pins.
-  Its mend (7b83e24) has run through the clock stage only, where every SRAM
-  clock buffer lies within 394 um of its pin. Release 2.1 is therefore not
+  Its mend (7b83e24) has run only through global routing (run r035), where
+  every SRAM clock buffer lies within 394 um of its pin and the repair ended
+  at -0.074 ns on 21 USB IN endpoints with no overflow. Release 2.1 is therefore not
   signed off, and its release runs, views' readback and digests wait for a
   layout that passes.
 * The USB IN pin registers' load enable from `usb_in_ready` reaches 37
