@@ -37,10 +37,11 @@ skew now passes in every mode and corner (worst 0.549 ns against 0.6). It
 misses three items in both power workloads: the slew at slot 1's P0 and P1
 A_CLK (1.194 ns against 0.595 at the slow corner), caused by that same move,
 one setup endpoint (-0.052 ns, E0's A_DIN[8]) and one hold endpoint (-0.009
-ns, reg_addr[0]). Every project check passed. `signoff/pending` lists the
-three, and the slew's mend (7b83e24) has run only through global routing
-(run r035).
-Its release runs, views' readback and digests were not run.
+ns, reg_addr[0]). Every project check passed, `ir-points` only when run again
+by hand, since the reused build lacked the floorplan log that it reads.
+`signoff/pending` lists the three misses, and the slew's mend (7b83e24) has
+run only through global routing (run r035). Release 2.1's release runs,
+views' readback and digests were not run.
 
 Release 2.0 stands at commit 3010cc8 (RTL as at 778cc77), where `make
 signoff` rebuilds it. Run r032 (`runs/r032_release_2_0.rst`) is its release
