@@ -357,7 +357,7 @@ and routing exist. Area is standard-cell area after the stage, without the
      - 1,280,373, 52.81% (spares included; hold buffers 3.98%)
    * - r034
      - db56cee, f0148ed
-     - release 2.1's second run: clock-stage move by pins, ``make signoff`` from run r033's placement (not a clean build), first ECO round stopped on GRT-0228 and repeated after f0148ed; SIGNOFF FAIL in both workloads on slew at slot 1's P0/P1 A_CLK (1.194 ns against 0.595, slow), setup -0.052 ns and hold -0.009 ns (one endpoint each); port skew passes (worst 0.549 ns, clk_core 0.194); project checks pass; power 73.866 mW READ(10), 80.754 mW shift
+     - release 2.1's second run: clock-stage move by pins, ``make signoff`` from run r033's placement (not a clean build), first ECO round stopped on GRT-0228 and repeated after f0148ed; SIGNOFF FAIL in both workloads on slew at slot 1's P0/P1 A_CLK (1.194 ns against 0.595, slow), setup -0.052 ns and hold -0.009 ns (one endpoint each); port skew passes (worst 0.549 ns, clk_core 0.194); project checks pass (ir-points by hand after copying the floorplan log); power 73.866 mW READ(10), 80.754 mW shift
      - 48,102 in synthesis (52,316 with buffers and ties); 1,040 spare cells
      - -0.052 (sign-off, slow)
      - -0.052
