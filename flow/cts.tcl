@@ -469,7 +469,7 @@ foreach entry $sram_clocks {
 # 0.83 ns after its group's mean at the slow corner. Cells are placed in turn until none
 # changes side, since each one's pins are the next one's neighbours. A pin in a channel is
 # reached from the side of its column, never across the macros: counted straight, an SRAM
-# clock buffer went to the foot of its column in run r034, 1,235 um below its pin, and the
+# clock buffer went to the foot of its column in run r034, 1,236 um below its pin, and the
 # pin's slew reached 1.19 ns.
 
 # Manhattan length between two points outside the columns, with the detour round a column

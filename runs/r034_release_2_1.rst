@@ -46,8 +46,8 @@ The clock stage (db56cee) now moves a tree cell that lies in a column to the
 side or end of the column that is nearest to the pins on its nets, counting
 the way round the column for a wire that would cross it. Each cell's pins are
 its neighbours' places, so the cells are placed in turn until none moves
-(three passes in this run, 173 cells). Muxes, gate leaves, gate drivers and
-taps still go to the nearer side.
+(three passes in this run, 173 cells). Muxes, clock gates, their leaves and
+drivers, and gate taps still go to the nearer side.
 
 On run r033's placement, the spread of each scan group's flops about its mean
 in shift mode at the slow corner (the sign-off's port registers of a scan

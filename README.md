@@ -250,9 +250,11 @@ Open:
   buffers, run r032), against 2.52% in release 1.1: gated flops are clocked
   later on average than the ungated ones beside them. The limit is 10%.
 * `flow/cts.tcl` builds its leaf, driver, tap and split buffers in steps of
-  the same shape that one procedure could serve, and `bot_engine` repeats
-  some of its state machine's branch conditions. Both were left as they are
-  in release 2.0, since a change there rebuilds the layout.
+  the same shape that one procedure could serve, and the test of whether a
+  cell lies in a column is written both in `beside_columns` and in the move of
+  tree cells out of the columns. `bot_engine` repeats some of its state
+  machine's branch conditions. These were left as they are, since a change
+  there rebuilds the layout.
 * The `luns` run of the release 1.1 bench puts a link reset alone and a core
   reset alone in every core cycle of a MODE SENSE(6) and a PREVENT ALLOW
   MEDIUM REMOVAL, but a link reset never meets the IN stall of PREVENT ALLOW
