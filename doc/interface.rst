@@ -448,7 +448,8 @@ is down the slot sends idle and SYN words only and ignores what it receives.
 
 Each time the link comes up, and before the first card command after a core
 reset, a failed data stage, a card error on READ or WRITE, or a response
-timeout, the slot restarts the link. It numbers each restart with a 2-bit
+timeout, the slot restarts the link. A WRITE whose good RES comes before all of
+its blocks have gone out is a failed data stage. It numbers each restart with a 2-bit
 restart number, which a link reset sets to 0 and which is incremented for every
 restart, and sends a RESTART token carrying that number every 64 link cycles
 until it receives a RESTART_ACK with the same number. A SYN cycle may delay one
