@@ -3,13 +3,11 @@
 
 source $::env(FLOW_DIR)/load.tcl
 set ::clock_tree_built 1
-load_design $::env(BUILD_DIR)/$::env(ECO_IN).odb
+read_db $::env(BUILD_DIR)/$::env(ECO_IN).odb
+source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set block [ord::get_db_block]
-
-# test_mode is held in every sign-off mode, so repair leaves its paths alone.
-set_false_path -from [get_ports test_mode]
 
 # parasitics
 # Estimates first, then the extraction over them. Every routed net is then judged on its
@@ -30,6 +28,15 @@ estimate_parasitics -$::env(ECO_PARASITICS)
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(BUILD_DIR)/$::env(ECO_IN)_$corner.spef
 }
+
+# The constraints are read once the extraction is in. Their port delays are referred to the
+# clock pin nearest the mean arrival, which the sign-off picks on extracted timing. Picked on
+# the bare database, as in run r034, it sat 0.06 ns after the sign-off's at the fast corner,
+# and a port hold path that the rounds left at +0.05 ns missed by 0.009 ns at the sign-off.
+read_constraints $::env(FLOW_DIR)/flow.sdc
+
+# test_mode is held in every sign-off mode, so repair leaves its paths alone.
+set_false_path -from [get_ports test_mode]
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
 puts [format "routed: worst setup %.3f ns, worst hold %.3f ns" $setup $hold]
