@@ -1249,6 +1249,7 @@ module port_cases_tb;
       "host_pause": run_host_pause();
       "csw_before_stall": run_csw_before_stall();
       "restart_number": run_restart_number();
+      "write_res_restart": u_write_res_restart.run_write_res_restart();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     ticks(50);
