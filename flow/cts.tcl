@@ -424,7 +424,11 @@ proc leaf_buffers {net} {
 
 # SRAM clocks back, each from a buffer of its own at leaf level
 # The new buffer takes the master of the nearest leaf buffer and its input net, so the SRAM
-# sees the same number of stages as the registers beside it.
+# sees the same number of stages as the registers beside it. It goes beside the column, level
+# with its pin, and the move below leaves it there. The payload buffers' A_CLK comes from
+# the link tree in the south strip, up to 1,422 um away, and that wire belongs on the
+# stronger tree buffer ahead of the leaf: moved by its pins, slot 3's P1 buffer went to the
+# foot of column 2 in run r036, and its buf_4 drove 1,240 um of wire up to a pin at 1.05 ns.
 set index 0
 foreach entry $sram_clocks {
   lassign $entry iterm root
@@ -455,7 +459,8 @@ foreach entry $sram_clocks {
   [$buffer findITerm A] connect [[$best findITerm A] getNet]
   [$buffer findITerm X] connect $net
   $iterm connect $net
-  $buffer setLocation [expr {int($px)}] [expr {int($py) - 10 * $dbu}]
+  set y [expr {int($py) - 10 * $dbu}]
+  $buffer setLocation [beside_columns [expr {int($px)}] $y [[$best getMaster] getWidth]] $y
   $buffer setPlacementStatus PLACED
   puts [format "%s/%s: from %s, leaf %.0f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
     [$best getName] [expr {double($best_distance) / $dbu}]]
