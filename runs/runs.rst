@@ -375,6 +375,26 @@ and routing exist. Area is standard-cell area after the stage, without the
      - 0
      - --
      - --
+   * - r036
+     - 2f70228, e6f676d, 7a5eb48
+     - release 2.1 with the early-RES restart: ``make signoff`` in a fresh clone with an empty build (placement 5 min), ECO rounds at 891add0 (constraints after the extraction); stopped after the second round on its extraction's setup TNS (-1.107 against -1.065), read before the SPEF, where the rounds' order reads +0.023 ns; slew at slot 3's P1 A_CLK 1.05 ns (SRAM clock buffer at the foot of column 2), B_MEN 0.68 ns
+     - 48,138 in synthesis
+     - -0.116 (extraction, slow; +0.023 read after the SPEF)
+     - -1.107
+     - +0.035
+     - 0
+     - 0 router markers
+     - --
+   * - r037
+     - 2193269, e61f56e
+     - clock stage from run r036's placement with the SRAM clock buffers beside their columns (390 um or less from their pins), extraction reading the constraints after its SPEF; global routing's repair -0.170 ns on 29 USB IN endpoints, hold +0.019, no overflow; ``make signoff`` from 08:50, in detailed routing when recorded
+     - 48,138 in synthesis
+     - -0.170 (global-route estimates)
+     - -2.766
+     - +0.019
+     - 0
+     - --
+     - --
 
 Records: ``r001_r003_size.rst`` (cell count and DESKEW_DEPTH),
 ``r002_first_placement.rst``, ``r004_placement_modes.rst``,
@@ -384,5 +404,5 @@ Records: ``r001_r003_size.rst`` (cell count and DESKEW_DEPTH),
 ``r015_r016_ties_clock_pins_eco.rst`` (r015 to r018),
 ``r019_r020_extracted_loads.rst`` (r019 to r021),
 ``r022_signoff.rst`` (the release run of 1.0), ``r023_release_1_1_eco.rst`` (release 1.0
-rebuilt and the release 1.1 ECO), ``r024_release_1_1.rst`` (the release run of 1.1), ``r025_power_breakdown.rst`` (release 1.1's power by group), ``r026_first_gated_build.rst`` (release 2.0's first gated layout), ``r027_closing_attempt.rst`` (the first closing attempt, stopped on an antenna), ``r028_release_2_0.rst`` (release 2.0's closing run), ``r029_gate_drivers.rst`` (the second attempt at the scan clocks' port skew, r029 and r030), ``r032_release_2_0.rst`` (release 2.0's release run, r031 and r032), ``r033_release_2_1.rst`` (release 2.1's first layout, not signed off), ``r034_release_2_1.rst`` (release 2.1's second layout, port skew mended, not signed off, and r035 to global routing), ``bench_speed.rst`` for the testbench run
+rebuilt and the release 1.1 ECO), ``r024_release_1_1.rst`` (the release run of 1.1), ``r025_power_breakdown.rst`` (release 1.1's power by group), ``r026_first_gated_build.rst`` (release 2.0's first gated layout), ``r027_closing_attempt.rst`` (the first closing attempt, stopped on an antenna), ``r028_release_2_0.rst`` (release 2.0's closing run), ``r029_gate_drivers.rst`` (the second attempt at the scan clocks' port skew, r029 and r030), ``r032_release_2_0.rst`` (release 2.0's release run, r031 and r032), ``r033_release_2_1.rst`` (release 2.1's first layout, not signed off), ``r034_release_2_1.rst`` (release 2.1's second layout, port skew mended, not signed off, and r035 to global routing), ``r036_r037_release_2_1.rst`` (release 2.1 with the early-RES restart, r036 stopped in the ECO rounds, r037 begun), ``bench_speed.rst`` for the testbench run
 time and ``mutants.rst`` for the mutant check.

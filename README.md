@@ -19,29 +19,33 @@ bottom; E0 and E1 sit in the west band by the USB pins, and each slot's link
 logic sits in the south strip under its own UHS-II ports.
 
 **Status: release 2.0 is signed off; release 2.1, which the sources now
-hold, is laid out but not signed off.** Release 2.1 mends three faults of
-release 2.0's function seen at the ports (interface, sections Retransmission,
-Data stage and Link up and restart): the response timer is held at zero while
-the slot holds the card back for a host that pauses, so such a pause no longer
-fails a READ(10) or WRITE(10); a stall of the IN pipe that the next command
-raises comes only after the whole previous CSW; and a restart abandoned by a
-link loss or a core reset uses up its number. The bench `tb/port_cases_tb.sv`
-(an extra bench) has a run for each, which fails on release 2.0's RTL and
-passes on release 2.1's. Release 2.1 is a new layout, not an ECO. Its first
-layout, run r033 (`runs/r033_release_2_1.rst`), missed only the port skew at
-the slow corner, because the clock stage moved tree cells out of the SRAM
-columns to the nearer side and so made branches cross a column at every
-level. Its second, run r034 (`runs/r034_release_2_1.rst`, `make signoff` at
-f0148ed on run r033's placement), moves them by their pins, and the port
-skew now passes in every mode and corner (worst 0.549 ns against 0.6). It
-misses three items in both power workloads: the slew at slot 1's P0 and P1
-A_CLK (1.194 ns against 0.595 at the slow corner), caused by that same move,
-one setup endpoint (-0.052 ns, E0's A_DIN[8]) and one hold endpoint (-0.009
-ns, reg_addr[0]). Every project check passed, `ir-points` only when run again
-by hand, since the reused build lacked the floorplan log that it reads.
-`signoff/pending` lists the three misses, and the slew's mend (7b83e24) has
-run only through global routing (run r035). Release 2.1's release runs,
-views' readback and digests were not run.
+hold, is not.** Release 2.1 mends four faults of release 2.0's function seen
+at the ports (interface, sections Retransmission, Data stage and Link up and
+restart): the response timer is held at zero while the slot holds the card
+back for a host that pauses, so such a pause no longer fails a READ(10) or
+WRITE(10); a stall of the IN pipe that the next command raises comes only
+after the whole previous CSW; a restart abandoned by a link loss or a core
+reset uses up its number; and a WRITE that its card ends with a good RES
+before all of its blocks have gone out counts as a failed data stage, so the
+link restarts before the next card command. The bench `tb/port_cases_tb.sv`
+(an extra bench) has a run for each, which fails on the RTL before its mend
+and passes after it; the last one lives in `tb/write_res_restart.sv`, bound
+into that bench. Release 2.1 is a new layout, not an ECO. Its first layout,
+run r033 (`runs/r033_release_2_1.rst`), missed only the port skew, and its
+second, run r034 (`runs/r034_release_2_1.rst`, on run r033's placement),
+met the port skew and missed slew at slot 1's P0/P1 A_CLK, one setup and
+one hold endpoint. Neither held the fourth mend. Run r036
+(`runs/r036_r037_release_2_1.rst`), a `make signoff` of all four mends from
+an empty build, stopped in its second ECO round and showed slew at slot 3's
+P1 A_CLK (1.05 ns against 0.595), with the SRAM clock buffer at the foot of
+its column. The clock stage now places every SRAM clock buffer beside its
+column, level with its pin (2193269), and the ECO rounds and the extraction
+read the constraints after the parasitics, so that port paths are judged
+against the sign-off's reference pin (891add0, e61f56e). Run r037, the
+layout of e61f56e from run r036's placement, was in detailed routing when
+this README was written, so no layout of release 2.1's present sources has
+been signed off, and its release runs, views' readback and digests were
+not run.
 
 Release 2.0 stands at commit 3010cc8 (RTL as at 778cc77), where `make
 signoff` rebuilds it. Run r032 (`runs/r032_release_2_0.rst`) is its release
@@ -69,8 +73,10 @@ two new commands and card swaps before them on LUNs 1 and 3 (5d22239 and
 
 ## Targets and results
 
-Release 2.1's figures are from run r034 (db56cee and f0148ed, on run r033's
-placement), its sign-off and the project checks on its final design.
+The release 2.1 column is run r034's (db56cee and f0148ed, on run r033's
+placement), its sign-off and the project checks on its final design. That
+layout holds the first three mends of release 2.1, not the fourth (2f70228);
+no layout of the present sources has reached the sign-off yet.
 Release 2.0's are from run r032 at 2dac03a, and release 1.1's from run r024
 at 680afee. Release 1.0's figures are in its release run record,
 `runs/r022_signoff.rst`.
@@ -135,7 +141,8 @@ completed where a reader had to guess: the register port's wait during memory
 initialization, the LUN byte, SYN after a core reset, deskew errors, burst
 acknowledgement, framing errors, the E0 response word, the retry count, the
 timeout settings, LINK_STATUS and the slot's own status codes), release
-2.1's RTL mends and the bench runs that show them (`tb/port_cases_tb.sv`), the plan
+2.1's four RTL mends and the bench runs that show them (`tb/port_cases_tb.sv`,
+`tb/write_res_restart.sv`), the plan
 (`doc/plan.rst`, with release 2.0's clock gating, spare cells and outline),
 the review table (`doc/design_review.rst`, R1 to R55), the integration notes
 (`doc/integration.rst`), the protocol models (`make model`), the full RTL with
@@ -152,8 +159,9 @@ run r028 missed (gate drivers and wider taps at the clock stage, run r029)
 and the clock-pin slew that run r031 missed (clock drivers sized in the ECO
 rounds), and release 2.0's sign-off and release runs (run r032), with its
 DEF and GDS digests, and release 2.1's port skew, which run r033 missed and
-run r034 met (clock-stage move by pins, db56cee). `signoff/pending` holds
-release 2.1's slew, setup and hold misses of run r034. `.ci/run`
+run r034 met (clock-stage move by pins, db56cee). `signoff/pending` is empty
+for run r037, release 2.1's closing run, since a row with nothing failing
+under it fails the sign-off; run r034's misses are listed below. `.ci/run`
 took 1,156 s in a clean clone of 395e1df, the fold commit, and 1,489 s in
 one of 0126fe2 with release 2.0's gated RTL and its extra bench, where the
 mutant check alone took 692 s. Since e28c4ec the function checks (bench,
@@ -162,21 +170,26 @@ no files, and `.ci/run` took 894 s in a clean clone of 97cf4b3 with nothing
 beside it (the mutant check, 734 s, is the longest part), 797 s in one of
 2dac03a at the lowest priority, with run r032's ECO rounds beside it, and 641
 s in one of 3010cc8 with `make check-cases` on r032's build beside it, which
-also passed on its 36 bad inputs.
+also passed on its 36 bad inputs. It passed in 1,217 s in a clean clone of
+e6f676d, at the lowest priority beside run r036's routing.
 
 Open:
 
-* Release 2.1's misses in run r034, in both power workloads: slew at the
-  A_CLK pins of slot 1's P0 and P1 (1.194 and 1.154 ns against 0.595 at the
-  slow corner, three pins over), a setup endpoint at -0.052 ns (E0's
-  A_DIN[8]) and a hold endpoint at -0.009 ns at the fast corner
-  (reg_addr[0]). The slew comes from the clock stage's new move, which took
-  two SRAM clock buffers to the foot of column 1, 1,236 um below their pins.
-  Its mend (7b83e24) has run only through global routing (run r035), where
-  every SRAM clock buffer lies within 394 um of its pin and the repair ended
-  at -0.074 ns on 21 USB IN endpoints with no overflow. Release 2.1 is therefore not
-  signed off, and its release runs, views' readback and digests wait for a
-  layout that passes.
+* Release 2.1 is not signed off, and its release runs, views' readback and
+  digests wait for a layout that passes. Run r034 (three mends) missed, in
+  both power workloads, slew at the A_CLK pins of slot 1's P0 and P1 (1.194
+  and 1.154 ns against 0.595 at the slow corner), a setup endpoint at -0.052
+  ns (E0's A_DIN[8]) and a hold endpoint at -0.009 ns at the fast corner
+  (reg_addr[0]). The hold miss came from the ECO rounds picking the port
+  delays' reference pin on the bare database, 0.06 ns later than the
+  sign-off's (mended in 891add0). Run r036 (four mends) stopped in its
+  second ECO round, on figures that its extraction also read against that
+  pin (mended in e61f56e), with slew at slot 3's P1 A_CLK (1.05 ns), whose
+  SRAM clock buffer the clock stage's move had put at the foot of column 2,
+  and at slot 3's R B_MEN (0.68 ns) and A_DIN[12] (0.60 ns), which the
+  rounds' `repair_design` left and which were not traced. Run r037 has the
+  SRAM clock buffers level with their pins (2193269) and was in detailed
+  routing when this was written.
 * The USB IN pin registers' load enable from `usb_in_ready` reaches 37
   registers through 1.77 ns of logic, with four `buf_16` in series that
   repair built, against about 1.7 ns of budget once the 5.2 ns input delay,
@@ -184,25 +197,28 @@ Open:
   stopped there at -0.358 ns, and the ECO rounds closed it only to the
   sign-off's limit. Run r033 met it because those registers were clocked
   0.36 to 0.54 ns late, the same lateness that failed its port skew.
-* Runs r033 and r034 are not clean runs. Run r033's second ECO round was
+* Runs r033, r034 and r037 are not clean runs. Run r037 redid the clock
+  stage from run r036's placement in run r036's clone.
+  Runs r033 and r034 were not clean either. Run r033's second ECO round was
   repeated after a fix (e318882) with the first round's database kept, and
   its clone moved twice while it ran. Run r034 began from run r033's
   placement, its first ECO round stopped on GRT-0228 and was repeated after
   f0148ed, and its views stopped once on a file that the copied build lacked.
   Repair now removes no buffers in any ECO round, since both stops came from
   a removal after the same round had buffered.
-* Placement of release 2.1's netlist takes about 47 minutes, against about
-  five for release 2.0's, all of it in `repair_timing`, so `.ci/run`, which
-  places the design, takes about as much longer: it passed in 3,164 s in a
-  clean clone of 06af9d8, with nothing beside it. The cause was not found
-  (`runs/r033_release_2_1.rst`).
-* The three new bench runs are an extra bench, since the sign-off allows
+* Placement of release 2.1's netlist took about 47 minutes in run r033
+  (df2317c), all of it in `repair_timing`, and 5 minutes in run r036
+  (2f70228), against about five for release 2.0's. The cause of the long
+  run was not found (`runs/r033_release_2_1.rst`).
+* The four new bench runs are an extra bench, since the sign-off allows
   twelve runs in the design's own bench, which has them. Extra benches count
   for mutants and coverage but not at a release, and gate simulation does not
-  run them. Two of them rest on behaviour that the specification allows but
+  run them. Three of them rest on behaviour that the specification allows but
   does not require (the block taking the next CBW during a CSW) or on the card
   model's internals (its RESTART repeat check is silenced during a lock
-  loss), and no run covers a core reset that abandons a restart.
+  loss, and `write_res_restart` ends the card's WRITE early by setting the
+  locked card model's command state from the bench, since the model has no
+  control for it), and no run covers a core reset that abandons a restart.
 * `tb/port_cases_tb.sv` repeats the locked bench's harness (the DUT and card
   model instances, clocks, the USB host and register tasks) and types in the
   symbol, token and register codes it needs rather than importing them, since
