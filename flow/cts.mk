@@ -37,6 +37,10 @@ export CLOCK_WIRE_CAP = 0.145
 # A gate's tap may come from any buffer of its group's tree this close to the gate.
 export GATE_TAP_REACH = 400
 
-# wire in um that a tree buffer across a column from its driver must save to move to another
-# driver of the same level
+# wire in um that a tree buffer must save to move to another buffer of its driver's level
 export CLOCK_REHANG_GAIN = 200
+
+# A net with clock pins drives its buffers beyond this distance in um through a repeater
+# beside its driver.
+export CLOCK_REPEAT_DISTANCE = 400
+export CLOCK_REPEATER_BUF = sg13g2_buf_16

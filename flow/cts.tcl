@@ -479,6 +479,27 @@ foreach entry $sram_clocks {
 
 # Manhattan length between two points outside the columns, with the detour round a column
 # that lies across it
+# A column flush with the core edge has no way round on that side: in run r038 a leaf over
+# slot 3's channel went to the north end of column 2 because the east side counted as open,
+# and its wire came back down the west side, 1,538 um to its loads.
+proc open_sides {column} {
+  if {[info exists ::column_sides($column)]} {
+    return $::column_sides($column)
+  }
+  lassign $column x0 y0 x1 y1
+  set core [[ord::get_db_block] getCoreArea]
+  set room [[[ord::get_db] findMaster $::env(CLOCK_SPLIT_BUF)] getWidth]
+  set sides {}
+  if {$x0 - $room >= [$core xMin]} {
+    lappend sides $x0
+  }
+  if {$x1 + $room <= [$core xMax]} {
+    lappend sides $x1
+  }
+  set ::column_sides($column) $sides
+  return $sides
+}
+
 proc open_distance {ax ay bx by} {
   set length [expr {abs($ax - $bx) + abs($ay - $by)}]
   foreach column $::columns {
@@ -486,18 +507,26 @@ proc open_distance {ax ay bx by} {
     if {min($ax, $bx) <= $x0 || max($ax, $bx) >= $x1 || min($ay, $by) >= $y0 || max($ay, $by) <= $y1} {
       continue
     }
-    incr length [expr {2 * min(min($ax, $bx) - $x0, $x1 - max($ax, $bx))}]
+    set detours {}
+    foreach side [open_sides $column] {
+      lappend detours [expr {$side == $x0 ? min($ax, $bx) - $x0 : $x1 - max($ax, $bx)}]
+    }
+    incr length [expr {2 * [::tcl::mathfunc::min {*}$detours]}]
   }
   return $length
 }
 
 # length from a point outside the columns to a pin, which may lie in a channel and is then
-# reached along the channel from one side of its column
+# reached along the channel from an open side of its column
 proc column_distance {ax ay bx by} {
   foreach column $::columns {
     lassign $column x0 y0 x1 y1
     if {$bx > $x0 && $bx < $x1 && $by > $y0 && $by < $y1} {
-      return [expr {min([open_distance $ax $ay $x0 $by] + $bx - $x0, [open_distance $ax $ay $x1 $by] + $x1 - $bx)}]
+      set lengths {}
+      foreach side [open_sides $column] {
+        lappend lengths [expr {[open_distance $ax $ay $side $by] + abs($bx - $side)}]
+      }
+      return [::tcl::mathfunc::min {*}$lengths]
     }
   }
   return [open_distance $ax $ay $bx $by]
@@ -749,6 +778,60 @@ foreach net [$block getNets] {
   }
 }
 puts "buffers for far clock pins: $split"
+
+# long branches off clock pin nets
+# Every clock pin on a net sees the slew of all its wire, so a long branch from that net to
+# another buffer slows the pins beside the driver too. In run r038 a buf_16 west of column 2
+# drove eight loads, among them a leaf 1,415 um away and two split buffers 986 and 441 um away,
+# and a register pin 193 um from it read 161 ps at the typical corner. On a net with register,
+# latch, gate or SRAM clock pins, the buffers farther than CLOCK_REPEAT_DISTANCE by way of the
+# columns take their clock from one CLOCK_REPEATER_BUF beside the driver.
+set repeat_distance [expr {int($::env(CLOCK_REPEAT_DISTANCE) * $dbu)}]
+set repeater_master [[ord::get_db] findMaster $::env(CLOCK_REPEATER_BUF)]
+set repeaters 0
+foreach net [$block getNets] {
+  if {[$net getSigType] != "CLOCK" || [$net getFirstOutput] == "NULL"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  lassign [pin_point $driver] dx dy
+  set pins 0
+  set far {}
+  set longest 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {![regexp {^sg13g2_(buf|inv)_} [[[$iterm getInst] getMaster] getName]]} {
+      incr pins
+      continue
+    }
+    set length [column_distance $dx $dy {*}[pin_point $iterm]]
+    if {$length > $repeat_distance} {
+      lappend far $iterm
+      set longest [expr {max($longest, $length)}]
+    }
+  }
+  if {$pins == 0 || [llength $far] == 0} {
+    continue
+  }
+  set repeater [odb::dbInst_create $block $repeater_master clkbuf_repeat_$repeaters]
+  set output [odb::dbNet_create $block clknet_repeat_$repeaters]
+  $output setSigType CLOCK
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$repeater findITerm A] connect $net
+  [$repeater findITerm X] connect $output
+  lassign [[$driver getInst] getLocation] x y
+  $repeater setLocation [beside_columns $x $y [$repeater_master getWidth]] $y
+  $repeater setPlacementStatus PLACED
+  puts [format "%s: %d of its loads behind a repeater, the farthest %.0f um away" [[$driver getInst] getName] \
+    [llength $far] [expr {$longest / double($dbu)}]]
+  incr repeaters
+}
+puts "repeaters for long branches: $repeaters"
 
 # gate clock taps
 # A gated flop is clocked through its gate and a leaf, where an ungated one sees a tree leaf

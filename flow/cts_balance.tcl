@@ -80,33 +80,34 @@ for {set group 0} {$group < 4} {incr group} {
 unset_case_analysis [get_ports test_mode]
 
 # the four groups of each functional clock, in functional mode
-# One buffer goes ahead of every group that is more than half a stage early, until none is.
+# Each group earlier than the latest gets buffers ahead of its mux, one at a time, until it is
+# within half a stage of the latest group's first mean. Chasing the latest mean instead made
+# two groups overtake each other in turn: in run r040 every group took all 16 buffers and the
+# core means still spread over 0.243 ns.
 set_case_analysis 0 [get_ports test_mode]
 foreach domain {core link} {
-  set stages [dict create 0 0 1 0 2 0 3 0]
-  # one buffer stage at the slow corner (0.080 to 0.088 ns in run r009)
-  set step 0.085
-  while 1 {
-    set means [lmap group {0 1 2 3} {mean_arrival $group $domain}]
-    set latest [tcl::mathfunc::max {*}$means]
-    set early {}
-    foreach group {0 1 2 3} mean $means {
-      if {$latest - $mean > $step / 2 && [dict get $stages $group] < $::env(BALANCE_MAX_STAGES)} {
-        lappend early $group
+  set means [lmap group {0 1 2 3} {mean_arrival $group $domain}]
+  set target [tcl::mathfunc::max {*}$means]
+  set counts {}
+  foreach group {0 1 2 3} start $means {
+    set mean $start
+    set stages 0
+    # one buffer stage at the slow corner (0.080 to 0.088 ns in run r009)
+    while {$stages < $::env(BALANCE_MAX_STAGES)} {
+      set step [expr {$stages == 0 ? 0.085 : ($mean - $start) / $stages}]
+      if {$mean + $step / 2 > $target} {
+        break
       }
-    }
-    if {[llength $early] == 0} {
-      break
-    }
-    foreach group $early {
       add_buffer [[$block findInst u_cmux_${domain}$group/u_cell] findITerm A0] \
-        clkbuf_func_${domain}${group}_[dict get $stages $group]
-      dict incr stages $group
+        clkbuf_func_${domain}${group}_$stages
+      incr stages
+      estimate_parasitics -placement
+      set mean [mean_arrival $group $domain]
     }
-    estimate_parasitics -placement
+    lappend counts $stages
   }
-  puts [format "func, %s: group means %s ns, buffers %s" $domain [lmap mean $means {format %.3f $mean}] \
-    [dict values $stages]]
+  set means [lmap group {0 1 2 3} {mean_arrival $group $domain}]
+  puts [format "func, %s: group means %s ns, buffers %s" $domain [lmap mean $means {format %.3f $mean}] $counts]
 }
 unset_case_analysis [get_ports test_mode]
 
