@@ -290,7 +290,16 @@ pins. Moved
 to the nearer side alone, as in run r033, a branch whose branch points the
 builder had set between its loads crossed a column again at each level: a
 group 3 branch to the xbar landing registers crossed column 1 five times and
-reached them 0.83 ns after the group's mean at the slow corner.
+reached them 0.83 ns after the group's mean at the slow corner. The move still
+judges each cell by its own neighbours, so a branch can cross a column at one
+level and come back at the next (run r038, group 1's branch to the USB port).
+After the move, each tree buffer, level by level from the root, therefore goes
+to the buffer of its driver's level that reaches it by the shortest way, when
+that buffer has fewer than eight loads and the way is at least 200 um shorter.
+A column flush with the core edge has no way round on that side, and the
+distances count none: run r040's trees, counted with one, put a leaf over
+slot 3's channel at the north end of column 2 and wired it back down the west
+side, 1,538 um to its loads.
 
 The builder clusters sinks without seeing the columns either, and the move
 can leave a cell on one side of a column with its registers on the other. In
@@ -300,6 +309,16 @@ move, every register, latch or clock-gate clock pin more than 200 um from its
 driver is taken off the net, and each group of up to eight such pins gets a
 buffer of its own at the group's centre, which may be in a channel. Leaves are
 ``buf_4``, since a leaf drives at most eight pins within 100 um.
+
+A clock pin sees the slew of all the wire on its net, so a long branch to
+another buffer slows the pins beside the driver as well. In run r038 a
+``buf_16`` west of column 2 drove a register clock pin 193 um away, three
+buffers beside it and, over about 2,860 um of wire, a leaf and two split
+buffers, and the register pin read 161.1 ps at typical. On a net that has register, latch, gate or SRAM clock
+pins, every buffer more than 400 um away by way of the columns now takes its
+clock from one ``buf_16`` beside the driver. In run r040 the clock stage
+placed 11 of them, and no register clock pin was then over 0.18 ns at the
+slow corner on placement parasitics.
 
 The clock stage judges slew on placement parasitics, and a routed clock net
 can carry more wire than that. In run r031 a fourth-level clk_link buffer
@@ -312,9 +331,12 @@ typical ones there, so this keeps a pin under 139 ps at typical (run r032).
 The four group trees of one functional clock are built separately, so their
 insertion delays differ too. After the link trees are balanced under the scan
 clocks, buffers go ahead of the functional input of each earlier group's mux
-until every group's mean arrival is within half a buffer stage of the latest
-one. The scan clocks do not pass through those buffers, so the test modes are
-unchanged. This keeps the registers on port paths within the skew that the
+until its mean arrival is within half a buffer stage of the latest group's
+mean as first measured. The target is fixed because a moving one let two
+groups overtake each other in turn: in run r040 every group took the limit of
+16 buffers, 1.58 ns of added insertion, and the means still spread over
+0.24 ns. The scan clocks do not pass through those buffers, so the test modes
+are unchanged. This keeps the registers on port paths within the skew that the
 port budgets allow (0.5 ns from the mean for clk_core and clk_link, 0.6 ns
 for the scan clocks).
 

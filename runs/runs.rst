@@ -415,6 +415,16 @@ and routing exist. Area is standard-cell area after the stage, without the
      - 0
      - 0 router markers
      - --
+   * - r040
+     - a11f827, 17af5cc
+     - clock stage from an empty build (placement 6 min, as run r038's), read at each step on placement parasitics; at a11f827 the functional group balance took 16 buffers in every group (means spread 0.243 / 0.248 ns) and run r038's slew pin read 0.250 ns on a ``buf_16`` with 2,860 um of branches; at 17af5cc (columns passed only on open sides, 11 repeaters, fixed balance target) 2/1/0/1 and 2/5/1/0 buffers, register pins at most 0.180 ns, worst port-register offset 0.582 ns (scan_clk1, shift)
+     - 48,213 in synthesis
+     - +0.110 (clock stage, slow)
+     - 0
+     - +0.080
+     - --
+     - --
+     - --
 
 Records: ``r001_r003_size.rst`` (cell count and DESKEW_DEPTH),
 ``r002_first_placement.rst``, ``r004_placement_modes.rst``,
@@ -424,5 +434,5 @@ Records: ``r001_r003_size.rst`` (cell count and DESKEW_DEPTH),
 ``r015_r016_ties_clock_pins_eco.rst`` (r015 to r018),
 ``r019_r020_extracted_loads.rst`` (r019 to r021),
 ``r022_signoff.rst`` (the release run of 1.0), ``r023_release_1_1_eco.rst`` (release 1.0
-rebuilt and the release 1.1 ECO), ``r024_release_1_1.rst`` (the release run of 1.1), ``r025_power_breakdown.rst`` (release 1.1's power by group), ``r026_first_gated_build.rst`` (release 2.0's first gated layout), ``r027_closing_attempt.rst`` (the first closing attempt, stopped on an antenna), ``r028_release_2_0.rst`` (release 2.0's closing run), ``r029_gate_drivers.rst`` (the second attempt at the scan clocks' port skew, r029 and r030), ``r032_release_2_0.rst`` (release 2.0's release run, r031 and r032), ``r033_release_2_1.rst`` (release 2.1's first layout, not signed off), ``r034_release_2_1.rst`` (release 2.1's second layout, port skew mended, not signed off, and r035 to global routing), ``r036_r037_release_2_1.rst`` (release 2.1 with the early-RES restart, r036 stopped in the ECO rounds, r037 begun), ``r038_release_2_1.rst`` (release 2.1 with all five mends, not signed off on port skew and clock-pin slew, r037's antenna stop, and r039 begun), ``bench_speed.rst`` for the testbench run
+rebuilt and the release 1.1 ECO), ``r024_release_1_1.rst`` (the release run of 1.1), ``r025_power_breakdown.rst`` (release 1.1's power by group), ``r026_first_gated_build.rst`` (release 2.0's first gated layout), ``r027_closing_attempt.rst`` (the first closing attempt, stopped on an antenna), ``r028_release_2_0.rst`` (release 2.0's closing run), ``r029_gate_drivers.rst`` (the second attempt at the scan clocks' port skew, r029 and r030), ``r032_release_2_0.rst`` (release 2.0's release run, r031 and r032), ``r033_release_2_1.rst`` (release 2.1's first layout, not signed off), ``r034_release_2_1.rst`` (release 2.1's second layout, port skew mended, not signed off, and r035 to global routing), ``r036_r037_release_2_1.rst`` (release 2.1 with the early-RES restart, r036 stopped in the ECO rounds, r037 begun), ``r038_release_2_1.rst`` (release 2.1 with all five mends, not signed off on port skew and clock-pin slew, r037's antenna stop, and r039 begun), ``r040_r041_release_2_1.rst`` (release 2.1's clock stage read again and mended, and its clean build), ``bench_speed.rst`` for the testbench run
 time and ``mutants.rst`` for the mutant check.

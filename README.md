@@ -191,14 +191,17 @@ Open:
   (clk_core), +0.590 to +0.313 ns (scan_clk0) and -0.679 to -0.351 ns
   (scan_clk1, whose late side is +0.581 ns against 0.6), read on placement
   parasitics. Run r039, `make signoff` at 51e601f from a copy of run r038's
-  build through placement, ended its ECO rounds at setup +0.072 ns and hold +0.044 ns, and its sign-off
-  was stopped before it finished, so it has no sign-off result. The comment
-  on `CLOCK_REHANG_GAIN` in `flow/cts.mk` still speaks of buffers across a
-  column, while the step applies to every tree buffer; it waits for the next
-  change of the clock stage, since any change there redoes the layout from
-  the trees.
-  The slew pin hangs on a `buf_16`, which the ECO rounds cannot size up, and
-  has no fix yet.
+  build through placement, was stopped before its sign-off finished. Run
+  r040 read the clock stage again from an empty build
+  (`runs/r040_r041_release_2_1.rst`). The slew pin's `buf_16` also carried
+  2,860 um of branches to far buffers, and the functional group balance gave
+  every group its limit of 16 buffers without closing the spread. 17af5cc
+  puts far buffers of a net with clock pins behind a repeater, counts no way
+  round a column on the core edge, and fixes the balance target. At its
+  clock stage no register clock pin is over 0.180 ns at the slow corner, and
+  the worst port-register offset is 0.582 ns (scan_clk1, shift, against
+  0.6), read on placement parasitics. Run r041, `make signoff` at 17af5cc in
+  a fresh clone with an empty build folder, was running at this commit.
 * The USB IN pin registers' load enable from `usb_in_ready` reaches 37
   registers through 1.77 ns of logic, with four `buf_16` in series that
   repair built, against about 1.7 ns of budget once the 5.2 ns input delay,
