@@ -49,9 +49,12 @@ fast_1p32V_m40C for the cells (fast_1p32V_m55C for the SRAMs).
 Each timing model is written in an OpenROAD session that loads only its own
 corner, because with several corners loaded ``write_timing_model`` gives the
 fast model the slow corner's clock-to-output delays. It is timed against the
-hand-off SDC of its mode, so its case settings apply (the shift model has no
-functional arcs), and its input arcs include the ``sg13g2_buf_4`` that the SDC
-puts on every input. VDD and VSS are supply pins of the model.
+hand-off SDC of its mode without its ``set_driving_cell`` commands, so its case
+settings and output loads apply (the shift model has no functional arcs). The
+``sg13g2_buf_4`` that the SDC puts on every input is left out because
+``write_timing_model`` would count the driver of a clock port into every arc of
+that clock, and integration times the block behind its own drivers. VDD and
+VSS are supply pins of the model.
 
 The hand-off SDCs need no procedure of ours. The project SDCs place each port
 budget from the mean clock arrival at the block's registers, and the hand-off

@@ -14,9 +14,22 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
 read_db $::env(DESIGN_DB)
 read_spef $views/${name}_$corner.spef
 
-# The hand-off SDC of the mode, so that the model sees the same case settings, drivers and loads
-# as integration does. Its driving cells (sg13g2_buf_4) count into the model's input arcs.
-read_sdc $views/$mode.sdc
+# The hand-off SDC of the mode, so that the model sees the same case settings and loads as
+# integration does, without its driving cells. write_timing_model counts a clock port's driving
+# cell into every arc of that clock, and integration times the block behind its own drivers.
+set stream [open $views/$mode.sdc]
+set lines [split [read $stream] \n]
+close $stream
+if {[llength [lsearch -all -regexp $lines {^\s*set_driving_cell\M.*\\$}]] > 0} {
+  error "$mode.sdc: a set_driving_cell command runs over several lines"
+}
+set constraints [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\M}]
+set undriven $views/${mode}_${corner}_undriven.sdc
+set stream [open $undriven w]
+puts $stream [join $constraints \n]
+close $stream
+read_sdc $undriven
+file delete $undriven
 
 write_timing_model -library_name ${name}_${mode}_$corner -cell_name $name $views/${name}_${mode}_$corner.lib
 
