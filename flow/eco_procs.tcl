@@ -1,32 +1,10 @@
 # procedures of the metal ECO rounds, shared by a release's own rounds and a functional ECO
 
-# load buffer of this round taken out again, its loads back on the driver's net
-proc remove_load_buffer {net} {
-  set buffer [[$net getFirstOutput] getInst]
-  set input [[$buffer findITerm A] getNet]
-  foreach iterm [$net getITerms] {
-    if {[$iterm getInst] != $buffer} {
-      $iterm disconnect
-      $iterm connect $input
-    }
-  }
-  puts "ECO: load buffer [$buffer getName] taken out after router markers on its net"
-  odb::dbInst_destroy $buffer
-  odb::dbNet_destroy $net
-  return $input
-}
-
 # Router markers that the search-and-repair rounds leave
 # A rebuffered net to an SRAM data pin kept 8 shorts with the SRAM's supply and our Metal4
 # obstruction through six rounds, on one access point. The wires of every net that a marker
 # names are taken up and routed afresh, up to ANTENNA_ROUNDS times. A marker that is left
 # after that, or one that names no net, stops the stage.
-# A net of this round's load buffers that still has markers after one such round loses its
-# buffer. In run r042 the buffer at slot 3's retransmit SRAM output B_DOUT[6] stood above the
-# macro, and the global route of its new net ran along the gcell row over the macro's edge on
-# Metal5. The router's Metal4 step under a Metal5 strap there shorted the SRAM's VDD and
-# obstruction in all six rounds. Without the buffer the net is routed from the SRAM pin again,
-# as in the round before.
 proc reroute_markers {} {
   set report $::env(BUILD_DIR)/$::env(ECO_OUT)_drc.rpt
   set block [ord::get_db_block]
@@ -46,21 +24,11 @@ proc reroute_markers {} {
       break
     }
     puts "router markers on [llength $names] nets: $names"
-    set buffered [lsearch -all -inline -glob $names *eco_$::env(ECO_OUT)_load_net*]
-    if {$round > 0 && [llength $buffered] > 0} {
-      global_route -start_incremental
-    }
     foreach name $names {
       set net [$block findNet $name]
-      if {$round > 0 && $name in $buffered && $net != "NULL"} {
-        set net [remove_load_buffer $net]
-      }
       if {$net != "NULL" && [$net getWire] != "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
-    }
-    if {$round > 0 && [llength $buffered] > 0} {
-      global_route -end_incremental
     }
     detailed_route -output_drc $report -droute_end_iter $::env(DRT_ROUNDS) -verbose 1
   }
