@@ -53,8 +53,9 @@ hand-off SDC of its mode without its ``set_driving_cell`` commands, so its case
 settings and output loads apply (the shift model has no functional arcs). The
 ``sg13g2_buf_4`` that the SDC puts on every input is left out because
 ``write_timing_model`` would count the driver of a clock port into every arc of
-that clock, and integration times the block behind its own drivers. VDD and
-VSS are supply pins of the model.
+that clock, and integration times the block behind its own drivers. Release
+2.0's models (run r032) were written with the drivers, so their arcs include
+that ``sg13g2_buf_4``. VDD and VSS are supply pins of the model.
 
 The hand-off SDCs need no procedure of ours. The project SDCs place each port
 budget from the mean clock arrival at the block's registers, and the hand-off

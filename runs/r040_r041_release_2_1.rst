@@ -103,4 +103,12 @@ Run r041: the clean build
 -------------------------
 
 Run r041 is ``make signoff`` at 17af5cc in a fresh clone with an empty build
-folder, started at 06:01. It was running when this record was first written.
+folder, started at 06:01. It repeated run r038's placement and the clock
+stage read above. Global routing's repair ended at -0.120 ns setup and
++0.004 ns hold with no overflow. The routed design read -0.639 ns setup
+(TNS -15.28 ns), -0.118 ns hold on 81 endpoints, 36 slew, 83 capacitance, 16
+fanout and 84 antenna misses and no router marker, and the first ECO round
+brought that to -0.098 ns setup (TNS -0.507 ns), +0.014 ns hold, 2 slew, 27
+capacitance, 18 fanout and no antenna miss. The machine was replaced during
+the second and third rounds, its build folder went with it, and the run has
+no sign-off result. Run r042 repeats it (``r042_release_2_1.rst``).

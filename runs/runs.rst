@@ -425,6 +425,36 @@ and routing exist. Area is standard-cell area after the stage, without the
      - --
      - --
      - --
+   * - r041
+     - 17af5cc
+     - ``make signoff`` from an empty build: placement and clock stage as in run r040, global routing's repair -0.120 ns, hold +0.004, no overflow; routed -0.639 ns (TNS -15.28), hold -0.118 ns; first ECO round -0.098 ns, hold +0.014, no antenna miss; the build was lost with the machine in the second and third rounds, no sign-off result
+     - 48,213 in synthesis
+     - -0.098 (extraction, slow)
+     - -0.507
+     - +0.014
+     - 0
+     - 0 router markers
+     - --
+   * - r042
+     - d7778bd, 7d4ddc3, 53df437
+     - ``make signoff`` from an empty build, repeating run r041: every figure through the first ECO round as in run r041; the second round stopped on 4 Metal4 shorts with slot 3's retransmit SRAM on the net of a load buffer above the macro, left by six reroutes; repeated at 53df437, which took the buffer out, and the next detailed route crashed (signal 11); no sign-off result, 53df437 reverted in 8515c43
+     - 48,213 in synthesis
+     - -0.098 (extraction after round 1, slow)
+     - -0.507
+     - +0.014
+     - 0
+     - 4 router markers in round 2
+     - --
+   * - r043
+     - 7d4ddc3 with trial changes
+     - clock stage on a copy of run r042's build through placement, two changes to the gate clock taps: with the tap's input wire counted at 0.2 ns/mm, taps went to farther drivers (up to 1,576 um) and scan_clk1's worst offset grew to 0.642 ns; with far taps as ``buf_8`` beside their drivers, every scan clock's worst offset fell (0.450, 0.462, 0.488, 0.477 ns) but setup after the stage fell to -0.119 ns; neither is in the flow
+     - 48,213 in synthesis
+     - -0.072, -0.119 (clock stage, slow)
+     - -0.849, -0.963
+     - +0.080
+     - --
+     - --
+     - --
 
 Records: ``r001_r003_size.rst`` (cell count and DESKEW_DEPTH),
 ``r002_first_placement.rst``, ``r004_placement_modes.rst``,
@@ -434,5 +464,5 @@ Records: ``r001_r003_size.rst`` (cell count and DESKEW_DEPTH),
 ``r015_r016_ties_clock_pins_eco.rst`` (r015 to r018),
 ``r019_r020_extracted_loads.rst`` (r019 to r021),
 ``r022_signoff.rst`` (the release run of 1.0), ``r023_release_1_1_eco.rst`` (release 1.0
-rebuilt and the release 1.1 ECO), ``r024_release_1_1.rst`` (the release run of 1.1), ``r025_power_breakdown.rst`` (release 1.1's power by group), ``r026_first_gated_build.rst`` (release 2.0's first gated layout), ``r027_closing_attempt.rst`` (the first closing attempt, stopped on an antenna), ``r028_release_2_0.rst`` (release 2.0's closing run), ``r029_gate_drivers.rst`` (the second attempt at the scan clocks' port skew, r029 and r030), ``r032_release_2_0.rst`` (release 2.0's release run, r031 and r032), ``r033_release_2_1.rst`` (release 2.1's first layout, not signed off), ``r034_release_2_1.rst`` (release 2.1's second layout, port skew mended, not signed off, and r035 to global routing), ``r036_r037_release_2_1.rst`` (release 2.1 with the early-RES restart, r036 stopped in the ECO rounds, r037 begun), ``r038_release_2_1.rst`` (release 2.1 with all five mends, not signed off on port skew and clock-pin slew, r037's antenna stop, and r039 begun), ``r040_r041_release_2_1.rst`` (release 2.1's clock stage read again and mended, and its clean build), ``bench_speed.rst`` for the testbench run
+rebuilt and the release 1.1 ECO), ``r024_release_1_1.rst`` (the release run of 1.1), ``r025_power_breakdown.rst`` (release 1.1's power by group), ``r026_first_gated_build.rst`` (release 2.0's first gated layout), ``r027_closing_attempt.rst`` (the first closing attempt, stopped on an antenna), ``r028_release_2_0.rst`` (release 2.0's closing run), ``r029_gate_drivers.rst`` (the second attempt at the scan clocks' port skew, r029 and r030), ``r032_release_2_0.rst`` (release 2.0's release run, r031 and r032), ``r033_release_2_1.rst`` (release 2.1's first layout, not signed off), ``r034_release_2_1.rst`` (release 2.1's second layout, port skew mended, not signed off, and r035 to global routing), ``r036_r037_release_2_1.rst`` (release 2.1 with the early-RES restart, r036 stopped in the ECO rounds, r037 begun), ``r038_release_2_1.rst`` (release 2.1 with all five mends, not signed off on port skew and clock-pin slew, r037's antenna stop, and r039 begun), ``r040_r041_release_2_1.rst`` (release 2.1's clock stage read again and mended, and its clean build, lost with the machine), ``r042_release_2_1.rst`` (release 2.1's clean build again, the second ECO round's router markers, and r043's trials of the gate clock taps), ``bench_speed.rst`` for the testbench run
 time and ``mutants.rst`` for the mutant check.

@@ -201,7 +201,18 @@ Open:
   clock stage no register clock pin is over 0.180 ns at the slow corner, and
   the worst port-register offset is 0.582 ns (scan_clk1, shift, against
   0.6), read on placement parasitics. Run r041, `make signoff` at 17af5cc in
-  a fresh clone with an empty build folder, was running at this commit.
+  a fresh clone with an empty build folder, lost its build with the machine
+  during the ECO rounds. Run r042 repeated it to the same figures and then
+  stopped in the second ECO round on four Metal4 shorts that six reroutes
+  left at slot 3's retransmit SRAM, on the net of a load buffer placed above
+  the macro (`runs/r042_release_2_1.rst`). Taking that buffer out again
+  (53df437) crashed the detailed router, and 8515c43 reverts it, so the
+  rounds have no fix for those markers yet. No layout of 17af5cc or later has
+  reached sign-off.
+* The timing models are written without the hand-off SDC's input drivers
+  since 7d4ddc3, because `write_timing_model` counted the clock port's driver
+  into every arc of that clock. The step has run only on a placed database as
+  a test, not in the views of a final database.
 * The USB IN pin registers' load enable from `usb_in_ready` reaches 37
   registers through 1.77 ns of logic, with four `buf_16` in series that
   repair built, against about 1.7 ns of budget once the 5.2 ns input delay,
