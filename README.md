@@ -168,8 +168,10 @@ beside it (the mutant check, 734 s, is the longest part), 797 s in one of
 2dac03a at the lowest priority, with run r032's ECO rounds beside it, and 641
 s in one of 3010cc8 with `make check-cases` on r032's build beside it, which
 also passed on its 36 bad inputs. It passed in 1,217 s in a clean clone of
-e6f676d, at the lowest priority beside run r036's routing, and in 811 s in
-one of cf5529d, at the lowest priority beside run r038's ECO rounds.
+e6f676d, at the lowest priority beside run r036's routing, in 811 s in
+one of cf5529d, at the lowest priority beside run r038's ECO rounds, and in
+1,203 s in one of e75b8a8 with the machine otherwise idle, over the 20-minute
+aim, with the mutant check at 1,193 s.
 
 Open:
 
