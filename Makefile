@@ -121,16 +121,33 @@ $(BUILD)/6_1_eco.spef: $(BUILD)/6_1_eco.odb $(BUILD)/EXTRACT.digest
 	DESIGN_DB=$(BUILD_DIR)/6_1_eco.odb SPEF=$(abspath $@) DRC_REPORT=$(BUILD_DIR)/6_1_eco_drc.rpt \
 	  $(OPENROAD) -log $(BUILD)/logs/6_1_extract.log flow/extract.tcl
 	tclsh flow/eco_compare.tcl $(BUILD)/5_route.figures $(BUILD)/6_1_eco.figures | tee $(BUILD)/logs/6_1_compare.log
+
+# A round on placement estimates that stops on router markers at one of its own load buffers
+# has named the buffer's driver in its list of unbuffered drivers, and runs again from its
+# input with that driver left as it is, up to ECO_ATTEMPTS times. The last round also leaves
+# the second round's unbuffered drivers alone. Arguments: input, output, log, rounds whose
+# lists are read.
+define placement_round
+	rm -f $(BUILD)/$(2)_unbuffered.txt
+	for attempt in $$(seq $(ECO_ATTEMPTS)); do \
+	  log=$(BUILD)/logs/$(3).log; \
+	  test $$attempt -eq 1 || log=$(BUILD)/logs/$(3)_attempt$$attempt.log; \
+	  listed=$$(cat $(BUILD)/$(2)_unbuffered.txt 2>/dev/null | wc -l); \
+	  ECO_IN=$(1) ECO_OUT=$(2) ECO_PARASITICS=placement ECO_UNBUFFERED="$(4)" \
+	    $(subst -threads $(THREADS),-threads $(ROUTE_THREADS),$(OPENROAD)) -log $$log flow/final.tcl && exit 0; \
+	  test $$(cat $(BUILD)/$(2)_unbuffered.txt 2>/dev/null | wc -l) -gt $$listed || exit 1; \
+	done; \
+	exit 1
+endef
+
 $(BUILD)/6_2_eco.odb: $(BUILD)/6_1_eco.odb $(BUILD)/6_1_eco.spef $(BUILD)/FINAL.digest
-	ECO_IN=6_1_eco ECO_OUT=6_2_eco ECO_PARASITICS=placement \
-	  $(subst -threads $(THREADS),-threads $(ROUTE_THREADS),$(OPENROAD)) -log $(BUILD)/logs/6_2_eco.log flow/final.tcl
+	$(call placement_round,6_1_eco,6_2_eco,6_2_eco,6_2_eco)
 $(BUILD)/6_2_eco.spef: $(BUILD)/6_2_eco.odb $(BUILD)/EXTRACT.digest
 	DESIGN_DB=$(BUILD_DIR)/6_2_eco.odb SPEF=$(abspath $@) DRC_REPORT=$(BUILD_DIR)/6_2_eco_drc.rpt \
 	  $(OPENROAD) -log $(BUILD)/logs/6_2_extract.log flow/extract.tcl
 	tclsh flow/eco_compare.tcl $(BUILD)/6_1_eco.figures $(BUILD)/6_2_eco.figures | tee $(BUILD)/logs/6_2_compare.log
 $(BUILD)/final.odb: $(BUILD)/6_2_eco.odb $(BUILD)/6_2_eco.spef $(BUILD)/FINAL.digest
-	ECO_IN=6_2_eco ECO_OUT=final ECO_PARASITICS=placement \
-	  $(subst -threads $(THREADS),-threads $(ROUTE_THREADS),$(OPENROAD)) -log $(BUILD)/logs/6_3_eco.log flow/final.tcl
+	$(call placement_round,6_2_eco,final,6_3_eco,6_2_eco final)
 $(BUILD)/final.png: $(BUILD)/final.odb $(BUILD)/EXTRACT.digest
 	DESIGN_DB=$(BUILD_DIR)/final.odb SPEF=$(BUILD_DIR)/6_final.spef DRC_REPORT=$(BUILD_DIR)/final_drc.rpt \
 	  IMAGE=$(abspath $@) \

@@ -3,23 +3,39 @@
 # Router markers that the search-and-repair rounds leave
 # A rebuffered net to an SRAM data pin kept 8 shorts with the SRAM's supply and our Metal4
 # obstruction through six rounds, on one access point. The wires of every net that a marker
-# names are taken up and routed afresh, up to ANTENNA_ROUNDS times. A marker that is left
-# after that, or one that names no net, stops the stage.
+# names are taken up and routed afresh, up to ANTENNA_ROUNDS times or until a reroute leaves
+# the same markers. A marker that is left after that, or one that names no net, stops the
+# stage.
+# A load buffer by an SRAM edge can get a global route that runs on Metal5 along the gcell
+# row over the macro's edge, and the router then steps down to Metal4 inside the macro, on
+# the same guides each time (run r042). Its driver pin is added to the round's list of
+# drivers left unbuffered, and the Makefile runs the round again from its input. Taking the
+# buffer out in this session instead crashed the next detailed route.
+set ::load_buffers [dict create]
 proc reroute_markers {} {
   set report $::env(BUILD_DIR)/$::env(ECO_OUT)_drc.rpt
   set block [ord::get_db_block]
+  set previous ""
   for {set round 0} {$round < $::env(ANTENNA_ROUNDS)} {incr round} {
     if {![file exists $report]} {
       break
     }
-    set names {}
     set stream [open $report]
-    foreach {- name} [regexp -all -inline {net:(\S+)} [read $stream]] {
+    set text [read $stream]
+    close $stream
+
+    # The same markers twice means the same guides and the same route again.
+    if {$text eq $previous} {
+      puts "router markers unchanged by rerouting"
+      break
+    }
+    set previous $text
+    set names {}
+    foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
       if {$name ni {VDD VSS} && $name ni $names} {
         lappend names $name
       }
     }
-    close $stream
     if {[llength $names] == 0} {
       break
     }
@@ -33,11 +49,33 @@ proc reroute_markers {} {
     detailed_route -output_drc $report -droute_end_iter $::env(DRT_ROUNDS) -verbose 1
   }
   set stream [open $report]
-  set left [regexp -all -line {^\s*violation type:} [read $stream]]
+  set text [read $stream]
   close $stream
-  if {$left > 0} {
-    error "ECO: $left router markers left after $::env(ANTENNA_ROUNDS) rounds of rerouting"
+  set left [regexp -all -line {^\s*violation type:} $text]
+  if {$left == 0} {
+    return
   }
+
+  set drivers {}
+  foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
+    set net [$block findNet $name]
+    if {$net == "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set buffer [[$iterm getInst] getName]
+      if {[dict exists $::load_buffers $buffer] && [dict get $::load_buffers $buffer] ni $drivers} {
+        lappend drivers [dict get $::load_buffers $buffer]
+      }
+    }
+  }
+  if {[llength $drivers] > 0} {
+    set stream [open $::env(BUILD_DIR)/$::env(ECO_OUT)_unbuffered.txt a]
+    puts $stream [join $drivers \n]
+    close $stream
+    puts "ECO: left unbuffered in the next attempt: $drivers"
+  }
+  error "ECO: $left router markers left after $round rounds of rerouting"
 }
 
 # A delay cell in front of each hold endpoint of the paths given, where its setup slack
@@ -91,6 +129,18 @@ proc relieve_loaded_drivers {fixed} {
   }
   set ratio [expr {1.0 - $::env(CAP_MARGIN) / 100.0}]
 
+  # drivers whose load buffer left router markers in an earlier attempt of this round or in
+  # an earlier round
+  set unbuffered {}
+  foreach round $::env(ECO_UNBUFFERED) {
+    set list $::env(BUILD_DIR)/${round}_unbuffered.txt
+    if {[file exists $list]} {
+      set stream [open $list]
+      lappend unbuffered {*}[split [string trim [read $stream]] \n]
+      close $stream
+    }
+  }
+
   # drivers over the margin
   set loaded {}
   foreach net [[ord::get_db_block] getNets] {
@@ -130,6 +180,11 @@ proc relieve_loaded_drivers {fixed} {
       lappend stronger [list $inst $twin]
       continue
     }
+    set name [$inst getName]/[[$iterm getMTerm] getName]
+    if {$name in $unbuffered} {
+      lappend refused "$name (its load buffer's net kept router markers)"
+      continue
+    }
     set buffer [stronger_twin $limits $::env(ECO_LOAD_BUFFER) $load $ratio]
     if {$buffer == ""} {
       set buffer $::env(ECO_LOAD_BUFFER)
@@ -152,11 +207,11 @@ proc relieve_loaded_drivers {fixed} {
         3 {set x [expr {[$outline xMax] + $gap}]}
       }
     }
-    set name [$inst getName]/[[$iterm getMTerm] getName]
     set loads {}
     foreach other [[$iterm getNet] getITerms] {
       if {[$other isInputSignal]} {
         lappend loads [sta::find_pin [[$other getInst] getName]/[[$other getMTerm] getName]]
+        set last_load $other
       }
     }
     if {[catch {insert_buffer -load_pins $loads -buffer_cell $buffer \
@@ -164,6 +219,11 @@ proc relieve_loaded_drivers {fixed} {
           -buffer_name eco_$::env(ECO_OUT)_load$buffered -net_name eco_$::env(ECO_OUT)_load_net$buffered} message]} {
       lappend refused "$name ($message)"
       continue
+    }
+    foreach pin [[$last_load getNet] getITerms] {
+      if {[$pin isOutputSignal]} {
+        dict set ::load_buffers [[$pin getInst] getName] $name
+      }
     }
     incr buffered
   }

@@ -22,6 +22,10 @@ export ECO_DELAY_LIMIT = 20
 # buffer at a heavily loaded pin whose cell has no stronger twin (an SRAM output)
 export ECO_LOAD_BUFFER = sg13g2_buf_2
 
+# runs of a round on placement estimates, each without the load buffers whose nets kept
+# router markers in the runs before
+export ECO_ATTEMPTS = 3
+
 # kept out of repair in the rounds on placement estimates
 export ECO_DONT_USE = sg13g2_buf_1
 
