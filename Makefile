@@ -132,10 +132,12 @@ define placement_round
 	for attempt in $$(seq $(ECO_ATTEMPTS)); do \
 	  log=$(BUILD)/logs/$(3).log; \
 	  test $$attempt -eq 1 || log=$(BUILD)/logs/$(3)_attempt$$attempt.log; \
-	  listed=$$(cat $(BUILD)/$(2)_unbuffered.txt 2>/dev/null | wc -l); \
+	  listed=0; \
+	  test ! -f $(BUILD)/$(2)_unbuffered.txt || listed=$$(wc -l < $(BUILD)/$(2)_unbuffered.txt); \
 	  ECO_IN=$(1) ECO_OUT=$(2) ECO_PARASITICS=placement ECO_UNBUFFERED="$(4)" \
 	    $(subst -threads $(THREADS),-threads $(ROUTE_THREADS),$(OPENROAD)) -log $$log flow/final.tcl && exit 0; \
-	  test $$(cat $(BUILD)/$(2)_unbuffered.txt 2>/dev/null | wc -l) -gt $$listed || exit 1; \
+	  test -f $(BUILD)/$(2)_unbuffered.txt || exit 1; \
+	  test $$(wc -l < $(BUILD)/$(2)_unbuffered.txt) -gt $$listed || exit 1; \
 	done; \
 	exit 1
 endef
