@@ -6,12 +6,12 @@
 # names are taken up and routed afresh, up to ANTENNA_ROUNDS times or until a reroute leaves
 # the same markers. A marker that is left after that, or one that names no net, stops the
 # stage.
-# A load buffer by an SRAM edge can get a global route that runs on Metal5 along the gcell
-# row over the macro's edge, and the router then steps down to Metal4 inside the macro, on
-# the same guides each time (run r042). Its driver pin is added to the round's list of
-# drivers left unbuffered, and the Makefile runs the round again from its input. Taking the
-# buffer out in this session instead crashed the next detailed route.
-set ::load_buffers [dict create]
+# A buffer by an SRAM edge can get a global route along the gcell row over the macro's edge,
+# and the router then dips into the macro on Metal4, on the same guides each time (run r042,
+# with the relief's buffer and with repair's). A marked net that the round made names the
+# driver that it came from in the round's list of drivers left unbuffered, and the Makefile
+# runs the round again from its input. Taking a buffer out in this session instead crashed
+# the next detailed route.
 proc reroute_markers {} {
   set report $::env(BUILD_DIR)/$::env(ECO_OUT)_drc.rpt
   set block [ord::get_db_block]
@@ -56,16 +56,35 @@ proc reroute_markers {} {
     return
   }
 
+  # Each marked net that this round made is traced back through the round's new cells to the
+  # driver pin that it came from.
   set drivers {}
   foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
     set net [$block findNet $name]
-    if {$net == "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
-      continue
+    set driver ""
+    set new 0
+    while {$net != "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        }
+      }
+      if {$driver == "" || ![info exists ::before] || [dict exists $::before [[$driver getInst] getName]]} {
+        break
+      }
+      set new 1
+      set net "NULL"
+      foreach iterm [[$driver getInst] getITerms] {
+        if {[$iterm isInputSignal]} {
+          set net [$iterm getNet]
+        }
+      }
     }
-    foreach iterm [$net getITerms] {
-      set buffer [[$iterm getInst] getName]
-      if {[dict exists $::load_buffers $buffer] && [dict get $::load_buffers $buffer] ni $drivers} {
-        lappend drivers [dict get $::load_buffers $buffer]
+    if {$new && $driver != ""} {
+      set pin [[$driver getInst] getName]/[[$driver getMTerm] getName]
+      if {$pin ni $drivers} {
+        lappend drivers $pin
       }
     }
   }
@@ -129,8 +148,8 @@ proc relieve_loaded_drivers {fixed} {
   }
   set ratio [expr {1.0 - $::env(CAP_MARGIN) / 100.0}]
 
-  # drivers whose load buffer left router markers in an earlier attempt of this round or in
-  # an earlier round
+  # Drivers whose new nets kept router markers in an earlier run of this round or in an
+  # earlier round. Their nets stay as routed, so repair may not buffer them either.
   set unbuffered {}
   foreach round $::env(ECO_UNBUFFERED) {
     set list $::env(BUILD_DIR)/${round}_unbuffered.txt
@@ -139,6 +158,12 @@ proc relieve_loaded_drivers {fixed} {
       lappend unbuffered {*}[split [string trim [read $stream]] \n]
       close $stream
     }
+  }
+  set ::unbuffered_pins {}
+  foreach name $unbuffered {
+    set_dont_touch [get_nets -of_objects [sta::find_pin $name]]
+    lappend ::unbuffered_pins $name
+    puts "ECO: left unbuffered: $name"
   }
 
   # drivers over the margin
@@ -182,7 +207,6 @@ proc relieve_loaded_drivers {fixed} {
     }
     set name [$inst getName]/[[$iterm getMTerm] getName]
     if {$name in $unbuffered} {
-      lappend refused "$name (its load buffer's net kept router markers)"
       continue
     }
     set buffer [stronger_twin $limits $::env(ECO_LOAD_BUFFER) $load $ratio]
@@ -211,7 +235,6 @@ proc relieve_loaded_drivers {fixed} {
     foreach other [[$iterm getNet] getITerms] {
       if {[$other isInputSignal]} {
         lappend loads [sta::find_pin [[$other getInst] getName]/[[$other getMTerm] getName]]
-        set last_load $other
       }
     }
     if {[catch {insert_buffer -load_pins $loads -buffer_cell $buffer \
@@ -219,11 +242,6 @@ proc relieve_loaded_drivers {fixed} {
           -buffer_name eco_$::env(ECO_OUT)_load$buffered -net_name eco_$::env(ECO_OUT)_load_net$buffered} message]} {
       lappend refused "$name ($message)"
       continue
-    }
-    foreach pin [[$last_load getNet] getITerms] {
-      if {[$pin isOutputSignal]} {
-        dict set ::load_buffers [[$pin getInst] getName] $name
-      }
     }
     incr buffered
   }

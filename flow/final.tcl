@@ -144,8 +144,13 @@ if {$::env(FINAL_ECO) && ($setup < 0 || $hold < 0 || $antennas || [sta::max_slew
     detailed_placement
   }
 
-  # Antenna repair must still reach the tree's nets.
+  # Antenna repair must still reach the tree's nets, and the unbuffered drivers' nets.
   unset_dont_touch [get_nets [lmap net $tree_nets {$net getName}]]
+  if {[info exists unbuffered_pins]} {
+    foreach name $unbuffered_pins {
+      unset_dont_touch [get_nets -of_objects [sta::find_pin $name]]
+    }
+  }
 
   set touched [dict create]
   foreach inst [$block getInsts] {
