@@ -717,10 +717,12 @@ one without a stronger twin (an SRAM output, a delay cell, the strongest mux)
 gets a buffer at its pin. Design and timing repair follow. This starts in the
 second round, because the first estimates from its incremental global route,
 and on those estimates both the sizing and the buffers stopped the tools. A
-buffer by an SRAM edge can get a global route along the gcell row that holds
-the macro's edge, and the detailed router then leaves shorts with the macro
-however often the net is routed again. Such a round is run again from its
-input with that driver left unbuffered, in that round and the next, so the
-driver keeps the load that the extraction gave it. Every
+new net from an SRAM edge can get a global route along the gcell row that
+holds the macro's edge, and the detailed router then leaves shorts with the
+macro however often the net is routed again. Such a round is traced back to
+the driver that the net came from and run again from its input, with that
+driver's net kept as routed (neither the relief nor repair may buffer it) in
+that round and the next, so the driver keeps the load that the extraction
+gave it. Every
 extraction runs in a session of its own, because ``extract_parasitics``
 rewrites the wires that it reads. The flow runs on eight threads with one pinned seed.

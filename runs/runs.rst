@@ -455,6 +455,16 @@ and routing exist. Area is standard-cell area after the stage, without the
      - --
      - --
      - --
+   * - r044
+     - 3201fa6, 05d7f92, 64e84f7, be04e33
+     - ``make signoff`` from an empty build: every figure through the first ECO round as in run r042; the second round stopped on router markers at new nets by the top edge of slot 3's retransmit SRAM (the relief's buffer at ``B_DOUT[6]``, then a net behind the hold buffer ``hold18893``), and its third run, with both drivers' nets kept as routed, ended with no marker, no slew, capacitance or antenna miss and no figure worse; the third round was still running when recorded, no sign-off result
+     - 48,213 in synthesis
+     - -0.016 (extraction after round 2, slow)
+     - -0.016
+     - +0.023
+     - 0
+     - 0 router markers after round 2
+     - --
 
 Records: ``r001_r003_size.rst`` (cell count and DESKEW_DEPTH),
 ``r002_first_placement.rst``, ``r004_placement_modes.rst``,
@@ -464,5 +474,5 @@ Records: ``r001_r003_size.rst`` (cell count and DESKEW_DEPTH),
 ``r015_r016_ties_clock_pins_eco.rst`` (r015 to r018),
 ``r019_r020_extracted_loads.rst`` (r019 to r021),
 ``r022_signoff.rst`` (the release run of 1.0), ``r023_release_1_1_eco.rst`` (release 1.0
-rebuilt and the release 1.1 ECO), ``r024_release_1_1.rst`` (the release run of 1.1), ``r025_power_breakdown.rst`` (release 1.1's power by group), ``r026_first_gated_build.rst`` (release 2.0's first gated layout), ``r027_closing_attempt.rst`` (the first closing attempt, stopped on an antenna), ``r028_release_2_0.rst`` (release 2.0's closing run), ``r029_gate_drivers.rst`` (the second attempt at the scan clocks' port skew, r029 and r030), ``r032_release_2_0.rst`` (release 2.0's release run, r031 and r032), ``r033_release_2_1.rst`` (release 2.1's first layout, not signed off), ``r034_release_2_1.rst`` (release 2.1's second layout, port skew mended, not signed off, and r035 to global routing), ``r036_r037_release_2_1.rst`` (release 2.1 with the early-RES restart, r036 stopped in the ECO rounds, r037 begun), ``r038_release_2_1.rst`` (release 2.1 with all five mends, not signed off on port skew and clock-pin slew, r037's antenna stop, and r039 begun), ``r040_r041_release_2_1.rst`` (release 2.1's clock stage read again and mended, and its clean build, lost with the machine), ``r042_release_2_1.rst`` (release 2.1's clean build again, the second ECO round's router markers, and r043's trials of the gate clock taps), ``bench_speed.rst`` for the testbench run
+rebuilt and the release 1.1 ECO), ``r024_release_1_1.rst`` (the release run of 1.1), ``r025_power_breakdown.rst`` (release 1.1's power by group), ``r026_first_gated_build.rst`` (release 2.0's first gated layout), ``r027_closing_attempt.rst`` (the first closing attempt, stopped on an antenna), ``r028_release_2_0.rst`` (release 2.0's closing run), ``r029_gate_drivers.rst`` (the second attempt at the scan clocks' port skew, r029 and r030), ``r032_release_2_0.rst`` (release 2.0's release run, r031 and r032), ``r033_release_2_1.rst`` (release 2.1's first layout, not signed off), ``r034_release_2_1.rst`` (release 2.1's second layout, port skew mended, not signed off, and r035 to global routing), ``r036_r037_release_2_1.rst`` (release 2.1 with the early-RES restart, r036 stopped in the ECO rounds, r037 begun), ``r038_release_2_1.rst`` (release 2.1 with all five mends, not signed off on port skew and clock-pin slew, r037's antenna stop, and r039 begun), ``r040_r041_release_2_1.rst`` (release 2.1's clock stage read again and mended, and its clean build, lost with the machine), ``r042_release_2_1.rst`` (release 2.1's clean build again, the second ECO round's router markers, and r043's trials of the gate clock taps), ``r044_release_2_1.rst`` (release 2.1's clean build through the second ECO round's router markers), ``bench_speed.rst`` for the testbench run
 time and ``mutants.rst`` for the mutant check.

@@ -33,21 +33,17 @@ of its data, judging it by the same blocks-not-sent rule as the link side.
 The bench `tb/port_cases_tb.sv` (an extra bench) has a run for each, which
 fails on the RTL before its mend and passes after it; the last two live in
 `tb/write_res_restart.sv` and `tb/write_res_late.sv`, bound into that bench.
-Release 2.1 is a new layout, not an ECO. Run r038
-(`runs/r038_release_2_1.rst`), one `make signoff` of all five mends from an
-empty build (`make route` at a981c72, then the rest at cf5529d), ended
-`SIGNOFF FAIL` in both power workloads on the clock check alone: the port
-skew of clk_core (0.542 ns against 0.5, at the USB IN pin registers, whose
-group 1 tree crosses SRAM column 1 twice), of scan_clk0 (0.716 ns against
-0.6) and of scan_clk1 (0.621 ns), and a clock-pin slew of 161.1 ps against
-150 at the typical corner at one pin. Setup, hold, slew, capacitance,
-antennas, DRC, LVS, IR and every project check passed. Those misses stand in
-`signoff/pending`. The release runs, the views' readback and the digests of
-release 2.1 were not run, since they wait for a layout that passes. Earlier
-layouts of release 2.1 (runs r033 to r037, `runs/r033_release_2_1.rst`,
-`runs/r034_release_2_1.rst`, `runs/r036_r037_release_2_1.rst`) held fewer
-mends and missed port skew, slew at SRAM clock pins, or stopped in the ECO
-rounds; run r034 is the one that met the port skew.
+Release 2.1 is a new layout, not an ECO. Run r044
+(`runs/r044_release_2_1.rst`) is `make signoff` from an empty build, with
+the ECO rounds as they now stand. Its second ECO round stopped on router
+markers that rerouting could not clear, at new nets by the top edge of slot
+3's retransmit SRAM. The flow now traces such a net to the driver that it
+came from and runs the round again with that driver's net kept as routed,
+and the round's third run ended with no marker and no figure worse than the
+first round's. When this was written the third ECO round was still running,
+so no layout of the current flow has reached sign-off. Release 2.1's last
+layout that did is run r038's, whose misses stand in `signoff/pending`. The release runs, the views' readback and the digests of
+release 2.1 wait for a layout that passes.
 
 Release 2.0 stands at commit 3010cc8 (RTL as at 778cc77), where `make
 signoff` rebuilds it. Run r032 (`runs/r032_release_2_0.rst`) is its release
@@ -77,7 +73,9 @@ two new commands and card swaps before them on LUNs 1 and 3 (5d22239 and
 
 The release 2.1 column is run r038's (`make route` at a981c72 and `make
 signoff` at cf5529d), its sign-off and the project checks on its final
-design, which holds all five mends. Release 2.0's are from run r032 at
+design, which holds all five mends. It is release 2.1's last layout that
+reached sign-off. The clock stage and the ECO rounds have changed since, and
+`runs/signoff.csv` holds the figures that run r038's sign-off recorded. Release 2.0's are from run r032 at
 2dac03a, and release 1.1's from run r024 at 680afee. Release 1.0's figures
 are in its release run record, `runs/r022_signoff.rst`.
 
@@ -136,133 +134,83 @@ them.
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/interface.rst`, brought to release 2.1 and
-completed where a reader had to guess: the register port's wait during memory
-initialization, the LUN byte, SYN after a core reset, deskew errors, burst
-acknowledgement, framing errors, the E0 response word, the retry count, the
-timeout settings, LINK_STATUS and the slot's own status codes), release 2.1's five RTL mends and the bench runs that show them
-(`tb/port_cases_tb.sv`, `tb/write_res_restart.sv`, `tb/write_res_late.sv`), the plan
-(`doc/plan.rst`, with release 2.0's clock gating, spare cells and outline),
-the review table (`doc/design_review.rst`, R1 to R55), the integration notes
-(`doc/integration.rst`), the protocol models (`make model`), the full RTL with
-all 14 SRAMs, the testbench (all twelve runs pass, also on the netlist), the
-reset-domain test, the three mode SDCs, the flow to GDS with the hand-off
-views, release 1.0 (run r022, repeated by r024), the release review's findings
-on it (R25 to R31), the release 1.1 change and its ECO, release 1.1's `make
-signoff` from a clean checkout (run r024), the release runs of both
-configurations on r024's build, the fold of release 1.1 into the sources
-(395e1df), and the measurement of release 1.1's power by group, unit and clock
-(run r025), the release review's findings on the ECO scripts (R37 to R42),
-release 2.0's gated RTL with its extra bench `tb/read_hold.sv`, the port skew that
-run r028 missed (gate drivers and wider taps at the clock stage, run r029)
-and the clock-pin slew that run r031 missed (clock drivers sized in the ECO
-rounds), and release 2.0's sign-off and release runs (run r032), with its
-DEF and GDS digests, and the slew at SRAM pins, the setup and the hold that
-release 2.1's runs r034 and r036 missed, which run r038 met. `signoff/pending` holds run r038's clock misses, listed below. `.ci/run`
-took 1,156 s in a clean clone of 395e1df, the fold commit, and 1,489 s in
-one of 0126fe2 with release 2.0's gated RTL and its extra bench, where the
-mutant check alone took 692 s. Since e28c4ec the function checks (bench,
-coverage, mutants) run beside the flow through placement, as the two share
-no files, and `.ci/run` took 894 s in a clean clone of 97cf4b3 with nothing
-beside it (the mutant check, 734 s, is the longest part), 797 s in one of
-2dac03a at the lowest priority, with run r032's ECO rounds beside it, and 641
-s in one of 3010cc8 with `make check-cases` on r032's build beside it, which
-also passed on its 36 bad inputs. It passed in 1,217 s in a clean clone of
-e6f676d, at the lowest priority beside run r036's routing, in 811 s in
-one of cf5529d, at the lowest priority beside run r038's ECO rounds, and in
-1,203 s in one of e75b8a8 with the machine otherwise idle, over the 20-minute
-aim, with the mutant check at 1,193 s.
+Closed: the specification (`doc/interface.rst`, with release 2.1's five
+mends), the plan (`doc/plan.rst`), the review table (`doc/design_review.rst`,
+R1 to R55), the integration notes (`doc/integration.rst`), the protocol
+models (`make model`), the RTL with all 14 SRAMs, the testbench (all twelve
+runs pass, also on the netlist) and the extra benches of release 2.0's held
+READ and release 2.1's mends, the reset-domain test, the three mode SDCs, the
+flow to GDS with the hand-off views, releases 1.0, 1.1 and 2.0 with their
+release runs (runs r022, r024 and r032) and release 2.0's DEF and GDS
+digests, and release 1.1's power by group, unit and clock (run r025).
 
 Open:
 
-* Release 2.1 is not signed off, and its release runs, views' readback and
-  digests wait for a layout that passes. Run r038 missed, in both power
+* Release 2.1 is not signed off. `make signoff` from an empty build has not
+  yet finished with the current flow: run r044 stood in its third ECO round
+  at be04e33 when this was written, with setup -0.016 ns, hold +0.023 ns and
+  no router marker, slew, capacitance or antenna miss after the second round
+  on the flow's extraction. Run r038's sign-off missed, in both power
   workloads, the port skew of clk_core (0.542 ns against 0.5 at the slow
-  corner, 26 USB IN pin registers of scan group 1 up to 0.54 ns late), of
-  scan_clk0 (0.645 ns in shift, 0.716 ns in capture) and of scan_clk1
-  (0.621 ns), and the clock-pin slew at the typical corner (161.1 ps against
-  150 at one pin). The builder sets a branch point between its loads, and a
-  group with loads on both sides of an SRAM column gets branch points in the
-  column. The clock stage moves each such cell to the side of most of its
-  own neighbours (db56cee), which can send a branch across the column at one
-  level and back at a later one: group 1's path to the USB port crosses
-  column 1 twice. Run r034 met the port skew with the same move on another
-  placement. 51e601f moves each tree buffer to the nearest driver of its
-  driver's level; on run r038's placement this brings the worst
-  port-register offsets at the clock stage from +0.687 to +0.317 ns
-  (clk_core), +0.590 to +0.313 ns (scan_clk0) and -0.679 to -0.351 ns
-  (scan_clk1, whose late side is +0.581 ns against 0.6), read on placement
-  parasitics. Run r039, `make signoff` at 51e601f from a copy of run r038's
-  build through placement, was stopped before its sign-off finished. Run
-  r040 read the clock stage again from an empty build
-  (`runs/r040_r041_release_2_1.rst`). The slew pin's `buf_16` also carried
-  2,860 um of branches to far buffers, and the functional group balance gave
-  every group its limit of 16 buffers without closing the spread. 17af5cc
-  puts far buffers of a net with clock pins behind a repeater, counts no way
-  round a column on the core edge, and fixes the balance target. At its
-  clock stage no register clock pin is over 0.180 ns at the slow corner, and
-  the worst port-register offset is 0.582 ns (scan_clk1, shift, against
-  0.6), read on placement parasitics. Run r041, `make signoff` at 17af5cc in
-  a fresh clone with an empty build folder, lost its build with the machine
-  during the ECO rounds. Run r042 repeated it to the same figures and then
-  stopped in the second ECO round on four Metal4 shorts that six reroutes
-  left at slot 3's retransmit SRAM, on the net of a load buffer placed above
-  the macro (`runs/r042_release_2_1.rst`). Taking that buffer out again
-  (53df437) crashed the detailed router, and 8515c43 reverts it, so the
-  rounds have no fix for those markers yet. No layout of 17af5cc or later has
-  reached sign-off.
-* The timing models are written without the hand-off SDC's input drivers
-  since 7d4ddc3, because `write_timing_model` counted the clock port's driver
-  into every arc of that clock. The step has run only on a placed database as
-  a test, not in the views of a final database.
+  corner), of scan_clk0 (0.645 ns in shift, 0.716 ns in capture) and of
+  scan_clk1 (0.621 ns against 0.6), and the clock-pin slew at the typical
+  corner (161.1 ps against 150 at one pin). The clock stage has changed since
+  (17af5cc). At its end in run r042, which run r044 repeated to the same
+  setup and hold, the worst port-register offset was 0.560 ns (scan_clk1),
+  read on placement parasitics with a probe script that is not part of the
+  repository.
+* The reroute loop of the ECO rounds prints "router markers unchanged by
+  rerouting" also after a clean route, when it compares two empty reports.
+  The stage goes on correctly; only the message is wrong.
 * The USB IN pin registers' load enable from `usb_in_ready` reaches 37
   registers through 1.77 ns of logic, with four `buf_16` in series that
   repair built, against about 1.7 ns of budget once the 5.2 ns input delay,
-  uncertainty, setup and OCV are taken off. Run r034's global-route repair
-  stopped there at -0.358 ns, and the ECO rounds closed it only to the
-  sign-off's limit. Run r033 met it because those registers were clocked
-  0.36 to 0.54 ns late, the same lateness that failed its port skew.
-* Runs r033, r034 and r037 are not clean runs; run r038 is. Run r037 redid
-  the clock stage from run r036's placement in run r036's clone.
-  Runs r033 and r034 were not clean either. Run r033's second ECO round was
-  repeated after a fix (e318882) with the first round's database kept, and
-  its clone moved twice while it ran. Run r034 began from run r033's
-  placement, its first ECO round stopped on GRT-0228 and was repeated after
-  f0148ed, and its views stopped once on a file that the copied build lacked.
-  Repair now removes no buffers in any ECO round, since both stops came from
-  a removal after the same round had buffered.
-* Placement of release 2.1's netlist took about 47 minutes in run r033
-  (df2317c), all of it in `repair_timing`, 5 minutes in run r036 (2f70228) and 6 in run r038 (a981c72), against about
-  five for release 2.0's. The cause of the long
-  run was not found (`runs/r033_release_2_1.rst`).
-* The five new bench runs are an extra bench, since the sign-off allows
-  twelve runs in the design's own bench, which has them. Extra benches count
-  for mutants and coverage but not at a release, and gate simulation does not
-  run them. Three of them rest on behaviour that the specification allows but
-  does not require (the block taking the next CBW during a CSW) or on the card
-  model's internals (its RESTART repeat check is silenced during a lock
-  loss, and `write_res_restart` and `write_res_late` end the card's WRITE early by
-  setting the locked card model's command state from the bench, since the
-  model has no control for it; `write_res_late` also holds the card's credit
-  at two bursts by lowering its credit setting from the bench, and checks
-  that the limit that the card sends never moves), and no run covers a core
-  reset that abandons a restart.
+  uncertainty, setup and OCV are taken off. Its setup is met only when the
+  ECO rounds close it to the sign-off's limit, or when those registers are
+  clocked late, which costs port skew.
+* A driver whose new net keeps router markers after rerouting in an ECO round
+  (seen at an SRAM output, whose new net runs along the macro's edge) keeps
+  its routed net in that round's next run and in the later rounds, with no
+  buffer from the relief or from repair (`doc/plan.rst`, section Flow). Its
+  load then stays within the capacitance margin of the flow's extraction, and
+  the sign-off judges its capacitance and slew against the Liberty limits.
+  In run r044's second round two drivers were kept so: slot 3's
+  retransmit SRAM output `B_DOUT[6]`, and the hold buffer `hold18893` in
+  front of that SRAM's input pins near x = 2263 to 2272 um.
+* The timing models are written without the hand-off SDC's input drivers,
+  because `write_timing_model` counts a clock port's driver into every arc of
+  that clock. No final
+  database has been through the views stage since that change.
+* Placement of release 2.1's netlist took 47 minutes in run r033, all in
+  `repair_timing`, and 5 to 6 minutes in later runs, against about five for
+  release 2.0's. The cause was not found.
+* The five bench runs of release 2.1's mends are an extra bench, since the
+  sign-off allows twelve runs in the design's own bench, which has them.
+  Extra benches count for mutants and coverage but not at a release, and gate
+  simulation does not run them. Three of them rest on behaviour that the
+  specification allows but does not require (the block taking the next CBW
+  during a CSW) or on the card model's internals (its RESTART repeat check is
+  silenced during a lock loss, and `write_res_restart` and `write_res_late`
+  end the card's WRITE early by setting the locked card model's command state
+  from the bench, since the model has no control for it; `write_res_late`
+  also holds the card's credit at two bursts by lowering its credit setting
+  from the bench, and checks that the limit that the card sends never moves),
+  and no run covers a core reset that abandons a restart.
 * `tb/port_cases_tb.sv` repeats the locked bench's harness (the DUT and card
   model instances, clocks, the USB host and register tasks) and types in the
   symbol, token and register codes it needs rather than importing them, since
   the locked bench cannot be changed to share them.
-* The two sign-off runs that `make signoff` starts side by side peaked at
-  45.4 GB of the machine's 47 GB in run r024 (sampled every 10 s), so no other
-  large job may run beside them.
-* Mutant survivors 24, 26 and 103, reset and stuck mutants in synchronizers
-  that no specified behaviour shows at the ports (`runs/mutants.rst`), the
-  same on release 1.0's RTL and on the folded release 1.1 RTL. On release
-  2.0's gated RTL 103 is drawn as 107.
-* Mutant survivors 2 and 91 of release 2.0's RTL, in the engine's handling of
-  a good READ response that comes before its data stage ends. The slot holds
-  every such response until its last data word has left, so no port reaches
-  them, and the held `write` run of `tb/read_hold.sv` checks the case should
-  that change (`runs/mutants.rst`).
+* The two sign-off runs that `make signoff` starts side by side peak at about
+  45 GB of the machine's 47 GB (45.4 GB in run r024, sampled every 10 s), so
+  no other large job may run beside them.
+* Mutant survivors 24, 26 and 107 (103 on the ungated RTL), reset and stuck
+  mutants in synchronizers that no specified behaviour shows at the ports,
+  and 2 and 91, in the engine's handling of a good READ response that comes
+  before its data stage ends. The slot holds every such response until its
+  last data word has left, so no port reaches them, and the held `write` run
+  of `tb/read_hold.sv` checks the case should that change
+  (`runs/mutants.rst`). The sign-off bars (26 of 30 and 14 of 20) hold, but
+  the figures (27 and 18) are below release 1.1's (28 and 19).
 * The four-state simulation converts `packet_rx` and `packet_tx` with Yosys
   first, because Icarus does not parse them.
 * `usb_in_path` and `usb_out_path` each carry FIFO storage and pointer logic of
@@ -272,33 +220,23 @@ Open:
   cells.
 * Release 1.0's own layout keeps the input that the stricter antenna deck
   flags at 200.4 (R26); release 1.1 mends it.
-* The port skew of scan_clk0 in shift and capture mode is 0.548 ns against
-  0.6 ns in run r032, at a gated counter of slot 0's buffer, so its margin is
-  small. The gated subtrees come 0.147 ns after the flops beside them on
-  average at the clock stage, and the latest bank 0.57 ns.
 * Clock-pin slew is judged at the clock stage on placement parasitics and in
   the ECO rounds at the slow corner only, against a bound (0.215 ns) taken
   from the slow-to-typical ratio on run r031's database (1.55 to 1.86). A
   net whose ratio falls below 1.55 could pass the rounds and still fail the
   sign-off at the typical corner, and a driver that is already a `buf_16` is
   only reported. Such a driver also makes every later round run its repair
-  again, with nothing that it can mend. The cause in run r031 sits in the
-  clock stage, which feeds an SRAM clock buffer from a tree buffer 750 um
-  away. That net is still there in release 2.0; the ECO rounds only made its
-  driver a `buf_16`.
-* Release 2.0's mutant figures are 27 of 30 and 18 of 20 (release 1.1: 28 and
-  19), because of survivors 2 and 91 above. Both sign-off bars (26 and 14)
-  hold, but the release's aim of staying at or above release 1.1's figures is
-  not met, since no test at the ports can reach those two mutants.
-* Hold buffers in release 2.0 take 3.36% of the standard-cell area (2,616
-  buffers, run r032), against 2.52% in release 1.1: gated flops are clocked
-  later on average than the ungated ones beside them. The limit is 10%.
+  again, with nothing that it can mend.
+* Hold buffers take more of the standard-cell area since clock gating (3.36%
+  in release 2.0, 3.84% in release 2.1, run r038), against 2.52% in release 1.1, because gated
+  flops are clocked later on average than the ungated ones beside them. The
+  limit is 10%.
 * `flow/cts.tcl` builds its leaf, driver, tap and split buffers in steps of
   the same shape that one procedure could serve, and the test of whether a
   cell lies in a column is written both in `beside_columns` and in the move of
   tree cells out of the columns. `bot_engine` repeats some of its state
-  machine's branch conditions. These were left as they are, since a change
-  there rebuilds the layout.
+  machine's branch conditions. These stay as they are, since a change there
+  rebuilds the layout.
 * The `luns` run of the release 1.1 bench puts a link reset alone and a core
   reset alone in every core cycle of a MODE SENSE(6) and a PREVENT ALLOW
   MEDIUM REMOVAL, but a link reset never meets the IN stall of PREVENT ALLOW
@@ -309,32 +247,28 @@ Open:
   the 06h/29h/00h that it gives for a reset that counts (interface, section
   Resets). Such a window is too short for the outcome to be fixed, so a bench
   case there could not tell the design right from wrong.
-* The ECO rounds' antenna fallback (cf5529d), which spreads diodes along a
-  net that `repair_antennas` leaves over its ratio, has run only on run
-  r037's database, as a probe; run r038 did not need it.
-* The first ECO round puts no delay cell at a routed hold miss: on
-  global-route estimates `insert_buffer` crashed the placer in runs r019 and
-  r026, so those cells wait for the later rounds.
-* Weaknesses of the ECO rounds that no run has met yet: delay cells after the relief's
-  `replace_cell` may stop on EST-0104; the relief judges loads at the slow and
-  fast corners only (`runs/r019_r020_extracted_loads.rst`); and in frozen mode
-  a release cell that repair sized to another width is sized back with no
-  timing check after it. The sign-off times and checks the result in every
-  case.
-* Fixed in the ECO scripts but not yet run (R37 to R40). The first stage of a
-  functional ECO routes again the existing net that a moved register input
-  takes, takes the wire off a net whose last load moved while its driver holds
-  state, and holds the DEF of its start database and the release's GDS to the
-  digests in `runs/release_digests.txt` before any edit. Every ECO round routes
-  again each net whose pins changed, so pin swaps, cloned gates and removed
-  buffers are covered as well as the nets of changed cells. The next
-  functional ECO runs the first stage. The rounds' part has run in runs r028
-  and r032, whose first rounds routed 12 and 7 nets again for changed pins
-  alone. The next ECO's make targets must give the first stage
+* The first ECO round puts no delay cell at a routed hold miss, because on
+  global-route estimates `insert_buffer` crashed the placer, so those cells
+  wait for the later rounds.
+* Weaknesses of the ECO rounds that no run has met: delay cells after the
+  relief's `replace_cell` may stop on EST-0104; the relief judges loads at the
+  slow and fast corners only (`runs/r019_r020_extracted_loads.rst`); and in
+  frozen mode a release cell that repair sized to another width is sized back
+  with no timing check after it. The sign-off times and checks the result in
+  every case.
+* The ECO rounds' antenna fallback, which spreads diodes along a net that
+  `repair_antennas` leaves over its ratio, has run only as a probe on run
+  r037's database.
+* The functional ECO scripts (`flow/host_eco.tcl`, `flow/functional_eco.tcl`,
+  `flow/eco_diff.py`) have not run since their last fixes (R37 to R40). The
+  next functional ECO's make targets must give the first stage
   `START_RELEASE` and `START_GDS`, and count `flow/functional_eco.tcl`,
   `flow/release_digest.py` and the digest file among their inputs.
-* `flow/eco_diff.py` takes an undecided proof as a change, which is safe but
+  `flow/eco_diff.py` takes an undecided proof as a change, which is safe but
   can make the ECO larger; its simulation only picks candidate pairs.
+* `.ci/run` takes about 20 minutes on an idle machine (1,203 s in a clean
+  clone of e75b8a8, 1,180 s at the last landing), at the 20-minute aim or
+  over it, and the mutant check is nearly all of it.
 
 The RTL changed after the freeze (62fd181) for review cases R21 and R24, with
 their reasons in the commits and in `doc/design_review.rst`.
@@ -353,7 +287,7 @@ command, which is the project's sign-off.
 | `make signoff` | everything from a clean checkout: the flow to GDS and the hand-off views, the whole sign-off with `-D power=func` and `-D power=shift`, and the project checks |
 | `signoff run signoff/sukhothai.toml --release -D power=func` (and `shift`) | the release bars on a build that `make signoff` finished, compared with `runs/signoff.csv` (give each its own `--out`) |
 | `make release-digest RELEASE=2.0` | once a release is signed off, the sha256 of its final DEF and GDS (GDS time stamps left out) into `runs/release_digests.txt`, which is committed with it |
-| `make release-check RELEASE=1.1 HANDOFF=build/host` | a build's final DEF and GDS held to a release's recorded digests |
+| `make release-check RELEASE=2.0` | a build's final DEF and GDS held to a release's recorded digests |
 | `make views gds` | DEF, netlists, abstract LEF, SPEF per corner, Liberty per mode and corner, stand-alone mode SDCs, the chain map traced through the netlist, the spare map, and the GDS |
 | `make views-readback` | every view read back: LEF, Liberty, netlist with each SDC and SPEF in OpenROAD, the spare map against the final database, GDS in KLayout |
 | `make place-modes STAGE=...` | setup and hold of a stage's database in func, shift and capture |
