@@ -30,7 +30,9 @@ ECO round 3                          --     be04e33          still running when 
 Every figure through the first ECO round equals run r042's, as it should at
 the same thread count. The first round's database was kept through the
 later changes, because none of them can alter a round without router
-markers, and the first round had none.
+markers or relief, and the first round has no relief and had no marker.
+For be04e33 the stage's digest was brought up to date and its outputs were
+marked current by hand (``touch`` in stage order).
 
 =========== ========= ========= ======== ============== ===== ===== ====== ========
 Database    Setup WNS Setup TNS Hold WNS Hold endpoints Slew  Cap   Fanout Antennas
