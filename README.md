@@ -267,8 +267,9 @@ Open:
   `flow/eco_diff.py` takes an undecided proof as a change, which is safe but
   can make the ECO larger; its simulation only picks candidate pairs.
 * `.ci/run` takes about 20 minutes on an idle machine (1,203 s in a clean
-  clone of e75b8a8, 1,180 s at the last landing), at the 20-minute aim or
-  over it, and the mutant check is nearly all of it.
+  clone of e75b8a8, 1,180 s at the last landing, and 1,345 s in one of
+  c75a748 at a lower priority beside run r044's third ECO round), at the
+  20-minute aim or over it, and the mutant check is nearly all of it.
 
 The RTL changed after the freeze (62fd181) for review cases R21 and R24, with
 their reasons in the commits and in `doc/design_review.rst`.
