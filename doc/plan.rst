@@ -721,8 +721,8 @@ new net from an SRAM edge can get a global route along the gcell row that
 holds the macro's edge, and the detailed router then leaves shorts with the
 macro however often the net is routed again. Such a round is traced back to
 the driver that the net came from and run again from its input, with that
-driver's net kept as routed (neither the relief nor repair may buffer it) in
-that round and the next, so the driver keeps the load that the extraction
-gave it. Every
+driver's net left without buffers (neither the relief nor repair may buffer
+it) in that round and the next, so the driver keeps the load that the
+extraction gave it. The driver itself can still be resized. Every
 extraction runs in a session of its own, because ``extract_parasitics``
 rewrites the wires that it reads. The flow runs on eight threads with one pinned seed.

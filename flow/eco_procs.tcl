@@ -149,7 +149,8 @@ proc relieve_loaded_drivers {fixed} {
   set ratio [expr {1.0 - $::env(CAP_MARGIN) / 100.0}]
 
   # Drivers whose new nets kept router markers in an earlier run of this round or in an
-  # earlier round. Their nets stay as routed, so repair may not buffer them either.
+  # earlier round. Their nets get no buffer from the relief or, by dont_touch, from repair.
+  # The driver itself can still be resized, and its net is then routed again.
   set unbuffered {}
   foreach round $::env(ECO_UNBUFFERED) {
     set list $::env(BUILD_DIR)/${round}_unbuffered.txt

@@ -24,7 +24,7 @@ ECO round 2, runs 1 and 2            05:15  64e84f7          run 2 stopped by ha
 ECO round 2, run 1                   06:00  be04e33          markers on the relief buffer's net, ``B_DOUT[6]`` listed
 ECO round 2, run 2                   06:57  be04e33          markers on ``net21328`` after six reroutes, ``hold18893/X`` listed
 ECO round 2, run 3                   07:43  be04e33          no marker, no figure worse
-ECO round 3                          --     be04e33          still running when this record was written
+ECO round 3                          08:10  be04e33          stopped by hand in antenna repair (6 nets), to land
 ==================================== ====== ================ ============================================
 
 Every figure through the first ECO round equals run r042's, as it should at
@@ -78,9 +78,10 @@ first round these pins and ``B_DOUT[6]`` were reached by nets routed in
 the full route, and all were clean.
 
 be04e33 therefore traces a marked net that the round made back through the
-round's new cells to the driver that it came from, and the next run keeps
-that driver's net as routed: no relief buffer, and ``dont_touch`` on the net
-for ``repair_design`` and ``repair_timing`` until antenna repair. A marked
+round's new cells to the driver that it came from, and the next run puts no
+buffer on that driver's net: no relief buffer, and ``dont_touch`` on the net
+for ``repair_design`` and ``repair_timing`` until antenna repair. The driver
+itself can still be resized, which routes its net again. A marked
 net that no new cell drives names no driver, and the round stops as before. The list
 carries into the third round. Both changes were tried on the placed database
 before the run: a marker planted on a new load buffer's net named its SRAM
@@ -92,8 +93,9 @@ while the list did not exist (mended in 64e84f7).
 The second round's third run
 ----------------------------
 
-The third run kept ``B_DOUT[6]``'s net and the net of the hold buffer
-``u_slot3/u_link/u_r/hold18893`` as routed, inserted 27 repair buffers in 23
+The third run put no buffer on ``B_DOUT[6]``'s net or on the net of the hold
+buffer ``u_slot3/u_link/u_r/hold18893`` (whether ``hold18893`` was resized was
+not read), inserted 27 repair buffers in 23
 nets and 11 hold buffers, and routed 867 nets again. The detailed route
 ended with no marker::
 
@@ -129,10 +131,13 @@ first round's::
    router_markers             0          0
    ECO round 6_2_eco: no figure worse
 
-The third round began at 07:43 and was still running when this record was
-written, so run r044 has no final database, views, GDS or sign-off result.
-Its build folder is kept. Its stage inputs are those of be04e33, so a
-``make signoff`` at this commit on that folder goes on from the third round.
+The third round began at 07:43. Its detailed route (90 nets routed again)
+ended with no marker, and its antenna repair had found 6 nets when it was
+stopped by hand at 08:10, so run r044 has no final database, views, GDS,
+picture or sign-off result. The build folder is kept through the second
+round. A later commit changed a comment in ``flow/eco_procs.tcl``, which is
+among the rounds' inputs, so ``make signoff`` on that folder redoes all three
+rounds unless they are marked current by hand.
 
 Not run or not met
 ------------------
@@ -156,3 +161,8 @@ Not run or not met
   64e84f7 was stopped by hand, ran without a final database and wrote four
   bench figures over run r038's rows in ``runs/signoff.csv``; b77ab2d put
   them back. How make reached the sign-off recipe there was not found.
+* The trace ends where a new cell has no input, and then names that new
+  cell, which the next run may not have; that run would then stop on the
+  missing pin. A driver named again by a later run is listed twice, and the
+  Makefile counts it as progress, so the round can run a third time in vain.
+  Neither case was met.

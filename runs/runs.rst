@@ -457,7 +457,7 @@ and routing exist. Area is standard-cell area after the stage, without the
      - --
    * - r044
      - 3201fa6, 05d7f92, 64e84f7, be04e33
-     - ``make signoff`` from an empty build: every figure through the first ECO round as in run r042; the second round stopped on router markers at new nets by the top edge of slot 3's retransmit SRAM (the relief's buffer at ``B_DOUT[6]``, then a net behind the hold buffer ``hold18893``), and its third run, with both drivers' nets kept as routed, ended with no marker, no slew, capacitance or antenna miss and no figure worse; the third round was still running when recorded, no sign-off result
+     - ``make signoff`` from an empty build: every figure through the first ECO round as in run r042; the second round stopped on router markers at new nets by the top edge of slot 3's retransmit SRAM (the relief's buffer at ``B_DOUT[6]``, then a net behind the hold buffer ``hold18893``), and its third run, with no buffer on either driver's net, ended with no marker, no slew, capacitance or antenna miss and no figure worse; the third round was stopped by hand in its antenna repair, no sign-off result
      - 48,213 in synthesis
      - -0.016 (extraction after round 2, slow)
      - -0.016

@@ -38,10 +38,10 @@ Release 2.1 is a new layout, not an ECO. Run r044
 the ECO rounds as they now stand. Its second ECO round stopped on router
 markers that rerouting could not clear, at new nets by the top edge of slot
 3's retransmit SRAM. The flow now traces such a net to the driver that it
-came from and runs the round again with that driver's net kept as routed,
-and the round's third run ended with no marker and no figure worse than the
-first round's. When this was written the third ECO round was still running,
-so no layout of the current flow has reached sign-off. Release 2.1's last
+came from and runs the round again with no buffer on that driver's net, and
+the round's third run ended with no marker and no figure worse than the
+first round's. The third ECO round was stopped in its antenna repair when
+this was written, so no layout of the current flow has reached sign-off. Release 2.1's last
 layout that did is run r038's, whose misses stand in `signoff/pending`. The release runs, the views' readback and the digests of
 release 2.1 wait for a layout that passes.
 
@@ -147,8 +147,8 @@ digests, and release 1.1's power by group, unit and clock (run r025).
 Open:
 
 * Release 2.1 is not signed off. `make signoff` from an empty build has not
-  yet finished with the current flow: run r044 stood in its third ECO round
-  at be04e33 when this was written, with setup -0.016 ns, hold +0.023 ns and
+  yet finished with the current flow: run r044 was stopped in its third ECO
+  round's antenna repair (be04e33), with setup -0.016 ns, hold +0.023 ns and
   no router marker, slew, capacitance or antenna miss after the second round
   on the flow's extraction. Run r038's sign-off missed, in both power
   workloads, the port skew of clk_core (0.542 ns against 0.5 at the slow
@@ -169,9 +169,9 @@ Open:
   ECO rounds close it to the sign-off's limit, or when those registers are
   clocked late, which costs port skew.
 * A driver whose new net keeps router markers after rerouting in an ECO round
-  (seen at an SRAM output, whose new net runs along the macro's edge) keeps
-  its routed net in that round's next run and in the later rounds, with no
-  buffer from the relief or from repair (`doc/plan.rst`, section Flow). Its
+  (seen at an SRAM output, whose new net runs along the macro's edge) gets
+  no buffer on its net from the relief or from repair in that round's next
+  run and in the later rounds, though it can still be resized (`doc/plan.rst`, section Flow). Its
   load then stays within the capacitance margin of the flow's extraction, and
   the sign-off judges its capacitance and slew against the Liberty limits.
   In run r044's second round two drivers were kept so: slot 3's
