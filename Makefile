@@ -351,7 +351,11 @@ ci-flow:
 # sign-off of the final design with both power workloads, and the project checks on it
 signoff: release-signoff
 
+# The sign-off records its figures, so it runs only on a final database and GDS written after
+# the second round's database.
 release-signoff: $(BUILD)/final.odb $(BUILD)/final.png $(BUILD)/final.gds views
+	test -s $(BUILD)/final.odb -a -s $(BUILD)/final.gds
+	test $(BUILD)/final.odb -nt $(BUILD)/6_2_eco.odb -a $(BUILD)/final.gds -nt $(BUILD)/final.odb
 	$(SIGNOFF) --record -D power=func > $(BUILD)/logs/signoff_func.log 2>&1 & \
 	$(SIGNOFF) --record -D power=shift > $(BUILD)/logs/signoff_shift.log 2>&1 & \
 	first=0; second=0; wait -n || first=$$?; wait -n || second=$$?; \

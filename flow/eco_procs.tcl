@@ -24,12 +24,6 @@ proc reroute_markers {} {
     set text [read $stream]
     close $stream
 
-    # The same markers twice means the same guides and the same route again.
-    if {$text eq $previous} {
-      puts "router markers unchanged by rerouting"
-      break
-    }
-    set previous $text
     set names {}
     foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
       if {$name ni {VDD VSS} && $name ni $names} {
@@ -39,6 +33,13 @@ proc reroute_markers {} {
     if {[llength $names] == 0} {
       break
     }
+
+    # The same markers twice means the same guides and the same route again.
+    if {$text eq $previous} {
+      puts "router markers unchanged by rerouting"
+      break
+    }
+    set previous $text
     puts "router markers on [llength $names] nets: $names"
     foreach name $names {
       set net [$block findNet $name]

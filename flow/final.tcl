@@ -22,6 +22,25 @@ set block [ord::get_db_block]
 # global-route estimates insert_buffer crashed the placer (SIGFPE in pointOffMacro) and
 # replace_cell left them inconsistent for repair_design (EST-0104, run r019), so the loaded
 # drivers wait for the later rounds.
+# Metal4 over the SRAMs
+# An SRAM's Metal3 obstruction covers the whole macro, but on Metal4 it leaves gaps between
+# the supply pins, which reach the pin edge. A net rerouted to a pin on that edge was given
+# those gaps and ended in shorts with the supply pins. The routed design has no signal
+# wire or via inside a macro, so each macro gets a Metal4 obstruction for the rounds,
+# removed before the database is written.
+set macro_obstructions {}
+set metal4 [[ord::get_db_tech] findLayer Metal4]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set obstruction [odb::dbObstruction_create $block $metal4 \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    $obstruction setExceptPGNetsObstruction
+    lappend macro_obstructions $obstruction
+  }
+}
+puts "ECO: [llength $macro_obstructions] macros kept free of Metal4"
+
 remove_fillers
 global_route -start_incremental
 estimate_parasitics -$::env(ECO_PARASITICS)
@@ -211,6 +230,9 @@ if {$::env(FINAL_ECO) && ($setup < 0 || $hold < 0 || $antennas || [sta::max_slew
 } else {
   # Nothing to repair, so the routing and its markers are those of the database read.
   file copy -force $::env(BUILD_DIR)/$::env(ECO_IN)_drc.rpt $::env(BUILD_DIR)/$::env(ECO_OUT)_drc.rpt
+}
+foreach obstruction $macro_obstructions {
+  odb::dbObstruction_destroy $obstruction
 }
 filler_placement $::env(FILL_CELLS)
 global_connect
