@@ -9,6 +9,28 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set block [ord::get_db_block]
 
+# macro edges
+# Over an SRAM the grid's Metal5 straps drop vias onto its Metal4 supply pins, which reach
+# the pin edge, so a gcell along a macro's edge has fewer free Metal4 and Metal5 tracks than
+# the global router counts. A new net given such a gcell on those layers could only be
+# finished through the supply pins. The rounds' global route therefore keeps new routes on
+# Metal4 and Metal5 out of every macro and the ring of gcells round it.
+set grid [$block getGCellGrid]
+set gcell [ord::dbu_to_microns [expr {[lindex [$grid getGridX] 1] - [lindex [$grid getGridX] 0]}]]
+set macros 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set region [list [expr {[ord::dbu_to_microns [$box xMin]] - $gcell}] [expr {[ord::dbu_to_microns [$box yMin]] - $gcell}] \
+      [expr {[ord::dbu_to_microns [$box xMax]] + $gcell}] [expr {[ord::dbu_to_microns [$box yMax]] + $gcell}]]
+    foreach layer {Metal4 Metal5} {
+      set_global_routing_region_adjustment $region -layer $layer -adjustment 1.0
+    }
+    incr macros
+  }
+}
+puts "ECO: new routes on Metal4 and Metal5 kept $gcell um clear of $macros macros"
+
 # parasitics
 # Estimates first, then the extraction over them. Every routed net is then judged on its
 # extracted wires, and a net that repair creates or changes is estimated again. With the
@@ -22,25 +44,6 @@ set block [ord::get_db_block]
 # global-route estimates insert_buffer crashed the placer (SIGFPE in pointOffMacro) and
 # replace_cell left them inconsistent for repair_design (EST-0104, run r019), so the loaded
 # drivers wait for the later rounds.
-# Metal4 over the SRAMs
-# An SRAM's Metal3 obstruction covers the whole macro, but on Metal4 it leaves gaps between
-# the supply pins, which reach the pin edge. A net rerouted to a pin on that edge was given
-# those gaps and ended in shorts with the supply pins. The routed design has no signal
-# wire or via inside a macro, so each macro gets a Metal4 obstruction for the rounds,
-# removed before the database is written.
-set macro_obstructions {}
-set metal4 [[ord::get_db_tech] findLayer Metal4]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    set obstruction [odb::dbObstruction_create $block $metal4 \
-      [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    $obstruction setExceptPGNetsObstruction
-    lappend macro_obstructions $obstruction
-  }
-}
-puts "ECO: [llength $macro_obstructions] macros kept free of Metal4"
-
 remove_fillers
 global_route -start_incremental
 estimate_parasitics -$::env(ECO_PARASITICS)
@@ -230,9 +233,6 @@ if {$::env(FINAL_ECO) && ($setup < 0 || $hold < 0 || $antennas || [sta::max_slew
 } else {
   # Nothing to repair, so the routing and its markers are those of the database read.
   file copy -force $::env(BUILD_DIR)/$::env(ECO_IN)_drc.rpt $::env(BUILD_DIR)/$::env(ECO_OUT)_drc.rpt
-}
-foreach obstruction $macro_obstructions {
-  odb::dbObstruction_destroy $obstruction
 }
 filler_placement $::env(FILL_CELLS)
 global_connect
