@@ -716,13 +716,15 @@ capacitance margin of its limit moves to a stronger cell of its family, and
 one without a stronger twin (an SRAM output, a delay cell, the strongest mux)
 gets a buffer at its pin. Design and timing repair follow. This starts in the
 second round, because the first estimates from its incremental global route,
-and on those estimates both the sizing and the buffers stopped the tools. A
-new net from an SRAM edge can get a global route along the gcell row that
-holds the macro's edge, and the detailed router then leaves shorts with the
-macro however often the net is routed again. Such a round is traced back to
-the driver that the net came from and run again from its input, with that
-driver's net left without buffers (neither the relief nor repair may buffer
-it) in that round and the next, so the driver keeps the load that the
+and on those estimates both the sizing and the buffers stopped the tools. Over an
+SRAM the Metal5 straps drop vias onto its Metal4 supply pins, which reach the
+pin edge, so a gcell along a macro's edge has fewer free Metal4 and Metal5
+tracks than the global router counts. The rounds' global route therefore keeps
+new routes on those two layers out of every macro and the ring of gcells round
+it. A round that still ends on router markers at a net that it made is traced
+back to the driver that the net came from and run again from its input, with
+that driver's net left without buffers (neither the relief nor repair may
+buffer it) in that round and the next, so the driver keeps the load that the
 extraction gave it. The driver itself can still be resized. Every
 extraction runs in a session of its own, because ``extract_parasitics``
 rewrites the wires that it reads. The flow runs on eight threads with one pinned seed.

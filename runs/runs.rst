@@ -465,6 +465,16 @@ and routing exist. Area is standard-cell area after the stage, without the
      - 0
      - 0 router markers after round 2
      - --
+   * - r045
+     - 51e5475
+     - ``make signoff`` from an empty build in a fresh clone, with a Metal4 obstruction over the macros in the ECO rounds: every figure through routing as in run r044; stopped by hand in the first ECO round once a probe of the second round had shown that the obstruction changed neither the global route nor the shorts, and that region adjustments over each macro and its ring of gcells cleared them
+     - 48,213 in synthesis
+     - -0.639 (routed, flow's extraction)
+     - -15.280
+     - -0.118
+     - 0
+     - 0 router markers (routed)
+     - --
 
 Records: ``r001_r003_size.rst`` (cell count and DESKEW_DEPTH),
 ``r002_first_placement.rst``, ``r004_placement_modes.rst``,
@@ -474,5 +484,5 @@ Records: ``r001_r003_size.rst`` (cell count and DESKEW_DEPTH),
 ``r015_r016_ties_clock_pins_eco.rst`` (r015 to r018),
 ``r019_r020_extracted_loads.rst`` (r019 to r021),
 ``r022_signoff.rst`` (the release run of 1.0), ``r023_release_1_1_eco.rst`` (release 1.0
-rebuilt and the release 1.1 ECO), ``r024_release_1_1.rst`` (the release run of 1.1), ``r025_power_breakdown.rst`` (release 1.1's power by group), ``r026_first_gated_build.rst`` (release 2.0's first gated layout), ``r027_closing_attempt.rst`` (the first closing attempt, stopped on an antenna), ``r028_release_2_0.rst`` (release 2.0's closing run), ``r029_gate_drivers.rst`` (the second attempt at the scan clocks' port skew, r029 and r030), ``r032_release_2_0.rst`` (release 2.0's release run, r031 and r032), ``r033_release_2_1.rst`` (release 2.1's first layout, not signed off), ``r034_release_2_1.rst`` (release 2.1's second layout, port skew mended, not signed off, and r035 to global routing), ``r036_r037_release_2_1.rst`` (release 2.1 with the early-RES restart, r036 stopped in the ECO rounds, r037 begun), ``r038_release_2_1.rst`` (release 2.1 with all five mends, not signed off on port skew and clock-pin slew, r037's antenna stop, and r039 begun), ``r040_r041_release_2_1.rst`` (release 2.1's clock stage read again and mended, and its clean build, lost with the machine), ``r042_release_2_1.rst`` (release 2.1's clean build again, the second ECO round's router markers, and r043's trials of the gate clock taps), ``r044_release_2_1.rst`` (release 2.1's clean build through the second ECO round's router markers), ``bench_speed.rst`` for the testbench run
+rebuilt and the release 1.1 ECO), ``r024_release_1_1.rst`` (the release run of 1.1), ``r025_power_breakdown.rst`` (release 1.1's power by group), ``r026_first_gated_build.rst`` (release 2.0's first gated layout), ``r027_closing_attempt.rst`` (the first closing attempt, stopped on an antenna), ``r028_release_2_0.rst`` (release 2.0's closing run), ``r029_gate_drivers.rst`` (the second attempt at the scan clocks' port skew, r029 and r030), ``r032_release_2_0.rst`` (release 2.0's release run, r031 and r032), ``r033_release_2_1.rst`` (release 2.1's first layout, not signed off), ``r034_release_2_1.rst`` (release 2.1's second layout, port skew mended, not signed off, and r035 to global routing), ``r036_r037_release_2_1.rst`` (release 2.1 with the early-RES restart, r036 stopped in the ECO rounds, r037 begun), ``r038_release_2_1.rst`` (release 2.1 with all five mends, not signed off on port skew and clock-pin slew, r037's antenna stop, and r039 begun), ``r040_r041_release_2_1.rst`` (release 2.1's clock stage read again and mended, and its clean build, lost with the machine), ``r042_release_2_1.rst`` (release 2.1's clean build again, the second ECO round's router markers, and r043's trials of the gate clock taps), ``r044_release_2_1.rst`` (release 2.1's clean build through the second ECO round's router markers), ``r045_r046_release_2_1.rst`` (release 2.1 with new ECO routes kept off the macro edges, and the port-register offsets of the present clock stage), ``bench_speed.rst`` for the testbench run
 time and ``mutants.rst`` for the mutant check.

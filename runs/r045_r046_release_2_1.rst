@@ -1,0 +1,131 @@
+Runs r045 and r046: release 2.1 with new ECO routes kept off the macro edges
+============================================================================
+
+Both runs are ``make signoff THREADS=8`` in a fresh clone of one commit with
+an empty build folder, untouched by hand. Run r045 (51e5475) was stopped in
+its first ECO round, once the probes below had shown that its change to the
+rounds did not work and another one did. Run r046 (dbf03fe) carries that
+change.
+
+Run r045
+--------
+
+Run r045 started at 08:48 and reached the routed design at 10:14 with every
+figure equal to run r044's (setup -0.639 ns, TNS -15.280 ns, hold -0.118 ns
+on 81 endpoints, 36 slew, 83 capacitance, 16 fanout and 84 antenna misses,
+no router marker). Its ECO rounds put a Metal4 obstruction over every macro,
+meant to keep rerouted nets out of the SRAMs. It was stopped by hand at 10:34
+in the first round. Its build was then deleted.
+
+The second round's markers at their cause
+-----------------------------------------
+
+We ran the second round alone from run r044's first-round database, in a
+folder of its own, with the flow's scripts and variants of ``final.tcl``.
+With the obstruction (14 threads, as in the runs), the round did what runs
+r042 and r044 did. The same net took the same Metal4 short, now reported
+against the obstruction as well::
+
+   violation type: Short
+        srcs: obstruction:  obstruction:  net:u_slot3/u_link/u_packet_tx/eco_6_2_eco_load_net4921301
+        bbox = (2298.6200, 706.7150) - (2298.8200, 711.5300) on Layer Metal4
+
+The net's guides after the round's incremental global route show where it
+goes wrong. Slot 3's retransmit SRAM spans x = 2218.45 to 2921.28 um and y =
+574.56 to 711.53 um, with its pins on the top edge. The load buffer sits
+above ``B_DOUT[6]`` and its loads lie south-west of the macro. The global
+route took the net down to the gcell row from y = 705.6 to 712.8 um, which
+holds the macro's top edge, ran it west in that row on Metal5 from x = 2332.8
+to 2210.4 um, and then took it south on Metal4 in the gcell column just west
+of the macro. In that row the grid has a Metal5 VDD strap from y = 707.56 to
+711.56 um, across the whole macro, with vias down to the SRAM's Metal4 VDD
+pins, one of them at x = 2295.3 to 2299.7 um. The detailed router could not
+pass it on Metal5 and stepped down to Metal4, inside the macro and onto the
+pin.
+
+Guides of that net in the variants, with the round stopped after its global
+route (3 threads):
+
+============================================================== =========================================
+Variant                                                        The net's global route
+============================================================== =========================================
+Metal4 obstruction, with the supply-net exception (51e5475)    along the edge row on Metal5, as before
+Metal4 obstruction without the exception                       the same
+region adjustment 1.0 on Metal4 over each macro                the same
+region adjustment 1.0 on Metal5 over each macro                the same
+region adjustment 1.0 on Metal5 over each macro and one gcell  west on Metal3 in the row from y = 727.2
+round it                                                       to 734.4 um, then south
+============================================================== =========================================
+
+So the incremental global route does read region adjustments, but an
+adjustment over the macro alone misses the edge row, which lies mostly inside
+the macro. dbf03fe sets the adjustment on Metal4 and Metal5 over each macro
+and the ring of gcells round it (7.2 um, read from the database's gcell
+grid), and takes the obstruction out. The whole second round with it (6
+threads) put the same 71 relief buffers in, routed the same 872 nets again,
+and its first detailed route ended with no violation. Antenna repair went
+from 22 nets to 2, 1 and 0 with no diodes spread. Its extraction, against
+the first round's and against run r044's second round, which needed three
+runs:
+
+================= ======= ============================ ==========================
+Figure            Round 1 Round 2, one run, dbf03fe     Round 2, run r044, 3 runs
+================= ======= ============================ ==========================
+setup WNS (ns)    -0.098  +0.015                       -0.016
+setup TNS (ns)    -0.507  0.000                        -0.016
+hold WNS (ns)     +0.014  +0.018                       +0.023
+slew pins         2       0                            0
+capacitance pins  27      0                            0
+fanout pins       18      7                            7
+antenna nets      0       0                            0
+router markers    0       0                            0
+================= ======= ============================ ==========================
+
+The probe ran at 6 threads and the flow runs the rounds at 14, so the
+detailed routes are not the same to the last wire. The adjustment acts
+on the global route, which does not depend on the thread count.
+
+Port-register offsets of the present clock stage
+------------------------------------------------
+
+The sign-off's clocks check holds every register on a port path within 0.5
+ns (functional clocks) or 0.6 ns (scan clocks) of its clock's mean. A probe
+script (not part of the repository) read these offsets at the slow corner,
+with late arrivals. In capture, ``scan_en`` is a timed input that reaches
+the scan-enable pin of every scan flop, so nearly every flop of a group is a
+port register there and the figure is the group tree's whole spread.
+
+================ =============================== =============================== ===============================
+Clock, mode      Clock stage, placement est.     Round 2 of run r044, extracted  Round 2 of the dbf03fe probe
+================ =============================== =============================== ===============================
+clk_core, func   +0.236                          -0.348                          -0.349
+clk_link, func   +0.433                          +0.383                          +0.382
+scan_clk0 shift  -0.441                          +0.564                          +0.573
+scan_clk1 shift  +0.582                          +0.522                          +0.524
+scan_clk2 shift  -0.524                          -0.463                          -0.464
+scan_clk3 shift  -0.326                          -0.453                          -0.454
+scan_clk0 capt.  +0.492                          **+0.634**                      **+0.639**
+scan_clk1 capt.  +0.559                          +0.509                          +0.511
+scan_clk2 capt.  -0.510                          -0.514                          -0.515
+scan_clk3 capt.  +0.503                          +0.520                          +0.520
+================ =============================== =============================== ===============================
+
+The clock stage figures are those of run r046's ``4_cts``, the same database
+as runs r044 and r045 at that stage. The one offset over its limit is the
+spare flop ``spare6_sdfrbpq_0`` in the channel between slot 0's P0 and P1
+(782.9, 1069.7 um), in capture. Its clock comes from ``clkbuf_leaf_76``
+(a ``buf_4`` at x = 583 um, west of the column) through the far-pin buffer
+``clkbuf_split_52`` in the channel, below ``clkbuf_2_1_0_clk_core_g[0]``,
+a ``buf_8`` with eight loads. The extraction put 1.5 times the clock
+stage's estimated load on those nets. That ``buf_8`` went from 0.248 to
+0.382 pF and from 0.338 to 0.375 ns (early arrivals), and the stage after
+it from 0.206 to 0.288 ns on the slower edge. Meanwhile the
+group's mean fell by 0.124 ns. The clock stage judges its tree on placement
+estimates, which do not see the detours round the SRAM columns that these
+branch nets take, so it cannot see this lateness. A mend in the clock stage
+was not tried in this session.
+
+Run r046
+--------
+
+Run r046 started at 10:34 at dbf03fe.

@@ -33,16 +33,16 @@ of its data, judging it by the same blocks-not-sent rule as the link side.
 The bench `tb/port_cases_tb.sv` (an extra bench) has a run for each, which
 fails on the RTL before its mend and passes after it; the last two live in
 `tb/write_res_restart.sv` and `tb/write_res_late.sv`, bound into that bench.
-Release 2.1 is a new layout, not an ECO. Run r044
-(`runs/r044_release_2_1.rst`) is `make signoff` from an empty build, with
-the ECO rounds as they now stand. Its second ECO round stopped on router
-markers that rerouting could not clear, at new nets by the top edge of slot
-3's retransmit SRAM. The flow now traces such a net to the driver that it
-came from and runs the round again with no buffer on that driver's net, and
-the round's third run ended with no marker and no figure worse than the
-first round's. The third ECO round was stopped in its antenna repair when
-this was written, so no layout of the current flow has reached sign-off. Release 2.1's last
-layout that did is run r038's, whose misses stand in `signoff/pending`. The release runs, the views' readback and the digests of
+Release 2.1 is a new layout, not an ECO. Its last layout that reached
+sign-off is run r038's, whose misses stand in `signoff/pending`. The ECO
+rounds' global route now keeps new Metal4 and Metal5 routes out of every
+macro and the ring of gcells round it (`doc/plan.rst`, section Flow). On run
+r044's first-round database the second round then routed with no marker in
+one run and ended at +0.015 ns setup and +0.018 ns hold on the flow's
+extraction, where run r044 needed three runs
+(`runs/r045_r046_release_2_1.rst`). Run r046 is `make signoff` of that flow
+from a fresh clone of dbf03fe with an empty build. It had not finished when
+this was written. The release runs, the views' readback and the digests of
 release 2.1 wait for a layout that passes.
 
 Release 2.0 stands at commit 3010cc8 (RTL as at 778cc77), where `make
@@ -147,36 +147,25 @@ digests, and release 1.1's power by group, unit and clock (run r025).
 Open:
 
 * Release 2.1 is not signed off. `make signoff` from an empty build has not
-  yet finished with the current flow: run r044 was stopped in its third ECO
-  round's antenna repair (be04e33), with setup -0.016 ns, hold +0.023 ns and
-  no router marker, slew, capacitance or antenna miss after the second round
-  on the flow's extraction. Run r038's sign-off missed, in both power
-  workloads, the port skew of clk_core (0.542 ns against 0.5 at the slow
-  corner), of scan_clk0 (0.645 ns in shift, 0.716 ns in capture) and of
-  scan_clk1 (0.621 ns against 0.6), and the clock-pin slew at the typical
-  corner (161.1 ps against 150 at one pin). The clock stage has changed since
-  (17af5cc). At its end in run r042, which run r044 repeated to the same
-  setup and hold, the worst port-register offset was 0.560 ns (scan_clk1),
-  read on placement parasitics with a probe script that is not part of the
-  repository.
-* The reroute loop of the ECO rounds prints "router markers unchanged by
-  rerouting" also after a clean route, when it compares two empty reports.
-  The stage goes on correctly; only the message is wrong.
-* The USB IN pin registers' load enable from `usb_in_ready` reaches 37
-  registers through 1.77 ns of logic, with four `buf_16` in series that
-  repair built, against about 1.7 ns of budget once the 5.2 ns input delay,
-  uncertainty, setup and OCV are taken off. Its setup is met only when the
-  ECO rounds close it to the sign-off's limit, or when those registers are
-  clocked late, which costs port skew.
-* A driver whose new net keeps router markers after rerouting in an ECO round
-  (seen at an SRAM output, whose new net runs along the macro's edge) gets
-  no buffer on its net from the relief or from repair in that round's next
-  run and in the later rounds, though it can still be resized (`doc/plan.rst`, section Flow). Its
-  load then stays within the capacitance margin of the flow's extraction, and
-  the sign-off judges its capacitance and slew against the Liberty limits.
-  In run r044's second round two drivers were kept so: slot 3's
-  retransmit SRAM output `B_DOUT[6]`, and the hold buffer `hold18893` in
-  front of that SRAM's input pins near x = 2263 to 2272 um.
+  yet finished with the current flow (run r046 was running when this was
+  written). Run r038's sign-off missed, in both power workloads, the port
+  skew of clk_core (0.542 ns against 0.5 at the slow corner), of scan_clk0
+  (0.645 ns in shift, 0.716 ns in capture) and of scan_clk1 (0.621 ns
+  against 0.6), and the clock-pin slew at the typical corner (161.1 ps
+  against 150 at one pin). The clock stage has changed since (17af5cc). On
+  the second round's database of the current flow, a probe script that is not
+  part of the repository read every port-register offset within its limit
+  except scan_clk0's in capture, +0.639 ns at the spare flop
+  `spare6_sdfrbpq_0` in slot 0's channel, where the clock stage's placement
+  estimates had given its worst as +0.492 ns. The extraction gives the
+  branch nets above that flop 1.5 times their estimated load.
+* A driver whose new net still keeps router markers after rerouting in an
+  ECO round gets no buffer on its net from the relief or from repair in that
+  round's next run and in the later rounds, though it can still be resized
+  (`doc/plan.rst`, section Flow). Its load then stays within the capacitance
+  margin of the flow's extraction, and the sign-off judges its capacitance
+  and slew against the Liberty limits. With new routes kept off the macro
+  edges this has not been needed on run r044's first-round database.
 * The timing models are written without the hand-off SDC's input drivers,
   because `write_timing_model` counts a clock port's driver into every arc of
   that clock. No final
