@@ -121,11 +121,44 @@ stage's estimated load on those nets. That ``buf_8`` went from 0.248 to
 0.382 pF and from 0.338 to 0.375 ns (early arrivals), and the stage after
 it from 0.206 to 0.288 ns on the slower edge. Meanwhile the
 group's mean fell by 0.124 ns. The clock stage judges its tree on placement
-estimates, which do not see the detours round the SRAM columns that these
-branch nets take, so it cannot see this lateness. A mend in the clock stage
-was not tried in this session.
+estimates. Estimates from the global route do not show the lateness either:
+on run r046's global-route database the probe read scan_clk0's worst capture
+offset as +0.498 ns, at a functional register, not the spare flop. So the
+extra load appears only in the routed and extracted nets. A mend in the
+clock stage was not tried.
 
 Run r046
 --------
 
-Run r046 started at 10:34 at dbf03fe.
+Run r046 started at 10:34 at dbf03fe, in a fresh clone with an empty build
+folder, and nothing in it was touched by hand.
+
+============================ ====== ==========================================
+Stage                        End    Note
+============================ ====== ==========================================
+synthesis, floorplan, place  10:43
+clock stage                  11:01  the same database as runs r044 and r045
+global route                 11:14
+detailed route, extraction   11:54  every figure as in runs r044 and r045
+ECO round 1                  12:40  antennas 9, 2, 0 after the route
+ECO round 2                  13:17  one run, no marker, antennas 19, 1, 0
+ECO round 3                  13:41  no marker, no antenna miss
+============================ ====== ==========================================
+
+The first round already differs from run r044's, since the adjustments act
+in every round: it routed 1,619 nets again and needed two antenna passes
+where run r044's needed one. The second round put 75 relief buffers in
+(170 drivers within the margin, 95 sized up), 32 repair buffers in 26 nets
+and 10 hold buffers, routed 889 nets again, and its first detailed route
+ended with no violation. No driver was listed, so no second run was made.
+
+=========== ========= ========= ======== ============== ===== ===== ====== ========
+Database    Setup WNS Setup TNS Hold WNS Hold endpoints Slew  Cap   Fanout Antennas
+=========== ========= ========= ======== ============== ===== ===== ====== ========
+routed      -0.639    -15.280   -0.118   81             36    83    16     84
+round 1     -0.086    -0.388    +0.014   0              3     22    20     0
+round 2     +0.031    0.000     +0.012   0              0     1     6      0
+final       +0.018    0.000     +0.032   0              0     0     5      0
+=========== ========= ========= ======== ============== ===== ===== ====== ========
+
+These are the flow's own figures, on its extraction. The sign-off's follow.
