@@ -351,16 +351,18 @@ ci-flow:
 # sign-off of the final design with both power workloads, and the project checks on it
 signoff: release-signoff
 
-# The sign-off records its figures, so it runs only on a final database and GDS written after
-# the second round's database.
+# The sign-off records its figures, so it runs only on the final database and GDS that its
+# configuration names, written after the second round's database. The project checks are called
+# as plain make, since make -n runs every recipe line that holds $(MAKE), sign-off included.
 release-signoff: $(BUILD)/final.odb $(BUILD)/final.png $(BUILD)/final.gds views
-	test -s $(BUILD)/final.odb -a -s $(BUILD)/final.gds
-	test $(BUILD)/final.odb -nt $(BUILD)/6_2_eco.odb -a $(BUILD)/final.gds -nt $(BUILD)/final.odb
+	test "$(BUILD)" = build/sukhothai
+	test -s build/sukhothai/final.odb -a -s build/sukhothai/final.gds
+	test build/sukhothai/final.odb -nt build/sukhothai/6_2_eco.odb -a build/sukhothai/final.gds -nt build/sukhothai/final.odb
 	$(SIGNOFF) --record -D power=func > $(BUILD)/logs/signoff_func.log 2>&1 & \
 	$(SIGNOFF) --record -D power=shift > $(BUILD)/logs/signoff_shift.log 2>&1 & \
 	first=0; second=0; wait -n || first=$$?; wait -n || second=$$?; \
 	tail -n 3 $(BUILD)/logs/signoff_func.log $(BUILD)/logs/signoff_shift.log; \
-	$(MAKE) -k check-final ir-points ir-summary || first=1; \
+	make -k check-final ir-points ir-summary || first=1; \
 	test $$first -eq 0 -a $$second -eq 0
 
 # digests of a release's final DEF and GDS, recorded once the release is signed off (RELEASE=2.0)
