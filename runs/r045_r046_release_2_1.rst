@@ -161,4 +161,35 @@ round 2     +0.031    0.000     +0.012   0              0     1     6      0
 final       +0.018    0.000     +0.032   0              0     0     5      0
 =========== ========= ========= ======== ============== ===== ===== ====== ========
 
-These are the flow's own figures, on its extraction. The sign-off's follow.
+These are the flow's own figures, on its extraction.
+
+The views and GDS were written by 13:55, and the sign-off pair ran from
+13:55. In both workloads every check that had ended by 15:21 passed (slack
+63 of 63 items, electrical, DRC, LVS, IR, power, gate simulation, mutants,
+coverage) except one item of the clocks check, which stays open::
+
+   OPEN  clocks       35 of 36 items passed, 4394 s
+           fail port_skew/capture/slow_1p08V_125C/scan_clk0: 0.60103 ns (at most 0.6),
+           spare6_sdfrbpq_0/CLK at 3.326, mean 2.725; 2 of 2588 port registers over
+
+That is the spare flop that the probe above had named. Run r038's other
+clock misses (clk_core, scan_clk0 in shift, scan_clk1, the clock-pin slew at
+the typical corner) are gone. The sign-off's final lines, its record in the
+clone's ``runs/signoff.csv`` and the project checks after it had not ended
+when this was written, so ``runs/signoff.csv`` and the README's table still
+hold run r038's figures.
+
+At 14:24, while the sign-off ran, ``make -n release-signoff`` with ``BUILD``
+set to run r046's build folder was run in /work/main to print the recipe.
+``make -n`` runs a recipe line that holds ``$(MAKE)`` in full, so both
+sign-offs started there, with no final database in that checkout. They
+failed at once, but one recorded bench figures over ``runs/signoff.csv`` in
+/work/main, which was put back, and their output replaced the heads of run
+r046's two sign-off logs in its build folder, which were open for writing.
+The project checks of that recipe had started on r046's final database when
+the stray job was stopped at 14:55. The run's own sign-off processes, their
+output folders and the clone's ``runs/signoff.csv`` were not touched. This
+is the likely way the stray sign-off of run r044 started. c903169 makes the
+recipe refuse any build folder but the one that the sign-off configuration
+names, and calls the project checks as plain ``make``.
+

@@ -475,6 +475,16 @@ and routing exist. Area is standard-cell area after the stage, without the
      - 0
      - 0 router markers (routed)
      - --
+   * - r046
+     - dbf03fe
+     - ``make signoff`` from an empty build in a fresh clone, untouched by hand: each ECO round in one run with no router marker; final database +0.018 ns setup, +0.032 ns hold, no slew, capacitance or antenna miss (flow's extraction); sign-off in both workloads passed every check that had ended except port skew of scan_clk0 in capture, 0.60103 ns against 0.6 at a spare flop; project checks not ended when recorded
+     - 48,213 in synthesis
+     - +0.018 (final, flow's extraction)
+     - 0.000
+     - +0.032
+     - 0
+     - 0 router markers; sign-off DRC and LVS pass
+     - --
 
 Records: ``r001_r003_size.rst`` (cell count and DESKEW_DEPTH),
 ``r002_first_placement.rst``, ``r004_placement_modes.rst``,

@@ -33,17 +33,16 @@ of its data, judging it by the same blocks-not-sent rule as the link side.
 The bench `tb/port_cases_tb.sv` (an extra bench) has a run for each, which
 fails on the RTL before its mend and passes after it; the last two live in
 `tb/write_res_restart.sv` and `tb/write_res_late.sv`, bound into that bench.
-Release 2.1 is a new layout, not an ECO. Its last layout that reached
-sign-off is run r038's, whose misses stand in `signoff/pending`. The ECO
-rounds' global route now keeps new Metal4 and Metal5 routes out of every
-macro and the ring of gcells round it (`doc/plan.rst`, section Flow). On run
-r044's first-round database the second round then routed with no marker in
-one run and ended at +0.015 ns setup and +0.018 ns hold on the flow's
-extraction, where run r044 needed three runs
-(`runs/r045_r046_release_2_1.rst`). Run r046 is `make signoff` of that flow
-from a fresh clone of dbf03fe with an empty build. It had not finished when
-this was written. The release runs, the views' readback and the digests of
-release 2.1 wait for a layout that passes.
+Release 2.1 is a new layout, not an ECO. Run r046
+(`runs/r045_r046_release_2_1.rst`) is `make signoff` from a fresh clone of
+dbf03fe with an empty build, untouched by hand. Its ECO rounds, whose global
+route now keeps new Metal4 and Metal5 routes out of every macro and the ring
+of gcells round it (`doc/plan.rst`, section Flow), ran once each with no
+router marker. In both power workloads its sign-off passed every check that
+had ended when this was written, except one item of the clocks check: the port skew of scan_clk0 in capture at the
+slow corner, 0.60103 ns against 0.6 at one spare flop, which stands in
+`signoff/pending`. So release 2.1 is not signed off, and its release runs,
+the views' readback and its digests wait for a layout that passes.
 
 Release 2.0 stands at commit 3010cc8 (RTL as at 778cc77), where `make
 signoff` rebuilds it. Run r032 (`runs/r032_release_2_0.rst`) is its release
@@ -73,8 +72,8 @@ two new commands and card swaps before them on LUNs 1 and 3 (5d22239 and
 
 The release 2.1 column is run r038's (`make route` at a981c72 and `make
 signoff` at cf5529d), its sign-off and the project checks on its final
-design, which holds all five mends. It is release 2.1's last layout that
-reached sign-off. The clock stage and the ECO rounds have changed since, and
+design, which holds all five mends. Run r046's sign-off had not written its
+figures when this table was last updated. The clock stage and the ECO rounds have changed since, and
 `runs/signoff.csv` holds the figures that run r038's sign-off recorded. Release 2.0's are from run r032 at
 2dac03a, and release 1.1's from run r024 at 680afee. Release 1.0's figures
 are in its release run record, `runs/r022_signoff.rst`.
@@ -146,19 +145,16 @@ digests, and release 1.1's power by group, unit and clock (run r025).
 
 Open:
 
-* Release 2.1 is not signed off. `make signoff` from an empty build has not
-  yet finished with the current flow (run r046 was running when this was
-  written). Run r038's sign-off missed, in both power workloads, the port
-  skew of clk_core (0.542 ns against 0.5 at the slow corner), of scan_clk0
-  (0.645 ns in shift, 0.716 ns in capture) and of scan_clk1 (0.621 ns
-  against 0.6), and the clock-pin slew at the typical corner (161.1 ps
-  against 150 at one pin). The clock stage has changed since (17af5cc). On
-  the second round's database of the current flow, a probe script that is not
-  part of the repository read every port-register offset within its limit
-  except scan_clk0's in capture, +0.639 ns at the spare flop
-  `spare6_sdfrbpq_0` in slot 0's channel, where the clock stage's placement
-  estimates had given its worst as +0.492 ns. The extraction gives the
-  branch nets above that flop 1.5 times their estimated load.
+* Release 2.1 is not signed off. Run r046's sign-off missed, in both power
+  workloads, the port skew of scan_clk0 in capture at the slow corner:
+  0.60103 ns against 0.6 at the spare flop `spare6_sdfrbpq_0` in slot 0's
+  channel (2 of 2,588 port registers over). In capture `scan_en` reaches
+  every scan flop, so the figure is the spread of group 0's whole tree. The
+  flop takes its clock through a far-pin buffer below a `buf_8` branch
+  buffer whose extracted load is 1.5 times the clock stage's placement
+  estimate, and neither placement nor global-route estimates show the
+  lateness (a probe script that is not part of the repository read +0.492
+  and +0.498 ns there). A mend in the clock stage has not been tried.
 * A driver whose new net still keeps router markers after rerouting in an
   ECO round gets no buffer on its net from the relief or from repair in that
   round's next run and in the later rounds, though it can still be resized
