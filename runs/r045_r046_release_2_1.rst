@@ -164,20 +164,23 @@ final       +0.018    0.000     +0.032   0              0     0     5      0
 These are the flow's own figures, on its extraction.
 
 The views and GDS were written by 13:55, and the sign-off pair ran from
-13:55. In both workloads every check that had ended by 15:21 passed (slack
-63 of 63 items, electrical, DRC, LVS, IR, power, gate simulation, mutants,
-coverage) except one item of the clocks check, which stays open::
+13:55 to 15:34. Both workloads ended ``SIGNOFF OPEN`` (27 passed, open:
+clocks), with one item of the clocks check left, which stays open::
 
    OPEN  clocks       35 of 36 items passed, 4394 s
            fail port_skew/capture/slow_1p08V_125C/scan_clk0: 0.60103 ns (at most 0.6),
            spare6_sdfrbpq_0/CLK at 3.326, mean 2.725; 2 of 2588 port registers over
+   SIGNOFF OPEN sukhothai-func (not signed off): 27 passed; open: clocks; not applicable: lock, frozen, rebuilt, levels, faults, record
 
 That is the spare flop that the probe above had named. Run r038's other
 clock misses (clk_core, scan_clk0 in shift, scan_clk1, the clock-pin slew at
-the typical corner) are gone. The sign-off's final lines, its record in the
-clone's ``runs/signoff.csv`` and the project checks after it had not ended
-when this was written, so ``runs/signoff.csv`` and the README's table still
-hold run r038's figures.
+the typical corner) are gone. The sign-off recorded setup +0.018222 ns, hold
++0.031829 ns, 1.26758e6 um2 of cells and 72.42 mW on the READ(10) workload
+(79.46 mW in shift) in ``runs/signoff.csv``. The lock item was not
+applicable, because the clone stood outside the checkout that holds the
+locked limits; ``signoff run --only lock`` in that checkout passed. The
+project checks that follow the sign-off had not ended when this was written,
+so the README's table keeps run r038's figures for release 2.1.
 
 At 14:24, while the sign-off ran, ``make -n release-signoff`` with ``BUILD``
 set to run r046's build folder was run in /work/main to print the recipe.

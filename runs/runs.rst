@@ -477,7 +477,7 @@ and routing exist. Area is standard-cell area after the stage, without the
      - --
    * - r046
      - dbf03fe
-     - ``make signoff`` from an empty build in a fresh clone, untouched by hand: each ECO round in one run with no router marker; final database +0.018 ns setup, +0.032 ns hold, no slew, capacitance or antenna miss (flow's extraction); sign-off in both workloads passed every check that had ended except port skew of scan_clk0 in capture, 0.60103 ns against 0.6 at a spare flop; project checks not ended when recorded
+     - ``make signoff`` from an empty build in a fresh clone, untouched by hand: each ECO round in one run with no router marker; final database +0.018 ns setup, +0.032 ns hold, no slew, capacitance or antenna miss (flow's extraction); sign-off ``SIGNOFF OPEN`` in both workloads, every check passed but the port skew of scan_clk0 in capture, 0.60103 ns against 0.6 at a spare flop; 72.42 mW READ(10), 79.46 mW shift; project checks not ended when recorded
      - 48,213 in synthesis
      - +0.018 (final, flow's extraction)
      - 0.000

@@ -38,8 +38,8 @@ Release 2.1 is a new layout, not an ECO. Run r046
 dbf03fe with an empty build, untouched by hand. Its ECO rounds, whose global
 route now keeps new Metal4 and Metal5 routes out of every macro and the ring
 of gcells round it (`doc/plan.rst`, section Flow), ran once each with no
-router marker. In both power workloads its sign-off passed every check that
-had ended when this was written, except one item of the clocks check: the port skew of scan_clk0 in capture at the
+router marker. Its sign-off ended `SIGNOFF OPEN` in both power workloads,
+with every check passed but one item of the clocks check: the port skew of scan_clk0 in capture at the
 slow corner, 0.60103 ns against 0.6 at one spare flop, which stands in
 `signoff/pending`. So release 2.1 is not signed off, and its release runs,
 the views' readback and its digests wait for a layout that passes.
@@ -72,9 +72,10 @@ two new commands and card swaps before them on LUNs 1 and 3 (5d22239 and
 
 The release 2.1 column is run r038's (`make route` at a981c72 and `make
 signoff` at cf5529d), its sign-off and the project checks on its final
-design, which holds all five mends. Run r046's sign-off had not written its
-figures when this table was last updated. The clock stage and the ECO rounds have changed since, and
-`runs/signoff.csv` holds the figures that run r038's sign-off recorded. Release 2.0's are from run r032 at
+design, which holds all five mends. `runs/signoff.csv` holds the figures of
+run r046's sign-off (setup +0.018 ns, hold +0.032 ns, 72.42 mW on the
+READ(10) workload), whose project checks had not ended when this table was
+last updated. Run r046 is of dbf03fe. Release 2.0's figures are from run r032 at
 2dac03a, and release 1.1's from run r024 at 680afee. Release 1.0's figures
 are in its release run record, `runs/r022_signoff.rst`.
 
