@@ -356,8 +356,8 @@ signoff: release-signoff
 # as plain make, since make -n runs every recipe line that holds $(MAKE), sign-off included.
 release-signoff: $(BUILD)/final.odb $(BUILD)/final.png $(BUILD)/final.gds views
 	test "$(BUILD)" = build/sukhothai
-	test -s build/sukhothai/final.odb -a -s build/sukhothai/final.gds
-	test build/sukhothai/final.odb -nt build/sukhothai/6_2_eco.odb -a build/sukhothai/final.gds -nt build/sukhothai/final.odb
+	test -s $(BUILD)/final.odb -a -s $(BUILD)/final.gds
+	test $(BUILD)/final.odb -nt $(BUILD)/6_2_eco.odb -a $(BUILD)/final.gds -nt $(BUILD)/final.odb
 	$(SIGNOFF) --record -D power=func > $(BUILD)/logs/signoff_func.log 2>&1 & \
 	$(SIGNOFF) --record -D power=shift > $(BUILD)/logs/signoff_shift.log 2>&1 & \
 	first=0; second=0; wait -n || first=$$?; wait -n || second=$$?; \
